@@ -1,0 +1,174 @@
+Datca-CIM interface
+===================
+
+This is what the ports and registers of ``datca_cim`` do, in enough detail to
+verify the block from outside. The arithmetic behind the weights is in
+:doc:`spec`. All ``fft_*``, ``eq_*`` and ``dm_*`` signals are sampled and driven
+on the rising edge of ``clk``; ``s_axi_*`` on the rising edge of ``axi_clk``.
+
+Ports
+-----
+
+=================  =====  =====  ========  ==================================================
+port               dir    width  clock     meaning
+=================  =====  =====  ========  ==================================================
+``clk``            in     1                core clock, 677.9 ps
+``rst_n``          in     1                core reset, active low, asynchronous at the pin
+``axi_clk``        in     1                ``clk`` divided by two, rising with ``clk``
+``axi_rst_n``      in     1                AXI reset, active low, asynchronous at the pin
+``fft_valid``      in     1      clk       a tone is offered
+``fft_ready``      out    1      clk       high whenever the core is out of reset
+``fft_data``       in     128    clk       antenna ``a`` in bits ``32a+31:32a``, I low, Q high, signed
+``fft_first``      in     1      clk       first tone (LTE index 0) of a carrier symbol
+``fft_carrier``    in     1      clk       carrier of the symbol, read with ``fft_first``
+``fft_subframe``   in     4      clk       subframe 0 to 9, read with ``fft_first``
+``fft_symbol``     in     4      clk       NR symbol 0 to 13, read with ``fft_first``
+``eq_valid``       in     1      clk       an element or an empty marker is offered
+``eq_ready``       out    1      clk       registered; one more beat may be taken as it falls
+``eq_data``        in     104    clk       layer ``y`` in bits ``24y+23:24y`` (I low, Q high, 12-bit signed), gain in 103:96
+``eq_first``       in     1      clk       first beat of a carrier symbol
+``eq_empty``       in     1      clk       with ``eq_first``: the carrier symbol has no elements
+``eq_carrier``     in     1      clk       tag, read with ``eq_first``
+``eq_subframe``    in     4      clk       tag, read with ``eq_first``
+``eq_symbol``      in     4      clk       tag, read with ``eq_first``
+``eq_tone``        in     11     clk       NR subcarrier 0 to 1271, ascending within a symbol
+``dm_valid``       out    1      clk       an element is offered
+``dm_ready``       in     1      clk       the demapper takes it
+``dm_data``        out    128    clk       layer ``y`` in bits ``32y+31:32y``: I (11:0), Q (23:12), weight (31:24)
+``dm_first``       out    1      clk       first element of a carrier symbol's run
+``dm_carrier``     out    1      clk       tag of the element
+``dm_subframe``    out    4      clk       tag of the element
+``dm_symbol``      out    4      clk       tag of the element
+``dm_tone``        out    11     clk       the element's ``eq_tone``
+``s_axi_*``               see below axi_clk  AXI4-Lite, 12-bit address, 32-bit data, no prot
+``scan_en``        in     1                scan shift enable; low in functional mode
+``scan_in``        in     12               scan chain inputs
+``scan_out``       out    12               scan chain outputs
+=================  =====  =====  ========  ==================================================
+
+FFT stream
+~~~~~~~~~~
+
+A transfer happens in each cycle with ``fft_valid`` and ``fft_ready`` high.
+Each carrier symbol is 1200 tones in LTE index order, opened by a beat with
+``fft_first``. Carrier 0 of a symbol comes before carrier 1. The block never
+lowers ``fft_ready`` outside reset, so the FFT never waits. A carrier symbol
+cut short by a new ``fft_first`` is incomplete: if it is a CRS symbol its record
+becomes skipped. Tones after a core reset, before the next ``fft_first``, are
+ignored.
+
+Equalizer stream
+~~~~~~~~~~~~~~~~
+
+A transfer happens in each cycle with ``eq_valid`` and ``eq_ready`` high. Each
+carrier symbol starts with a beat that has ``eq_first`` high. If the symbol has
+no elements for the demapper, that beat has ``eq_empty`` high too and is the
+only beat of the symbol; it produces no ``dm_*`` element. The equalizer sends
+carrier symbols in the order of the FFT stream and should send an empty
+marker for every carrier symbol it skips, because a CRS symbol's record is
+only retired once a later tag is seen.
+
+``eq_ready`` is a register. After it falls, the beat of that same cycle is
+still taken if ``eq_valid`` was high, so a source that sees ``eq_ready`` one
+cycle late loses nothing. ``eq_ready`` is low while the buffer is full, for
+one cycle when a read and a write meet on one bank, and during a core reset.
+
+Demapper stream
+~~~~~~~~~~~~~~~
+
+Every element of the equalizer stream comes out once, in the order it came
+in, with the same data bits, tag and tone, and with a weight in each layer.
+``dm_first`` marks the first element of each carrier symbol. A transfer
+happens in each cycle with ``dm_valid`` and ``dm_ready`` high; ``dm_*`` holds
+while ``dm_valid`` is high and ``dm_ready`` low. ``dm_ready`` may toggle every
+cycle; with ``dm_ready`` held high and elements released, one element leaves
+every cycle.
+
+Elements of non-CRS symbols leave as soon as they pass the pipeline, with
+weight 255 in every layer. Elements of a CRS symbol with a record wait until
+the symbol is estimated or skipped; hit elements then get the weights of
+:doc:`spec`, and the others 255. Elements of a CRS symbol without a record
+leave at once with weight 255 and count in ``ERRORS``.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+=================================================  =========================================================
+requests that meet                                 outcome
+=================================================  =========================================================
+buffer read and write on one bank                  the read goes first; the write waits one cycle
+power map: estimation and weighting                never in one cycle; weighting of map-reading symbols waits
+                                                   for the estimation, and an estimation waits until every
+                                                   released element has been read
+new CRS symbol while the pilot store is in use     the new symbol is skipped (``SKIPPED`` counts)
+``fft_first`` of another tag while extracting      the symbol being extracted is skipped
+configuration write during a symbol                takes effect at the next ``fft_first`` or ``eq_first``;
+                                                   a CRS symbol keeps the snapshot of its own first tones
+map clear while an estimation is pending           applied by the next CRS symbol that starts extraction
+                                                   after the request, not by one extracted earlier
+AXI read and write of one register in one cycle    the read returns the value before the write
+AXI write address before data, or data first       either order; the write happens when both are held
+=================================================  =========================================================
+
+AXI4-Lite
+---------
+
+The slave takes one write and one read at a time. ``s_axi_awready`` and
+``s_axi_wready`` are high while no write is held or being answered, and each
+channel's beat is held until both have arrived. The write then takes effect
+and ``s_axi_bvalid`` rises in the next cycle with ``s_axi_bresp`` OKAY.
+``s_axi_arready`` is high while no read is being answered; the read data comes
+with ``s_axi_rvalid`` in the next cycle, ``s_axi_rresp`` OKAY. ``s_axi_bready``
+and ``s_axi_rready`` may be held high. Byte strobes apply to every writable
+register. An address that is not in the table reads 0 and ignores writes.
+While ``axi_rst_n`` is low, and in the cycle after it ends while the reset
+synchronizer releases, every ready output is low.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit words. Per-carrier registers repeat at
+``0x100`` for carrier 0 and ``0x140`` for carrier 1.
+
+=========  ============  ====  ============  ============================================================
+address    name          type  reset         fields
+=========  ============  ====  ============  ============================================================
+0x000      ID            RO    0x4443494D    identification
+0x004      PARAM         RO    LANES         3:0 lane count
+0x010      CONTROL       RW    0x00000002    2:0 averaging shift ``k``
+0x014      MAP_CLEAR     RW1S  0             0: write 1 to request a map clear; reads 1 while pending
+0x020      ESTIMATED     RO    0             CRS symbols estimated
+0x024      SKIPPED       RO    0             CRS symbols skipped
+0x028      ERRORS        RO    0             CRS segments that found no record
+0x02C      EST_CYCLES    RO    0             cycles of the last estimation
++0x00      NEIGHBOR0     RW    0             8:0 PCI, 16 enable
++0x04      NEIGHBOR1     RW    0             8:0 PCI, 16 enable
++0x08      DC            RW    636           10:0 NR index of the LTE DC subcarrier
++0x0C      WINDOW        RW    0x0000FEFE    7:0 window start of neighbor 0, 15:8 of neighbor 1 (signed)
++0x10      INVN          RW    0             ``8y+7:8y`` log2(1/N) of layer ``y`` in eighths (signed)
++0x14      ERASE         RW    0x40          7:0 erasure threshold on log2 x in eighths (signed)
+=========  ============  ====  ============  ============================================================
+
+The status counters live in the core domain and are read as synchronous data.
+A core reset clears them; an AXI reset does not. A map-clear request survives a
+core reset and is dropped by an AXI reset.
+
+Resets
+------
+
+=====================  ================================================================
+reset                  effect
+=====================  ================================================================
+``rst_n`` alone        stream state, buffer, segments, records, map valid bits and
+                       status counters cleared; ``fft_ready``, ``eq_ready`` and
+                       ``dm_valid`` low until two ``clk`` cycles after the pin rises;
+                       configuration and AXI traffic unaffected
+``axi_rst_n`` alone    configuration back to its defaults, pending map clear dropped,
+                       every ``s_axi_*ready`` low; the core keeps running and takes
+                       the defaults at its next carrier symbol; records keep their
+                       snapshots
+=====================  ================================================================
+
+The first beat after a reset ends is taken normally: an ``fft_first`` beat in
+the first cycle with ``fft_ready`` high opens its symbol, and an AXI request in
+the first cycle with its ready high is served.

@@ -1,0 +1,450 @@
+Datca-CIM specification
+=======================
+
+Datca-CIM is the CRS interference-mitigation unit of the DSS receiver. On
+carriers shared with LTE, NR data elements that sit on a neighbor LTE cell's
+CRS tones see strong interference. For each LTE CRS symbol the block takes the
+raw FFT output, estimates the channel of every neighbor CRS port on every
+antenna, turns it into an interference power per pilot tone, and scales down or
+erases the LLR weights of the NR elements that those tones hit. Elements of
+other symbols pass with unity weight.
+
+The block is one flat level, ``datca_cim``, in ASAP7 at 677.9 ps (1.475 GHz),
+with 36 SRAM macros. One instance serves two 20 MHz carriers, four receive
+antennas, four layers and up to two neighbor cells with two CRS ports each.
+Ports and registers are specified in :doc:`interface`. This document is the
+plan: function, arithmetic, units, floorplan and clocking. The Python model in
+``model/`` implements every rule below bit for bit, and the testbench compares
+the RTL against it.
+
+Names
+-----
+
+=============================  ==============================================
+item                           name
+=============================  ==============================================
+level and top module           ``datca_cim``
+core clock                     ``clk``, 677.9 ps
+AXI clock                      ``axi_clk``, 1355.8 ps, ``clk`` divided by two
+resets (active low)            ``rst_n`` (core), ``axi_rst_n`` (AXI)
+modes                          ``func`` (``scan_en`` low), ``shift``
+lane count parameter           ``LANES``, default 8, accepted 4 to 10
+=============================  ==============================================
+
+We use 677.9 ps rather than 678 ps so that the clock is never slower than
+1.475 GHz.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   fft_* --> pilot_extractor --> pilot store (16 x 256x64)
+                                      |
+                                      v
+                            delay_estimator (LANES x cmac_lane, basis_gen)
+                                      |
+                                      v
+   eq_* ---> eq_buffer (12 x 256x128)   power map (8 x 256x64)
+                  |                           |
+                  +-------> weighting <-------+
+                                |
+                                v
+                              dm_*
+
+The ``sequencer`` keeps one record per CRS symbol and decides when a symbol is
+estimated and when buffered elements are released. ``axi_regs`` holds the
+configuration in the AXI domain and reads the status counters of the core
+domain.
+
+Symbols and tones
+-----------------
+
+A carrier symbol is tagged by carrier (0 or 1), subframe (0 to 9) and NR symbol
+(0 to 13). The tag index is ``s = 14 * subframe + symbol`` (0 to 139). Tag ``a``
+is later than tag ``b`` when ``(a - b) mod 140`` lies in 1 to 69.
+
+LTE CRS symbols are NR symbols 0, 4, 7 and 11. The LTE slot is
+``ns = 2 * subframe + (symbol >= 7)`` and the symbol in the slot is
+``l = symbol mod 7`` (0 or 4).
+
+The FFT stream carries the 1200 LTE subcarriers ``k = 0 .. 1199`` of a carrier
+symbol in ascending order, carrier 0 before carrier 1. ``fft_first`` marks
+``k = 0``. The equalizer stream carries any ascending subset of the NR
+subcarriers ``t = 0 .. 1271``.
+
+With ``DC`` the NR index of the LTE DC subcarrier (register, default 636), an
+NR tone maps to the LTE index
+
+* ``k = t - DC + 600`` for ``t < DC``, a hit candidate when ``0 <= k <= 599``,
+* none for ``t = DC`` (the DC tone is never hit),
+* ``k = t - DC + 599`` for ``t > DC``, a hit candidate when ``600 <= k <= 1199``.
+
+The pilot index is ``m = k div 6`` and the offset ``o = k mod 6``.
+
+CRS positions
+-------------
+
+Neighbor ``j`` (0 or 1) of a carrier has a physical cell identity ``PCI_j`` and
+``vshift_j = PCI_j mod 6``. Port ``p`` of neighbor ``j`` sits at offset
+``(v_p + vshift_j) mod 6`` where ``v_0 = 0, v_1 = 3`` for ``l = 0`` and
+``v_0 = 3, v_1 = 0`` for ``l = 4`` (TS 36.211, section 6.10.1.2). The two ports of
+one neighbor are three tones apart, so an element is hit by at most one port
+of each neighbor. A disabled neighbor hits nothing and is not estimated.
+
+Pilot extraction
+----------------
+
+The reference signal is ``r(m) = (1 - 2 c(2m')) + j (1 - 2 c(2m'+1))`` with
+``m' = m + 10`` (the 1/sqrt(2) scale is dropped), from the Gold sequence of
+TS 36.211, section 7.2, with ``Nc = 1600`` and
+
+``c_init = 1024 * (7 * (ns + 1) + l + 1) * (2 * PCI + 1) + 2 * PCI + 1``
+
+(normal cyclic prefix). Pilot ``m = 0`` uses ``c(20)`` and ``c(21)``, that is
+``x1`` and ``x2`` advanced by 1620 steps. The hardware seeds ``x2`` from
+``c_init`` through a constant GF(2) matrix for the 1620-step advance, starts
+``x1`` from its constant advanced state, and steps both by two for each pilot
+index. Both ports of a neighbor use the same ``r(m)``. The model is checked
+against values of ``c(n)`` typed in from the standard's definition.
+
+On a pilot tone of neighbor ``j``, port ``p``, the received value of antenna
+``a`` is ``Y = yI + j yQ`` (16-bit signed each). With ``rI = 1 - 2 c(2m')``
+and ``rQ = 1 - 2 c(2m'+1)``, the least-squares estimate is ``Y * conj(r) / 2``:
+
+* ``hI = (rI * yI + rQ * yQ) >>> 1``
+* ``hQ = (rI * yQ - rQ * yI) >>> 1``
+
+with ``>>>`` an arithmetic shift (rounding toward minus infinity), giving 16-bit
+signed results. The estimate is written to the pilot store at address ``m``.
+
+The pilot store has 16 SRAMs of 256x64, one for each carrier ``c``, neighbor
+``j``, port ``p`` and antenna pair ``q``, numbered ``s = 8c + 4j + 2p + q``. A
+word holds antenna ``2q`` in bits 31:0 and antenna ``2q + 1`` in bits 63:32,
+each as ``{hQ, hI}`` (I in the low half).
+
+Delay-domain estimation
+-----------------------
+
+There are 32 combinations ``n = 16c + 8j + 4p + a``. Each symbol is estimated
+in ``ceil(32 / LANES)`` passes; lane ``l`` of pass ``q`` takes combination
+``q * LANES + l``. A lane whose combination is 32 or more, or whose neighbor
+is disabled in the symbol's snapshot, reads no pilot and writes no map entry.
+
+The basis bins are ``d = d0 + t``, ``t = 0 .. 15``, with the window start
+``d0`` a signed 8-bit register per carrier and neighbor (default -2, which
+covers -111 ns to 722 ns at 55.6 ns a bin). The phase index of pilot ``m`` and
+bin ``d`` is ``x = (m * d) mod 200``. The coefficient is
+``C(x) + j S(x)`` with ``C(x) = T(x)`` and ``S(x) = T((x - 50) mod 200)`` for the
+cosine table ``T(x) = round(16384 * cos(2 pi x / 200))``, built from a 50-entry
+quarter wave (``x = 0 .. 49``) and its symmetries (``T(50) = T(150) = 0``).
+Note that ``C + jS = exp(j 2 pi x / 200)``.
+
+Forward projection, for each ``t`` (outer) and ``m = 0 .. 199`` (inner), with
+the estimate ``h`` of pilot ``m``::
+
+   fI = (hI * C - hQ * S) >>> 15
+   fQ = (hI * S + hQ * C) >>> 15
+   accI += fI ; accQ += fQ          (24-bit signed)
+   tap[t] = acc >>> 8               (16-bit signed, per component)
+
+Back projection, for each ``m`` (outer) and ``t = 0 .. 15`` (inner), with
+``C, S`` at ``x = (m * d) mod 200`` again::
+
+   gI = (tapI * C + tapQ * S) >>> 15
+   gQ = (tapQ * C - tapI * S) >>> 15
+   bI += gI ; bQ += gQ              (24-bit signed)
+
+The forward sum uses ``exp(+j ...)``, the conjugate basis, and the back sum uses
+``exp(-j ...)``. After the 16 bins of pilot ``m``, each component is saturated to
+16-bit signed (``b`` clipped to -32768 .. 32767), and the power is::
+
+   pw = min((bI^2 + bQ^2) >> 6, 65535)
+
+No accumulator overflows: ``|f| <= 2^15`` gives ``|acc| < 200 * 2^15 < 2^23``,
+and ``|g| <= 2^15`` gives ``|b| < 2^19``.
+
+The lanes share the phase index generator ``basis_gen``: one pair of mod-200
+accumulators for each (carrier, neighbor) group present in the pass (at most
+two for any ``LANES`` from 4 to 10) and the quarter-wave table.
+
+A pass takes 6400 cycles: 3200 forward (one pilot store read a cycle, the
+same address in every SRAM) and 3200 back (one estimate for every lane every
+16 cycles). A symbol takes ``6400 * ceil(32 / LANES)`` cycles plus a pipeline
+tail, 25,600 cycles at 8 lanes. At 9 and 10 lanes the pass count stays at 4,
+so sizing picks a count from 4 to 8.
+
+Power map
+---------
+
+Eight SRAMs of 256x64, one for each carrier, neighbor and port, numbered
+``u = 4c + 2j + p``. Word ``m`` holds antenna ``a`` in bits
+``16a + 15 .. 16a``, unsigned.
+
+Each map has a valid bit. For each map written in an estimation the update of
+entry ``(m, a)`` is::
+
+   P = pw                         if the map is not valid
+   P = P + ((pw - P) >>> k)       otherwise
+
+with ``k`` the averaging shift (0 to 7) and the difference taken as 17-bit
+signed. Updates are read-modify-write of the whole word, with the other
+antennas written back unchanged. At the end of an estimation the valid bit of
+every map of an enabled neighbor is set, and that of every map of a disabled
+neighbor is cleared. A map clear applied to an estimation (see Sequencer)
+clears every valid bit at its start. A core reset clears the valid bits; the
+SRAM contents are never reset.
+
+Buffer
+------
+
+The buffer is a circular queue of 3072 entries in 12 single-port SRAMs of
+256x128. Entry ``e`` lives in bank ``e mod 12`` at address ``e div 12``.
+Pointers are held as (wrap, address, bank). A read and a write meet on one
+bank only when the fill is a multiple of 12; the read wins and the write
+waits one cycle.
+
+An entry holds, from bit 0 up: the 104 equalizer data bits, the tone (11
+bits), ``m`` (8 bits), ``hit`` (2 bits, one per neighbor) and ``port`` (2 bits,
+the port of each hitting neighbor): 127 bits, bit 127 unused and written 0.
+
+The write side decodes each element with the snapshot of its symbol's record
+(neighbor enables, vshifts, ``DC`` and the symbol's ``l``). Elements of a
+symbol without a record, or of a non-CRS symbol, get ``hit = 0``.
+
+``eq_ready`` is a registered output. The input stage has one skid entry for
+the beat accepted while ``eq_ready`` falls, so no beat is lost.
+
+Weighting
+---------
+
+Weighting reads one entry a cycle once it is released, and forms one output
+element from it. For an element of carrier ``c`` with a hit on neighbor ``j``
+at port ``p`` whose map ``u = 4c + 2j + p`` is valid, the antenna mean is
+``(P0 + P1 + P2 + P3) >> 2``. ``I`` is the sum of the means over the hitting
+neighbors (17 bits). With no such hit, or in a unity segment, every weight is
+255.
+
+Logarithms are kept in eighths of an octave. For an unsigned ``v > 0`` with
+its leading one at bit ``e``, ``LOG(v) = 8e + f`` where ``f`` is the three bits
+below the leading one (zeros where ``e < 3``). The gain ``g`` (8 bits) counts
+in 1/64, and ``invN`` is a signed 8-bit register per carrier and layer holding
+``log2(1/N)`` in eighths. For layer ``y``::
+
+   L = LOG(g) - 48 + LOG(I) + invN[c][y]          (signed)
+   weight = 0              if L >= erase[c]        (signed 8-bit threshold)
+   weight = 255            if g = 0 or I = 0 or L < -32
+   weight = W[min(L + 32, 63)]   otherwise
+
+with ``W[i] = round(255 / (1 + 2^((i - 32) / 8)))``, so the table covers ``x``
+from 1/16 to about 14. The erasure compare comes before the table. The table
+and the cosine table are generated by ``model/tables.py`` into
+``rtl/datca_tables_pkg.sv``.
+
+Each layer of ``dm_data`` carries the equalizer's I and Q unchanged and the
+weight.
+
+The pipeline from read issue to the ``dm_data`` register is nine stages: read
+issue, bank capture, 12:1 mux register, map read, antenna mean and neighbor
+sum, ``LOG(I)``, log sum and threshold compare, table, ``dm_data``. A read is
+issued only while the 16-entry output queue, whose head is the ``dm_data``
+register, has room for every element in flight, so the pipeline never stalls.
+``dm_ready`` drives the load enable of the ``dm_*`` registers directly.
+
+Sequencer
+---------
+
+Records
+~~~~~~~
+
+The FFT side opens a record at the first ``fft_first`` of a CRS tag (either
+carrier), if the pilot store is free and the table (four records) has room.
+The record keeps the tag, a state and, for each carrier, a snapshot of the
+configuration taken at that carrier's ``fft_first``: neighbor enables and
+vshifts, ``DC``, window starts, ``invN`` and the erasure threshold. The
+extractor writes the pilot store only for carrier symbols of the open record.
+
+========== ==========================================================
+state      meaning
+========== ==========================================================
+extracting first tone seen, not both carriers complete
+extracted  both carriers' 1200 tones written
+estimating estimation running
+estimated  estimation done, the pilot store is free again
+skipped    no estimate for this symbol
+========== ==========================================================
+
+* A carrier is complete when 1200 tones follow its ``fft_first`` with no other
+  ``fft_first`` between.
+* A CRS tag whose first tone arrives while the pilot store holds a symbol that
+  is not yet estimated opens a record in state skipped, and counts in
+  ``SKIPPED``. The same happens when the table is full.
+* A record still extracting when an ``fft_first`` of another tag arrives
+  becomes skipped, and the pilot store is free. This covers a core reset or a
+  lost tone in the middle of a carrier.
+* A skipped record still keeps its snapshot, so its elements are decoded for
+  hits.
+
+Estimation
+~~~~~~~~~~
+
+The oldest extracted record is estimated once every earlier record is
+retired. When an estimation is due the sequencer stops releasing, waits until
+weighting has issued every released entry, and starts it. The first map access
+of an estimation comes 3200 cycles after its start, so the few entries still
+in the weighting pipeline are long done by then. While an estimation runs only
+unity segments are released. So the map has one user at a time, which the
+power map asserts in simulation.
+
+Map clear is a sticky request from the AXI side. The FFT side moves it into the
+record at the first tone of a CRS symbol that is not skipped, and the request
+is acknowledged then. The estimation of that record clears the valid bits at
+its start. A request made later waits for the next such symbol.
+
+Segments and release
+~~~~~~~~~~~~~~~~~~~~
+
+The equalizer side starts a segment at each ``eq_first`` beat. A beat with
+``eq_empty`` high carries only a tag (a carrier symbol without elements) and
+writes no entry. The segment's mode is
+
+* map, for a CRS tag that has a record (in any state),
+* unity, for any other tag. A CRS tag without a record counts in ``ERRORS``.
+
+Entries of a unity segment are released as they are written. Entries of a map
+segment are released once the record is estimated or skipped and no
+estimation runs. Release is in order: a later segment never overtakes a
+held one.
+
+A record is *passed* once the equalizer side starts a segment (or an empty
+marker) whose tag is later than the record's. It is *retired*, and its slot
+freed, when it is passed, estimated or skipped, and none of its segments has
+unreleased entries.
+
+An estimated or skipped record's elements are weighted from the map as it is
+at release: the latest averaged map, and unity where a map is not valid. For
+a skipped record that is the previous symbol's estimate.
+
+Status
+~~~~~~
+
+``ESTIMATED``, ``SKIPPED`` and ``ERRORS`` are 32-bit counters that wrap, and
+``EST_CYCLES`` holds the cycles of the last estimation from start to done.
+
+Timing of a symbol
+~~~~~~~~~~~~~~~~~~
+
+From the last FFT tone of a CRS symbol to its last element at ``dm_*`` takes
+at most one symbol time, 105,315 cycles (71.4 us), with the demapper ready and
+the equalizer keeping pace. At 8 lanes the estimation takes 25,600 cycles of
+that, and the release of 2 x 1272 elements one cycle each.
+
+Resets
+------
+
+Each reset pin goes through a two-flop synchronizer of its own domain, and
+every register that needs a reset uses the synchronized reset synchronously,
+because ASAP7 scan flops have no asynchronous reset. Datapath registers are
+not reset.
+
+A core reset clears the stream state, the buffer pointers, the segments, the
+records, the map valid bits and the counters, and holds ``fft_ready``,
+``eq_ready`` and ``dm_valid`` low until it ends. Configuration survives it.
+
+An AXI reset returns the configuration to its defaults and holds the
+``s_axi_*ready`` outputs low. The core keeps running and takes the defaults at
+its next carrier symbol. Records keep their snapshots.
+
+Every ``clock_gate`` is held open while its domain's reset is asserted, so
+that a synchronous reset reaches the registers behind it.
+
+Clocking and test
+-----------------
+
+``axi_clk`` is ``clk`` divided by two outside the block, with its rising edges
+on every other rising edge of ``clk``. The two clocks are timed together and
+paths between them are ordinary synchronous paths. Configuration goes from
+the AXI domain to the core, status from the core to the AXI domain, both as
+plain synchronous data.
+
+Every register bank with an enable is clock-gated through ``clock_gate``, an
+ICG cell with its test enable on ``scan_en``. Lanes are gated off outside
+estimation, the extractor outside CRS symbols, and weighting when it is idle.
+
+Twelve scan chains of about equal length are stitched by location after
+placement. A chain changes clock only at its end, through a lockup latch. The
+reset synchronizers are not scanned.
+
+Timing budgets
+--------------
+
+At SS (0.63 V, 100 C) with 5% OCV, 20 ps setup uncertainty and a 10% late
+derate on the typical-only SRAM views, an SRAM read leaves
+677.9 - 20 - 1.1 x 218 = about 418 ps for the wire, a mux and the capture
+setup. Every SRAM output is captured in a flop in its own channel before any
+mux wider than 4:1. Multipliers take two pipeline stages, and every
+accumulator loop holds a single carry-propagate adder of at most 24 bits.
+
+The external delays are 340 ps on ``fft_*``, 270 ps on ``eq_*``, 240 ps on
+``dm_*`` and 680 ps on ``s_axi_*``. Every input goes to a flop at the pin
+through at most an enable mux, and every output comes straight from a flop.
+The ready inputs (``dm_ready``, ``s_axi_bready``, ``s_axi_rready``) drive the
+load enables of their own output registers directly, which leaves about
+677.9 - 240 - 20 - 24 = 390 ps for that fanout.
+
+Unit interfaces
+---------------
+
+Every unit runs on ``clk`` (``axi_regs`` on ``axi_clk``) with the synchronized
+active-low reset ``rst_n`` and ``scan_en`` for its clock gates. Buffer
+pointers are 13 bits, ``{wrap, address[7:0], bank[3:0]}`` with bank 0 to 11;
+only equality is ever tested on them. ``rtl/datca_cim.sv`` holds the wiring.
+
+FFT side (``pilot_extractor`` to ``sequencer``)
+   ``sym_start`` pulses for each accepted ``fft_first`` beat, with
+   ``sym_carrier``, ``sym_subframe`` and ``sym_symbol``; configuration is sampled
+   in that cycle by both units. ``sym_complete`` pulses when the 1200th tone
+   after it is accepted. ``extract_en`` is valid from the cycle after
+   ``sym_start`` until the cycle after the next one, and allows the extractor to
+   write that carrier symbol's pilots.
+
+Pilot store (``pilot_extractor`` and ``delay_estimator`` to ``pilot_store``)
+   ``wr_en[s]`` writes SRAM ``s`` at ``wr_addr`` with
+   ``wr_data[j][64q+63:64q]``. ``rd_en[s]`` reads SRAM ``s`` at ``rd_addr``;
+   ``rd_data[s]`` is the capture flop in the SRAM's channel and holds the word
+   two cycles after the request. Reads and writes never overlap in time.
+
+Estimation (``sequencer`` to ``delay_estimator`` and ``power_map``)
+   ``est_start`` pulses with ``est_enable[c][j]``, ``est_window[c][j]``,
+   ``est_clear`` and ``est_shift``, which stay stable until ``est_done``
+   pulses. ``est_busy`` is high from the cycle after ``est_start`` through the
+   ``est_done`` cycle.
+
+Map update (``delay_estimator`` to ``power_map``)
+   ``upd_valid[u]`` pulses with ``upd_addr`` (the pilot index), ``upd_mask[u]``
+   (antennas) and ``upd_power[u]`` (four 16-bit powers). The power map
+   completes the read-modify-write within eight cycles. Two updates of one map
+   are at least 16 cycles apart. ``est_done`` comes after the last write.
+
+Map read (``weighting`` to ``power_map``)
+   ``rd_en[u]`` reads map ``u`` at ``rd_addr``; ``rd_data[u]`` is the SRAM output
+   in the next cycle. ``map_valid[u]`` is the valid bit.
+
+Buffer write side (``eq_buffer`` to ``sequencer``)
+   ``seg_start`` pulses for each ``eq_first`` beat on its way into the buffer,
+   with its tag, ``seg_empty`` and ``seg_ptr`` (the entry that the beat will
+   occupy, or the next one for an empty marker). From the next cycle
+   ``decode_map``, ``decode_enable``, ``decode_vshift``, ``decode_dc`` and
+   ``decode_l4`` (the symbol's ``l`` is 4) hold that segment's snapshot, until
+   the cycle after the next ``seg_start``. ``tail_ptr`` is the next entry to be
+   written; every entry before it is in its SRAM.
+
+Release (``sequencer`` to ``weighting`` and ``eq_buffer``)
+   Entries from ``head_ptr`` up to ``rel_ptr`` are released. ``rd_issue``
+   reads the entry at ``head_ptr`` and advances it; the 12:1 mux register
+   ``rd_entry`` holds it three cycles later with ``rd_valid``. The sequencer
+   presents the oldest segment that the read side has not started
+   (``rd_seg_valid``, ``rd_seg_start``, tag, ``rd_seg_map``, ``rd_seg_invn``,
+   ``rd_seg_erase``). When weighting issues the entry at
+   ``head_ptr == rd_seg_start`` it pulses ``rd_seg_take`` in that cycle, and
+   that element is the first of the segment.
