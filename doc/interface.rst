@@ -3,7 +3,7 @@ Datca-CIM interface
 
 This is what the ports and registers of ``datca_cim`` do, in enough detail to
 verify the block from outside. The arithmetic behind the weights is in
-:doc:`spec`. All ``fft_*``, ``eq_*`` and ``dm_*`` signals are sampled and driven
+the specification (Datca-CIM specification). All ``fft_*``, ``eq_*`` and ``dm_*`` signals are sampled and driven
 on the rising edge of ``clk``; ``s_axi_*`` on the rising edge of ``axi_clk``.
 
 Ports
@@ -40,7 +40,7 @@ port               dir    width  clock     meaning
 ``dm_subframe``    out    4      clk       tag of the element
 ``dm_symbol``      out    4      clk       tag of the element
 ``dm_tone``        out    11     clk       the element's ``eq_tone``
-``s_axi_*``               see below axi_clk  AXI4-Lite, 12-bit address, 32-bit data, no prot
+``s_axi_*``                      axi_clk   AXI4-Lite, 12-bit address, 32-bit data, no prot
 ``scan_en``        in     1                scan shift enable; low in functional mode
 ``scan_in``        in     12               scan chain inputs
 ``scan_out``       out    12               scan chain outputs
@@ -87,7 +87,7 @@ every cycle.
 Elements of non-CRS symbols leave as soon as they pass the pipeline, with
 weight 255 in every layer. Elements of a CRS symbol with a record wait until
 the symbol is estimated or skipped; hit elements then get the weights of
-:doc:`spec`, and the others 255. Elements of a CRS symbol without a record
+the specification (Datca-CIM specification), and the others 255. Elements of a CRS symbol without a record
 leave at once with weight 255 and count in ``ERRORS``.
 
 Ordering rules

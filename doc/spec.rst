@@ -12,7 +12,7 @@ other symbols pass with unity weight.
 The block is one flat level, ``datca_cim``, in ASAP7 at 677.9 ps (1.475 GHz),
 with 36 SRAM macros. One instance serves two 20 MHz carriers, four receive
 antennas, four layers and up to two neighbor cells with two CRS ports each.
-Ports and registers are specified in :doc:`interface`. This document is the
+Ports and registers are specified in the interface specification (Datca-CIM interface). This document is the
 plan: function, arithmetic, units, floorplan and clocking. The Python model in
 ``model/`` implements every rule below bit for bit, and the testbench compares
 the RTL against it.
@@ -448,3 +448,77 @@ Release (``sequencer`` to ``weighting`` and ``eq_buffer``)
    ``rd_seg_erase``). When weighting issues the entry at
    ``head_ptr == rd_seg_start`` it pulses ``rd_seg_take`` in that cycle, and
    that element is the first of the segment.
+
+Floorplan
+---------
+
+The core holds cells and macros together at 63% starting utilization and an
+aspect ratio of 1.6:1 (width to height). The macros are fixed by the plan:
+
+======================  =====  ============  ==========
+macro                   count  size (um)     area (um2)
+======================  =====  ============  ==========
+``fakeram_256x64``      24     16.72 x 42.0  16,854
+``fakeram_256x128``     12     16.72 x 84.0  16,854
+======================  =====  ============  ==========
+
+With about 12,000 um2 of standard cells the core is
+(12,000 + 33,708) / 0.63 = 72,550 um2, or 341 x 213 um. The outline is fixed
+at RTL freeze from the frozen netlist's cell area with the same rule.
+
+Data moves west to east, so the macro fields follow it:
+
+.. code-block:: text
+
+    north:  fft_* (west half)                    eq_* (east half)
+   +-----------------------------------------------------------------+
+   | pilot store      | lanes and  | power | buffer, 6 x 256x128      |
+   | 16 x 256x64      | basis_gen  | map   | (3 facing pairs)         |
+   | 4 columns of 4   |            | 8 x   |--------------------------| east:
+   | (2 facing pairs) |            |256x64 | weighting, output queue  | dm_*
+   |                  |            |       |--------------------------|
+   | extractor        | sequencer  |       | buffer, 6 x 256x128      |
+   +--clk/axi_clk----------------------------------------------------+
+    southwest corner     south: s_axi_* (west half)
+
+Every macro is unrotated (R0, pins on the west edge) or mirrored (MY, pins
+east), and stands in a pair whose pin edges face a channel of at least 12 um,
+where the capture flops of that pair sit. Columns touch the core edge where
+they reach it, because rows shorter than 14 um beside a macro get no tap.
+Scan and reset pins are on the west edge.
+
+Power grid
+----------
+
+M1 and M2 carry the row rails, M5 straps run over the rows and over the
+macros' M4 supply pins, and an M8/M9 mesh carries the block's supply pins.
+Signals stay on M1 to M7. The static drop limit is 2% per rail with 1.0 mW per
+256x64 and 1.8 mW per 256x128 macro at full load, which are estimates.
+
+Clock tree
+----------
+
+The clock pins sit at the southwest corner and the farthest sinks (the
+buffer macros and the ``dm_*`` registers) are about 550 um of wire away. The
+tree is built in two levels. A trunk on M6/M7 with double width and spacing
+runs from the pin to a tap near the center of each macro field, and the tree
+builder works only below the taps. The trunk is delay matched: the near taps
+(pilot store at about 150 um, power map at about 290 um) get padding so that
+every tap arrives with the far one (buffer field, about 380 um and 140 ps)
+within 10 ps.
+
+============================  ============
+budget at SS                  value
+============================  ============
+pin to taps                   about 160 ps
+taps to flops and SRAM pins   about 200 ps
+insertion, ``clk``            at most 380 ps
+insertion, ``axi_clk``        at most 450 ps
+skew in each domain           at most 60 ps, SRAM clock pins included
+hold buffers                  under 7% of cell area
+============================  ============
+
+SRAM clock pins are aimed about 20 ps early against their flops, which
+relaxes the macros' 50 ps input hold without leaving the skew budget.
+``axi_clk`` is delayed at its root to land within 30 ps of the mean ``clk``
+arrival, because configuration and status paths cross between the two.
