@@ -1,0 +1,102 @@
+"""AXI register file: configuration, map clear request and the status read map."""
+
+from .extract import signed
+
+ID_VALUE = 0x4443494D
+ID = 0x000
+PARAM = 0x004
+CONTROL = 0x010
+MAP_CLEAR = 0x014
+ESTIMATED = 0x020
+SKIPPED = 0x024
+ERRORS = 0x028
+EST_CYCLES = 0x02C
+CARRIER_BASE = (0x100, 0x140)
+NEIGHBOR0 = 0x00
+NEIGHBOR1 = 0x04
+DC = 0x08
+WINDOW = 0x0C
+INVN = 0x10
+ERASE = 0x14
+
+# writable bits and reset values of the per-carrier registers
+CARRIER_FIELDS = {
+    NEIGHBOR0: (0x000101FF, 0),
+    NEIGHBOR1: (0x000101FF, 0),
+    DC: (0x7FF, 636),
+    WINDOW: (0xFFFF, 0xFEFE),
+    INVN: (0xFFFFFFFF, 0),
+    ERASE: (0xFF, 0x40),
+}
+CONTROL_MASK = 0x7
+CONTROL_RESET = 2
+COUNTERS = (ESTIMATED, SKIPPED, ERRORS, EST_CYCLES)
+
+
+def readable_mask(address):
+    """Bits of a register that the map defines; other bits are not checked."""
+    if address in (ID, ESTIMATED, SKIPPED, ERRORS, EST_CYCLES):
+        return 0xFFFFFFFF
+    if address == PARAM:
+        return 0xF
+    if address == CONTROL:
+        return CONTROL_MASK
+    if address == MAP_CLEAR:
+        return 1
+    for base in CARRIER_BASE:
+        if address - base in CARRIER_FIELDS:
+            return CARRIER_FIELDS[address - base][0]
+    return 0xFFFFFFFF
+
+
+class Registers:
+    def __init__(self, lanes):
+        self.lanes = lanes
+        self.reset()
+
+    def reset(self):
+        self.control = CONTROL_RESET
+        self.clear_pending = False
+        self.carrier = [{offset: value for offset, (_, value) in CARRIER_FIELDS.items()} for _ in range(2)]
+
+    def write(self, address, value):
+        if address == CONTROL:
+            self.control = value & CONTROL_MASK
+        elif address == MAP_CLEAR:
+            if value & 1:
+                self.clear_pending = True
+        for c, base in enumerate(CARRIER_BASE):
+            offset = address - base
+            if offset in CARRIER_FIELDS:
+                self.carrier[c][offset] = value & CARRIER_FIELDS[offset][0]
+
+    def read(self, address, status):
+        """status maps the counter addresses to their core-domain values."""
+        if address == ID:
+            return ID_VALUE
+        if address == PARAM:
+            return self.lanes & 0xF
+        if address == CONTROL:
+            return self.control
+        if address == MAP_CLEAR:
+            return int(self.clear_pending)
+        if address in COUNTERS:
+            return status[address] & 0xFFFFFFFF
+        for c, base in enumerate(CARRIER_BASE):
+            if address - base in CARRIER_FIELDS:
+                return self.carrier[c][address - base]
+        return 0
+
+    def snapshot(self, c):
+        """What a record keeps of carrier c's configuration at its first tone."""
+        regs = self.carrier[c]
+        neighbors = (regs[NEIGHBOR0], regs[NEIGHBOR1])
+        return {
+            "enable": [bool(n >> 16 & 1) for n in neighbors],
+            "pci": [n & 0x1FF for n in neighbors],
+            "vshift": [(n & 0x1FF) % 6 for n in neighbors],
+            "dc": regs[DC],
+            "window": [signed(regs[WINDOW], 8), signed(regs[WINDOW] >> 8, 8)],
+            "invn": [signed(regs[INVN] >> (8 * y), 8) for y in range(4)],
+            "erase": signed(regs[ERASE], 8),
+        }

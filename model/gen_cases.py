@@ -1,0 +1,269 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases into tests/cases/<name>/ from the block model."""
+
+import cmath
+import math
+import pathlib
+import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+from datca import registers as reg
+from datca.block import Block, est_cycles, MARGIN
+from datca.casefile import FftBeat, EqBeat, Op, write_hex, eq_data
+from datca.casefile import OP_WRITE, OP_READ, OP_CORE_RESET, OP_AXI_RESET, OP_READY, OP_FIGURE, OP_END
+from datca.casefile import READY_HIGH, READY_TOGGLE, READY_STRETCH, READY_RANDOM
+from datca.extract import pack_tone
+from datca.gold import reference
+from datca.tones import is_crs, slot, port_offset, nr_tone, NR_TONES, tag_index
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+LANES = 8
+CARRIER_GAP = 1300
+EQ_DELAY = 3000
+
+
+def neighbor(pci, enable=True):
+    return pci | (int(enable) << 16)
+
+
+def window(d0, d1):
+    return (d0 & 0xFF) | ((d1 & 0xFF) << 8)
+
+
+def invn(values):
+    return sum((v & 0xFF) << (8 * y) for y, v in enumerate(values))
+
+
+class Case:
+    def __init__(self, name, seed, about):
+        self.name = name
+        self.about = about
+        self.rng = random.Random(seed)
+        self.fft = []
+        self.eq = []
+        self.ops = []
+        self.pci = [[None, None], [None, None]]
+        self.channels = {}
+        self.noise = 60
+        self.notes = []
+
+    # operations
+    def op(self, t, code, address=0, data=0, mask=0):
+        self.ops.append(Op(t, code, address, data, mask))
+
+    def write(self, t, address, value):
+        self.op(t, OP_WRITE, address, value)
+
+    def read(self, t, address, mask=None):
+        self.op(t, OP_READ, address, 0, reg.readable_mask(address) if mask is None else mask)
+
+    def configure(self, t, c, neighbors, dc=None, windows=None, invns=None, erase=None):
+        """Carrier c's registers, one write every 16 cycles from t; returns the next free cycle."""
+        base = reg.CARRIER_BASE[c]
+        writes = [(base + reg.NEIGHBOR0, neighbor(*neighbors[0])), (base + reg.NEIGHBOR1, neighbor(*neighbors[1]))]
+        if dc is not None:
+            writes.append((base + reg.DC, dc))
+        if windows is not None:
+            writes.append((base + reg.WINDOW, window(*windows)))
+        if invns is not None:
+            writes.append((base + reg.INVN, invn(invns)))
+        if erase is not None:
+            writes.append((base + reg.ERASE, erase & 0xFF))
+        for address, value in writes:
+            self.write(t, address, value)
+            t += 16
+        for j in range(2):
+            self.pci[c][j] = neighbors[j][0] if neighbors[j][1] else None
+        return t
+
+    # channels and FFT data
+    def paths(self, count=3, spread=(0, 11), scale=2500):
+        paths = []
+        for _ in range(count):
+            delay = self.rng.uniform(*spread)
+            gain = scale * self.rng.uniform(0.3, 1.0) * cmath.exp(1j * self.rng.uniform(0, 2 * math.pi))
+            paths.append((delay, gain))
+        return paths
+
+    def channel(self, c, j, p, a):
+        key = (c, j, p, a)
+        if key not in self.channels:
+            self.channels[key] = self.paths()
+        return self.channels[key]
+
+    def crs_tones(self, c, subframe, symbol):
+        ns, l = slot(subframe, symbol)
+        noise = self.noise
+        tones = [[complex(self.rng.randint(-noise, noise), self.rng.randint(-noise, noise)) for a in range(4)]
+                 for k in range(1200)]
+        for j in range(2):
+            pci = self.pci[c][j]
+            if pci is None:
+                continue
+            r = reference(pci, ns, l)
+            for p in range(2):
+                offset = port_offset(p, l, pci % 6)
+                for a in range(4):
+                    paths = self.channel(c, j, p, a)
+                    for m in range(200):
+                        k = 6 * m + offset
+                        h = sum(g * cmath.exp(-2j * math.pi * k * d / 1200) for d, g in paths)
+                        tones[k][a] += h * complex(*r[m])
+        clip = lambda v: max(-32767, min(32767, int(round(v))))
+        return [pack_tone([(clip(v.real), clip(v.imag)) for v in tone]) for tone in tones]
+
+    def fft_symbol(self, t, c, subframe, symbol, length=1200):
+        """One carrier symbol from cycle t; CRS symbols carry the neighbors' pilots, others zeros."""
+        data = self.crs_tones(c, subframe, symbol) if is_crs(symbol) else [0] * 1200
+        for k in range(length):
+            self.fft.append(FftBeat(t + k, int(k == 0), c, subframe, symbol, data[k]))
+        return t + length
+
+    # equalizer data
+    def element(self, gain=None):
+        layers = [(self.rng.randint(-2048, 2047), self.rng.randint(-2048, 2047)) for _ in range(4)]
+        if gain is None:
+            gain = self.rng.choice([0, 255, self.rng.randint(1, 254), self.rng.randint(40, 90)])
+        return eq_data(layers, gain)
+
+    def subset(self, count, must=()):
+        tones = set(must)
+        while len(tones) < count:
+            tones.add(self.rng.randrange(NR_TONES))
+        return sorted(tones)
+
+    def eq_symbol(self, t, c, subframe, symbol, tones):
+        if not tones:
+            self.eq.append(EqBeat(t, 1, 1, c, subframe, symbol, 0, 0))
+            return t + 1
+        for i, tone in enumerate(tones):
+            self.eq.append(EqBeat(t + i, int(i == 0), 0, c, subframe, symbol, tone, self.element()))
+        return t + len(tones)
+
+    def crs_hit_tones(self, c, symbol, dc=636, count=200):
+        """NR tones that the enabled neighbors' CRS hit in a symbol of carrier c."""
+        l = symbol % 7
+        tones = []
+        for j in range(2):
+            pci = self.pci[c][j]
+            if pci is None:
+                continue
+            for p in range(2):
+                offset = port_offset(p, l, pci % 6)
+                tones += [nr_tone(6 * m + offset, dc) for m in range(200)]
+        tones = sorted(set(tones))
+        return self.rng.sample(tones, min(count, len(tones)))
+
+    # model run and files
+    def run(self, end):
+        self.op(end, OP_END)
+        self.fft.sort(key=lambda beat: beat.cycle)
+        self.eq.sort(key=lambda beat: beat.cycle)
+        self.ops.sort(key=lambda op: op.cycle)
+        block = Block(LANES)
+        self.dm = block.run(self.fft, self.eq, self.ops)
+        self.margins = block.check_margins()
+        for op, value in block.reads:
+            if op.op == OP_READ:
+                op.data = value
+        self.block = block
+        return block
+
+    def save(self):
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        write_hex(folder / "fft.hex", self.fft)
+        write_hex(folder / "eq.hex", self.eq)
+        write_hex(folder / "axi.hex", self.ops)
+        write_hex(folder / "dm.hex", self.dm)
+        status = self.block.status
+        hits = sum(1 for beat in self.dm if any((beat.data >> (32 * y + 24)) & 0xFF != 255 for y in range(4)))
+        lines = [
+            "Generated by model/gen_cases.py",
+            "case %s" % self.name,
+            "about %s" % self.about,
+            "lanes %d" % LANES,
+            "est_cycles %d" % est_cycles(LANES),
+            "fft_beats %d" % len(self.fft),
+            "eq_beats %d" % len(self.eq),
+            "axi_ops %d" % len(self.ops),
+            "dm_beats %d" % len(self.dm),
+            "dm_weighted %d" % hits,
+            "end_cycle %d" % self.ops[-1].cycle,
+            "estimated %d" % status[reg.ESTIMATED],
+            "skipped %d" % status[reg.SKIPPED],
+            "errors %d" % status[reg.ERRORS],
+        ]
+        margin = min((value[0] for value in self.margins.values()), default=None)
+        lines.append("closest_decision_cycles %s" % margin)
+        lines += ["note %s" % note for note in self.notes]
+        (folder / "case.txt").write_text("\n".join(lines) + "\n")
+
+
+def status_reads(case, t):
+    case.read(t, reg.ESTIMATED)
+    case.read(t + 20, reg.SKIPPED)
+    case.read(t + 40, reg.ERRORS)
+    case.read(t + 60, reg.EST_CYCLES, 0xFFFFFC00)
+    case.read(t + 80, reg.MAP_CLEAR)
+    return t + 100
+
+
+def symbol_time(start, period, subframe, symbol):
+    return start + tag_index(subframe, symbol) * period
+
+
+def expect(block, estimated, skipped, errors):
+    found = (block.status[reg.ESTIMATED], block.status[reg.SKIPPED], block.status[reg.ERRORS])
+    if found != (estimated, skipped, errors):
+        raise AssertionError("counters %s, planned %s" % (found, (estimated, skipped, errors)))
+
+
+def workload():
+    case = Case("workload", 1, "sustained traffic, two subframes, both carriers, full CRS symbols")
+    period = 10000
+    start = 1000
+    case.op(0, OP_READY, data=READY_HIGH)
+    t = case.configure(10, 0, [(13, True), (20, True)], invns=(-96, -92, -100, -88))
+    t = case.configure(t, 1, [(7, True), (302, True)], windows=(-1, -3), invns=(-90, -94, -98, -102), erase=0x14)
+
+    for subframe in range(2):
+        for symbol in range(14):
+            t0 = symbol_time(start, period, subframe, symbol)
+            for c in range(2):
+                case.fft_symbol(t0 + c * CARRIER_GAP, c, subframe, symbol)
+            t = t0 + EQ_DELAY
+            for c in range(2):
+                tones = list(range(NR_TONES)) if is_crs(symbol) else case.subset(80)
+                t = case.eq_symbol(t, c, subframe, symbol, tones)
+
+    t = symbol_time(start, period, 1, 13) + 23000
+    case.op(t, OP_FIGURE, reg.EST_CYCLES)
+    t = status_reads(case, t + 20)
+    block = case.run(t + 100)
+    expect(block, 8, 0, 0)
+    return case
+
+
+BUILDERS = [workload]
+
+
+def main(names):
+    total = 0
+    for build in BUILDERS:
+        if names and build.__name__ not in names:
+            continue
+        case = build()
+        case.save()
+        size = sum(f.stat().st_size for f in (CASES / case.name).iterdir())
+        total += size
+        print("%-14s %8d dm beats  %6.2f MB  closest decision %s cycles"
+              % (case.name, len(case.dm), size / 1e6, min(v[0] for v in case.margins.values())))
+    print("total %.2f MB" % (total / 1e6))
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

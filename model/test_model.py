@@ -1,0 +1,170 @@
+import cmath
+import math
+
+from datca.block import Block, ModelError
+from datca.casefile import FftBeat, EqBeat, Op, OP_END, OP_WRITE, eq_data
+from datca.estimate import project, forward, TAPS
+from datca.gold import gold, register_start, reference, crs_c_init
+from datca.powermap import PowerMap
+from datca.tones import lte_index, decode, port_offset, is_later
+from datca.weights import log8, layer_weight
+from tables import WEIGHT
+
+import pytest
+
+
+# Gold sequence, TS 36.211 section 7.2. The standard prints no table of c(n), so these
+# values were worked out from its two recurrences (x1 seeded 1, 0, ..., 0 and x2 from
+# c_init, Nc = 1600) by a separate shift-register calculation, and they agree with the
+# direct iteration in datca.gold.
+GOLD_C0_TO_C23 = {
+    0: "000000100001101000010010",
+    1: "000000101000001100000011",
+    8193: "010001101011101100111011",
+}
+
+# x1 after 1620 steps, bit i holding x1(1620 + i), from the same calculation
+X1_START = 0x0A9A45E4
+
+# c(20) .. c(35) for PCI 101, ns 1, l 0 (c_init 3118283), from the same calculation
+KNOWN_PCI_C20_TO_C35 = "0111000001110101"
+
+
+@pytest.mark.parametrize("c_init", sorted(GOLD_C0_TO_C23))
+def test_gold_against_typed_values(c_init):
+    expected = [int(bit) for bit in GOLD_C0_TO_C23[c_init]]
+    assert gold(c_init, 24) == expected
+
+
+def test_gold_start_of_pilot_zero():
+    c_init = crs_c_init(101, 1, 0)
+    assert c_init == 3118283
+    x1, x2 = register_start(c_init)
+    assert x1 == X1_START
+    direct = gold(c_init, 400, 20)
+    for n in range(400):
+        assert (x1 ^ x2) & 1 == direct[n]
+        x1 = (x1 >> 1) | ((((x1 >> 3) ^ x1) & 1) << 30)
+        x2 = (x2 >> 1) | ((((x2 >> 3) ^ (x2 >> 2) ^ (x2 >> 1) ^ x2) & 1) << 30)
+
+    bits = [int(bit) for bit in KNOWN_PCI_C20_TO_C35]
+    r = reference(101, 1, 0)
+    assert r[:8] == [(1 - 2 * bits[2 * m], 1 - 2 * bits[2 * m + 1]) for m in range(8)]
+    assert gold(c_init, 1, 20) == [bits[0]]
+
+
+def test_tone_map_beside_dc():
+    assert lte_index(36, 636) == 0
+    assert lte_index(635, 636) == 599
+    assert lte_index(636, 636) is None
+    assert lte_index(637, 636) == 600
+    assert lte_index(1236, 636) == 1199
+    assert lte_index(35, 636) is None
+    assert lte_index(1237, 636) is None
+    assert lte_index(640, 640) is None
+
+
+def test_crs_offsets_and_hits():
+    assert [port_offset(p, 0, 2) for p in range(2)] == [2, 5]
+    assert [port_offset(p, 4, 2) for p in range(2)] == [5, 2]
+    # LTE 599 is offset 5, LTE 600 offset 0
+    hit, port, m = decode(635, 636, 0, [True, True], [0, 2])
+    assert (hit, port, m) == ([0, 1], [0, 1], 99)
+    hit, port, m = decode(637, 636, 0, [True, True], [0, 2])
+    assert (hit, port, m) == ([1, 0], [0, 0], 100)
+    assert decode(636, 636, 0, [True, True], [0, 2])[0] == [0, 0]
+    assert decode(637, 636, 0, [False, True], [0, 2])[0] == [0, 0]
+
+
+def single_path(delay, amplitude=6000):
+    pilots = []
+    for m in range(200):
+        h = amplitude * cmath.exp(-2j * math.pi * m * delay / 200)
+        pilots.append((int(round(h.real)), int(round(h.imag))))
+    return pilots
+
+
+def test_basis_keeps_window_and_rejects_outside():
+    d0 = -2
+    inside = []
+    for delay in range(d0, d0 + TAPS):
+        power = project(single_path(delay), d0)
+        inside.append(sum(power) / len(power))
+        taps = forward(single_path(delay), d0)
+        strongest = max(range(TAPS), key=lambda t: taps[t][0] ** 2 + taps[t][1] ** 2)
+        assert strongest == delay - d0
+    # 6000 * 200 / 2 / 256 per tap, then halved on the way back: about 1170, squared over 64
+    expected = (6000 * 100 / 256 / 2) ** 2 / 64
+    assert min(inside) > 0.9 * expected
+    assert max(inside) < 1.1 * expected
+
+    for delay in (d0 - 1, d0 + TAPS):
+        power = project(single_path(delay), d0)
+        assert max(power) < 0.001 * expected
+
+
+def test_averaging_and_valid_bits():
+    powermap = PowerMap()
+    power = [[[100, 200, 300, 400] for m in range(200)] if u in (0, 1) else None for u in range(8)]
+    enables = [[True, False], [False, False]]
+    powermap.update(power, enables, 2, False)
+    assert powermap.valid == [True, True] + [False] * 6
+    assert powermap.words[0][5] == [100, 200, 300, 400]
+
+    power = [[[500, 0, 300, 401] for m in range(200)] if u in (0, 1) else None for u in range(8)]
+    powermap.update(power, enables, 2, False)
+    assert powermap.words[0][5] == [200, 150, 300, 400]
+    assert powermap.mean(0, 5) == 262
+
+    powermap.update(power, enables, 2, True)
+    assert powermap.words[0][5] == [500, 0, 300, 401]
+
+
+def test_weight_rules():
+    assert log8(1) == 0
+    assert log8(3) == 12
+    assert log8(64) == 48
+    assert log8(0x1FFFF) == 8 * 16 + 7
+    # x = 1 sits at L = 0
+    assert layer_weight(64, 1, 0, 64) == WEIGHT[32] == 128
+    assert layer_weight(64, 1, -33, 64) == 255
+    assert layer_weight(64, 1 << 16, 0, 64) == 0
+    assert layer_weight(64, 1 << 7, 0, 64) == WEIGHT[63]
+    assert layer_weight(0, 1000, 0, 64) == 255
+    assert layer_weight(64, 0, 0, 64) == 255
+    assert layer_weight(64, 1, 0, -40) == 0
+
+
+def test_tag_order():
+    assert is_later(1, 0)
+    assert is_later(5, 139)
+    assert not is_later(0, 0)
+    assert not is_later(70, 0)
+
+
+def crs_beats(t, c, subframe, symbol):
+    return [FftBeat(t + k, int(k == 0), c, subframe, symbol, 0) for k in range(1200)]
+
+
+def test_block_holds_crs_elements_until_estimated():
+    fft = crs_beats(400, 0, 0, 0) + crs_beats(1700, 1, 0, 0)
+    data = eq_data([(1, 2), (3, 4), (5, 6), (7, 8)], 64)
+    eq = [EqBeat(3000, 1, 0, 0, 0, 0, 36, data), EqBeat(3001, 0, 0, 0, 0, 0, 40, data),
+          EqBeat(3002, 1, 1, 1, 0, 0, 0, 0), EqBeat(3003, 1, 0, 0, 0, 1, 37, data)]
+    ops = [Op(10, OP_WRITE, 0x100, 1 << 16 | 5), Op(40000, OP_END)]
+    block = Block(8)
+    dm = block.run(fft, eq, ops)
+    block.check_margins()
+    assert [beat.tone for beat in dm] == [36, 40, 37]
+    assert block.events["output"][0] > 2900 + 25640
+    # zero pilots give zero power, so every weight stays unity
+    assert all(beat.data >> 24 & 0xFF == 255 for beat in dm)
+
+
+def test_block_refuses_close_decisions():
+    fft = crs_beats(100, 0, 0, 0) + crs_beats(1400, 1, 0, 0) + crs_beats(2600 + 25640 + 50, 0, 0, 4)
+    ops = [Op(10, OP_WRITE, 0x100, 1 << 16 | 5), Op(60000, OP_END)]
+    block = Block(8)
+    block.run(fft, [], ops)
+    with pytest.raises(ModelError):
+        block.check_margins()
