@@ -1,0 +1,193 @@
+Verification
+============
+
+The top-level testbench, ``tb/datca_cim_tb.sv``, drives ``datca_cim`` through
+its ports only, with the default lane count. It replays one test case, which
+the model writes into ``tests/cases/NAME/``, and compares every element that
+leaves on ``dm_*`` with the model's expected beats. It was written from
+:doc:`spec` and :doc:`interface`, not from the RTL. The same source runs in
+Verilator (two-state) and in the project's four-state simulator, and the last
+line it prints is ``BENCH PASS`` or ``BENCH FAIL``.
+
+Timing of a run
+---------------
+
+``clk`` runs at the period given by ``+period_ns`` (677.9 ps by default).
+``axi_clk`` is ``clk`` divided by two, and every one of its rising edges falls
+on a rising edge of ``clk``. Both reset pins are low from time 0 and are
+released together just after the 16th rising edge of ``clk``, at which
+``axi_clk`` falls. The synchronizers release the core two cycles later, so the
+19th rising edge is the first that can take a transfer. That edge is cycle 0,
+and every cycle number in a case counts ``clk`` rising edges from it. ``axi_clk``
+rises on the even cycles.
+
+A beat or operation with cycle ``n`` is first presented for the edge of cycle
+``n``, never earlier. Inputs change just after a rising edge of their clock.
+
+Case files
+----------
+
+A case is four files of hex lines for ``$readmemh``, one value a line, plus
+``case.txt``, which records what the case is and is read by nobody in
+simulation. A line of all ones ends a file early. Each file may hold up to
+262,144 lines (4,096 for ``axi.hex``).
+
+==========  ======  ===================================================================
+file        digits  fields, from the top bit down
+==========  ======  ===================================================================
+fft.hex     43      cycle (32), ``{0, 0, first, carrier}``, subframe (4), symbol (4), data (128)
+eq.hex      40      cycle (32), ``{0, first, empty, carrier}``, subframe (4), symbol (4),
+                    ``{0, tone}`` (12), data (104)
+axi.hex     28      cycle (32), operation (4), address (12), data (32), mask (32)
+dm.hex      38      ``{0, 0, first, carrier}``, subframe (4), symbol (4), ``{0, tone}`` (12),
+                    data (128)
+==========  ======  ===================================================================
+
+FFT and equalizer beats are offered in file order, each no earlier than its
+cycle, and held until taken. The expected ``dm_*`` beats carry no cycle, since
+only their order is specified. AXI operations run in order, each no earlier
+than its cycle and only after the previous one has finished:
+
+=========  ==================================================================
+operation  action
+=========  ==================================================================
+0          end of the list
+1          write ``data`` to ``address`` with every strobe set
+2          read ``address`` and check that ``(rdata & mask) == (data & mask)``
+3          hold ``rst_n`` low for ``data`` cycles of ``clk``
+4          hold ``axi_rst_n`` low for ``data`` cycles of ``axi_clk``
+5          set the ``dm_ready`` pattern to ``data`` (below)
+6          read ``address`` and print ``FIGURE estimate_cycles`` with its value
+=========  ==================================================================
+
+Operations 3 and 5 start on a ``clk`` edge, the others on an ``axi_clk``
+edge. The status counters are checked by reads at the end of ``axi.hex``.
+
+===========  ===============================================================
+pattern      ``dm_ready`` at cycle ``n``
+===========  ===============================================================
+0            high (also the pattern before any operation 5)
+1            high when ``n`` is even
+2            high when ``n mod 400`` is below 200
+3            bit 0 of a 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1), seeded
+             with 0xACE1 by the operation and stepped once a cycle
+===========  ===============================================================
+
+The AXI handshakes vary from one operation to the next, so that both
+orders and a held response are seen in every case. Writes rotate through
+address and data together, address one ``axi_clk`` cycle before data, and
+data one cycle before address. Every second response (writes and reads
+counted together) is met with its ready low until ``bvalid`` or ``rvalid``
+has been seen at one edge. Otherwise ``s_axi_bready`` and ``s_axi_rready``
+stay high.
+
+Checks
+------
+
+Every failed check prints a line with ``ERROR`` and its cycle, and the run
+ends in ``$error`` and ``BENCH FAIL``. Note that Verilator stops at the
+``$error``, so its log ends with that line instead.
+
+=========================  ================================================================
+rule                       how it is checked
+=========================  ================================================================
+demapper output            every transfer matches the next line of ``dm.hex`` in data,
+                           ``dm_first``, tag and tone; a beat beyond the list, or any left
+                           over at the end, fails
+``dm_*`` hold              while ``dm_valid`` is high and ``dm_ready`` low, nothing on
+                           ``dm_*`` changes at the next edge (not across a core reset)
+``fft_ready``              high at every edge at which ``rst_n`` has been high for the
+                           last three edges
+core reset                 ``fft_ready``, ``eq_ready`` and ``dm_valid`` low at every edge
+                           at which ``rst_n`` was low three and two edges before
+AXI reset                  ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low at
+                           every ``axi_clk`` edge at which ``axi_rst_n`` was low three and
+                           two ``axi_clk`` edges before
+unknown values             no X or Z on ``fft_ready``, ``eq_ready``, ``dm_valid`` or the
+                           AXI ready and valid outputs once their domain has been reset
+                           (only the four-state simulator can see this)
+AXI responses              ``bresp`` and ``rresp`` OKAY; ``bvalid`` and ``rvalid`` only for
+                           an outstanding request, and held with their payload until taken
+AXI reads                  operation 2 compares the masked data
+unity latency              see below
+progress                   the run fails if no transfer, operation step or reset happens
+                           for 200,000 cycles, or if it passes its cycle limit
+=========================  ================================================================
+
+The reset rules allow two edges for the synchronizer to react to a falling
+pin, because the interface gives only the release timing. A pin held low for a
+single cycle therefore requires nothing.
+
+The cycle limit is the latest cycle named in any file, plus two symbol times
+(2 x 105,315 cycles), plus four cycles for every equalizer and demapper beat,
+plus twice the length of every reset pulse. A run that meets every line of its
+files ends 64 cycles after the last expected beat, and a ``dm_valid`` in those
+cycles is an extra beat.
+
+Unity latency
+~~~~~~~~~~~~~
+
+An element of a non-CRS symbol that enters an empty block must leave within
+15 cycles, counted from the edge at which ``eq_*`` takes it to the edge at
+which ``dm_*`` passes it on. The bound is the weighting limit of 10 cycles
+from read issue to the ``dm_data`` register, plus four steps on the write side
+(the input register, the hit decode, the buffer write and the release pointer
+that lets weighting issue the read), plus the transfer edge. It applies when
+every earlier element has already left, the core has been out of reset since,
+and ``dm_ready`` stays high until the element leaves. The worst latency seen
+is printed as ``FIGURE unity_latency_cycles``.
+
+Figures
+-------
+
+=========================  ==============================================================
+figure                     meaning
+=========================  ==============================================================
+``release_cycles``         largest, over CRS tags, of the cycles from the last FFT tone of
+                           the tag to the last ``dm_*`` element with that tag
+``release_gap_cycles``     cycles between the first and last ``dm_*`` element of each CRS
+                           tag with ``dm_ready`` high and ``dm_valid`` low, summed over tags
+``estimate_cycles``        the register read by operation 6
+``unity_latency_cycles``   worst latency of the elements that the latency rule covers
+=========================  ==============================================================
+
+The specification bounds the release at 105,315 cycles and requires no gap in
+a release. Both figures come from the workload run, where ``dm_ready`` stays
+high.
+
+Runs
+----
+
+=============  ===================================================================
+run            what it covers
+=============  ===================================================================
+workload       two subframes of sustained traffic on both carriers with full CRS
+               symbols, the release and estimation figures, and the activity for
+               power
+backpressure   ``dm_ready`` toggling every cycle, held low for 200 cycles at a time,
+               and random
+lag            the equalizer more than one CRS symbol behind the FFT
+resets         each reset alone in mid-traffic, with an access in the first cycle
+               after it ends
+config         configuration writes, an AXI reset between the FFT and equalizer
+               sides of a symbol, map clear, and skipped and mistagged symbols
+sweep          a single path moved across the tap window and just outside it
+axi            register defaults, strobes, unmapped addresses and the handshakes
+=============  ===================================================================
+
+Running by hand
+---------------
+
+From the project's root, the design's files in ``design.json``, the
+simulation models in ``tb/models/`` and the testbench make one build:
+
+.. code-block:: sh
+
+   files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+   verilator --binary --timing -Wno-fatal -j 4 --top-module datca_cim_tb \
+       -Mdir build/bench/verilator $files tb/models/*.sv tb/datca_cim_tb.sv
+   build/bench/verilator/Vdatca_cim_tb +test=workload +period_ns=0.6779
+
+Each run is one ``+test=NAME``. The four-state run takes the same files and
+plusargs, and its command is in ``tools/README.rst``. The sign-off bench runs
+every case listed in ``design.json`` with the kit's SRAM models.

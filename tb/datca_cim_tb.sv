@@ -1,0 +1,784 @@
+// Self-checking top-level testbench: replays one case of tests/cases against datca_cim.
+module datca_cim_tb;
+
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  localparam int FftDepth = 1 << 18;
+  localparam int EqDepth = 1 << 18;
+  localparam int DmDepth = 1 << 18;
+  localparam int AxiDepth = 1 << 12;
+  localparam int Tags = 140;
+
+  // Edge 16 releases both reset pins, so edge 19 is cycle 0 and axi_clk rises on even cycles.
+  localparam longint ReleaseEdge = 16;
+  localparam longint StartEdge = ReleaseEdge + 3;
+
+  localparam longint QuietCycles = 200000;
+  localparam longint SymbolCycles = 105315;
+  localparam longint AxiTimeoutCycles = 512;
+  localparam longint DrainCycles = 64;
+  localparam int MessageLimit = 20;
+
+  // Accepting edge to transfer edge for a unity element entering an empty block:
+  // four input steps (pin register, hit decode, buffer write, release pointer),
+  // at most ten from read issue to the dm_data register, and the transfer edge.
+  localparam longint LatencyBound = 15;
+
+  // ports
+  logic         clk;
+  logic         axi_clk;
+  logic         rst_n = 1'b0;
+  logic         axi_rst_n = 1'b0;
+
+  logic         fft_valid = 1'b0;
+  logic         fft_ready;
+  logic [127:0] fft_data;
+  logic         fft_first;
+  logic         fft_carrier;
+  logic [3:0]   fft_subframe;
+  logic [3:0]   fft_symbol;
+
+  logic         eq_valid = 1'b0;
+  logic         eq_ready;
+  logic [103:0] eq_data;
+  logic         eq_first;
+  logic         eq_empty;
+  logic         eq_carrier;
+  logic [3:0]   eq_subframe;
+  logic [3:0]   eq_symbol;
+  logic [10:0]  eq_tone;
+
+  logic         dm_valid;
+  logic         dm_ready = 1'b1;
+  logic [127:0] dm_data;
+  logic         dm_first;
+  logic         dm_carrier;
+  logic [3:0]   dm_subframe;
+  logic [3:0]   dm_symbol;
+  logic [10:0]  dm_tone;
+
+  logic         s_axi_awvalid = 1'b0;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr;
+  logic         s_axi_wvalid = 1'b0;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready = 1'b1;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid = 1'b0;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready = 1'b1;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+
+  logic         scan_en = 1'b0;
+  logic [11:0]  scan_in = '0;
+  logic [11:0]  scan_out;
+
+  datca_cim dut (.*);
+
+  // clocks
+  real    period_ns = 0.6779;
+  longint clk_edges = 0;
+
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text))
+      period_ns = text.atoreal();
+    clk = 1'b0;
+    axi_clk = 1'b0;
+    forever begin
+      #(period_ns - period_ns / 2.0);
+      clk_edges = clk_edges + 1;
+      axi_clk = clk_edges[0];
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // case files
+  logic [171:0] fft_lines [FftDepth];
+  logic [159:0] eq_lines [EqDepth];
+  logic [151:0] dm_lines [DmDepth];
+  logic [111:0] axi_lines [AxiDepth];
+
+  string  test_name;
+  int     fft_total;
+  int     eq_total;
+  int     dm_total;
+  int     axi_total;
+  longint cycle_limit;
+
+  // run state
+  longint cycle;
+  int     errors = 0;
+  bit     ended = 1'b0;
+  longint last_activity = 0;
+  bit     draining = 1'b0;
+  longint drain_end;
+
+  // reset observation
+  logic [2:0] core_pin_history = 3'b111;
+  logic [2:0] axi_pin_history = 3'b111;
+  bit         core_in_reset;
+  bit         core_running;
+  bit         core_was_running = 1'b0;
+  bit         core_seen_reset = 1'b0;
+  bit         axi_in_reset;
+  bit         axi_seen_reset = 1'b0;
+  int         core_resets = 0;
+
+  // stream positions
+  int         fft_next = 0;
+  int         eq_next = 0;
+  int         dm_next = 0;
+  int         eq_elements = 0;
+  int         dm_elements = 0;
+  logic [7:0] fft_tag = 8'hFF;
+  logic [3:0] eq_segment_symbol = 4'hF;
+  bit         extra_reported = 1'b0;
+
+  // dm hold check
+  bit           dm_holding = 1'b0;
+  logic [148:0] dm_held;
+
+  // latency of unity elements
+  longint accept_cycle [EqDepth];
+  int     accept_ready_lows [EqDepth];
+  int     accept_resets [EqDepth];
+  bit     latency_applies [EqDepth];
+  int     dm_ready_lows = 0;
+  int     latency_checked = 0;
+  longint latency_worst = 0;
+
+  // release of CRS symbols, by tag index 14 * subframe + symbol
+  longint last_fft_cycle [Tags];
+  longint first_dm_cycle [Tags];
+  longint last_dm_cycle [Tags];
+  longint gap_at_first [Tags];
+  longint gap_at_last [Tags];
+  longint gap_cycles = 0;
+
+  // dm_ready pattern
+  int          dm_pattern = 0;
+  logic [15:0] lfsr = 16'hACE1;
+
+  // AXI operations
+  typedef enum int {OpFetch, OpWrite, OpRead, OpCoreReset, OpAxiReset, OpDone} op_state_t;
+
+  op_state_t   op_state = OpFetch;
+  int          op_index = 0;
+  int          op_code;
+  logic [11:0] op_address;
+  logic [31:0] op_data;
+  logic [31:0] op_mask;
+  longint      op_cycle;
+  longint      op_started;
+  int          op_count;
+  int          write_count = 0;
+  int          response_count = 0;
+  int          write_order;
+  bit          slow_ready;
+  bit          aw_done;
+  bit          w_done;
+  bit          ar_done;
+  bit          response_seen;
+  bit          write_waiting = 1'b0;
+  bit          read_waiting = 1'b0;
+  bit          bvalid_holding = 1'b0;
+  logic [1:0]  bresp_held;
+  bit          rvalid_holding = 1'b0;
+  logic [33:0] rvalid_held;
+
+  function automatic bit is_crs(input logic [3:0] symbol);
+    return symbol == 4'd0 || symbol == 4'd4 || symbol == 4'd7 || symbol == 4'd11;
+  endfunction
+
+  function automatic int tag_index(input logic [3:0] subframe, input logic [3:0] symbol);
+    return 14 * int'(subframe) + int'(symbol);
+  endfunction
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    if (errors <= MessageLimit)
+      $display("ERROR cycle %0d: %s", cycle, message);
+    else if (errors == MessageLimit + 1)
+      $display("ERROR cycle %0d: further errors are counted, not printed", cycle);
+  endtask
+
+  // loading
+  task automatic load_file(input string name, output bit found);
+    int fd;
+    fd = $fopen({"tests/cases/", test_name, "/", name}, "r");
+    found = fd != 0;
+    if (found)
+      $fclose(fd);
+    else
+      fail($sformatf("cannot open tests/cases/%s/%s", test_name, name));
+  endtask
+
+  task automatic load_case();
+    bit     found;
+    longint latest;
+    longint reset_cycles;
+
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test=NAME given");
+
+    foreach (fft_lines[i])
+      fft_lines[i] = '1;
+    foreach (eq_lines[i])
+      eq_lines[i] = '1;
+    foreach (dm_lines[i])
+      dm_lines[i] = '1;
+    foreach (axi_lines[i])
+      axi_lines[i] = '1;
+
+    load_file("fft.hex", found);
+    if (found)
+      $readmemh({"tests/cases/", test_name, "/fft.hex"}, fft_lines);
+    load_file("eq.hex", found);
+    if (found)
+      $readmemh({"tests/cases/", test_name, "/eq.hex"}, eq_lines);
+    load_file("dm.hex", found);
+    if (found)
+      $readmemh({"tests/cases/", test_name, "/dm.hex"}, dm_lines);
+    load_file("axi.hex", found);
+    if (found)
+      $readmemh({"tests/cases/", test_name, "/axi.hex"}, axi_lines);
+
+    fft_total = 0;
+    while (fft_total < FftDepth && fft_lines[fft_total] !== '1)
+      fft_total = fft_total + 1;
+    eq_total = 0;
+    while (eq_total < EqDepth && eq_lines[eq_total] !== '1)
+      eq_total = eq_total + 1;
+    dm_total = 0;
+    while (dm_total < DmDepth && dm_lines[dm_total] !== '1)
+      dm_total = dm_total + 1;
+    axi_total = 0;
+    while (axi_total < AxiDepth && axi_lines[axi_total] !== '1)
+      axi_total = axi_total + 1;
+
+    // Limit: the latest cycle in the files, two symbol times, four cycles a beat and twice every reset pulse.
+    latest = 0;
+    reset_cycles = 0;
+    if (fft_total > 0)
+      latest = longint'(fft_lines[fft_total - 1][171:140]);
+    if (eq_total > 0 && longint'(eq_lines[eq_total - 1][159:128]) > latest)
+      latest = longint'(eq_lines[eq_total - 1][159:128]);
+    for (int i = 0; i < axi_total; i++) begin
+      if (longint'(axi_lines[i][111:80]) > latest)
+        latest = longint'(axi_lines[i][111:80]);
+      if (axi_lines[i][79:76] == 4'd3 || axi_lines[i][79:76] == 4'd4)
+        reset_cycles = reset_cycles + 2 * longint'(axi_lines[i][63:32]);
+    end
+    cycle_limit = latest + 2 * SymbolCycles + 4 * (longint'(eq_total) + longint'(dm_total)) + 2 * reset_cycles;
+
+    for (int i = 0; i < Tags; i++) begin
+      last_fft_cycle[i] = -1;
+      first_dm_cycle[i] = -1;
+      last_dm_cycle[i] = -1;
+    end
+
+    $display("case %s: %0d FFT beats, %0d equalizer beats, %0d demapper beats, %0d AXI operations, limit cycle %0d",
+             test_name, fft_total, eq_total, dm_total, axi_total, cycle_limit);
+  endtask
+
+  initial begin
+    load_case();
+  end
+
+  // reset pins as the synchronizers see them
+  task automatic observe_core_reset();
+    core_in_reset = !core_pin_history[2] && !core_pin_history[1];
+    core_running = core_pin_history[1] && core_pin_history[0] && rst_n;
+    core_pin_history = {core_pin_history[1:0], rst_n};
+    if (core_in_reset)
+      core_seen_reset = 1'b1;
+
+    // Whatever the block held when the reset came is gone, so later elements count afresh.
+    if (core_running && !core_was_running)
+      dm_elements = eq_elements;
+    core_was_running = core_running;
+  endtask
+
+  task automatic observe_axi_reset();
+    axi_in_reset = !axi_pin_history[2] && !axi_pin_history[1];
+    axi_pin_history = {axi_pin_history[1:0], axi_rst_n};
+    if (axi_in_reset)
+      axi_seen_reset = 1'b1;
+  endtask
+
+  // control outputs of the core
+  task automatic check_core_outputs();
+    if (core_in_reset) begin
+      if (fft_ready !== 1'b0)
+        fail("fft_ready is not low during a core reset");
+      if (eq_ready !== 1'b0)
+        fail("eq_ready is not low during a core reset");
+      if (dm_valid !== 1'b0)
+        fail("dm_valid is not low during a core reset");
+    end
+
+    if (core_running && fft_ready !== 1'b1)
+      fail("fft_ready is not high out of reset");
+
+    if (core_seen_reset && $isunknown({fft_ready, eq_ready, dm_valid}))
+      fail($sformatf("unknown control output: fft_ready %b eq_ready %b dm_valid %b", fft_ready, eq_ready, dm_valid));
+  endtask
+
+  // AXI handshake rules, at axi_clk edges
+  task automatic check_axi_outputs();
+    if (axi_in_reset && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
+      fail("an AXI ready is not low during an AXI reset");
+
+    if (axi_seen_reset && $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
+      fail("unknown AXI control output");
+
+    if (bvalid_holding && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== bresp_held))
+      fail("s_axi_bvalid or s_axi_bresp changed before s_axi_bready");
+    if (rvalid_holding && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== rvalid_held))
+      fail("s_axi_rvalid, s_axi_rresp or s_axi_rdata changed before s_axi_rready");
+
+    if (s_axi_bvalid === 1'b1 && !write_waiting)
+      fail("s_axi_bvalid without a write to answer");
+    if (s_axi_rvalid === 1'b1 && !read_waiting)
+      fail("s_axi_rvalid without a read to answer");
+
+    if (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1 && s_axi_bresp !== 2'b00)
+      fail($sformatf("write response %b, not OKAY", s_axi_bresp));
+    if (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1 && s_axi_rresp !== 2'b00)
+      fail($sformatf("read response %b, not OKAY", s_axi_rresp));
+
+    bvalid_holding = s_axi_bvalid === 1'b1 && s_axi_bready !== 1'b1;
+    bresp_held = s_axi_bresp;
+    rvalid_holding = s_axi_rvalid === 1'b1 && s_axi_rready !== 1'b1;
+    rvalid_held = {s_axi_rresp, s_axi_rdata};
+  endtask
+
+  // FFT stream
+  task automatic drive_fft();
+    logic [171:0] line;
+    int           tag;
+
+    if (fft_valid === 1'b1 && fft_ready === 1'b1) begin
+      line = fft_lines[fft_next];
+      if (line[137])
+        fft_tag = {line[135:132], line[131:128]};
+      tag = tag_index(fft_tag[7:4], fft_tag[3:0]);
+      if (tag < Tags && is_crs(fft_tag[3:0]))
+        last_fft_cycle[tag] = cycle;
+      fft_next = fft_next + 1;
+      last_activity = cycle;
+    end
+
+    if (fft_next < fft_total && longint'(fft_lines[fft_next][171:140]) <= cycle + 1) begin
+      line = fft_lines[fft_next];
+      fft_valid <= 1'b1;
+      fft_first <= line[137];
+      fft_carrier <= line[136];
+      fft_subframe <= line[135:132];
+      fft_symbol <= line[131:128];
+      fft_data <= line[127:0];
+    end else begin
+      fft_valid <= 1'b0;
+      fft_first <= 1'bx;
+      fft_carrier <= 1'bx;
+      fft_subframe <= 'x;
+      fft_symbol <= 'x;
+      fft_data <= 'x;
+    end
+  endtask
+
+  // equalizer stream
+  task automatic drive_eq();
+    logic [159:0] line;
+
+    if (eq_valid === 1'b1 && eq_ready === 1'b1) begin
+      line = eq_lines[eq_next];
+      if (line[126])
+        eq_segment_symbol = line[119:116];
+      if (!(line[126] && line[125])) begin
+        accept_cycle[eq_elements] = cycle;
+        accept_ready_lows[eq_elements] = dm_ready_lows;
+        accept_resets[eq_elements] = core_resets;
+        latency_applies[eq_elements] = core_running && dm_elements == eq_elements && !is_crs(eq_segment_symbol);
+        eq_elements = eq_elements + 1;
+      end
+      eq_next = eq_next + 1;
+      last_activity = cycle;
+    end
+
+    if (eq_next < eq_total && longint'(eq_lines[eq_next][159:128]) <= cycle + 1) begin
+      line = eq_lines[eq_next];
+      eq_valid <= 1'b1;
+      eq_first <= line[126];
+      eq_empty <= line[125];
+      eq_carrier <= line[124];
+      eq_subframe <= line[123:120];
+      eq_symbol <= line[119:116];
+      eq_tone <= line[114:104];
+      eq_data <= line[103:0];
+    end else begin
+      eq_valid <= 1'b0;
+      eq_first <= 1'bx;
+      eq_empty <= 1'bx;
+      eq_carrier <= 1'bx;
+      eq_subframe <= 'x;
+      eq_symbol <= 'x;
+      eq_tone <= 'x;
+      eq_data <= 'x;
+    end
+  endtask
+
+  // demapper stream
+  task automatic check_dm();
+    logic [151:0] line;
+    logic [148:0] seen;
+    int           tag;
+    longint       latency;
+
+    seen = {dm_first, dm_carrier, dm_subframe, dm_symbol, dm_tone, dm_data};
+
+    // A core reset may drop a held beat, so the hold rule waits until the pin has been high for three edges.
+    if (dm_holding && core_pin_history == 3'b111 && (dm_valid !== 1'b1 || seen !== dm_held))
+      fail("dm_* changed while dm_valid was high and dm_ready low");
+
+    if (dm_valid === 1'b1 && dm_next >= dm_total && !extra_reported) begin
+      fail($sformatf("extra demapper beat: carrier %0d subframe %0d symbol %0d tone %0d",
+                     dm_carrier, dm_subframe, dm_symbol, dm_tone));
+      extra_reported = 1'b1;
+    end
+
+    if (dm_valid === 1'b1 && dm_ready === 1'b1 && dm_next < dm_total) begin
+      line = dm_lines[dm_next];
+      if (seen !== {line[149:140], line[138:0]}) begin
+        fail($sformatf("demapper beat %0d: expected first %b carrier %0d subframe %0d symbol %0d tone %0d data %h",
+                       dm_next, line[149], line[148], line[147:144], line[143:140], line[138:128], line[127:0]));
+        fail($sformatf("demapper beat %0d:      got first %b carrier %0d subframe %0d symbol %0d tone %0d data %h",
+                       dm_next, dm_first, dm_carrier, dm_subframe, dm_symbol, dm_tone, dm_data));
+      end
+      dm_next = dm_next + 1;
+      last_activity = cycle;
+
+      if (dm_elements < eq_elements) begin
+        latency = cycle - accept_cycle[dm_elements];
+        if (latency_applies[dm_elements] && accept_ready_lows[dm_elements] == dm_ready_lows
+            && accept_resets[dm_elements] == core_resets) begin
+          latency_checked = latency_checked + 1;
+          if (latency > latency_worst)
+            latency_worst = latency;
+          if (latency > LatencyBound)
+            fail($sformatf("unity element %0d took %0d cycles through an empty block, bound %0d",
+                           dm_elements, latency, LatencyBound));
+        end
+      end
+      dm_elements = dm_elements + 1;
+
+      tag = tag_index(dm_subframe, dm_symbol);
+      if (tag < Tags && is_crs(dm_symbol)) begin
+        if (first_dm_cycle[tag] < 0) begin
+          first_dm_cycle[tag] = cycle;
+          gap_at_first[tag] = gap_cycles;
+        end
+        last_dm_cycle[tag] = cycle;
+        gap_at_last[tag] = gap_cycles;
+      end
+    end
+
+    if (dm_ready === 1'b1 && dm_valid === 1'b0)
+      gap_cycles = gap_cycles + 1;
+    if (dm_ready !== 1'b1)
+      dm_ready_lows = dm_ready_lows + 1;
+
+    dm_holding = dm_valid === 1'b1 && dm_ready !== 1'b1;
+    dm_held = seen;
+  endtask
+
+  // dm_ready for the next edge
+  task automatic drive_dm_ready();
+    longint next_cycle;
+    next_cycle = cycle + 1;
+    case (dm_pattern)
+      1: dm_ready <= next_cycle % 2 == 0;
+      2: dm_ready <= next_cycle % 400 < 200;
+      3: begin
+        lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+        dm_ready <= lfsr[0];
+      end
+      default: dm_ready <= 1'b1;
+    endcase
+  endtask
+
+  // AXI operations
+  task automatic finish_op();
+    op_index = op_index + 1;
+    op_state = OpFetch;
+    last_activity = cycle;
+  endtask
+
+  task automatic start_write();
+    write_order = write_count % 3;
+    write_count = write_count + 1;
+    slow_ready = response_count % 2 == 1;
+    response_count = response_count + 1;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    response_seen = 1'b0;
+    s_axi_awaddr <= op_address;
+    s_axi_wdata <= op_data;
+    s_axi_wstrb <= 4'hF;
+    s_axi_awvalid <= write_order != 2;
+    s_axi_wvalid <= write_order != 1;
+    s_axi_bready <= !slow_ready;
+    op_state = OpWrite;
+  endtask
+
+  task automatic start_read();
+    slow_ready = response_count % 2 == 1;
+    response_count = response_count + 1;
+    ar_done = 1'b0;
+    response_seen = 1'b0;
+    s_axi_araddr <= op_address;
+    s_axi_arvalid <= 1'b1;
+    s_axi_rready <= !slow_ready;
+    op_state = OpRead;
+  endtask
+
+  task automatic fetch_op(input bit axi_edge);
+    logic [111:0] line;
+
+    if (op_index >= axi_total) begin
+      op_state = OpDone;
+      return;
+    end
+
+    line = axi_lines[op_index];
+    op_cycle = longint'(line[111:80]);
+    op_code = int'(line[79:76]);
+    op_address = line[75:64];
+    op_data = line[63:32];
+    op_mask = line[31:0];
+    op_started = cycle;
+
+    case (op_code)
+      0: op_state = OpDone;
+      3: if (op_cycle <= cycle + 1) begin
+        rst_n <= 1'b0;
+        core_resets = core_resets + 1;
+        op_count = op_data == 0 ? 1 : int'(op_data);
+        op_state = OpCoreReset;
+        last_activity = cycle;
+      end
+      5: if (op_cycle <= cycle + 1) begin
+        dm_pattern = int'(op_data);
+        lfsr = 16'hACE1;
+        if (op_data > 3)
+          fail($sformatf("unknown dm_ready pattern %0d", op_data));
+        finish_op();
+      end
+      1, 2, 4, 6: if (axi_edge && op_cycle <= cycle + 2) begin
+        last_activity = cycle;
+        if (op_code == 1) begin
+          start_write();
+        end else if (op_code == 4) begin
+          axi_rst_n <= 1'b0;
+          op_count = op_data == 0 ? 1 : int'(op_data);
+          op_state = OpAxiReset;
+        end else begin
+          start_read();
+        end
+      end
+      default: begin
+        fail($sformatf("unknown AXI operation %0d in line %0d", op_code, op_index));
+        finish_op();
+      end
+    endcase
+  endtask
+
+  task automatic step_write();
+    if (s_axi_bvalid === 1'b1 && write_waiting) begin
+      if (s_axi_bready === 1'b1) begin
+        write_waiting = 1'b0;
+        s_axi_bready <= 1'b1;
+        finish_op();
+        return;
+      end
+      response_seen = 1'b1;
+    end
+
+    if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1)
+      aw_done = 1'b1;
+    if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1)
+      w_done = 1'b1;
+    if (aw_done && w_done)
+      write_waiting = 1'b1;
+
+    s_axi_awvalid <= !aw_done && (write_order != 2 || w_done);
+    s_axi_wvalid <= !w_done && (write_order != 1 || aw_done);
+    if (response_seen)
+      s_axi_bready <= 1'b1;
+  endtask
+
+  task automatic step_read();
+    if (s_axi_rvalid === 1'b1 && read_waiting) begin
+      if (s_axi_rready === 1'b1) begin
+        read_waiting = 1'b0;
+        s_axi_rready <= 1'b1;
+        if (op_code == 6)
+          $display("FIGURE estimate_cycles %0d", s_axi_rdata);
+        else if ((s_axi_rdata & op_mask) !== (op_data & op_mask))
+          fail($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h under mask 0x%08h",
+                         op_address, s_axi_rdata, op_data, op_mask));
+        finish_op();
+        return;
+      end
+      response_seen = 1'b1;
+    end
+
+    if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) begin
+      ar_done = 1'b1;
+      read_waiting = 1'b1;
+    end
+
+    s_axi_arvalid <= !ar_done;
+    if (response_seen)
+      s_axi_rready <= 1'b1;
+  endtask
+
+  task automatic run_ops(input bit axi_edge);
+    case (op_state)
+      OpWrite: if (axi_edge) step_write();
+      OpRead: if (axi_edge) step_read();
+      OpCoreReset: begin
+        op_count = op_count - 1;
+        if (op_count <= 0) begin
+          rst_n <= 1'b1;
+          finish_op();
+        end
+      end
+      OpAxiReset: if (axi_edge) begin
+        op_count = op_count - 1;
+        if (op_count <= 0) begin
+          axi_rst_n <= 1'b1;
+          finish_op();
+        end
+      end
+      default: ;
+    endcase
+
+    if ((op_state == OpWrite || op_state == OpRead) && cycle - op_started > AxiTimeoutCycles) begin
+      fail($sformatf("AXI operation %0d at 0x%03h got no response", op_index, op_address));
+      end_run();
+    end
+
+    if (op_state == OpFetch)
+      fetch_op(axi_edge);
+  endtask
+
+  // end of the run
+  task automatic end_run();
+    longint release_worst;
+    longint release_gaps;
+    int     released;
+
+    if (ended)
+      return;
+    ended = 1'b1;
+
+    if (dm_next < dm_total)
+      fail($sformatf("%0d demapper beats missing, first expected beat %0d", dm_total - dm_next, dm_next));
+    if (fft_next < fft_total)
+      fail($sformatf("%0d FFT beats not taken", fft_total - fft_next));
+    if (eq_next < eq_total)
+      fail($sformatf("%0d equalizer beats not taken", eq_total - eq_next));
+    if (op_state != OpDone)
+      fail($sformatf("AXI operations stopped at line %0d", op_index));
+
+    release_worst = 0;
+    release_gaps = 0;
+    released = 0;
+    for (int i = 0; i < Tags; i++) begin
+      if (last_dm_cycle[i] >= 0 && last_fft_cycle[i] >= 0 && last_dm_cycle[i] > last_fft_cycle[i]) begin
+        released = released + 1;
+        if (last_dm_cycle[i] - last_fft_cycle[i] > release_worst)
+          release_worst = last_dm_cycle[i] - last_fft_cycle[i];
+        release_gaps = release_gaps + gap_at_last[i] - gap_at_first[i];
+      end
+    end
+
+    $display("FFT beats %0d of %0d, equalizer beats %0d of %0d, demapper beats %0d of %0d, AXI operations %0d of %0d, cycles %0d",
+             fft_next, fft_total, eq_next, eq_total, dm_next, dm_total, op_index, axi_total, cycle);
+    if (released > 0) begin
+      $display("FIGURE release_cycles %0d", release_worst);
+      $display("FIGURE release_gap_cycles %0d", release_gaps);
+    end
+    if (latency_checked > 0)
+      $display("FIGURE unity_latency_cycles %0d", latency_worst);
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("%0d checks failed", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic watch();
+    if (!draining && op_state == OpDone && fft_next == fft_total && eq_next == eq_total && dm_next >= dm_total) begin
+      draining = 1'b1;
+      drain_end = cycle + DrainCycles;
+    end
+    if (draining && cycle >= drain_end)
+      end_run();
+
+    if (cycle - last_activity >= QuietCycles) begin
+      fail($sformatf("nothing happened for %0d cycles", QuietCycles));
+      end_run();
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("the case ran past its limit of %0d cycles", cycle_limit));
+      end_run();
+    end
+  endtask
+
+  // every clk edge
+  always @(posedge clk) begin
+    bit axi_edge;
+
+    cycle = clk_edges - StartEdge;
+    axi_edge = clk_edges[0];
+
+    observe_core_reset();
+    if (axi_edge)
+      observe_axi_reset();
+
+    check_core_outputs();
+    if (axi_edge)
+      check_axi_outputs();
+
+    if (clk_edges == ReleaseEdge) begin
+      rst_n <= 1'b1;
+      axi_rst_n <= 1'b1;
+    end
+
+    check_dm();
+
+    if (cycle >= -2) begin
+      drive_fft();
+      drive_eq();
+      run_ops(axi_edge);
+      drive_dm_ready();
+      watch();
+    end
+  end
+
+endmodule
