@@ -34,25 +34,22 @@ module pilot_extractor (
 
   // Halved sums and differences of one antenna, {-(yI - yQ), -(yI + yQ), yI - yQ, yI + yQ} >>> 1.
   // Every LS estimate of r = +-1 +-j is one of these four, so the neighbors share them.
+  // Only yI = yQ = -32768 overflows, in -(yI + yQ), and it wraps to -32768.
   function automatic logic [63:0] halves(input logic [31:0] tone);
-    logic signed [17:0] y_real;
-    logic signed [17:0] y_imag;
-    logic signed [17:0] negative_sum;
+    logic signed [16:0] y_real;
+    logic signed [16:0] y_imag;
     logic [15:0]        sum;
     logic [15:0]        difference;
+    logic [15:0]        negative_sum;
     logic [15:0]        negative_difference;
 
-    y_real              = 18'(signed'(tone[15:0]));
-    y_imag              = 18'(signed'(tone[31:16]));
+    y_real              = 17'(signed'(tone[15:0]));
+    y_imag              = 17'(signed'(tone[31:16]));
     sum                 = 16'((y_real + y_imag) >>> 1);
     difference          = 16'((y_real - y_imag) >>> 1);
+    negative_sum        = 16'((-y_real - y_imag) >>> 1);
     negative_difference = 16'((y_imag - y_real) >>> 1);
-    negative_sum        = (-y_real - y_imag) >>> 1;
-
-    // Only yI = yQ = -32768 reaches +32768, one past the 16-bit range.
-    if (negative_sum > 18'sd32767)
-      negative_sum = 18'sd32767;
-    return {negative_difference, negative_sum[15:0], difference, sum};
+    return {negative_difference, negative_sum, difference, sum};
   endfunction
 
   // pin registers

@@ -139,10 +139,6 @@ module pilot_extractor_tb;
     r_imag = c_imag ? -1 : 1;
     h_real = (r_real * y_real + r_imag * y_imag) >>> 1;
     h_imag = (r_real * y_imag - r_imag * y_real) >>> 1;
-    if (h_real > 32767)
-      h_real = 32767;
-    if (h_imag > 32767)
-      h_imag = 32767;
     return {h_imag[15:0], h_real[15:0]};
   endfunction
 
