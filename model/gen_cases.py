@@ -248,7 +248,250 @@ def workload():
     return case
 
 
-BUILDERS = [workload]
+def standard_config(case, t):
+    t = case.configure(t, 0, [(6, True), (101, True)], invns=(-100, -96, -92, -104), erase=0x18)
+    return case.configure(t, 1, [(61, True), (2, True)], invns=(-98, -94, -90, -102), erase=0x20)
+
+
+def subframe_traffic(case, start, period, subframe, symbols, crs_count=300, other_count=40, eq_delay=EQ_DELAY,
+                     short=16):
+    """FFT and equalizer sides of the given symbols; non-CRS FFT symbols are cut to a few zero tones."""
+    for symbol in symbols:
+        t0 = symbol_time(start, period, subframe, symbol)
+        for c in range(2):
+            case.fft_symbol(t0 + c * CARRIER_GAP, c, subframe, symbol, 1200 if is_crs(symbol) else short)
+        t = t0 + eq_delay
+        for c in range(2):
+            if is_crs(symbol):
+                tones = case.subset(crs_count, case.crs_hit_tones(c, symbol, count=crs_count // 2))
+            else:
+                tones = case.subset(other_count)
+            t = case.eq_symbol(t, c, subframe, symbol, tones)
+
+
+def backpressure():
+    case = Case("backpressure", 2, "dm_ready toggling every cycle, then low for 200 of every 400 cycles")
+    period = 10000
+    start = 1000
+    case.op(0, OP_READY, data=READY_TOGGLE)
+    standard_config(case, 10)
+    subframe_traffic(case, start, period, 0, range(14), crs_count=400, other_count=60)
+    case.op(symbol_time(start, period, 0, 5) + 5000, OP_READY, data=READY_STRETCH)
+    t = status_reads(case, symbol_time(start, period, 0, 13) + 23000)
+    block = case.run(t + 100)
+    expect(block, 4, 0, 0)
+    return case
+
+
+def lag():
+    case = Case("lag", 3, "equalizer 45,000 cycles behind the FFT, empty markers for silent symbols")
+    period = 10000
+    start = 1000
+    case.op(0, OP_READY, data=READY_HIGH)
+    standard_config(case, 10)
+    silent = {(0, 2, 0), (0, 2, 1), (0, 9, 0), (0, 9, 1), (0, 7, 1), (1, 1, 0)}
+    for subframe, symbols in ((0, range(14)), (1, range(3))):
+        for symbol in symbols:
+            t0 = symbol_time(start, period, subframe, symbol)
+            for c in range(2):
+                case.fft_symbol(t0 + c * CARRIER_GAP, c, subframe, symbol, 1200 if is_crs(symbol) else 16)
+            t = t0 + 45000
+            for c in range(2):
+                if (subframe, symbol, c) in silent:
+                    tones = []
+                elif is_crs(symbol):
+                    tones = case.subset(300, case.crs_hit_tones(c, symbol, count=150))
+                else:
+                    tones = case.subset(40)
+                t = case.eq_symbol(t, c, subframe, symbol, tones)
+    case.notes.append("symbols 7 and 14 are skipped, because the estimation before each waits for the equalizer")
+    t = status_reads(case, symbol_time(start, period, 1, 2) + 50000)
+    block = case.run(t + 100)
+    expect(block, 3, 2, 0)
+    return case
+
+
+def resets():
+    case = Case("resets", 4, "core reset inside carrier 0 of a CRS symbol and before a first tone, AXI reset")
+    period = 10000
+    start = 1000
+    case.op(0, OP_READY, data=READY_HIGH)
+    standard_config(case, 10)
+    for symbol in range(14):
+        t0 = symbol_time(start, period, 0, symbol)
+        for c in range(2):
+            case.fft_symbol(t0 + c * CARRIER_GAP, c, 0, symbol, 1200 if is_crs(symbol) else 16)
+        t = t0 + EQ_DELAY
+        for c in range(2):
+            if symbol == 4 and c == 0:
+                tones = []
+            elif is_crs(symbol):
+                tones = case.subset(300, case.crs_hit_tones(c, symbol, count=150))
+            else:
+                tones = case.subset(40)
+            t = case.eq_symbol(t, c, 0, symbol, tones)
+
+    # The first reset cuts carrier 0 of symbol 4, so symbol 4 opens on carrier 1 and is
+    # skipped at symbol 5. Its carrier 0 sends an empty marker, because no snapshot exists.
+    t = symbol_time(start, period, 0, 4) + 600
+    case.op(t, OP_CORE_RESET, data=20)
+    case.read(t + 300, reg.ESTIMATED)
+
+    # The second reset ends while the first tone of symbol 7 is offered.
+    t = symbol_time(start, period, 0, 7) - 10
+    case.op(t, OP_CORE_RESET, data=20)
+    case.read(t + 400, reg.SKIPPED)
+
+    t = symbol_time(start, period, 0, 9) + 5000
+    case.op(t, OP_AXI_RESET, data=8)
+    case.read(t, reg.CARRIER_BASE[0] + reg.NEIGHBOR0)
+    t += 40
+    for c in range(2):
+        for offset in sorted(reg.CARRIER_FIELDS):
+            case.read(t, reg.CARRIER_BASE[c] + offset)
+            t += 16
+    case.read(t, reg.CONTROL)
+    standard_config(case, t + 16)
+    case.notes.append("resets at cycles 40600 (20 cycles), 70990 (20 cycles); AXI reset at 96000 (8 AXI cycles)")
+    t = status_reads(case, symbol_time(start, period, 0, 13) + 23000)
+    block = case.run(t + 100)
+    expect(block, 2, 0, 0)
+    return case
+
+
+def config():
+    case = Case("config", 5, "writes between FFT and equalizer sides, map clear, skipped and mistagged symbols")
+    period = 10000
+    start = 1000
+    case.op(0, OP_READY, data=READY_HIGH)
+    t = case.configure(10, 0, [(6, True), (2, True)], invns=(-100, -96, -92, -104), erase=0x18)
+    case.configure(t, 1, [(12, True), (8, True)], dc=640, windows=(0, -4), invns=(-98, -94, -90, -102))
+    plan = [(0, 0), (0, 1), (0, 4), (0, 5), (0, 7), (0, 11), (0, 12), (1, 0), (1, 1)]
+    times = {}
+    for subframe, symbol in plan:
+        t0 = symbol_time(start, period, subframe, symbol)
+        if (subframe, symbol) == (0, 11):
+            t0 = symbol_time(start, period, 0, 7) + 6000
+        times[(subframe, symbol)] = t0
+        for c in range(2):
+            case.fft_symbol(t0 + c * CARRIER_GAP, c, subframe, symbol, 1200 if is_crs(symbol) else 16)
+
+    for subframe, symbol in plan:
+        t = times[(subframe, symbol)] + (EQ_DELAY if (subframe, symbol) != (0, 0) else 6000)
+        if (subframe, symbol) == (0, 11):
+            t = times[(0, 7)] + 9000
+        for c in range(2):
+            dc = 640 if c == 1 else 636
+            must = [dc - 1, dc, dc + 1] if is_crs(symbol) else []
+            if is_crs(symbol):
+                tones = case.subset(260, must + case.crs_hit_tones(c, symbol, dc, 120))
+            else:
+                tones = case.subset(40)
+            t = case.eq_symbol(t, c, subframe, symbol, tones)
+        if (subframe, symbol) == (0, 1):
+            # mistagged: subframe 9 symbol 11 is earlier than every held tag, so it passes nothing
+            case.eq_symbol(t + 100, 1, 9, 11, case.subset(30))
+
+    # PCI write and AXI reset between the FFT and equalizer sides of symbol 0
+    t = times[(0, 0)] + 3000
+    case.write(t, reg.CARRIER_BASE[0] + reg.NEIGHBOR0, neighbor(33))
+    case.op(t + 200, OP_AXI_RESET, data=8)
+    case.read(t + 240, reg.CARRIER_BASE[0] + reg.NEIGHBOR0)
+    t = case.configure(t + 300, 0, [(6, True), (2, True)], invns=(-100, -96, -92, -104), erase=0x18)
+    case.configure(t, 1, [(12, True), (8, True)], dc=640, windows=(0, -4), invns=(-98, -94, -90, -102))
+
+    # map clear between symbols 0 and 4, taken by symbol 4
+    t = times[(0, 1)] + 5000
+    case.write(t, reg.MAP_CLEAR, 1)
+    case.read(t + 40, reg.MAP_CLEAR)
+    # map clear while symbol 4 is estimated, taken by symbol 7, not by symbol 4
+    t = times[(0, 5)] + 5000
+    case.write(t, reg.MAP_CLEAR, 1)
+    case.read(t + 40, reg.MAP_CLEAR)
+    case.read(times[(0, 7)] + 500, reg.MAP_CLEAR)
+    case.write(times[(0, 7)] + 4000, reg.CONTROL, 0)
+
+    case.notes.append("symbol 11 of subframe 0 starts 6000 cycles after symbol 7 and is skipped")
+    case.notes.append("carrier 1 has its DC at NR tone 640")
+    t = status_reads(case, times[(1, 1)] + 23000)
+    block = case.run(t + 100)
+    expect(block, 4, 1, 1)
+    return case
+
+
+def sweep():
+    case = Case("sweep", 6, "single paths at each delay bin of the window and one bin either side")
+    period = 10000
+    start = 1000
+    case.noise = 0
+    case.op(0, OP_READY, data=READY_HIGH)
+    case.write(10, reg.CONTROL, 0)
+    t = case.configure(30, 0, [(0, True), (1, True)], invns=(-100, -100, -100, -100))
+    case.configure(t, 1, [(101, True), (302, True)], windows=(0, 5), invns=(-100, -100, -100, -100))
+
+    windows = [[-2, -2], [0, 5]]
+    for symbol in (0, 4, 7):
+        offset = {0: 0, 4: 1, 7: 2}[symbol]
+        for n in range(32):
+            c, j, p, a = n >> 4, (n >> 3) & 1, (n >> 2) & 1, n & 3
+            bin_index = (n * 5 + offset * 7) % 18
+            delay = windows[c][j] - 1 + bin_index
+            phase = cmath.exp(1j * 0.7 * n)
+            case.channels[(c, j, p, a)] = [(delay, 5000 * phase)]
+        t0 = symbol_time(start, period, 0, symbol)
+        for c in range(2):
+            case.fft_symbol(t0 + c * CARRIER_GAP, c, 0, symbol)
+        t = t0 + EQ_DELAY
+        for c in range(2):
+            tones = sorted(case.crs_hit_tones(c, symbol, count=400))
+            t = case.eq_symbol(t, c, 0, symbol, tones)
+        case.channels = {}
+    case.eq_symbol(symbol_time(start, period, 0, 8) + EQ_DELAY, 0, 0, 8, [])
+    case.notes.append("bin of combination n in symbol s: window start - 1 + (5n + 7s') mod 18, s' = 0, 1, 2")
+    case.notes.append("known PCI 101 on carrier 1 neighbor 0, symbol 7 of subframe 0 (ns 1, l 0)")
+    t = status_reads(case, symbol_time(start, period, 0, 8) + 23000)
+    block = case.run(t + 100)
+    expect(block, 3, 0, 0)
+    return case
+
+
+def axi():
+    case = Case("axi", 7, "register defaults, write and read back, read-only and unmapped addresses")
+    addresses = [reg.ID, reg.PARAM, reg.CONTROL, reg.MAP_CLEAR] + list(reg.COUNTERS)
+    addresses += [base + offset for base in reg.CARRIER_BASE for offset in sorted(reg.CARRIER_FIELDS)]
+    unmapped = [0x008, 0x018, 0x030, 0x0FC, 0x118, 0x13C, 0x158, 0x180, 0x800, 0xFFC]
+    t = 20
+    for address in addresses + unmapped:
+        case.read(t, address, 0xFFFFFFFF if address in unmapped else None)
+        t += 16
+    for pattern in (0xFFFFFFFF, 0x5A5A5A5A, 0xA5A5A5A5, 0):
+        for address in addresses + unmapped:
+            if address != reg.MAP_CLEAR:
+                case.write(t, address, pattern)
+                t += 16
+        for address in addresses + unmapped:
+            case.read(t, address, 0xFFFFFFFF if address in unmapped else None)
+            t += 16
+    case.write(t, reg.MAP_CLEAR, 1)
+    case.read(t + 16, reg.MAP_CLEAR)
+    case.write(t + 32, reg.MAP_CLEAR, 0)
+    case.read(t + 48, reg.MAP_CLEAR)
+    t += 64
+    for address in addresses:
+        if address not in (reg.MAP_CLEAR, reg.ID, reg.PARAM) and address not in reg.COUNTERS:
+            case.write(t, address, 0x01234567)
+            t += 16
+    case.op(t, OP_AXI_RESET, data=4)
+    t += 40
+    for address in addresses:
+        case.read(t, address)
+        t += 16
+    block = case.run(t + 100)
+    expect(block, 0, 0, 0)
+    return case
+
+
+BUILDERS = [workload, backpressure, lag, resets, config, sweep, axi]
 
 
 def main(names):
@@ -261,7 +504,7 @@ def main(names):
         size = sum(f.stat().st_size for f in (CASES / case.name).iterdir())
         total += size
         print("%-14s %8d dm beats  %6.2f MB  closest decision %s cycles"
-              % (case.name, len(case.dm), size / 1e6, min(v[0] for v in case.margins.values())))
+              % (case.name, len(case.dm), size / 1e6, min((v[0] for v in case.margins.values()), default=None)))
     print("total %.2f MB" % (total / 1e6))
 
 

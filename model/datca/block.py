@@ -193,7 +193,7 @@ class Block:
                 if self.regs.clear_pending:
                     record.clear = True
                     self.regs.clear_pending = False
-                    self.events["clear_change"].append(t)
+                    self.events["clear_capture"].append(t)
             self.records.append(record)
             self.events["record %d" % tag].append(t)
         elif record.state not in (EXTRACTING, SKIPPED):
@@ -390,7 +390,7 @@ class Block:
         if op.op == OP_WRITE:
             self.regs.write(op.address, op.data)
             if op.address == reg.MAP_CLEAR:
-                self.events["clear_change"].append(t)
+                self.events["clear_request"].append(t)
             elif op.address == reg.CONTROL:
                 self.events["control"].append(t)
             else:
@@ -414,7 +414,7 @@ class Block:
             self.regs.reset()
             self.events["config"].append(t)
             self.events["control"].append(t)
-            self.events["clear_change"].append(t)
+            self.events["clear_request"].append(t)
             return t + 2 * op.data + RESET_SYNC * 2
         if op.op == OP_READY:
             self.ready.set(op.data, t)
@@ -488,18 +488,16 @@ class Block:
             nearest("new CRS tag against estimation done", [done], events["crs_open"], uncertainty)
         nearest("configuration write against first tone", events["config"], events["fft_first"] + events["eq_first"])
         nearest("CONTROL write against estimation start", events["control"], events["est_start"])
-        nearest("map clear against new CRS tag", events["clear_change"], events["crs_open"])
+        nearest("map clear request against new CRS tag", events["clear_request"], events["crs_open"])
         for t, opened in events["skipped_release"]:
             later = [due for due, due_opened in events["est_due"] if due_opened < opened]
             nearest("skipped release against estimation due", [t], later, 400)
 
         for start, stop in events["core_reset"]:
             window = [start]
-            for name in ("fft_first", "eq_accept", "output", "complete"):
-                inside = [t for t in events[name] if start - MARGIN < t < stop]
-                nearest("core reset against " + name, window, inside or [start - 10 ** 9])
-            nearest("core reset against estimation done", window,
-                    [t for t, _ in events["est_done"] if start - MARGIN < t < stop] or [start - 10 ** 9])
+            near = [t for name in ("fft_first", "eq_accept", "output", "complete") for t in events[name]]
+            near += [t for t, _ in events["est_done"]]
+            nearest("core reset against core activity", window, [t for t in near if t < stop])
 
         for key in list(events):
             if key.startswith("read "):
@@ -507,7 +505,7 @@ class Block:
                 if address in reg.COUNTERS:
                     nearest("read against counter change", events[key], events["counter %03x" % address])
                 elif address == reg.MAP_CLEAR:
-                    nearest("read against map clear change", events[key], events["clear_change"])
+                    nearest("read against map clear capture", events[key], events["clear_capture"])
             if key.startswith("eq_crs "):
                 tag = key[7:]
                 nearest("CRS segment against record open or retire", events[key], events["record " + tag])

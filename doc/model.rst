@@ -1,0 +1,129 @@
+Reference model and test cases
+==============================
+
+The Python package ``model/datca`` follows the Datca-CIM specification bit for
+bit and was written from it and from :doc:`interface`, without the RTL. The
+testbench compares ``dm_*`` and the AXI reads of the RTL against the files that
+the model writes. The constant tables come from ``model/tables.py``, as for the
+RTL.
+
+Units
+-----
+
+=================  ============================================================
+module             contents
+=================  ============================================================
+``gold.py``        ``c(n)`` by direct iteration of ``x1`` and ``x2``, ``c_init``,
+                   the 1620-step register start and ``r(m)`` with ``m' = m + 10``
+``tones.py``       tags, tag order, the two-segment tone map beside ``DC``, CRS
+                   offsets per port and ``l``, and the hit decode of an entry
+``extract.py``     least-squares estimates ``Y conj(r) / 2`` and pilot store words
+``estimate.py``    forward and back projection with the shifts, saturation and
+                   ``pw`` of the specification, lane and pass order
+``powermap.py``    valid bits, the averaging update and the antenna mean
+``weights.py``     ``LOG``, the weight per layer, erasure and the table lookup
+``registers.py``   the register map, reset values and the configuration snapshot
+``block.py``       the sequencer and the buffer on a cycle timeline
+``casefile.py``    the four hex line formats
+=================  ============================================================
+
+The block model
+---------------
+
+``Block.run`` steps one ``clk`` cycle at a time. The FFT never waits, so every
+tone lands at its cycle. An equalizer beat is taken when it is offered, and the
+model raises if the buffer comes within 100 entries of full, because no case is
+meant to fill it. Weighting is modelled by its issue rule (one entry a cycle
+while the 16-entry queue has room) and a nine-cycle pipeline, with ``dm_ready``
+as the bench drives it. Records, skips, passed and retired records, estimation
+order and start, release, map clear capture, snapshots and both resets follow
+the Sequencer and Resets sections of the specification. An estimation takes
+``6400 * ceil(32 / LANES) + TAIL`` cycles, with ``TAIL = 40`` until the RTL's
+tail is known. The power map is updated at the end of an estimation, which is
+the same as updating it during one, because no map segment is released while
+an estimation runs.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+The model does not follow the RTL's pipelines, so its times can be a few tens
+of cycles off. Every decision that depends on two events meeting is therefore
+logged with its distance in cycles, and ``check_margins`` refuses a case in
+which any distance is below 200 cycles. The decisions are:
+
+* a new CRS tag against the end of the estimation that frees the pilot store,
+* a configuration write or AXI reset against any first tone on either side,
+* a ``CONTROL`` write against the start of an estimation,
+* a map clear request against a new CRS tag,
+* a skipped record's release against a later record's estimation becoming due,
+* a core reset against first tones, equalizer beats, ``dm`` beats, completed
+  carriers and finished estimations,
+* an AXI read against a change of the counter or flag that it reads,
+* a CRS segment against the opening or retiring of its record.
+
+Where ``dm_ready`` is not held high, the start of an estimation that had to
+wait for weighting is taken as 400 cycles uncertain, and that is added to the
+margin. The random ``dm_ready`` pattern is approximated, so no case relies on
+it.
+
+Rules chosen where the specification is silent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A record that is cut short while extracting counts in ``SKIPPED``, as one
+  that opens skipped does.
+* The sum in the least-squares estimate is cut to 16 bits. Only an input of
+  -32768 on both components can overflow it, and the cases never use -32768.
+* ``LOG`` fills the missing mantissa bits with zeros below the existing ones,
+  so ``LOG(3) = 12``.
+* A gain or interference of 0 gives 255 before the erasure compare, since
+  ``L`` is not defined then.
+* The estimation uses ``CONTROL`` as it stands when the estimation starts.
+* Bits of a register that the map does not define are not checked.
+
+The model raises, and no case contains, a full record table, an empty marker
+of a CRS tag without a record, a segment of a carrier whose first tone was
+lost, a record carrying a map clear that is then skipped, and equalizer beats
+after a core reset without an ``eq_first``.
+
+Test cases
+----------
+
+``model/gen_cases.py`` writes every case into ``tests/cases/<name>/`` as
+``fft.hex``, ``eq.hex``, ``axi.hex`` and ``dm.hex``, each closed by a line of
+all ones, and a ``case.txt`` with the counts, the final counters and the
+closest timing decision. Symbols are compressed to one every 10,000 cycles,
+carrier 1 starts 1,300 cycles after carrier 0, and the equalizer side starts
+3,000 cycles after the FFT side. CRS symbols carry each enabled neighbor's
+pilots through channels of a few paths plus a little noise. Other FFT symbols
+carry zeros, and outside the workload they are cut to 16 tones. Equalizer
+symbols carry a random subset of tones that always includes CRS hits, except
+in the workload, where CRS symbols are full.
+
+================  ==============================================================
+case              what it covers
+================  ==============================================================
+``workload``      two subframes at 8 lanes, both carriers, two neighbors with
+                  different vshifts, full CRS symbols, ``dm_ready`` high, and the
+                  ``EST_CYCLES`` figure
+``backpressure``  ``dm_ready`` toggling every cycle, then low for 200 cycles in
+                  every 400
+``lag``           the equalizer 45,000 cycles behind the FFT, records held, two
+                  symbols skipped, empty markers
+``resets``        a core reset inside carrier 0 of a CRS symbol, a core reset
+                  that ends with a first tone offered, and an AXI reset with the
+                  configuration read back and written again
+``config``        a PCI write and an AXI reset between the two sides of a symbol,
+                  two map clears, a skipped symbol, a mistagged segment, hits at
+                  LTE 599 and 600 and the DC tone, ``DC`` of 640 on carrier 1
+``sweep``         single paths at every bin of each window and one bin either
+                  side, with ``CONTROL`` at 0, and PCI 101 at slot 1
+``axi``           register defaults, writes and read back, read-only and unmapped
+                  addresses, map clear and an AXI reset
+================  ==============================================================
+
+Partial byte strobes can't be expressed in the case format, so they are not in
+these cases. The model tests run with ``python3 -m pytest model -q``. They
+check ``c(n)`` against values worked out separately from the recurrences of
+TS 36.211, section 7.2 (the standard prints no table), the 1620-step start,
+the tone map beside the DC, and that a single path inside the window keeps
+its power while one just outside is rejected.
