@@ -1,0 +1,38 @@
+# Layout settings of datca_cim, read by the stage scripts in flow/ and by
+# scripts/check_floorplan.py. The environment overrides any of them.
+
+DESIGN = datca_cim
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+NETLIST = build/flow/synth/datca_cim.v
+SDC = constraints/func.sdc
+RESULTS = build/flow
+NUM_CORES = 8
+
+# floorplan
+CORE_UTILIZATION = 63
+CORE_ASPECT_RATIO = 1.6
+# The margins keep the die at the core's ratio; 2.16 um is 8 rows and 45 M4
+# tracks, so rows and the SRAM pins stay on grid.
+CORE_MARGIN_Y = 2.16
+CORE_MARGIN_X = 3.456
+MACRO_CHANNEL = 14.04
+MACRO_FIELD_GAP = 12.96
+MACRO_STACK_GAP = 0.48
+MACRO_HALO_X = 1.08
+MACRO_HALO_Y = 0.54
+TAP_CELL = TAPCELL_ASAP7_75t_R
+TAP_DISTANCE = 25
+CLOCK_PIN_X = 4.0
+PIN_LAYER_HOR = M4
+PIN_LAYER_VER = M5
+
+# routing layers
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
+POWER_LAYERS = M8 M9
+
+# placement
+PLACE_DENSITY = 0.60
+SCAN_CHAINS = 12
+LOCKUP_CELL = DLLx1_ASAP7_75t_L
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

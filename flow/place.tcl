@@ -1,0 +1,35 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_libraries
+read_db [file join $::flow(RESULTS) pdn pdn.odb]
+read_sdc $::flow(SDC)
+source $::flow(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::flow(DONT_USE_CELLS)
+set_routing_layers -signal $::flow(MIN_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER)
+
+source [file join $flow_dir scan_swap.tcl]
+
+global_placement -timing_driven -density $::flow(PLACE_DENSITY)
+
+source [file join $flow_dir scan_stitch.tcl]
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage place
+
+# timing and area with estimated wires at the slow corner
+estimate_parasitics -placement
+set report [file join [stage_dir place] report.txt]
+report_worst_slack -max > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_design_area >> $report
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay max -fields {slew cap fanout} >> $report
