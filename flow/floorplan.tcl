@@ -28,7 +28,7 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 # tracks, so that macros flush with the north edge have their pins on track.
 set site_width 0.054
 set y_step 2.16
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $y_step) * $y_step}]
+set core_height [expr {round(sqrt($core_area / $aspect) / $y_step) * $y_step}]
 set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
 
 set margin_x $::flow(CORE_MARGIN_X)
