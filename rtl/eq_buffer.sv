@@ -66,7 +66,7 @@ module eq_buffer (
     return {wrap, address, bank};
   endfunction
 
-  // Quotient and remainder by 6 for the two halves of the LTE index
+  // Quotient and remainder by 6 for the two halves of an index
   // k = 64 h + l. Since 64 h = 60 h + 4 h, k div 6 = 10 h + (4 h + l) div 6.
   // The remainder of 4 h is even and is kept halved.
   function automatic logic [31:0][9:0] high_table();
@@ -84,7 +84,7 @@ module eq_buffer (
   localparam logic [31:0][9:0]  HIGH_DIVMOD = high_table();
   localparam logic [63:0][6:0]  LOW_DIVMOD  = low_table();
 
-  // Stages A to C and the input stage move together whenever advance is
+  // Stage A and the input stage move together whenever advance is
   // high. It is a register, so the read issue of the same cycle never
   // reaches them or seg_start.
   logic advance;
@@ -178,14 +178,26 @@ module eq_buffer (
     end
   end
 
-  // stage A: offset from the LTE DC tone
-  logic               a_valid;
-  logic [103:0]       a_data;
-  logic [10:0]        a_tone;
-  logic signed [11:0] a_offset;
-  logic               a_clk;
+  // tone split by 6
+  // The tone's share of the decode is done on its way into stage A, because
+  // the segment's DC index is only known once the beat is there.
+  logic [9:0] tone_high;
+  logic [6:0] tone_low;
+  logic [3:0] tone_remainder_sum;
+  logic       tone_carry;
 
-  assign a_offset = signed'({1'b0, a_tone}) - signed'({1'b0, decode_dc});
+  assign tone_high = HIGH_DIVMOD[head_beat.tone[10:6]];
+  assign tone_low = LOW_DIVMOD[head_beat.tone[5:0]];
+  assign tone_remainder_sum = {1'b0, tone_high[1:0], 1'b0} + {1'b0, tone_low[2:0]};
+  assign tone_carry = tone_remainder_sum >= 4'd6;
+
+  // stage A: pilot index, offset and hits
+  logic         a_valid;
+  logic [103:0] a_data;
+  logic [10:0]  a_tone;
+  logic [7:0]   a_tone_quotient;
+  logic [2:0]   a_tone_remainder;
+  logic         a_clk;
 
   clock_gate u_a_gate (
     .clk         (clk),
@@ -197,92 +209,56 @@ module eq_buffer (
   always_ff @(posedge a_clk) begin
     a_data <= head_beat.data;
     a_tone <= head_beat.tone;
+    a_tone_quotient <= tone_high[9:2] + {4'd0, tone_low[6:3]} + {7'd0, tone_carry};
+    a_tone_remainder <= tone_carry ? 3'(tone_remainder_sum - 4'd6) : tone_remainder_sum[2:0];
   end
 
-  // stage B: LTE index and its split by 6
-  logic               b_valid;
-  logic [103:0]       b_data;
-  logic [10:0]        b_tone;
-  logic signed [11:0] b_offset;
-  logic [1:0]         b_active;
-  logic [1:0][2:0]    b_vshift;
-  logic               b_l4;
-  logic               b_clk;
-  logic               b_below;
-  logic [10:0]        b_index;
-  logic               b_candidate;
+  // With t = 6 tq + tr and DC = 6 dq + dr, the LTE index k = t - DC + 600
+  // below the DC tone and t - DC + 599 above it gives m = tq - dq + 100 and
+  // o = tr - dr, less one above the DC, with a borrow from m when o < 0.
+  logic [9:0]         dc_high;
+  logic [6:0]         dc_low;
+  logic [3:0]         dc_remainder_sum;
+  logic               dc_carry;
+  logic [2:0]         dc_remainder;
+  logic signed [11:0] dc_offset;
+  logic               below;
+  logic               above;
+  logic               candidate;
+  logic [3:0]         offset_difference;
+  logic               borrow;
+  logic [2:0]         offset;
+  logic [7:0]         pilot;
+  logic [1:0]         hit;
+  logic [1:0]         port;
+  logic [1:0][3:0]    port_difference;
+  logic [1:0][2:0]    port_relative;
 
-  assign b_below = b_offset[11];
-  assign b_index = b_offset[10:0] + (b_below ? 11'd600 : 11'd599);
-  assign b_candidate = b_below ? (b_offset >= -12'sd600) : (b_offset != 12'sd0 && b_offset <= 12'sd600);
+  assign dc_high = HIGH_DIVMOD[decode_dc[10:6]];
+  assign dc_low = LOW_DIVMOD[decode_dc[5:0]];
+  assign dc_remainder_sum = {1'b0, dc_high[1:0], 1'b0} + {1'b0, dc_low[2:0]};
+  assign dc_carry = dc_remainder_sum >= 4'd6;
+  assign dc_remainder = dc_carry ? 3'(dc_remainder_sum - 4'd6) : dc_remainder_sum[2:0];
 
-  clock_gate u_b_gate (
-    .clk         (clk),
-    .enable      ((advance & a_valid) | ~rst_n),
-    .test_enable (scan_en),
-    .gclk        (b_clk)
-  );
+  assign dc_offset = signed'({1'b0, a_tone}) - signed'({1'b0, decode_dc});
+  assign below = dc_offset[11];
+  assign above = ~below & (dc_offset != 12'sd0);
+  assign candidate = below ? (dc_offset >= -12'sd600) : (above & (dc_offset <= 12'sd600));
 
-  always_ff @(posedge b_clk) begin
-    b_data <= a_data;
-    b_tone <= a_tone;
-    b_offset <= a_offset;
-    b_active <= decode_enable & {2{decode_map}};
-    b_vshift <= decode_vshift;
-    b_l4 <= decode_l4;
-  end
-
-  // stage C: pilot index, offset and hits
-  logic               c_valid;
-  logic [103:0]       c_data;
-  logic [10:0]        c_tone;
-  logic [9:0]         c_high;
-  logic [6:0]         c_low;
-  logic [1:0]         c_active;
-  logic [1:0][2:0]    c_vshift;
-  logic               c_l4;
-  logic               c_clk;
-  logic [3:0]         c_remainder_sum;
-  logic               c_carry;
-  logic [2:0]         c_offset;
-  logic [7:0]         c_pilot;
-  logic [1:0]         c_hit;
-  logic [1:0]         c_port;
-
-  assign c_remainder_sum = {1'b0, c_high[1:0], 1'b0} + {1'b0, c_low[2:0]};
-  assign c_carry = c_remainder_sum >= 4'd6;
-  assign c_offset = c_carry ? 3'(c_remainder_sum - 4'd6) : c_remainder_sum[2:0];
-  assign c_pilot = c_high[9:2] + {4'd0, c_low[6:3]} + {7'd0, c_carry};
+  assign offset_difference = {1'b0, a_tone_remainder} - {1'b0, dc_remainder} - {3'd0, above};
+  assign borrow = offset_difference[3];
+  assign offset = borrow ? 3'(offset_difference + 4'd6) : offset_difference[2:0];
+  assign pilot = a_tone_quotient + 8'd100 - dc_high[9:2] - {4'd0, dc_low[6:3]} - {7'd0, dc_carry} - {7'd0, borrow};
 
   // The two ports of a neighbor sit three tones apart, at v_p + vshift with
   // v = (0, 3) in symbol l = 0 and (3, 0) in l = 4.
-  logic [1:0][3:0] c_difference;
-  logic [1:0][2:0] c_relative;
-
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      c_difference[j] = {1'b0, c_offset} - {1'b0, c_vshift[j]};
-      c_relative[j] = c_difference[j][3] ? 3'(c_difference[j] + 4'd6) : c_difference[j][2:0];
-      c_hit[j] = c_active[j] & (c_relative[j] == 3'd0 || c_relative[j] == 3'd3);
-      c_port[j] = c_hit[j] & ((c_relative[j] == 3'd3) ^ c_l4);
+      port_difference[j] = {1'b0, offset} - {1'b0, decode_vshift[j]};
+      port_relative[j] = port_difference[j][3] ? 3'(port_difference[j] + 4'd6) : port_difference[j][2:0];
+      hit[j] = decode_map & decode_enable[j] & candidate & (port_relative[j] == 3'd0 || port_relative[j] == 3'd3);
+      port[j] = hit[j] & ((port_relative[j] == 3'd3) ^ decode_l4);
     end
-  end
-
-  clock_gate u_c_gate (
-    .clk         (clk),
-    .enable      ((advance & b_valid) | ~rst_n),
-    .test_enable (scan_en),
-    .gclk        (c_clk)
-  );
-
-  always_ff @(posedge c_clk) begin
-    c_data <= b_data;
-    c_tone <= b_tone;
-    c_high <= HIGH_DIVMOD[b_index[10:6]];
-    c_low <= LOW_DIVMOD[b_index[5:0]];
-    c_active <= b_active & {2{b_candidate}};
-    c_vshift <= b_vshift;
-    c_l4 <= b_l4;
   end
 
   // write stage
@@ -293,7 +269,7 @@ module eq_buffer (
   logic [1:0]   w_count_next;
   logic [126:0] w_head;
   logic [126:0] w_second;
-  logic [126:0] c_entry;
+  logic [126:0] a_entry;
   logic         w_push;
   logic         w_head_load;
   logic         w_second_load;
@@ -303,11 +279,11 @@ module eq_buffer (
   logic         w_head_clk;
   logic         w_second_clk;
 
-  assign c_entry = {c_port, c_hit, c_pilot, c_tone, c_data};
+  assign a_entry = {port, hit, pilot, a_tone, a_data};
   assign full = tail_ptr == {~head_ptr[12], head_ptr[11:0]};
   assign same_bank = tail_ptr[3:0] == head_ptr[3:0];
   assign write_go = (w_count != 2'd0) & ~full & ~(rd_issue & same_bank);
-  assign w_push = advance & c_valid;
+  assign w_push = advance & a_valid;
   assign w_head_load = (w_push & ((w_count == 2'd0) | write_go)) | (write_go & (w_count == 2'd2));
   assign w_second_load = w_push & (w_count == 2'd1) & ~write_go;
   assign w_count_next = w_count + 2'(w_push) - 2'(write_go);
@@ -320,7 +296,7 @@ module eq_buffer (
   );
 
   always_ff @(posedge w_head_clk) begin
-    w_head <= (w_count == 2'd2) ? w_second : c_entry;
+    w_head <= (w_count == 2'd2) ? w_second : a_entry;
   end
 
   clock_gate u_w_second_gate (
@@ -331,7 +307,7 @@ module eq_buffer (
   );
 
   always_ff @(posedge w_second_clk) begin
-    w_second <= c_entry;
+    w_second <= a_entry;
   end
 
   // stage valids and pointers
@@ -339,8 +315,6 @@ module eq_buffer (
     if (!rst_n) begin
       advance <= 1'b1;
       a_valid <= 1'b0;
-      b_valid <= 1'b0;
-      c_valid <= 1'b0;
       w_count <= '0;
       tail_ptr <= '0;
       head_ptr <= '0;
@@ -348,8 +322,6 @@ module eq_buffer (
       advance <= w_count_next != 2'd2;
       if (advance) begin
         a_valid <= head_valid & ~head_marker;
-        b_valid <= a_valid;
-        c_valid <= b_valid;
       end
       w_count <= w_count_next;
       if (write_go) begin

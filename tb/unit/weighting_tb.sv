@@ -34,6 +34,7 @@ module weighting_tb;
     logic [10:0]  tone;
     int           segment;
     logic         first;
+    int           accepted_cycle;
   } element_t;
 
   // clock and reset
@@ -163,6 +164,9 @@ module weighting_tb;
   int       issue_cycles[$];
   int       issue_elements[$];
   int       entry_cycles[$];
+  int       accept_cycles[$];
+  int       write_delay_least = 1000;
+  int       through_least = 1000;
   logic [63:0] power_memory [8][256];
 
   int cycle = 0;
@@ -472,7 +476,9 @@ module weighting_tb;
           element.tone = beat.tone;
           element.segment = beat.segment;
           element.first = beat.first;
+          element.accepted_cycle = cycle;
           elements.push_back(element);
+          accept_cycles.push_back(cycle);
           accepted++;
         end
       end
@@ -498,6 +504,11 @@ module weighting_tb;
 
       // write side
       if (tail_ptr != pointer_of(tail_count)) begin
+        int write_delay;
+        write_delay = cycle - accept_cycles.pop_front();
+        if (write_delay < write_delay_least) begin
+          write_delay_least = write_delay;
+        end
         tail_count++;
         if (tail_ptr != pointer_of(tail_count)) begin
           fail("tail_ptr moved by more than one entry");
@@ -616,6 +627,9 @@ module weighting_tb;
         end else begin
           element = elements[delivered];
           segment = segments[element.segment];
+          if (cycle - element.accepted_cycle < through_least) begin
+            through_least = cycle - element.accepted_cycle;
+          end
           expected = expected_data(element);
           note_cases(element);
           if (dm_data != expected) begin
@@ -747,6 +761,7 @@ module weighting_tb;
     issue_cycles.delete();
     issue_elements.delete();
     entry_cycles.delete();
+    accept_cycles.delete();
     accepted = 0;
     seg_seen = 0;
     tail_count = 0;
@@ -812,7 +827,7 @@ module weighting_tb;
     end
     held_accepted = accepted - accepted_at_hold;
     $display("held %0d elements with nothing released", held_accepted);
-    if (held_accepted < ENTRIES || held_accepted > ENTRIES + 7) begin
+    if (held_accepted < ENTRIES || held_accepted > ENTRIES + 5) begin
       fail($sformatf("buffer held %0d elements", held_accepted));
     end
     release_mode = 1;
@@ -835,6 +850,13 @@ module weighting_tb;
     $display("hits %0d, beside DC %0d, no power %0d, erased %0d (at threshold %0d), table %0d (top %0d, at -32 %0d), unity below -32 %0d", hits_seen, dc_edge_seen, no_power_seen, erase_seen, erase_edge_seen, table_seen, table_top_seen, low_edge_seen, unity_low_seen);
     if (conflicts == 0 || skid_fills == 0 || full_cycles == 0 || ready_low_runs == 0) begin
       fail("a stall case was never reached");
+    end
+
+    // An element taken into an idle write side is in its SRAM, and counted
+    // by tail_ptr, four cycles after the cycle of its transfer.
+    $display("fastest write %0d cycles, fastest transfer to transfer %0d cycles", write_delay_least, through_least);
+    if (write_delay_least != 4) begin
+      fail($sformatf("fastest write took %0d cycles after the transfer", write_delay_least));
     end
     if (hits_seen == 0 || dc_edge_seen == 0 || no_power_seen == 0 || erase_seen == 0 || erase_edge_seen == 0 || table_seen == 0 || table_top_seen == 0 || low_edge_seen == 0 || unity_low_seen == 0) begin
       fail("a weight case was never reached");
