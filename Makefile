@@ -1,0 +1,173 @@
+# Datca-CIM from RTL to GDS. Tool commands are in tools/tools.mk.
+
+THREADS ?= 8
+.DEFAULT_GOAL = all
+include tools/tools.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
+CONFIG = signoff/datca_cim.toml
+FLOW = build/flow
+STAMPS = build/stamps
+SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/icg_cell.sv
+LAYOUT_SETTINGS = flow/settings.tcl flow/config.mk constraints/func.sdc constraints/shift.sdc
+export THREADS SOURCES
+
+.PHONY: all model-test unit bench signoff-bench synth floorplan pdn place cts route eco gds \
+	handoff equivalence early floorplan-check signoff ci clean
+
+all: gds
+
+# Stage runner: $(call stage,NAME,INPUTS,OUTPUT,COMMAND)
+# A stage is skipped when the sha256 of its inputs matches its stamp and its
+# output exists. Each stage lists the stamp of the one before among its
+# inputs, so a change upstream runs everything after it again.
+define stage
+	@mkdir -p $(STAMPS) $(FLOW)/$(1)
+	@sum=$$(cat $(2) | sha256sum | cut -c1-64); \
+	if [ -e $(3) ] && [ "$$sum" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1) $(3); \
+	  echo "$(1): running, log in $(FLOW)/$(1)/$(1).log"; \
+	  $(4) > $(FLOW)/$(1)/$(1).log 2>&1 || { tail -20 $(FLOW)/$(1)/$(1).log; exit 1; }; \
+	  test -e $(3) || { echo "$(1): $(3) was not written"; exit 1; }; \
+	  echo "$$sum" > $(STAMPS)/$(1); \
+	fi
+endef
+
+# model
+model-test:
+	python3 -m pytest -q model
+
+# unit testbenches, one file list each
+unit:
+	@mkdir -p build/unit
+	@failed=0; \
+	for list in tb/unit/*.f; do \
+	  unit=$$(basename $$list .f); \
+	  if $(call SIMULATE,$$list,$${unit}_tb,) > build/unit/$$unit.log 2>&1; then \
+	    echo "unit $$unit: pass"; \
+	  else \
+	    echo "unit $$unit: FAIL (build/unit/$$unit.log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# top-level testbench, two-state and four-state, over the runs in design.json
+bench:
+	@mkdir -p build/bench
+	verilator --binary --timing -Wno-fatal -j 4 --top-module datca_cim_tb \
+	  -Mdir build/bench/verilator $(SOURCES) $(MODELS) tb/datca_cim_tb.sv > build/bench/verilator.log 2>&1
+	@printf '%s\n' $(SOURCES) $(MODELS) tb/datca_cim_tb.sv > build/bench/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > build/bench/runs.txt
+	@failed=0; \
+	while read -r run; do \
+	  name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
+	  for simulator in two-state four-state; do \
+	    log=build/bench/$$simulator-$$name.log; \
+	    if [ $$simulator = two-state ]; then \
+	      build/bench/verilator/Vdatca_cim_tb $$run +period_ns=0.6779 > $$log 2>&1; \
+	    else \
+	      $(call SIMULATE,build/bench/files.f,datca_cim_tb,$$run +period_ns=0.6779) > $$log 2>&1; \
+	    fi; \
+	    if [ $$? -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	      echo "bench $$name $$simulator: pass"; \
+	    else \
+	      echo "bench $$name $$simulator: FAIL ($$log)"; failed=1; \
+	    fi; \
+	  done; \
+	done < build/bench/runs.txt; \
+	exit $$failed
+
+signoff-bench:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench
+
+# synthesis
+synth_inputs = design.json $(SOURCES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+synth_command = SYNTH_OUT=$(FLOW)/synth SYNTH_THREADS=$(THREADS) SYNTH_SOURCES="$(SOURCES)" \
+	SYNTH_SDC=constraints/func.sdc $(SYNTHESIZE)
+
+synth:
+	$(call stage,synth,$(synth_inputs),$(FLOW)/synth/datca_cim.v,$(synth_command))
+	@cat $(FLOW)/synth/vt_share.txt
+
+# layout, one script in flow/ a stage
+layout = NUM_CORES=$(THREADS) $(LAYOUT) flow/$(1).tcl
+
+floorplan: synth
+	$(call stage,floorplan,$(STAMPS)/synth flow/floorplan.tcl $(LAYOUT_SETTINGS),$(FLOW)/floorplan/floorplan.def,$(call layout,floorplan))
+
+pdn: floorplan
+	$(call stage,pdn,$(STAMPS)/floorplan flow/pdn.tcl $(LAYOUT_SETTINGS),$(FLOW)/pdn/pdn.def,$(call layout,pdn))
+
+place_inputs = $(STAMPS)/pdn flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS)
+
+place: pdn
+	$(call stage,place,$(place_inputs),$(FLOW)/place/place.def,$(call layout,place))
+
+cts: place
+	$(call stage,cts,$(STAMPS)/place flow/cts.tcl $(LAYOUT_SETTINGS),$(FLOW)/cts/cts.def,$(call layout,cts))
+
+route: cts
+	$(call stage,route,$(STAMPS)/cts flow/route.tcl $(LAYOUT_SETTINGS),$(FLOW)/route/datca_cim.def,$(call layout,route))
+
+eco: route
+	$(call stage,eco,$(STAMPS)/route flow/eco.tcl $(wildcard eco/*) $(LAYOUT_SETTINGS),$(FLOW)/eco/datca_cim.def,$(call layout,eco))
+
+gds: eco
+	$(call stage,gds,$(STAMPS)/eco flow/gds.tcl $(LAYOUT_SETTINGS),$(FLOW)/route/datca_cim.gds,$(call layout,gds))
+
+handoff: gds
+	$(call stage,handoff,$(STAMPS)/gds flow/handoff.tcl $(LAYOUT_SETTINGS),$(FLOW)/handoff/datca_cim.lef,$(call layout,handoff))
+
+# checks
+# The last netlist that the flow wrote is proved, so the check follows the
+# flow as far as it went.
+equivalence:
+	@netlist=""; \
+	for candidate in $(FLOW)/route/datca_cim.v $(FLOW)/place/place.v $(FLOW)/synth/datca_cim.v; do \
+	  test -z "$$netlist" && test -e $$candidate && netlist=$$candidate; \
+	done; \
+	test -n "$$netlist" || { echo "equivalence: no netlist"; exit 1; }; \
+	echo "equivalence: $$netlist against the RTL"; \
+	SYNTH_OUT=$(FLOW)/synth $(call PROVE,$$netlist,$(FLOW)/equivalence)
+
+early:
+	@database=""; \
+	for candidate in $(FLOW)/place/place.def $(FLOW)/synth/datca_cim.v; do \
+	  test -z "$$database" && test -e $$candidate && database=$$candidate; \
+	done; \
+	test -n "$$database" || { echo "early: nothing placed or synthesized"; exit 1; }; \
+	echo "early: $$database"; \
+	signoff run $(CONFIG) -j $(THREADS) --early $$database
+
+floorplan-check:
+	python3 scripts/check_floorplan.py
+
+signoff: gds handoff
+	signoff run $(CONFIG) -j $(THREADS)
+
+# CI: every step runs, and any failure fails the whole. The layout goes as
+# far as routing, or to the last stage that has a script.
+CI_LAYOUT = $(firstword $(foreach stage,route cts place,$(if $(wildcard flow/$(stage).tcl),$(stage))))
+CI_STEPS = model-test signoff-bench $(CI_LAYOUT) early floorplan-check equivalence
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	done; \
+	test -z "$$failures" || echo "failed steps:$$failures"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(FLOW) $(STAMPS) build/bench build/unit
