@@ -20,3 +20,27 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 
 [power]
 workload = "test=workload"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+reason = "asynchronous reset pins, each into the two-flop synchronizer of its own domain"
