@@ -134,8 +134,14 @@ from read issue to the ``dm_data`` register, plus four steps on the write side
 (the input register, the hit decode, the buffer write and the release pointer
 that lets weighting issue the read), plus the transfer edge. It applies when
 every earlier element has already left, the core has been out of reset since,
-and ``dm_ready`` stays high until the element leaves. The worst latency seen
-is printed as ``FIGURE unity_latency_cycles``.
+and ``dm_ready`` stays high until the element leaves.
+
+An estimation may also start near the element. The sequencer then stops
+releasing while it hands the power map over, and the specification does not
+time that. So an element is not checked when it enters within 16 cycles of the
+last tone of a CRS carrier symbol on the FFT side, or of an equalizer segment
+whose tag is later than a CRS symbol that no earlier segment has passed. The
+worst latency seen is printed as ``FIGURE unity_latency_cycles``.
 
 Figures
 -------

@@ -25,6 +25,10 @@ module datca_cim_tb;
   // at most ten from read issue to the dm_data register, and the transfer edge.
   localparam longint LatencyBound = 15;
 
+  // The sequencer stops releasing while it hands the map to an estimation, which
+  // the specification does not time, so elements this close to a possible start are not checked.
+  localparam longint HandoverCycles = 16;
+
   // ports
   logic         clk;
   logic         axi_clk;
@@ -141,6 +145,7 @@ module datca_cim_tb;
   int         eq_elements = 0;
   int         dm_elements = 0;
   logic [7:0] fft_tag = 8'hFF;
+  int         fft_tones = 0;
   logic [3:0] eq_segment_symbol = 4'hF;
   bit         extra_reported = 1'b0;
 
@@ -154,6 +159,8 @@ module datca_cim_tb;
   int     accept_resets [EqDepth];
   bit     latency_applies [EqDepth];
   int     dm_ready_lows = 0;
+  bit     crs_open [Tags];
+  longint handover_cycle = -1000;
   int     latency_checked = 0;
   longint latency_worst = 0;
 
@@ -204,12 +211,18 @@ module datca_cim_tb;
     return 14 * int'(subframe) + int'(symbol);
   endfunction
 
+  function automatic bit is_later(input int tag, input int than);
+    int distance;
+    distance = (tag - than + Tags) % Tags;
+    return distance >= 1 && distance <= 69;
+  endfunction
+
   task automatic fail(input string message);
     errors = errors + 1;
-    if (errors <= MessageLimit)
+    if (errors <= MessageLimit || ended)
       $display("ERROR cycle %0d: %s", cycle, message);
     else if (errors == MessageLimit + 1)
-      $display("ERROR cycle %0d: further errors are counted, not printed", cycle);
+      $display("ERROR cycle %0d: further errors are counted, not printed until the end", cycle);
   endtask
 
   // loading
@@ -304,8 +317,11 @@ module datca_cim_tb;
       core_seen_reset = 1'b1;
 
     // Whatever the block held when the reset came is gone, so later elements count afresh.
-    if (core_running && !core_was_running)
+    if (core_running && !core_was_running) begin
       dm_elements = eq_elements;
+      for (int i = 0; i < Tags; i++)
+        crs_open[i] = 1'b0;
+    end
     core_was_running = core_running;
   endtask
 
@@ -370,11 +386,18 @@ module datca_cim_tb;
 
     if (fft_valid === 1'b1 && fft_ready === 1'b1) begin
       line = fft_lines[fft_next];
-      if (line[137])
+      if (line[137]) begin
         fft_tag = {line[135:132], line[131:128]};
+        fft_tones = 0;
+      end
+      fft_tones = fft_tones + 1;
       tag = tag_index(fft_tag[7:4], fft_tag[3:0]);
-      if (tag < Tags && is_crs(fft_tag[3:0]))
+      if (tag < Tags && is_crs(fft_tag[3:0])) begin
         last_fft_cycle[tag] = cycle;
+        crs_open[tag] = 1'b1;
+        if (fft_tones == 1200)
+          handover_cycle = cycle;
+      end
       fft_next = fft_next + 1;
       last_activity = cycle;
     end
@@ -400,16 +423,29 @@ module datca_cim_tb;
   // equalizer stream
   task automatic drive_eq();
     logic [159:0] line;
+    int           tag;
 
     if (eq_valid === 1'b1 && eq_ready === 1'b1) begin
       line = eq_lines[eq_next];
-      if (line[126])
+
+      // A segment later than an open CRS record passes it, which may start an estimation.
+      if (line[126]) begin
         eq_segment_symbol = line[119:116];
+        tag = tag_index(line[123:120], line[119:116]);
+        for (int i = 0; i < Tags; i++) begin
+          if (crs_open[i] && is_later(tag, i)) begin
+            crs_open[i] = 1'b0;
+            handover_cycle = cycle;
+          end
+        end
+      end
+
       if (!(line[126] && line[125])) begin
         accept_cycle[eq_elements] = cycle;
         accept_ready_lows[eq_elements] = dm_ready_lows;
         accept_resets[eq_elements] = core_resets;
-        latency_applies[eq_elements] = core_running && dm_elements == eq_elements && !is_crs(eq_segment_symbol);
+        latency_applies[eq_elements] = core_running && dm_elements == eq_elements && !is_crs(eq_segment_symbol)
+                                       && cycle - handover_cycle > HandoverCycles;
         eq_elements = eq_elements + 1;
       end
       eq_next = eq_next + 1;
@@ -569,7 +605,10 @@ module datca_cim_tb;
     op_started = cycle;
 
     case (op_code)
-      0: op_state = OpDone;
+      0: begin
+        op_index = op_index + 1;
+        op_state = OpDone;
+      end
       3: if (op_cycle <= cycle + 1) begin
         rst_n <= 1'b0;
         core_resets = core_resets + 1;
@@ -695,6 +734,8 @@ module datca_cim_tb;
 
     if (dm_next < dm_total)
       fail($sformatf("%0d demapper beats missing, first expected beat %0d", dm_total - dm_next, dm_next));
+    if (extra_reported)
+      fail("the block offered demapper beats beyond the expected list");
     if (fft_next < fft_total)
       fail($sformatf("%0d FFT beats not taken", fft_total - fft_next));
     if (eq_next < eq_total)
