@@ -106,8 +106,12 @@ AXI reset                  ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arrea
 unknown values             no X or Z on ``fft_ready``, ``eq_ready``, ``dm_valid`` or the
                            AXI ready and valid outputs once their domain has been reset
                            (only the four-state simulator can see this)
+AXI readiness              ``s_axi_awready`` and ``s_axi_wready`` high at every edge with no
+                           write held or answered, and ``s_axi_arready`` with no read
+                           answered, once ``axi_rst_n`` has been high for three edges
 AXI responses              ``bresp`` and ``rresp`` OKAY; ``bvalid`` and ``rvalid`` only for
-                           an outstanding request, and held with their payload until taken
+                           an outstanding request, high by the second ``axi_clk`` edge after
+                           the request was taken, and held with their payload until taken
 AXI reads                  operation 2 compares the masked data
 unity latency              see below
 progress                   the run fails if no transfer, operation step or reset happens
@@ -116,7 +120,10 @@ progress                   the run fails if no transfer, operation step or reset
 
 The reset rules allow two edges for the synchronizer to react to a falling
 pin, because the interface gives only the release timing. A pin held low for a
-single cycle therefore requires nothing.
+single cycle therefore requires nothing. On release, the readies must be back
+at the third edge with the pin high, which is the interface's two cycles of the
+synchronizer. A request is taken at one edge and held, and its response rises
+in the cycle after, so the response is due by the second edge.
 
 The cycle limit is the latest cycle named in any file, plus two symbol times
 (2 x 105,315 cycles), plus four cycles for every equalizer and demapper beat,

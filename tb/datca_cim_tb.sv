@@ -135,6 +135,7 @@ module datca_cim_tb;
   bit         core_was_running = 1'b0;
   bit         core_seen_reset = 1'b0;
   bit         axi_in_reset;
+  bit         axi_running;
   bit         axi_seen_reset = 1'b0;
   int         core_resets = 0;
 
@@ -198,6 +199,10 @@ module datca_cim_tb;
   bit          response_seen;
   bit          write_waiting = 1'b0;
   bit          read_waiting = 1'b0;
+  bit          write_busy = 1'b0;
+  bit          read_busy = 1'b0;
+  int          bvalid_wait = 0;
+  int          rvalid_wait = 0;
   bit          bvalid_holding = 1'b0;
   logic [1:0]  bresp_held;
   bit          rvalid_holding = 1'b0;
@@ -327,6 +332,7 @@ module datca_cim_tb;
 
   task automatic observe_axi_reset();
     axi_in_reset = !axi_pin_history[2] && !axi_pin_history[1];
+    axi_running = axi_pin_history[1] && axi_pin_history[0] && axi_rst_n;
     axi_pin_history = {axi_pin_history[1:0], axi_rst_n};
     if (axi_in_reset)
       axi_seen_reset = 1'b1;
@@ -357,6 +363,23 @@ module datca_cim_tb;
 
     if (axi_seen_reset && $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
       fail("unknown AXI control output");
+
+    if (axi_running && !write_busy && (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1))
+      fail("s_axi_awready or s_axi_wready low with no write held or answered");
+    if (axi_running && !read_busy && s_axi_arready !== 1'b1)
+      fail("s_axi_arready low with no read answered");
+
+    // A request is held at the edge that takes it, and its response rises in the cycle after.
+    if (bvalid_wait > 0) begin
+      bvalid_wait = s_axi_bvalid === 1'b1 ? 0 : bvalid_wait - 1;
+      if (bvalid_wait == 0 && s_axi_bvalid !== 1'b1)
+        fail("no s_axi_bvalid by the second edge after the write was taken");
+    end
+    if (rvalid_wait > 0) begin
+      rvalid_wait = s_axi_rvalid === 1'b1 ? 0 : rvalid_wait - 1;
+      if (rvalid_wait == 0 && s_axi_rvalid !== 1'b1)
+        fail("no s_axi_rvalid by the second edge after the read was taken");
+    end
 
     if (bvalid_holding && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== bresp_held))
       fail("s_axi_bvalid or s_axi_bresp changed before s_axi_bready");
@@ -646,6 +669,7 @@ module datca_cim_tb;
     if (s_axi_bvalid === 1'b1 && write_waiting) begin
       if (s_axi_bready === 1'b1) begin
         write_waiting = 1'b0;
+        write_busy = 1'b0;
         s_axi_bready <= 1'b1;
         finish_op();
         return;
@@ -657,8 +681,12 @@ module datca_cim_tb;
       aw_done = 1'b1;
     if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1)
       w_done = 1'b1;
-    if (aw_done && w_done)
+    if (aw_done || w_done)
+      write_busy = 1'b1;
+    if (aw_done && w_done && !write_waiting) begin
       write_waiting = 1'b1;
+      bvalid_wait = 2;
+    end
 
     s_axi_awvalid <= !aw_done && (write_order != 2 || w_done);
     s_axi_wvalid <= !w_done && (write_order != 1 || aw_done);
@@ -670,6 +698,7 @@ module datca_cim_tb;
     if (s_axi_rvalid === 1'b1 && read_waiting) begin
       if (s_axi_rready === 1'b1) begin
         read_waiting = 1'b0;
+        read_busy = 1'b0;
         s_axi_rready <= 1'b1;
         if (op_code == 6)
           $display("FIGURE estimate_cycles %0d", s_axi_rdata);
@@ -685,6 +714,8 @@ module datca_cim_tb;
     if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) begin
       ar_done = 1'b1;
       read_waiting = 1'b1;
+      read_busy = 1'b1;
+      rvalid_wait = 2;
     end
 
     s_axi_arvalid <= !ar_done;
