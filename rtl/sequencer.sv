@@ -132,6 +132,13 @@ module sequencer (
 
   logic            clear_armed;
 
+  // extractor drain
+  // The extractor writes a pilot five cycles after its tone is accepted,
+  // while sym_complete comes with the tone. Estimation therefore waits seven
+  // cycles after a record is extracted, so its first pilot store read comes
+  // after the last write.
+  logic [2:0] settle;
+
   // record lookups
   logic [3:0]  estimated_or_skipped;
   logic [3:0]  holds_store;
@@ -156,7 +163,7 @@ module sequencer (
 
   assign retire     = estimated_or_skipped[record_head] & record_passed[record_head] & ~head_referenced;
   assign due        = record_valid[record_head] & (record_state[record_head] == EXTRACTED);
-  assign est_begin  = due & (head_ptr == rel_ptr);
+  assign est_begin  = due & (settle == 3'd0) & (head_ptr == rel_ptr);
   assign est_finish = est_done & record_valid[record_head] & (record_state[record_head] == ESTIMATING);
 
   // FFT side
@@ -304,6 +311,15 @@ module sequencer (
   always_ff @(posedge clk)
     for (int r = 0; r < 4; r++)
       record_state[r] <= state_next[r];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      settle <= 3'd0;
+    else if (becomes_extracted)
+      settle <= 3'd7;
+    else if (settle != 3'd0)
+      settle <= settle - 3'd1;
+  end
 
   // carrier symbol context
   logic [1:0] complete_next;

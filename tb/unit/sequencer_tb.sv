@@ -459,6 +459,7 @@ module sequencer_tb;
   end
 
   int base_estimated;
+  int extracted_cycle;
   int base_skipped;
   int base_errors;
 
@@ -495,6 +496,7 @@ module sequencer_tb;
         repeat (9) @(negedge clk);
         fft_complete();
         fft_symbol(1, 1, 0, 1'b1);
+        extracted_cycle = cycle;
         expect_value("record state after both carriers", dut.record_state[0], 1);
         fft_symbol(0, 1, 1, 1'b0);
         expect_extract(1'b0);
@@ -516,6 +518,8 @@ module sequencer_tb;
       begin
         while (!est_start)
           @(negedge clk);
+        if (cycle - extracted_cycle < 8)
+          fail($sformatf("estimation started %0d cycles after the last tone", cycle - extracted_cycle));
         expect_value("est_enable", est_enable, {2'b11, 2'b01});
         expect_value("est_window", est_window, {16'h01FE, 16'h03FD});
         expect_value("est_shift", est_shift, 3);
@@ -588,8 +592,9 @@ module sequencer_tb;
     fft_symbol(0, 4, 0, 1'b1);
     fft_symbol(1, 4, 0, 1'b1);
     clear_req = 1'b1;
-    repeat (2) @(negedge clk);
-    while (est_running)
+    while (!est_busy)
+      @(negedge clk);
+    while (est_busy)
       @(negedge clk);
     fft_symbol(0, 4, 4, 1'b1);
     expect_value("request moved at the next symbol", clear_ack || !clear_req, 1);
