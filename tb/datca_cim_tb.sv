@@ -120,7 +120,7 @@ module datca_cim_tb;
   longint cycle_limit;
 
   // run state
-  longint cycle;
+  longint cycle = -StartEdge;
   int     errors = 0;
   bit     ended = 1'b0;
   longint last_activity = 0;
@@ -303,6 +303,7 @@ module datca_cim_tb;
       last_fft_cycle[i] = -1;
       first_dm_cycle[i] = -1;
       last_dm_cycle[i] = -1;
+      crs_open[i] = 1'b0;
     end
 
     $display("case %s: %0d FFT beats, %0d equalizer beats, %0d demapper beats, %0d AXI operations, limit cycle %0d",
@@ -352,7 +353,7 @@ module datca_cim_tb;
     if (core_running && fft_ready !== 1'b1)
       fail("fft_ready is not high out of reset");
 
-    if (core_seen_reset && $isunknown({fft_ready, eq_ready, dm_valid}))
+    if ($isunknown({fft_ready, eq_ready, dm_valid}))
       fail($sformatf("unknown control output: fft_ready %b eq_ready %b dm_valid %b", fft_ready, eq_ready, dm_valid));
   endtask
 
@@ -361,7 +362,7 @@ module datca_cim_tb;
     if (axi_in_reset && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
       fail("an AXI ready is not low during an AXI reset");
 
-    if (axi_seen_reset && $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
+    if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
       fail("unknown AXI control output");
 
     if (axi_running && !write_busy && (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1))
@@ -833,8 +834,10 @@ module datca_cim_tb;
     if (axi_edge)
       observe_axi_reset();
 
-    check_core_outputs();
-    if (axi_edge)
+    // Outputs are judged only once each domain's reset has acted, since they start from any state.
+    if (core_seen_reset)
+      check_core_outputs();
+    if (axi_edge && axi_seen_reset)
       check_axi_outputs();
 
     if (clk_edges == ReleaseEdge) begin
@@ -842,7 +845,8 @@ module datca_cim_tb;
       axi_rst_n <= 1'b1;
     end
 
-    check_dm();
+    if (core_seen_reset)
+      check_dm();
 
     if (cycle >= -2) begin
       drive_fft();
