@@ -35,8 +35,8 @@ module axi_regs #(
   output logic [1:0][3:0][7:0] cfg_invn,
   output logic [1:0][7:0]      cfg_erase,
   output logic [2:0]           cfg_avg_shift,
-  output logic                 clear_req_toggle,
-  input  logic                 clear_ack_toggle,
+  output logic                 clear_req,
+  input  logic                 clear_ack,
   input  logic [31:0]          stat_estimated,
   input  logic [31:0]          stat_skipped,
   input  logic [31:0]          stat_errors,
@@ -198,17 +198,17 @@ module axi_regs #(
   logic clear_pending;
 
   assign clear_set     = write_now & (write_addr == MAP_CLEAR_ADDR) & write_strobe[0] & write_data[0];
-  assign clear_pending = (clear_req_toggle & ~clear_ack_toggle) | clear_again;
+  assign clear_pending = (clear_req & ~clear_ack) | clear_again;
 
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
-      clear_req_toggle <= 1'b0;
+      clear_req <= 1'b0;
       clear_again      <= 1'b0;
-    end else if (clear_ack_toggle) begin
-      clear_req_toggle <= 1'b0;
+    end else if (clear_ack) begin
+      clear_req <= 1'b0;
       clear_again      <= clear_again | clear_set;
     end else begin
-      clear_req_toggle <= clear_req_toggle | clear_again | clear_set;
+      clear_req <= clear_req | clear_again | clear_set;
       clear_again      <= 1'b0;
     end
   end

@@ -85,8 +85,8 @@ module datca_cim #(
   logic [1:0][3:0][7:0] cfg_invn;
   logic [1:0][7:0]      cfg_erase;
   logic [2:0]           cfg_avg_shift;
-  logic                 clear_req_toggle;
-  logic                 clear_ack_toggle;
+  logic                 clear_req;
+  logic                 clear_ack;
   logic [31:0]          stat_estimated;
   logic [31:0]          stat_skipped;
   logic [31:0]          stat_errors;
@@ -120,8 +120,8 @@ module datca_cim #(
     .cfg_invn         (cfg_invn),
     .cfg_erase        (cfg_erase),
     .cfg_avg_shift    (cfg_avg_shift),
-    .clear_req_toggle (clear_req_toggle),
-    .clear_ack_toggle (clear_ack_toggle),
+    .clear_req (clear_req),
+    .clear_ack (clear_ack),
     .stat_estimated   (stat_estimated),
     .stat_skipped     (stat_skipped),
     .stat_errors      (stat_errors),
@@ -306,8 +306,8 @@ module datca_cim #(
     .cfg_invn         (cfg_invn),
     .cfg_erase        (cfg_erase),
     .cfg_avg_shift    (cfg_avg_shift),
-    .clear_req_toggle (clear_req_toggle),
-    .clear_ack_toggle (clear_ack_toggle),
+    .clear_req (clear_req),
+    .clear_ack (clear_ack),
     .sym_start        (sym_start),
     .sym_carrier      (sym_carrier),
     .sym_subframe     (sym_subframe),

@@ -16,8 +16,8 @@ module sequencer (
   input  logic [1:0][3:0][7:0] cfg_invn,
   input  logic [1:0][7:0]      cfg_erase,
   input  logic [2:0]           cfg_avg_shift,
-  input  logic                 clear_req_toggle,
-  output logic                 clear_ack_toggle,
+  input  logic                 clear_req,
+  output logic                 clear_ack,
 
   input  logic                 sym_start,
   input  logic                 sym_carrier,
@@ -102,7 +102,6 @@ module sequencer (
   record_state_t   record_state [4];
   logic [3:0]      record_passed;
   logic [7:0]      record_tag [4];
-  logic [2:0]      record_shift [4];
   logic [1:0]      record_head;
   logic [1:0]      record_tail;
 
@@ -221,7 +220,7 @@ module sequencer (
   assign full_skip        = sym_start & sym_crs & ~sym_hit & table_full;
   assign snapshot_take    = opens | (sym_start & (match_extracting | match_skipped));
   assign snapshot_slot    = opens ? record_tail : sym_slot;
-  assign clear_move       = opens_extracting & clear_req_toggle & ~clear_ack_toggle;
+  assign clear_move       = opens_extracting & clear_req & ~clear_ack;
 
   assign skip_add = 2'(skip_open) + 2'(opens & store_busy) + 2'(full_skip);
 
@@ -349,7 +348,7 @@ module sequencer (
       open_slot <= record_tail;
   end
 
-  // record tag and averaging shift
+  // record tag
   for (genvar r = 0; r < 4; r++) begin : g_record
     logic header_gclk;
 
@@ -361,15 +360,12 @@ module sequencer (
     );
 
     logic [7:0] tag;
-    logic [2:0] shift;
 
     always_ff @(posedge header_gclk) begin
-      tag   <= sym_tag;
-      shift <= cfg_avg_shift;
+      tag <= sym_tag;
     end
 
     assign record_tag[r]   = tag;
-    assign record_shift[r] = shift;
 
     // Opening a record loads both carriers' snapshots and clears the
     // enables of the carrier not yet seen, so a carrier whose first tone
@@ -418,10 +414,10 @@ module sequencer (
   // falls after the request has fallen.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clear_ack_toggle <= 1'b0;
+      clear_ack <= 1'b0;
       clear_armed      <= 1'b0;
     end else begin
-      clear_ack_toggle <= clear_req_toggle & (clear_ack_toggle | clear_move);
+      clear_ack <= clear_req & (clear_ack | clear_move);
       if (est_begin)
         clear_armed <= 1'b0;
       else if (clear_move)
@@ -452,7 +448,7 @@ module sequencer (
     est_window[0] <= snap_window[record_head][0];
     est_window[1] <= snap_window[record_head][1];
     est_clear     <= clear_armed;
-    est_shift     <= record_shift[record_head];
+    est_shift     <= cfg_avg_shift;
   end
 
   // segment entries

@@ -75,8 +75,8 @@ module sequencer_tb;
     .cfg_invn         (cfg_invn),
     .cfg_erase        (cfg_erase),
     .cfg_avg_shift    (cfg_avg_shift),
-    .clear_req_toggle (clear_req),
-    .clear_ack_toggle (clear_ack),
+    .clear_req (clear_req),
+    .clear_ack (clear_ack),
     .sym_start        (sym_start),
     .sym_carrier      (sym_carrier),
     .sym_subframe     (sym_subframe),
@@ -522,7 +522,7 @@ module sequencer_tb;
           fail($sformatf("estimation started %0d cycles after the last tone", cycle - extracted_cycle));
         expect_value("est_enable", est_enable, {2'b11, 2'b01});
         expect_value("est_window", est_window, {16'h01FE, 16'h03FD});
-        expect_value("est_shift", est_shift, 3);
+        expect_value("est_shift", est_shift, 5);
         expect_value("est_clear", est_clear, 0);
       end
     join
