@@ -116,13 +116,16 @@ AXI4-Lite
 The slave takes one write and one read at a time. ``s_axi_awready`` and
 ``s_axi_wready`` are high while no write is held or being answered, and each
 channel's beat is held until both have arrived. The write then takes effect
-and ``s_axi_bvalid`` rises in the next cycle with ``s_axi_bresp`` OKAY.
-``s_axi_arready`` is high while no read is being answered; the read data comes
-with ``s_axi_rvalid`` in the next cycle, ``s_axi_rresp`` OKAY. ``s_axi_bready``
+and ``s_axi_bvalid`` rises two cycles after the handshake that completed it,
+with ``s_axi_bresp`` OKAY. ``s_axi_arready`` is high while no read is being
+answered; the read data comes with ``s_axi_rvalid`` two cycles after the
+address handshake, ``s_axi_rresp`` OKAY. A write therefore takes three
+``axi_clk`` cycles with the response ready held high. ``s_axi_bready``
 and ``s_axi_rready`` may be held high. Byte strobes apply to every writable
 register. An address that is not in the table reads 0 and ignores writes.
-While ``axi_rst_n`` is low, and in the cycle after it ends while the reset
-synchronizer releases, every ready output is low.
+The reset pins go through synchronous two-flop synchronizers, so every ready
+output is low from the third ``axi_clk`` edge after ``axi_rst_n`` falls to the
+third edge after it rises.
 
 Registers
 ---------
@@ -161,7 +164,8 @@ reset                  effect
 =====================  ================================================================
 ``rst_n`` alone        stream state, buffer, segments, records, map valid bits and
                        status counters cleared; ``fft_ready``, ``eq_ready`` and
-                       ``dm_valid`` low until two ``clk`` cycles after the pin rises;
+                       ``dm_valid`` low from the third ``clk`` edge after the pin
+                       falls to the third edge after it rises;
                        configuration and AXI traffic unaffected
 ``axi_rst_n`` alone    configuration back to its defaults, pending map clear dropped,
                        every ``s_axi_*ready`` low; the core keeps running and takes
