@@ -16,10 +16,12 @@ Timing of a run
 ``axi_clk`` is ``clk`` divided by two, and every one of its rising edges falls
 on a rising edge of ``clk``. Both reset pins are low from time 0 and are
 released together just after the 16th rising edge of ``clk``, at which
-``axi_clk`` falls. The synchronizers release the core two cycles later, so the
-19th rising edge is the first that can take a transfer. That edge is cycle 0,
-and every cycle number in a case counts ``clk`` rising edges from it. ``axi_clk``
-rises on the even cycles.
+``axi_clk`` falls. The synchronizer releases the core reset two edges later,
+so the registers of the core leave reset at the 19th rising edge. That edge is
+cycle 0, and every cycle number in a case counts ``clk`` rising edges from it.
+The ready outputs are registers, so they are first seen high at cycle 1.
+``axi_clk`` rises on the even cycles, and the AXI readies are first seen high
+at cycle 4.
 
 A beat or operation with cycle ``n`` is first presented for the edge of cycle
 ``n``, never earlier. Inputs change just after a rising edge of their clock.
@@ -96,34 +98,33 @@ demapper output            every transfer matches the next line of ``dm.hex`` in
                            over at the end, fails
 ``dm_*`` hold              while ``dm_valid`` is high and ``dm_ready`` low, nothing on
                            ``dm_*`` changes at the next edge (not across a core reset)
-``fft_ready``              high at every edge at which ``rst_n`` has been high for the
-                           last three edges
+``fft_ready``              high at every edge at which ``rst_n`` was high three edges
+                           before
 core reset                 ``fft_ready``, ``eq_ready`` and ``dm_valid`` low at every edge
-                           at which ``rst_n`` was low three and two edges before
+                           at which ``rst_n`` was low three edges before
 AXI reset                  ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low at
-                           every ``axi_clk`` edge at which ``axi_rst_n`` was low three and
-                           two ``axi_clk`` edges before
+                           every ``axi_clk`` edge at which ``axi_rst_n`` was low three
+                           ``axi_clk`` edges before
 unknown values             no X or Z on ``fft_ready``, ``eq_ready``, ``dm_valid`` or the
                            AXI ready and valid outputs once their domain has been reset
                            (only the four-state simulator can see this)
 AXI readiness              ``s_axi_awready`` and ``s_axi_wready`` high at every edge with no
                            write held or answered, and ``s_axi_arready`` with no read
-                           answered, once ``axi_rst_n`` has been high for three edges
+                           answered, when ``axi_rst_n`` was high three edges before
 AXI responses              ``bresp`` and ``rresp`` OKAY; ``bvalid`` and ``rvalid`` only for
-                           an outstanding request, high by the second ``axi_clk`` edge after
-                           the request was taken, and held with their payload until taken
+                           an outstanding request, low at the first ``axi_clk`` edge after
+                           the completing handshake and high at the second, and held with
+                           their payload until taken
 AXI reads                  operation 2 compares the masked data
 unity latency              see below
 progress                   the run fails if no transfer, operation step or reset happens
                            for 200,000 cycles, or if it passes its cycle limit
 =========================  ================================================================
 
-The reset rules allow two edges for the synchronizer to react to a falling
-pin, because the interface gives only the release timing. A pin held low for a
-single cycle therefore requires nothing. On release, the readies must be back
-at the third edge with the pin high, which is the interface's two cycles of the
-synchronizer. A request is taken at one edge and held, and its response rises
-in the cycle after, so the response is due by the second edge.
+Each reset pin passes two synchronizer flops and then the register of the
+port, so the ports follow the pin exactly three edges of their domain later.
+The ``dm_*`` hold rule is not applied at an edge whose value that reset may
+have changed.
 
 The cycle limit is the latest cycle named in any file, plus two symbol times
 (2 x 105,315 cycles), plus four cycles for every equalizer and demapper beat,
@@ -142,6 +143,8 @@ from read issue to the ``dm_data`` register, plus four steps on the write side
 that lets weighting issue the read), plus the transfer edge. It applies when
 every earlier element has already left, the core has been out of reset since,
 and ``dm_ready`` stays high until the element leaves.
+For example, an element taken at cycle 34,000 must pass at cycle 34,015 at
+the latest.
 
 An estimation may also start near the element. The sequencer then stops
 releasing while it hands the power map over, and the specification does not

@@ -11,6 +11,7 @@ module datca_cim_tb;
   localparam int Tags = 140;
 
   // Edge 16 releases both reset pins, so edge 19 is cycle 0 and axi_clk rises on even cycles.
+  // The port registers leave reset at that edge, so the readies are first seen high at cycle 1.
   localparam longint ReleaseEdge = 16;
   localparam longint StartEdge = ReleaseEdge + 3;
 
@@ -138,6 +139,7 @@ module datca_cim_tb;
   bit         axi_running;
   bit         axi_seen_reset = 1'b0;
   int         core_resets = 0;
+  longint     axi_edges = 0;
 
   // stream positions
   int         fft_next = 0;
@@ -315,9 +317,10 @@ module datca_cim_tb;
   end
 
   // reset pins as the synchronizers see them
+  // A pin sampled at one edge reaches the port registers three edges later.
   task automatic observe_core_reset();
-    core_in_reset = !core_pin_history[2] && !core_pin_history[1];
-    core_running = core_pin_history[1] && core_pin_history[0] && rst_n;
+    core_in_reset = clk_edges > 3 && !core_pin_history[2];
+    core_running = clk_edges > 3 && core_pin_history[2];
     core_pin_history = {core_pin_history[1:0], rst_n};
     if (core_in_reset)
       core_seen_reset = 1'b1;
@@ -332,8 +335,8 @@ module datca_cim_tb;
   endtask
 
   task automatic observe_axi_reset();
-    axi_in_reset = !axi_pin_history[2] && !axi_pin_history[1];
-    axi_running = axi_pin_history[1] && axi_pin_history[0] && axi_rst_n;
+    axi_in_reset = axi_edges > 3 && !axi_pin_history[2];
+    axi_running = axi_edges > 3 && axi_pin_history[2];
     axi_pin_history = {axi_pin_history[1:0], axi_rst_n};
     if (axi_in_reset)
       axi_seen_reset = 1'b1;
@@ -370,17 +373,19 @@ module datca_cim_tb;
     if (axi_running && !read_busy && s_axi_arready !== 1'b1)
       fail("s_axi_arready low with no read answered");
 
-    // A request is held at the edge that takes it, and its response rises in the cycle after.
-    if (bvalid_wait > 0) begin
-      bvalid_wait = s_axi_bvalid === 1'b1 ? 0 : bvalid_wait - 1;
-      if (bvalid_wait == 0 && s_axi_bvalid !== 1'b1)
-        fail("no s_axi_bvalid by the second edge after the write was taken");
-    end
-    if (rvalid_wait > 0) begin
-      rvalid_wait = s_axi_rvalid === 1'b1 ? 0 : rvalid_wait - 1;
-      if (rvalid_wait == 0 && s_axi_rvalid !== 1'b1)
-        fail("no s_axi_rvalid by the second edge after the read was taken");
-    end
+    // responses two edges after the completing handshake
+    if (bvalid_wait == 2 && s_axi_bvalid !== 1'b0)
+      fail("s_axi_bvalid one edge after the write was taken");
+    if (bvalid_wait == 1 && s_axi_bvalid !== 1'b1)
+      fail("no s_axi_bvalid two edges after the write was taken");
+    if (rvalid_wait == 2 && s_axi_rvalid !== 1'b0)
+      fail("s_axi_rvalid one edge after the read was taken");
+    if (rvalid_wait == 1 && s_axi_rvalid !== 1'b1)
+      fail("no s_axi_rvalid two edges after the read was taken");
+    if (bvalid_wait > 0)
+      bvalid_wait = bvalid_wait - 1;
+    if (rvalid_wait > 0)
+      rvalid_wait = rvalid_wait - 1;
 
     if (bvalid_holding && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== bresp_held))
       fail("s_axi_bvalid or s_axi_bresp changed before s_axi_bready");
@@ -507,8 +512,8 @@ module datca_cim_tb;
 
     seen = {dm_first, dm_carrier, dm_subframe, dm_symbol, dm_tone, dm_data};
 
-    // A core reset may drop a held beat, so the hold rule waits until the pin has been high for three edges.
-    if (dm_holding && core_pin_history == 3'b111 && (dm_valid !== 1'b1 || seen !== dm_held))
+    // A core reset may drop a held beat, so the hold rule is off while the reset reaches the port.
+    if (dm_holding && core_running && (dm_valid !== 1'b1 || seen !== dm_held))
       fail("dm_* changed while dm_valid was high and dm_ready low");
 
     if (dm_valid === 1'b1 && dm_next >= dm_total && !extra_reported) begin
@@ -831,8 +836,10 @@ module datca_cim_tb;
     axi_edge = clk_edges[0];
 
     observe_core_reset();
-    if (axi_edge)
+    if (axi_edge) begin
+      axi_edges = axi_edges + 1;
       observe_axi_reset();
+    end
 
     // Outputs are judged only once each domain's reset has acted, since they start from any state.
     if (core_seen_reset)
