@@ -15,13 +15,18 @@ mkdir -p "$work/in"
 cp "$netlist" "$work/in/netlist.v"
 cp -r "$synth/stages" "$work/in/stages"
 mapfile -t libraries < "$synth/libraries.txt"
+library_options=()
+for library in "${libraries[@]}"; do
+  library_options+=(--lib "$library")
+done
 
 # A netlist with scan flops is compared in functional mode. The chain outputs
 # come off the reference and off the copy of the netlist, since the RTL ties
 # them low.
 constants=""
+ignored=""
 if grep -q "SDFH" "$work/in/netlist.v"; then
-  gatesyn ref --top datca_cim --lib "${libraries[@]}" --remove-port scan_out \
+  gatesyn ref --top datca_cim "${library_options[@]}" --remove-port scan_out \
     --findings "$work/in/reference.findings" -o "$work/in/reference.v" $SOURCES
   python3 - "$work/in/netlist.v" <<'EOF'
 import re
@@ -35,6 +40,8 @@ body = re.sub(r"\boutput\s+(\[[^]]*\]\s*)?scan_out\b", r"wire \1scan_out", body,
 open(path, "w").write(head + ");" + body)
 EOF
   constants="constants: {scan_en: 0}"
+  # Tap cells have no function and no Liberty view.
+  ignored="ignored_cells: ['TAPCELL_ASAP7_75t_R']"
 else
   cp "$synth/reference.v" "$synth/reference.findings" "$work/in/"
 fi
@@ -58,6 +65,7 @@ budget_wall_s: 1800
 report_json: report.json
 log_file: eqcheck.log
 $constants
+$ignored
 EOF
 
 cd "$work"
