@@ -9,7 +9,7 @@ SHELL = /bin/bash
 
 CONFIG = signoff/datca_cim.toml
 FLOW = build/flow
-STAMPS = build/stamps
+STAMPS = $(FLOW)/stamps
 SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/icg_cell.sv
 LAYOUT_SETTINGS = flow/settings.tcl flow/config.mk constraints/func.sdc constraints/shift.sdc
@@ -42,13 +42,14 @@ endef
 model-test:
 	python3 -m pytest -q model
 
-# unit testbenches, one file list each
+# unit testbenches, one file list each, passing on a last line UNIT PASS
 unit:
 	@mkdir -p build/unit
 	@failed=0; \
 	for list in tb/unit/*.f; do \
 	  unit=$$(basename $$list .f); \
-	  if $(call SIMULATE,$$list,$${unit}_tb,) > build/unit/$$unit.log 2>&1; then \
+	  $(call SIMULATE,$$list,$${unit}_tb,) > build/unit/$$unit.log 2>&1; \
+	  if [ $$? -eq 0 ] && [ "$$(tail -n 1 build/unit/$$unit.log)" = "UNIT PASS" ]; then \
 	    echo "unit $$unit: pass"; \
 	  else \
 	    echo "unit $$unit: FAIL (build/unit/$$unit.log)"; failed=1; \
@@ -60,7 +61,7 @@ unit:
 bench:
 	@mkdir -p build/bench
 	verilator --binary --timing -Wno-fatal -j 4 --top-module datca_cim_tb \
-	  -Mdir build/bench/verilator $(SOURCES) $(MODELS) tb/datca_cim_tb.sv > build/bench/verilator.log 2>&1
+	  -Mdir build/bench/two-state $(SOURCES) $(MODELS) tb/datca_cim_tb.sv > build/bench/verilator.log 2>&1
 	@printf '%s\n' $(SOURCES) $(MODELS) tb/datca_cim_tb.sv > build/bench/files.f
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > build/bench/runs.txt
 	@failed=0; \
@@ -69,7 +70,7 @@ bench:
 	  for simulator in two-state four-state; do \
 	    log=build/bench/$$simulator-$$name.log; \
 	    if [ $$simulator = two-state ]; then \
-	      build/bench/verilator/Vdatca_cim_tb $$run +period_ns=0.6779 > $$log 2>&1; \
+	      build/bench/two-state/Vdatca_cim_tb $$run +period_ns=0.6779 > $$log 2>&1; \
 	    else \
 	      $(call SIMULATE,build/bench/files.f,datca_cim_tb,$$run +period_ns=0.6779) > $$log 2>&1; \
 	    fi; \
@@ -95,7 +96,7 @@ synth:
 	@cat $(FLOW)/synth/vt_share.txt
 
 # layout, one script in flow/ a stage
-layout = NUM_CORES=$(THREADS) $(LAYOUT) flow/$(1).tcl
+layout = NUM_CORES=$(THREADS) RESULTS=$(FLOW) NETLIST=$(FLOW)/synth/datca_cim.v $(LAYOUT) flow/$(1).tcl
 
 floorplan: synth
 	$(call stage,floorplan,$(STAMPS)/synth flow/floorplan.tcl $(LAYOUT_SETTINGS),$(FLOW)/floorplan/floorplan.def,$(call layout,floorplan))
@@ -145,7 +146,7 @@ early:
 	signoff run $(CONFIG) -j $(THREADS) --early $$database
 
 floorplan-check:
-	python3 scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --def $(FLOW)/place/place.def --floorplan $(FLOW)/floorplan/floorplan.def
 
 signoff: gds handoff
 	signoff run $(CONFIG) -j $(THREADS)
@@ -170,4 +171,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(FLOW) $(STAMPS) build/bench build/unit
+	rm -rf $(FLOW) build/bench build/unit
