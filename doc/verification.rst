@@ -54,7 +54,8 @@ than its cycle and only after the previous one has finished:
 operation  action
 =========  ==================================================================
 0          end of the list
-1          write ``data`` to ``address`` with every strobe set
+1          write ``data`` to ``address``, with the strobes in ``mask[3:0]``, or every
+           strobe when those bits are 0
 2          read ``address`` and check that ``(rdata & mask) == (data & mask)``
 3          hold ``rst_n`` low for ``data`` cycles of ``clk``
 4          hold ``axi_rst_n`` low for ``data`` cycles of ``axi_clk``

@@ -599,7 +599,7 @@ module datca_cim_tb;
     response_seen = 1'b0;
     s_axi_awaddr <= op_address;
     s_axi_wdata <= op_data;
-    s_axi_wstrb <= 4'hF;
+    s_axi_wstrb <= op_mask[3:0] == 4'h0 ? 4'hF : op_mask[3:0];
     s_axi_awvalid <= write_order != 2;
     s_axi_wvalid <= write_order != 1;
     s_axi_bready <= !slow_ready;
