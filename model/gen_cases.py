@@ -207,7 +207,7 @@ def status_reads(case, t):
     case.read(t, reg.ESTIMATED)
     case.read(t + 20, reg.SKIPPED)
     case.read(t + 40, reg.ERRORS)
-    case.read(t + 60, reg.EST_CYCLES, 0xFFFFFC00)
+    case.read(t + 60, reg.EST_CYCLES)
     case.read(t + 80, reg.MAP_CLEAR)
     return t + 100
 

@@ -1,7 +1,7 @@
 import cmath
 import math
 
-from datca.block import Block, ModelError
+from datca.block import Block, ModelError, est_cycles
 from datca.casefile import FftBeat, EqBeat, Op, OP_END, OP_WRITE, eq_data
 from datca.estimate import project, forward, TAPS
 from datca.gold import gold, register_start, reference, crs_c_init
@@ -156,7 +156,7 @@ def test_block_holds_crs_elements_until_estimated():
     dm = block.run(fft, eq, ops)
     block.check_margins()
     assert [beat.tone for beat in dm] == [36, 40, 37]
-    assert block.events["output"][0] > 2900 + 25640
+    assert block.events["output"][0] > 2900 + est_cycles(8)
     # zero pilots give zero power, so every weight stays unity
     assert all(beat.data >> 24 & 0xFF == 255 for beat in dm)
 

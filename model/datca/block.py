@@ -20,7 +20,7 @@ from .powermap import PowerMap
 from .tones import tag_index, is_crs, is_later, slot, decode, tag_fields
 from .weights import interference, element_weights, UNITY
 
-TAIL = 40
+TAIL = 18
 MARGIN = 200
 PIPE = 9
 QUEUE = 16
