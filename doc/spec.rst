@@ -170,8 +170,9 @@ two for any ``LANES`` from 4 to 10) and the quarter-wave table.
 
 A pass takes 6400 cycles: 3200 forward (one pilot store read a cycle, the
 same address in every SRAM) and 3200 back (one estimate for every lane every
-16 cycles). A symbol takes ``6400 * ceil(32 / LANES)`` cycles plus a pipeline
-tail, 25,600 cycles at 8 lanes. At 9 and 10 lanes the pass count stays at 4,
+16 cycles). A symbol takes ``6400 * ceil(32 / LANES) + 18`` cycles from ``est_start`` to
+``est_done``, 25,618 cycles at 8 lanes; the 18 are the pipeline tail and the
+last map write. At 9 and 10 lanes the pass count stays at 4,
 so sizing picks a count from 4 to 8.
 
 Power map
@@ -191,8 +192,10 @@ with ``k`` the averaging shift (0 to 7) and the difference taken as 17-bit
 signed. Updates are read-modify-write of the whole word, with the other
 antennas written back unchanged. At the end of an estimation the valid bit of
 every map of an enabled neighbor is set, and that of every map of a disabled
-neighbor is cleared. A map clear applied to an estimation (see Sequencer)
-clears every valid bit at its start. A core reset clears the valid bits; the
+neighbor is cleared. An estimation that carries a map clear (see Sequencer)
+treats every map as not valid, so its first write sets each entry; the valid
+bits themselves change only at its end, so elements still in flight when it
+starts read the map as it was. A core reset clears the valid bits; the
 SRAM contents are never reset.
 
 Buffer
@@ -307,8 +310,7 @@ power map asserts in simulation.
 
 Map clear is a sticky request from the AXI side. The FFT side moves it into the
 record at the first tone of a CRS symbol that is not skipped, and the request
-is acknowledged then. The estimation of that record clears the valid bits at
-its start. A request made later waits for the next such symbol. If the record
+is acknowledged then. The estimation of that record starts the maps afresh. A request made later waits for the next such symbol. If the record
 that took the request becomes skipped, the core keeps the request and hands it
 to the next CRS symbol that is not skipped.
 
