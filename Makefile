@@ -16,7 +16,7 @@ LAYOUT_SETTINGS = flow/settings.tcl flow/config.mk constraints/func.sdc constrai
 export THREADS SOURCES
 
 .PHONY: all model-test unit bench signoff-bench synth floorplan pdn place cts route eco gds \
-	handoff equivalence early floorplan-check signoff ci clean
+	handoff equivalence early slack-check floorplan-check signoff ci clean
 
 all: gds
 
@@ -58,6 +58,8 @@ unit:
 	exit $$failed
 
 # top-level testbench, two-state and four-state, over the runs in design.json
+# A run passes on a last line BENCH PASS, not counting the simulator's own
+# report lines, which begin with a dash.
 bench:
 	@mkdir -p build/bench
 	verilator --binary --timing -Wno-fatal -j 4 --top-module datca_cim_tb \
@@ -74,7 +76,7 @@ bench:
 	    else \
 	      $(call SIMULATE,build/bench/files.f,datca_cim_tb,$$run +period_ns=0.6779) > $$log 2>&1; \
 	    fi; \
-	    if [ $$? -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    if [ $$? -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
 	      echo "bench $$name $$simulator: pass"; \
 	    else \
 	      echo "bench $$name $$simulator: FAIL ($$log)"; failed=1; \
@@ -145,6 +147,10 @@ early:
 	echo "early: $$database"; \
 	signoff run $(CONFIG) -j $(THREADS) --early $$database
 
+# slack of the last layout stage that CI runs
+slack-check:
+	python3 scripts/check_slack.py $(FLOW)/$(CI_LAYOUT)/report.txt
+
 floorplan-check:
 	python3 scripts/check_floorplan.py --def $(FLOW)/place/place.def --floorplan $(FLOW)/floorplan/floorplan.def
 
@@ -154,7 +160,7 @@ signoff: gds handoff
 # CI: every step runs, and any failure fails the whole. The layout goes as
 # far as routing, or to the last stage that has a script.
 CI_LAYOUT = $(firstword $(foreach stage,route cts place,$(if $(wildcard flow/$(stage).tcl),$(stage))))
-CI_STEPS = model-test signoff-bench $(CI_LAYOUT) early floorplan-check equivalence
+CI_STEPS = model-test signoff-bench $(CI_LAYOUT) slack-check early floorplan-check equivalence
 
 ci:
 	@passed=0; failed=0; failures=""; \
