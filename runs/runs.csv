@@ -1,0 +1,5 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
+001,2026-12-21,34992b8,synthesis,,,,,,10776,first full synthesis: 72262 cells (36 macros) at LANES=8; SLVT 17.4%
+002,2026-12-21,34992b8,place,-77.7,-1566,7.1,,,,first placement without repair_timing; core 338.7 x 211.7 um; 66.2% after placement
+003,2026-12-21,cee788a,place,-23.3,-357,5.5,,,,synthesis with 80 ps setup margin; 77048 cells; SLVT 24.2%
+004,2026-12-21,cee788a,place,-49.4,-619,7.1,,,,synthesis with 80 ps margin and high effort; 75809 cells; SLVT 21.2%
