@@ -30,6 +30,16 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.339]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.339]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
