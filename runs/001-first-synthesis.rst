@@ -6,20 +6,20 @@ slow corner with LVT and SLVT cells and the 677.9 ps clock. It ran from the
 RTL of commit 34992b8 (the sequencer then still took the averaging shift at
 record open, which does not change its size).
 
-===================  =======
-unit                 cells
-===================  =======
+=====================  =======
+unit                   cells
+=====================  =======
 ``u_delay_estimator``  44,093
-``u_weighting``         7,997
-``u_power_map``         4,745
-``u_eq_buffer``         4,687
-``u_pilot_extractor``   4,319
-``u_sequencer``         3,254
-``u_pilot_store``       1,536
-``u_axi_regs``            878
-top and synchronizers     753
+``u_weighting``        7,997
+``u_power_map``        4,745
+``u_eq_buffer``        4,687
+``u_pilot_extractor``  4,319
+``u_sequencer``        3,254
+``u_pilot_store``      1,536
+``u_axi_regs``         878
+top and synchronizers  753
 total                  72,262
-===================  =======
+=====================  =======
 
 The total includes the 36 macros. Cell area is 10,776 um2 of standard cells and
 33,708 um2 of macros. SLVT is 17.4% of the cells.
