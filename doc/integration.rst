@@ -4,7 +4,7 @@ Integration notes
 Datca-CIM is delivered as one hard block, ``datca_cim``, with its GDS, LEF,
 Liberty at the slow and fast corners, the scan-inserted netlist, SPEF, the
 constraints by mode and the pin order. This page lists what the chip has to
-provide around it. Port behaviour is in the interface specification (Datca-CIM interface).
+provide around it. Port behaviour is in the interface specification.
 
 Clocks and resets
 -----------------

@@ -3,7 +3,7 @@ Datca-CIM interface
 
 This is what the ports and registers of ``datca_cim`` do, in enough detail to
 verify the block from outside. The arithmetic behind the weights is in
-the specification (Datca-CIM specification). All ``fft_*``, ``eq_*`` and ``dm_*`` signals are sampled and driven
+the specification. All ``fft_*``, ``eq_*`` and ``dm_*`` signals are sampled and driven
 on the rising edge of ``clk``; ``s_axi_*`` on the rising edge of ``axi_clk``.
 
 Ports
@@ -87,7 +87,7 @@ every cycle.
 Elements of non-CRS symbols leave as soon as they pass the pipeline, with
 weight 255 in every layer. Elements of a CRS symbol with a record wait until
 the symbol is estimated or skipped; hit elements then get the weights of
-the specification (Datca-CIM specification), and the others 255. Elements of a CRS symbol without a record
+the specification, and the others 255. Elements of a CRS symbol without a record
 leave at once with weight 255 and count in ``ERRORS``.
 
 Ordering rules

@@ -2,7 +2,7 @@ Reference model and test cases
 ==============================
 
 The Python package ``model/datca`` follows the Datca-CIM specification bit for
-bit and was written from it and from :doc:`interface`, without the RTL. The
+bit and was written from it and from the interface specification, without the RTL. The
 testbench compares ``dm_*`` and the AXI reads of the RTL against the files that
 the model writes. The constant tables come from ``model/tables.py``, as for the
 RTL.

@@ -12,7 +12,7 @@ other symbols pass with unity weight.
 The block is one flat level, ``datca_cim``, in ASAP7 at 677.9 ps (1.475 GHz),
 with 36 SRAM macros. One instance serves two 20 MHz carriers, four receive
 antennas, four layers and up to two neighbor cells with two CRS ports each.
-Ports and registers are specified in the interface specification (Datca-CIM interface). This document is the
+Ports and registers are specified in the interface specification. This document is the
 plan: function, arithmetic, units, floorplan and clocking. The Python model in
 ``model/`` implements every rule below bit for bit, and the testbench compares
 the RTL against it.
@@ -252,7 +252,7 @@ weight.
 
 The pipeline from read issue to the ``dm_data`` register takes ten cycles,
 the most the requirements allow: read issue, bank capture, 12:1 mux register,
-map address, map capture, antenna mean and neighbor sum, ``LOG(I)``, log sum
+map address, map capture, antenna means, neighbor sum and ``LOG(I)``, log sum
 and threshold compare, table, ``dm_data``. The map SRAM is addressed from the
 mux register, so its access takes a cycle of its own; the plan's count of nine
 did not give it one. A read is

@@ -5,7 +5,7 @@ The top-level testbench, ``tb/datca_cim_tb.sv``, drives ``datca_cim`` through
 its ports only, with the default lane count. It replays one test case, which
 the model writes into ``tests/cases/NAME/``, and compares every element that
 leaves on ``dm_*`` with the model's expected beats. It was written from
-:doc:`spec` and :doc:`interface`, not from the RTL. The same source runs in
+the specification and the interface specification, not from the RTL. The same source runs in
 Verilator (two-state) and in the project's four-state simulator, and the last
 line it prints is ``BENCH PASS`` or ``BENCH FAIL``.
 
