@@ -2,7 +2,8 @@
 // In the forward phase it multiplies each pilot estimate by C + jS and sums 200 pilots into one of
 // 16 taps. In the back phase it multiplies the taps by the same basis, which then arrives with S
 // negated, sums 16 taps per pilot and turns the sum into a power every 16 cycles. The control
-// inputs come from the estimator, each timed to the stage that uses it.
+// inputs come from the estimator, each timed to the stage that uses it, except use_tap, tap_read
+// and accumulate_first, which arrive a cycle early and are registered here.
 module cmac_lane (
   input  logic        clk,
   input  logic        rst_n,
@@ -30,23 +31,45 @@ module cmac_lane (
     .gclk        (lane_clock)
   );
 
-  // operand registers
+  // operand select
+  // The tap choice is decoded a cycle ahead into one flop per tap, so the operand mux is a plain
+  // AND-OR and tap_read does not fan out into every mux bit.
+  logic [15:0]        tap_select;
+  logic               pilot_select;
   logic [15:0][31:0]  taps;
-  logic signed [15:0] operand_i;
-  logic signed [15:0] operand_q;
-  logic signed [15:0] coefficient_c;
-  logic signed [15:0] coefficient_s;
+  logic [31:0]        operand_word;
 
   always_ff @(posedge lane_clock) begin
-    if (use_tap) begin
-      operand_i <= taps[tap_read][15:0];
-      operand_q <= taps[tap_read][31:16];
-    end else begin
-      operand_i <= pilot[15:0];
-      operand_q <= pilot[31:16];
+    for (int t = 0; t < 16; t++) begin
+      tap_select[t] <= use_tap & (tap_read == 4'(t));
     end
-    coefficient_c <= cosine;
-    coefficient_s <= sine;
+    pilot_select <= ~use_tap;
+  end
+
+  always_comb begin
+    operand_word = {32{pilot_select}} & pilot;
+    for (int t = 0; t < 16; t++) begin
+      operand_word = operand_word | ({32{tap_select[t]}} & taps[t]);
+    end
+  end
+
+  // operand registers
+  // Each coefficient is held twice, once for the products with I and once for those with Q,
+  // which halves the load on every coefficient bit.
+  logic signed [15:0] operand_i;
+  logic signed [15:0] operand_q;
+  logic signed [15:0] cosine_for_i;
+  logic signed [15:0] cosine_for_q;
+  logic signed [15:0] sine_for_i;
+  logic signed [15:0] sine_for_q;
+
+  always_ff @(posedge lane_clock) begin
+    operand_i <= operand_word[15:0];
+    operand_q <= operand_word[31:16];
+    cosine_for_i <= cosine;
+    cosine_for_q <= cosine;
+    sine_for_i <= sine;
+    sine_for_q <= sine;
   end
 
   // Each 16 x 16 product is split at bit 8 of the coefficient into a signed high byte and an
@@ -61,14 +84,14 @@ module cmac_lane (
   logic signed [23:0] qc_low;
 
   always_ff @(posedge lane_clock) begin
-    ic_high <= operand_i * $signed(coefficient_c[15:8]);
-    ic_low <= operand_i * $signed({1'b0, coefficient_c[7:0]});
-    qs_high <= operand_q * $signed(coefficient_s[15:8]);
-    qs_low <= operand_q * $signed({1'b0, coefficient_s[7:0]});
-    is_high <= operand_i * $signed(coefficient_s[15:8]);
-    is_low <= operand_i * $signed({1'b0, coefficient_s[7:0]});
-    qc_high <= operand_q * $signed(coefficient_c[15:8]);
-    qc_low <= operand_q * $signed({1'b0, coefficient_c[7:0]});
+    ic_high <= operand_i * $signed(cosine_for_i[15:8]);
+    ic_low <= operand_i * $signed({1'b0, cosine_for_i[7:0]});
+    qs_high <= operand_q * $signed(sine_for_q[15:8]);
+    qs_low <= operand_q * $signed({1'b0, sine_for_q[7:0]});
+    is_high <= operand_i * $signed(sine_for_i[15:8]);
+    is_low <= operand_i * $signed({1'b0, sine_for_i[7:0]});
+    qc_high <= operand_q * $signed(cosine_for_q[15:8]);
+    qc_low <= operand_q * $signed({1'b0, cosine_for_q[7:0]});
   end
 
   // product sums, >>> 15
@@ -86,12 +109,20 @@ module cmac_lane (
   end
 
   // accumulators
+  // The restart flag is registered twice, once for each accumulator, to keep its fanout local.
+  logic               restart_i;
+  logic               restart_q;
   logic signed [23:0] sum_i;
   logic signed [23:0] sum_q;
 
   always_ff @(posedge lane_clock) begin
-    sum_i <= (accumulate_first ? 24'sd0 : sum_i) + 24'(term_i);
-    sum_q <= (accumulate_first ? 24'sd0 : sum_q) + 24'(term_q);
+    restart_i <= accumulate_first;
+    restart_q <= accumulate_first;
+  end
+
+  always_ff @(posedge lane_clock) begin
+    sum_i <= (restart_i ? 24'sd0 : sum_i) + 24'(term_i);
+    sum_q <= (restart_q ? 24'sd0 : sum_q) + 24'(term_q);
   end
 
   // tap register, one gate per tap, written with acc >>> 8
