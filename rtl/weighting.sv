@@ -266,31 +266,24 @@ module weighting (
     s5_power <= map_word;
   end
 
-  // antenna mean and neighbor sum
-  // Each mean is (P0 + P1 + P2 + P3) >> 2, taken here as the sum of the
-  // upper 14 bits plus the carry out of the low bits, so both neighbors
-  // share one adder tree.
-  logic [16:0]     interference;
-  logic [1:0][3:0] low_sum;
+  // antenna means
+  // The neighbor sum waits for the next stage, so this one holds only a four-input sum per
+  // neighbor. Unselected neighbors have a mean of 0.
+  logic [1:0][17:0] antenna_sum;
 
   always_comb begin
-    interference = '0;
-    low_sum = '0;
     for (int j = 0; j < 2; j++) begin
-      for (int a = 0; a < 4; a++) begin
-        interference = interference + 17'(s5_power[j][16 * a + 2 +: 14]);
-        low_sum[j] = low_sum[j] + 4'(s5_power[j][16 * a +: 2]);
-      end
-      interference = interference + 17'(low_sum[j][3:2]);
+      antenna_sum[j] = 18'(s5_power[j][15:0]) + 18'(s5_power[j][31:16])
+                     + 18'(s5_power[j][47:32]) + 18'(s5_power[j][63:48]);
     end
   end
 
-  logic         s6_valid;
-  tag_t         s6_tag;
-  scale_t       s6_scale;
-  logic [114:0] s6_element;
-  logic [16:0]  s6_interference;
-  logic         s6_clk;
+  logic             s6_valid;
+  tag_t             s6_tag;
+  scale_t           s6_scale;
+  logic [114:0]     s6_element;
+  logic [1:0][15:0] s6_mean;
+  logic             s6_clk;
 
   clock_gate u_s6_gate (
     .clk         (clk),
@@ -303,19 +296,23 @@ module weighting (
     s6_tag <= s5_tag;
     s6_scale <= s5_scale;
     s6_element <= s5_element;
-    s6_interference <= interference;
+    for (int j = 0; j < 2; j++) begin
+      s6_mean[j] <= antenna_sum[j][17:2];
+    end
   end
 
-  // LOG(I) and LOG(g)
-  logic [7:0] gain;
-  logic [7:0] log_interference;
-  logic [5:0] log_gain;
-  logic       no_power;
+  // neighbor sum, LOG(I) and LOG(g)
+  logic [16:0] interference;
+  logic [7:0]  gain;
+  logic [7:0]  log_interference;
+  logic [5:0]  log_gain;
+  logic        no_power;
 
+  assign interference = 17'(s6_mean[0]) + 17'(s6_mean[1]);
   assign gain = s6_element[103:96];
-  assign log_interference = log_eighths(s6_interference);
+  assign log_interference = log_eighths(interference);
   assign log_gain = 6'(log_eighths({9'd0, gain}));
-  assign no_power = (gain == 8'd0) | (s6_interference == 17'd0);
+  assign no_power = (gain == 8'd0) | (s6_mean == '0);
 
   logic         s7_valid;
   tag_t         s7_tag;
