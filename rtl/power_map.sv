@@ -1,6 +1,6 @@
 // Power map: eight 256x64 SRAMs, map u = 4c + 2j + p, word m, antenna a in bits 16a+15:16a.
 // An update reads the word, averages the new powers of its masked antennas into it and writes it
-// back three cycles later. Three update channels serve the maps, map u on channel u mod 3, which is
+// back four cycles later. Three update channels serve the maps, map u on channel u mod 3, which is
 // enough because the estimator updates at most three consecutive maps at once.
 module power_map (
   input  logic                 clk,
@@ -26,14 +26,21 @@ module power_map (
 
   localparam int CHANNELS = 3;
 
-  function automatic logic [15:0] average(
+  function automatic logic [16:0] average_step(
     input logic [15:0] old_power,
     input logic [15:0] new_power,
-    input logic [2:0]  shift
+    input logic [7:0]  shift_select
   );
     logic signed [16:0] difference;
+    logic signed [16:0] shifted;
+    logic signed [16:0] step;
     difference = $signed({1'b0, new_power}) - $signed({1'b0, old_power});
-    return 16'($signed({1'b0, old_power}) + (difference >>> shift));
+    step = '0;
+    for (int s = 0; s < 8; s++) begin
+      shifted = difference >>> s;
+      step = step | ({17{shift_select[s]}} & shifted);
+    end
+    return step;
   endfunction
 
   logic [3:0] group_enable;
@@ -114,17 +121,20 @@ module power_map (
     // stage flags
     logic read_stage;
     logic merge_stage;
+    logic sum_stage;
     logic write_stage;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_stage <= 1'b0;
         merge_stage <= 1'b0;
+        sum_stage <= 1'b0;
         write_stage <= 1'b0;
       end else begin
         read_stage <= taken;
         merge_stage <= read_stage;
-        write_stage <= merge_stage;
+        sum_stage <= merge_stage;
+        write_stage <= sum_stage;
       end
     end
 
@@ -152,12 +162,20 @@ module power_map (
       old_word <= read_word;
     end
 
-    // averaging
-    logic        merge_clock;
-    logic        valid;
-    logic [63:0] new_word;
+    // shift select
+    // est_shift holds still through an estimation, so each channel keeps a one-hot copy and the
+    // twelve averagers do not load the sequencer's register.
+    logic [7:0] shift_select;
 
-    assign valid = (select & member_valid) != '0;
+    always_ff @(posedge clk) begin
+      shift_select <= 8'd1 << est_shift;
+    end
+
+    // averaging steps
+    // The shifted difference is registered before the add, so the subtraction, the shift and the
+    // add take two cycles. old_word, power and mask hold until the next request.
+    logic             merge_clock;
+    logic [3:0][16:0] step;
 
     clock_gate u_merge_gate (
       .clk         (clk),
@@ -168,10 +186,30 @@ module power_map (
 
     always_ff @(posedge merge_clock) begin
       for (int a = 0; a < 4; a++) begin
+        step[a] <= average_step(old_word[16 * a +: 16], power[16 * a +: 16], shift_select);
+      end
+    end
+
+    // new word
+    logic        sum_clock;
+    logic        valid;
+    logic [63:0] new_word;
+
+    assign valid = (select & member_valid) != '0;
+
+    clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (sum_stage | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (sum_clock)
+    );
+
+    always_ff @(posedge sum_clock) begin
+      for (int a = 0; a < 4; a++) begin
         if (!mask[a])
           new_word[16 * a +: 16] <= old_word[16 * a +: 16];
         else if (valid)
-          new_word[16 * a +: 16] <= average(old_word[16 * a +: 16], power[16 * a +: 16], est_shift);
+          new_word[16 * a +: 16] <= 16'({1'b0, old_word[16 * a +: 16]} + step[a]);
         else
           new_word[16 * a +: 16] <= power[16 * a +: 16];
       end
@@ -188,7 +226,7 @@ module power_map (
     // address and select.
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert ($onehot0(take) && !(taken && (read_stage || merge_stage)))
+        assert ($onehot0(take) && !(taken && (read_stage || merge_stage || sum_stage)))
           else $error("power map channel %0d: update before the previous one is written", c);
       end
     end
