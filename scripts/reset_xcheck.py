@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+"""Four-state run from X: no control output may be unknown once reset has acted.
+
+The simulator's command follows "--" and must read the file list that
+--list names, for example from the Makefile:
+  reset_xcheck.py --list build/checks/xcheck/rtl.f -- $(call SIMULATE,build/checks/xcheck/rtl.f,reset_xcheck_tb,)
+"""
+
+import argparse
+import json
+import pathlib
+import subprocess
+import sys
+
+from scan_shift import CheckError, cell_models
+
+MODELS = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram_256x128.sv", "tb/models/icg_cell.sv"]
+TIMEOUT_SECONDS = 1200
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--list", type=pathlib.Path, required=True, help="file list to write for the simulator")
+    parser.add_argument("--netlist", type=pathlib.Path, help="gate-level netlist in place of the RTL")
+    parser.add_argument("simulator", nargs=argparse.REMAINDER)
+    args = parser.parse_args()
+
+    command = args.simulator[1:] if args.simulator[:1] == ["--"] else args.simulator
+    if not command:
+        print("reset_xcheck: FAIL, no simulator command after --")
+        return 1
+    work = args.list.parent
+    work.mkdir(parents=True, exist_ok=True)
+
+    try:
+        if args.netlist:
+            if not args.netlist.exists():
+                raise CheckError(f"{args.netlist} is missing")
+            design = [str(args.netlist), str(cell_models(args.netlist, work))]
+        else:
+            design = json.load(open("design.json"))["files"]
+    except CheckError as error:
+        print(f"reset_xcheck: FAIL, {error}")
+        return 1
+    files = design + MODELS + ["tb/reset_xcheck_tb.sv"]
+    missing = [name for name in files if not pathlib.Path(name).exists()]
+    if missing:
+        print("reset_xcheck: FAIL, missing " + ", ".join(missing))
+        return 1
+    args.list.write_text("\n".join(files) + "\n")
+
+    log = args.list.with_suffix(".log")
+    print(f"design {args.netlist or 'RTL'}, log in {log}")
+    try:
+        with open(log, "w") as output:
+            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=TIMEOUT_SECONDS)
+    except subprocess.TimeoutExpired:
+        print(f"reset_xcheck: FAIL, the simulator ran past {TIMEOUT_SECONDS} s")
+        return 1
+
+    # The simulator's own report lines begin with a dash.
+    lines = [line for line in log.read_text().splitlines() if not line.startswith("- ")]
+    for line in lines:
+        if line.startswith("XCHECK FAIL") or line.startswith("FIGURE"):
+            print(line)
+    passed = result.returncode == 0 and lines and lines[-1] == "XCHECK PASS" \
+        and not any(line.startswith("XCHECK FAIL") for line in lines)
+    if not passed:
+        print(f"reset_xcheck: FAIL, exit {result.returncode}, last line '{lines[-1] if lines else ''}'")
+        return 1
+    print("reset_xcheck: pass")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
