@@ -49,6 +49,12 @@ set_design_rules -same_polarity
 # constraints
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# Synthesis sizes against plain flops, but every flop becomes a scan flop
+# after the floorplan, with about 50 ps more clock-to-output, and placement
+# adds wire. 60 ps more setup uncertainty here, and only here, leaves that
+# room (runs 002 to 005).
+set_clock_uncertainty -setup 80 [all_clocks]
+
 # Clock gates come from rtl/clock_gate.sv only. An enable that is constant
 # would let synthesis drop its gate, so every instance is held.
 set_dont_touch [get_cells -hierarchical *u_icg]
