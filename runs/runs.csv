@@ -3,3 +3,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 002,2026-12-21,34992b8,place,-77.7,-1566,7.1,,,,first placement without repair_timing; core 338.7 x 211.7 um; 66.2% after placement
 003,2026-12-21,cee788a,place,-23.3,-357,5.5,,,,synthesis with 80 ps setup margin; 77048 cells; SLVT 24.2%
 004,2026-12-21,cee788a,place,-49.4,-619,7.1,,,,synthesis with 80 ps margin and high effort; 75809 cells; SLVT 21.2%
+005,2026-12-21,d17f32c,place,-34.8,-698,6.8,,,,lane/map/weighting RTL fixes plus 60 ps synthesis margin; 76863 cells; SLVT 20.8% (40 ps margin: -40.1 ps; 17.4%)
