@@ -58,15 +58,15 @@ def main():
         print(f"reset_xcheck: FAIL, the simulator ran past {TIMEOUT_SECONDS} s")
         return 1
 
-    # The simulator's own report lines begin with a dash.
-    lines = [line for line in log.read_text().splitlines() if not line.startswith("- ")]
+    # The simulator's warnings can come after the bench's last line, so the
+    # verdict is the bench's own line together with the exit status.
+    lines = log.read_text().splitlines()
+    failures = [line for line in lines if line.startswith("XCHECK FAIL")]
     for line in lines:
         if line.startswith("XCHECK FAIL") or line.startswith("FIGURE"):
             print(line)
-    passed = result.returncode == 0 and lines and lines[-1] == "XCHECK PASS" \
-        and not any(line.startswith("XCHECK FAIL") for line in lines)
-    if not passed:
-        print(f"reset_xcheck: FAIL, exit {result.returncode}, last line '{lines[-1] if lines else ''}'")
+    if result.returncode != 0 or failures or "XCHECK PASS" not in lines:
+        print(f"reset_xcheck: FAIL, exit {result.returncode}, {len(failures)} failure lines, log in {log}")
         return 1
     print("reset_xcheck: pass")
     return 0
