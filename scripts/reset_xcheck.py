@@ -12,7 +12,7 @@ import pathlib
 import subprocess
 import sys
 
-from scan_shift import CheckError, cell_models
+from scan_shift import CheckError, cell_models, netlist_from_def
 
 MODELS = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram_256x128.sv", "tb/models/icg_cell.sv"]
 TIMEOUT_SECONDS = 1200
@@ -21,7 +21,7 @@ TIMEOUT_SECONDS = 1200
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--list", type=pathlib.Path, required=True, help="file list to write for the simulator")
-    parser.add_argument("--netlist", type=pathlib.Path, help="gate-level netlist in place of the RTL")
+    parser.add_argument("--netlist", type=pathlib.Path, help="gate-level netlist or DEF in place of the RTL")
     parser.add_argument("simulator", nargs=argparse.REMAINDER)
     args = parser.parse_args()
 
@@ -36,7 +36,8 @@ def main():
         if args.netlist:
             if not args.netlist.exists():
                 raise CheckError(f"{args.netlist} is missing")
-            design = [str(args.netlist), str(cell_models(args.netlist, work))]
+            netlist = netlist_from_def(args.netlist, work, 4) if args.netlist.suffix == ".def" else args.netlist
+            design = [str(netlist), str(cell_models(netlist, work))]
         else:
             design = json.load(open("design.json"))["files"]
     except CheckError as error:
