@@ -22,7 +22,7 @@ module             contents
                    ``pw`` of the specification, lane and pass order
 ``powermap.py``    valid bits, the averaging update and the antenna mean
 ``weights.py``     ``LOG``, the weight per layer, erasure and the table lookup
-``registers.py``   the register map, reset values and the configuration snapshot
+``registers.py``   the register map, reset values, byte strobes and the configuration snapshot
 ``block.py``       the sequencer and the buffer on a cycle timeline
 ``casefile.py``    the four hex line formats
 =================  ============================================================
@@ -114,16 +114,21 @@ case              what it covers
                   configuration read back and written again
 ``config``        a PCI write and an AXI reset between the two sides of a symbol,
                   two map clears, a skipped symbol, a mistagged segment, hits at
-                  LTE 599 and 600 and the DC tone, ``DC`` of 640 on carrier 1
+                  LTE 599 and 600 and the DC tone, ``DC`` of 640 on carrier 1,
+                  and the fifth CRS record cut short by the next CRS symbol,
+                  which then opens and is estimated
 ``sweep``         single paths at every bin of each window and one bin either
                   side, with ``CONTROL`` at 0, and PCI 101 at slot 1
-``axi``           register defaults, writes and read back, read-only and unmapped
-                  addresses, map clear and an AXI reset
+``axi``           register defaults, writes and read back, two partial writes to
+                  every writable register, read-only and unmapped addresses, map
+                  clear with and without byte 0, and an AXI reset
 ================  ==============================================================
 
-Partial byte strobes can't be expressed in the case format, so they are not in
-these cases. The model tests run with ``python3 -m pytest model -q``. They
-check ``c(n)`` against values worked out separately from the recurrences of
-TS 36.211, section 7.2 (the standard prints no table), the 1620-step start,
-the tone map beside the DC, and that a single path inside the window keeps
-its power while one just outside is rejected.
+A write carries its byte strobes in the mask field of its line, and
+``registers.py`` merges the strobed bytes into the register.
+
+The model tests run with ``python3 -m pytest model -q``. They check ``c(n)``
+against values worked out separately from the recurrences of TS 36.211,
+section 7.2 (the standard prints no table), the 1620-step start, the tone map
+beside the DC, the byte strobes, and that a single path inside the window
+keeps its power while one just outside is rejected.

@@ -54,8 +54,8 @@ class Case:
     def op(self, t, code, address=0, data=0, mask=0):
         self.ops.append(Op(t, code, address, data, mask))
 
-    def write(self, t, address, value):
-        self.op(t, OP_WRITE, address, value)
+    def write(self, t, address, value, strobes=0):
+        self.op(t, OP_WRITE, address, value, strobes)
 
     def read(self, t, address, mask=None):
         self.op(t, OP_READ, address, 0, reg.readable_mask(address) if mask is None else mask)
@@ -360,21 +360,29 @@ def resets():
 
 
 def config():
-    case = Case("config", 5, "writes between FFT and equalizer sides, map clear, skipped and mistagged symbols")
+    case = Case("config", 5, "writes between FFT and equalizer sides, map clear, skipped, cut and mistagged symbols")
     period = 10000
     start = 1000
     case.op(0, OP_READY, data=READY_HIGH)
     t = case.configure(10, 0, [(6, True), (2, True)], invns=(-100, -96, -92, -104), erase=0x18)
     case.configure(t, 1, [(12, True), (8, True)], dc=640, windows=(0, -4), invns=(-98, -94, -90, -102))
-    plan = [(0, 0), (0, 1), (0, 4), (0, 5), (0, 7), (0, 11), (0, 12), (1, 0), (1, 1)]
+    plan = [(0, 0), (0, 1), (0, 4), (0, 5), (0, 7), (0, 11), (0, 12), (1, 0), (1, 4), (1, 5)]
+    cut = 600
     times = {}
     for subframe, symbol in plan:
         t0 = symbol_time(start, period, subframe, symbol)
         if (subframe, symbol) == (0, 11):
             t0 = symbol_time(start, period, 0, 7) + 6000
+        if (subframe, symbol) == (1, 4):
+            t0 = times[(1, 0)] + CARRIER_GAP + cut
+        if (subframe, symbol) == (1, 5):
+            t0 = times[(1, 0)] + period
         times[(subframe, symbol)] = t0
         for c in range(2):
-            case.fft_symbol(t0 + c * CARRIER_GAP, c, subframe, symbol, 1200 if is_crs(symbol) else 16)
+            length = 1200 if is_crs(symbol) else 16
+            if (subframe, symbol, c) == (1, 0, 1):
+                length = cut
+            case.fft_symbol(t0 + c * CARRIER_GAP, c, subframe, symbol, length)
 
     for subframe, symbol in plan:
         t = times[(subframe, symbol)] + (EQ_DELAY if (subframe, symbol) != (0, 0) else 6000)
@@ -412,10 +420,12 @@ def config():
     case.write(times[(0, 7)] + 4000, reg.CONTROL, 0)
 
     case.notes.append("symbol 11 of subframe 0 starts 6000 cycles after symbol 7 and is skipped")
+    case.notes.append("symbol 4 of subframe 1 cuts carrier 1 of symbol 0 after %d tones and is estimated in its place"
+                      % cut)
     case.notes.append("carrier 1 has its DC at NR tone 640")
-    t = status_reads(case, times[(1, 1)] + 23000)
+    t = status_reads(case, times[(1, 4)] + 32000)
     block = case.run(t + 100)
-    expect(block, 4, 1, 1)
+    expect(block, 4, 2, 1)
     return case
 
 
@@ -456,7 +466,7 @@ def sweep():
 
 
 def axi():
-    case = Case("axi", 7, "register defaults, write and read back, read-only and unmapped addresses")
+    case = Case("axi", 7, "register defaults, write and read back, byte strobes, read-only and unmapped addresses")
     addresses = [reg.ID, reg.PARAM, reg.CONTROL, reg.MAP_CLEAR] + list(reg.COUNTERS)
     addresses += [base + offset for base in reg.CARRIER_BASE for offset in sorted(reg.CARRIER_FIELDS)]
     unmapped = [0x008, 0x018, 0x030, 0x0FC, 0x118, 0x13C, 0x158, 0x180, 0x800, 0xFFC]
@@ -477,6 +487,15 @@ def axi():
     case.write(t + 32, reg.MAP_CLEAR, 0)
     case.read(t + 48, reg.MAP_CLEAR)
     t += 64
+
+    # Every writable register is 0 here. The first write sets bytes 0 and 2, and the second
+    # bytes 1 and 3 while offering zeros to the bytes that it keeps.
+    writable = [address for address in addresses if address == reg.CONTROL or address >= 0x100]
+    for address in writable:
+        for value, strobes in ((0xFFFFFFFF, 0b0101), (0xFF00FF00, 0b1010)):
+            case.write(t, address, value, strobes)
+            case.read(t + 16, address)
+            t += 32
     for address in addresses:
         if address not in (reg.MAP_CLEAR, reg.ID, reg.PARAM) and address not in reg.COUNTERS:
             case.write(t, address, 0x01234567)
@@ -486,6 +505,10 @@ def axi():
     for address in addresses:
         case.read(t, address)
         t += 16
+
+    # The reset has dropped the pending map clear, so a request without byte 0 finds none.
+    case.write(t, reg.MAP_CLEAR, 1, 0b1110)
+    case.read(t + 16, reg.MAP_CLEAR)
     block = case.run(t + 100)
     expect(block, 0, 0, 0)
     return case

@@ -6,6 +6,7 @@ from datca.casefile import FftBeat, EqBeat, Op, OP_END, OP_WRITE, eq_data
 from datca.estimate import project, forward, TAPS
 from datca.gold import gold, register_start, reference, crs_c_init
 from datca.powermap import PowerMap
+from datca.registers import Registers, CONTROL, MAP_CLEAR
 from datca.tones import lte_index, decode, port_offset, is_later
 from datca.weights import log8, layer_weight
 from tables import WEIGHT
@@ -133,6 +134,19 @@ def test_weight_rules():
     assert layer_weight(0, 1000, 0, 64) == 255
     assert layer_weight(64, 0, 0, 64) == 255
     assert layer_weight(64, 1, 0, -40) == 0
+
+
+def test_register_strobes():
+    regs = Registers(8)
+    regs.write(0x150, 0x11223344)
+    regs.write(0x150, 0xAABBCCDD, 0b1011)
+    assert regs.read(0x150, {}) == 0xAA22CCDD
+    regs.write(0x100, 0x0001FFFF, 0b0100)
+    assert regs.read(0x100, {}) == 0x00010000
+    regs.write(CONTROL, 0x7, 0b1110)
+    assert regs.read(CONTROL, {}) == 2
+    regs.write(MAP_CLEAR, 1, 0b1110)
+    assert regs.read(MAP_CLEAR, {}) == 0
 
 
 def test_tag_order():

@@ -388,7 +388,7 @@ class Block:
     def run_op(self, op, t):
         """Carry out an operation at cycle t; returns the cycle from which the next may start."""
         if op.op == OP_WRITE:
-            self.regs.write(op.address, op.data)
+            self.regs.write(op.address, op.data, op.mask & 0xF or 0xF)
             if op.address == reg.MAP_CLEAR:
                 self.events["clear_request"].append(t)
             elif op.address == reg.CONTROL:

@@ -49,6 +49,10 @@ def readable_mask(address):
     return 0xFFFFFFFF
 
 
+def merge(old, value, lanes):
+    return (old & ~lanes) | (value & lanes)
+
+
 class Registers:
     def __init__(self, lanes):
         self.lanes = lanes
@@ -59,16 +63,19 @@ class Registers:
         self.clear_pending = False
         self.carrier = [{offset: value for offset, (_, value) in CARRIER_FIELDS.items()} for _ in range(2)]
 
-    def write(self, address, value):
+    def write(self, address, value, strobes=0xF):
+        """strobes holds one bit per byte lane, as s_axi_wstrb."""
+        lanes = sum(0xFF << (8 * b) for b in range(4) if strobes >> b & 1)
         if address == CONTROL:
-            self.control = value & CONTROL_MASK
+            self.control = merge(self.control, value, lanes) & CONTROL_MASK
         elif address == MAP_CLEAR:
-            if value & 1:
+            if value & lanes & 1:
                 self.clear_pending = True
         for c, base in enumerate(CARRIER_BASE):
             offset = address - base
             if offset in CARRIER_FIELDS:
-                self.carrier[c][offset] = value & CARRIER_FIELDS[offset][0]
+                old = self.carrier[c][offset]
+                self.carrier[c][offset] = merge(old, value, lanes) & CARRIER_FIELDS[offset][0]
 
     def read(self, address, status):
         """status maps the counter addresses to their core-domain values."""
