@@ -373,6 +373,12 @@ module datca_cim_tb;
     if (axi_running && !read_busy && s_axi_arready !== 1'b1)
       fail("s_axi_arready low with no read answered");
 
+    // one write at a time
+    if (op_state == OpWrite && aw_done && s_axi_awready !== 1'b0)
+      fail("s_axi_awready high while a write address is held or answered");
+    if (op_state == OpWrite && w_done && s_axi_wready !== 1'b0)
+      fail("s_axi_wready high while write data is held or answered");
+
     // responses two edges after the completing handshake
     if (bvalid_wait == 2 && s_axi_bvalid !== 1'b0)
       fail("s_axi_bvalid one edge after the write was taken");
