@@ -112,6 +112,9 @@ unknown values             no X or Z on ``fft_ready``, ``eq_ready``, ``dm_valid`
 AXI readiness              ``s_axi_awready`` and ``s_axi_wready`` high at every edge with no
                            write held or answered, and ``s_axi_arready`` with no read
                            answered, when ``axi_rst_n`` was high three edges before
+one write at a time        ``s_axi_awready`` low at every edge after the address handshake
+                           of a write until its response is taken, and ``s_axi_wready``
+                           likewise after the data handshake
 AXI responses              ``bresp`` and ``rresp`` OKAY; ``bvalid`` and ``rvalid`` only for
                            an outstanding request, low at the first ``axi_clk`` edge after
                            the completing handshake and high at the second, and held with
@@ -187,10 +190,49 @@ lag            the equalizer more than one CRS symbol behind the FFT
 resets         each reset alone in mid-traffic, with an access in the first cycle
                after it ends
 config         configuration writes, an AXI reset between the FFT and equalizer
-               sides of a symbol, map clear, and skipped and mistagged symbols
+               sides of a symbol, map clear, skipped and mistagged symbols, and a
+               CRS symbol cut short by the next one
 sweep          a single path moved across the tap window and just outside it
 axi            register defaults, strobes, unmapped addresses and the handshakes
 =============  ===================================================================
+
+Mutants that no test can catch
+------------------------------
+
+Four mutants of the sign-off mutant check change nothing at the ports under
+any input, so we answer them here instead of with a case. The RTL is left as
+it is.
+
+``read_pending`` of pilot store bank 11 stuck at 1 (``rtl/pilot_store.sv``)
+   The capture flop behind that SRAM then loads in every cycle, not only after
+   a read. Only lanes 6 and 7 use the flop, in the forward half of pass 2, and
+   they take each pilot from it three cycles after the estimator's counters
+   named it. That is exactly the cycle after the flop loaded the read, so the
+   lanes see the same value in both designs. When neighbor 0 of carrier 1 is
+   disabled there are no reads, and the results of those lanes go to map
+   entries that receive no update.
+
+Bit 0 of ``update_pass`` inverted outside ``est_start`` (``rtl/delay_estimator.sv``)
+   The bit then toggles at every edge of the estimator's control clock, which
+   runs without a break from ``est_start`` to ``est_done``. It is read only
+   through the update mask, which the power map takes only with ``upd_valid``.
+   An update is issued nine cycles after the last tap of each pilot in a back
+   half, that is 6400q + 3224 + 16m edges after ``est_start`` (pass q, pilot m).
+   That count is always even, so at every update the bit has its true value.
+
+``~rst_n`` stuck at 0 in a tap's clock-gate enable (``rtl/cmac_lane.sv``)
+   The tap registers are datapath registers without reset, and a reset only
+   loads them with whatever the accumulator holds. Every pass writes all 16
+   taps in its forward half before its back half reads any of them, and the
+   taps feed nothing else, so the value a tap keeps through a reset is never
+   used.
+
+``settle`` not reset (``rtl/sequencer.sv``)
+   The counter is loaded with 7 when a record becomes extracted and otherwise
+   counts down to 0, so from any value it reaches 0 within seven cycles. No
+   record can become extracted that soon after a core reset, because a carrier
+   symbol takes 1200 FFT cycles. The check proves this one equivalent when its
+   proof finishes within its time limit.
 
 Running by hand
 ---------------
