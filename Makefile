@@ -16,7 +16,8 @@ LAYOUT_SETTINGS = flow/settings.tcl flow/config.mk constraints/func.sdc constrai
 export THREADS SOURCES
 
 .PHONY: all model-test unit bench signoff-bench synth floorplan pdn place cts route eco gds \
-	handoff equivalence early slack-check floorplan-check signoff ci clean
+	handoff equivalence early slack-check floorplan-check scan-shift reset-check clock-report \
+	vt-share own-checks signoff ci clean
 
 all: gds
 
@@ -154,8 +155,39 @@ slack-check:
 floorplan-check:
 	python3 scripts/check_floorplan.py --def $(FLOW)/place/place.def --floorplan $(FLOW)/floorplan/floorplan.def
 
+# own checks, for the targets that the sign-off command does not measure
+LAST_DEF = $(firstword $(wildcard $(FLOW)/eco/datca_cim.def $(FLOW)/route/datca_cim.def $(FLOW)/cts/cts.def $(FLOW)/place/place.def))
+
+scan-shift:
+	@mkdir -p build/checks/scan
+	python3 scripts/scan_shift.py --list build/checks/scan/files.f -- $(call SIMULATE,build/checks/scan/files.f,scan_shift_tb,)
+
+reset-check:
+	@mkdir -p build/checks/xcheck
+	python3 scripts/reset_xcheck.py --list build/checks/xcheck/rtl.f -- $(call SIMULATE,build/checks/xcheck/rtl.f,reset_xcheck_tb,)
+	python3 scripts/reset_xcheck.py --netlist $(LAST_DEF) --list build/checks/xcheck/final.f -- $(call SIMULATE,build/checks/xcheck/final.f,reset_xcheck_tb,)
+
+clock-report:
+	NUM_CORES=$(THREADS) openroad -no_init -exit scripts/clock_report.tcl
+
+vt-share:
+	python3 scripts/vt_share.py
+
+OWN_CHECKS = scan-shift reset-check clock-report vt-share floorplan-check
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
+
 signoff: gds handoff
-	signoff run $(CONFIG) -j $(THREADS)
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # CI: every step runs, and any failure fails the whole. The layout goes as
 # far as routing, or to the last stage that has a script.
