@@ -86,8 +86,10 @@ bench:
 	done < build/bench/runs.txt; \
 	exit $$failed
 
+# The bench passes, so mutants run on every landing; coverage joins them at
+# RTL freeze.
 signoff-bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants
 
 # synthesis
 synth_inputs = design.json $(SOURCES) constraints/func.sdc tools/synth.tcl tools/tools.mk

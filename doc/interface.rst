@@ -115,7 +115,9 @@ AXI4-Lite
 
 The slave takes one write and one read at a time. ``s_axi_awready`` and
 ``s_axi_wready`` are high while no write is held or being answered, and each
-channel's beat is held until both have arrived. The write then takes effect
+channel's beat is held until both have arrived. Each of the two readies falls
+in the cycle after its own handshake and stays low until the write response
+has been taken. The write then takes effect
 and ``s_axi_bvalid`` rises two cycles after the handshake that completed it,
 with ``s_axi_bresp`` OKAY. ``s_axi_arready`` is high while no read is being
 answered; the read data comes with ``s_axi_rvalid`` two cycles after the
