@@ -18,6 +18,9 @@ CORE_MARGIN_X = 3.456
 MACRO_CHANNEL = 14.04
 MACRO_FIELD_GAP = 12.96
 MACRO_STACK_GAP = 0.48
+# Pairs stand back to back with this gap. Rounded to the site alone they
+# came 0.02 um apart, under the M4 spacing of their obstructions.
+MACRO_BACK_GAP = 0.216
 MACRO_HALO_X = 1.08
 MACRO_HALO_Y = 0.54
 TAP_CELL = TAPCELL_ASAP7_75t_R

@@ -95,7 +95,7 @@ set pilot_store [unit_macros u_pilot_store fakeram_256x64 16]
 set x $core_lx
 foreach column {0 1 2 3} orientation {MY R0 MY R0} {
   place_column [lrange $pilot_store [expr {4 * $column}] [expr {4 * $column + 3}]] $x $core_uy $orientation
-  set x [site_up [expr {$x + $ram_width + ($orientation eq "MY" ? $channel : 0)}]]
+  set x [site_up [expr {$x + $ram_width + ($orientation eq "MY" ? $channel : $::flow(MACRO_BACK_GAP))}]]
 }
 set pilot_store_east $x
 
@@ -108,7 +108,7 @@ foreach column {5 4 3 2 1 0} orientation {R0 MY R0 MY R0 MY} {
   place_macro -macro_name [lindex $eq_buffer [expr {$column + 6}]] \
     -location [list $x $core_ly] -orientation $orientation -exact
   set buffer_west $x
-  set x [site_down [expr {$x - $ram_width - ($orientation eq "R0" ? $channel : 0)}]]
+  set x [site_down [expr {$x - $ram_width - ($orientation eq "R0" ? $channel : $::flow(MACRO_BACK_GAP))}]]
 }
 
 # Power map: one facing pair between the lanes and the buffer, close enough
