@@ -4,6 +4,7 @@ read_libraries
 read_db [file join $::flow(RESULTS) pdn pdn.odb]
 read_sdc $::flow(SDC)
 source $::flow(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
 set_dont_use $::flow(DONT_USE_CELLS)
 set_routing_layers -signal $::flow(MIN_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER)
 
@@ -19,17 +20,21 @@ repair_design
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 detailed_placement
+
+# setup repair with placement wires, clocks still ideal
+# Threshold swaps took SLVT to 30% of the cells here, so the repair sizes
+# within each Vt to stay under the 25% limit.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::flow(PLACE_SETUP_MARGIN) -max_utilization $::flow(PLACE_MAX_UTILIZATION) \
+  -skip_vt_swap
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 save_stage place
 
-# timing and area with estimated wires at the slow corner
 estimate_parasitics -placement
 set report [file join [stage_dir place] report.txt]
-report_worst_slack -max > $report
-report_tns >> $report
-report_worst_slack -min >> $report
-report_design_area >> $report
+report_slack $report
 report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay max -fields {slew cap fanout} >> $report

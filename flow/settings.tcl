@@ -32,14 +32,20 @@ proc read_libraries {} {
     read_lef $platform/lef/$ram.lef
   }
 
-  # Slow corner only; the fast corner comes in with the clock tree.
-  foreach vt {LVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] 0]
+  # Setup is judged at SS and hold at FF. The SRAMs have only a typical
+  # view, so the same file serves both corners.
+  define_corners ss ff
+  foreach corner {ss ff} {
+    set kit_corner [string toupper $corner]
+    foreach vt {LVT SLVT} {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty -corner $corner \
+          [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*.lib*]] 0]
+      }
     }
-  }
-  foreach ram {fakeram_256x64 fakeram_256x128} {
-    read_liberty $platform/lib/NLDM/$ram.lib
+    foreach ram {fakeram_256x64 fakeram_256x128} {
+      read_liberty -corner $corner $platform/lib/NLDM/$ram.lib
+    }
   }
 }
 
@@ -47,4 +53,121 @@ proc save_stage {stage} {
   set dir [stage_dir $stage]
   write_db $dir/$stage.odb
   write_def $dir/$stage.def
+}
+
+# Setup at SS, hold at FF, then area. scripts/check_slack.py reads the
+# two slack lines.
+proc worst_slack {side corner} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+}
+
+proc report_slack {report {access w}} {
+  set file [open $report $access]
+  foreach {side corner} {max ss min ff} {
+    puts $file [format "worst slack %s %.2f" $side [worst_slack $side $corner]]
+    puts $file [format "tns %s %.2f" $side [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]]]
+  }
+  puts $file [format "slvt share %.1f%%" [slvt_share]]
+  close $file
+  report_design_area >> $report
+}
+
+# SLVT share of the standard cells, taps and fill left out
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {100.0 * $slvt / $cells}]
+}
+
+# Clock arrival (SS, late) at the clock pins of a clock's registers, clock
+# gates left out, split into flops and SRAMs.
+proc sink_arrivals {clock} {
+  set arrivals {flop {} sram {}}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [$pin instance]
+    set cell [get_property $inst ref_name]
+    if {[string match ICG* $cell]} {
+      continue
+    }
+    set kind [expr {[string match fakeram* $cell] ? "sram" : "flop"}]
+    dict lappend arrivals $kind [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc report_insertion {report} {
+  set file [open $report a]
+  puts $file "insertion at SS (late), ps: domain sinks count min mean max spread"
+  foreach clock {clk axi_clk} {
+    set arrivals [sink_arrivals $clock]
+    set all {}
+    foreach kind {flop sram} {
+      set values [dict get $arrivals $kind]
+      if {![llength $values]} {
+        continue
+      }
+      lappend all {*}$values
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      puts $file [format "insertion %s %s %d %.1f %.1f %.1f %.1f" $clock $kind [llength $values] $low [mean $values] $high [expr {$high - $low}]]
+    }
+    set low [tcl::mathfunc::min {*}$all]
+    set high [tcl::mathfunc::max {*}$all]
+    puts $file [format "insertion %s all %d %.1f %.1f %.1f %.1f" $clock [llength $all] $low [mean $all] $high [expr {$high - $low}]]
+  }
+  close $file
+}
+
+# Hold repair names its buffers hold*. Their share is of the standard cell
+# area, taps and fill left out.
+proc report_hold_buffers {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set hold_area 0.0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+      incr count
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  set file [open $report a]
+  puts $file [format "hold buffers %d, %.1f um2, %.2f%% of cell area" $count $hold_area [expr {100.0 * $hold_area / $cell_area}]]
+  close $file
+}
+
+# markers in the router's report, 0 where it wrote none
+proc drc_count {report} {
+  set count 0
+  if {[file exists $report]} {
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr count
+      }
+    }
+    close $file
+  }
+  return $count
 }

@@ -371,16 +371,17 @@ def check_chains(design, cells, settings, failures):
             return "OUTPUT" if design["pins"].get(pin, {}).get("direction") == "INPUT" else "INPUT"
         return cells[components[inst]["cell"]]["pins"].get(pin, "INPUT")
 
-    def is_buffer(inst):
-        return re.match(r"BUFx", components[inst]["cell"]) is not None
+    # Timing repair puts buffers and pairs of inverters on the chains.
+    def is_repeater(inst):
+        return re.match(r"(BUF|INV)x", components[inst]["cell"]) is not None
 
     def sinks(net):
-        """Loads of a net, followed through buffers."""
+        """Loads of a net, followed through buffers and inverters."""
         found = []
         for inst, pin in design["nets"].get(net, {"terms": []})["terms"]:
             if direction(inst, pin) == "OUTPUT":
                 continue
-            if inst != "PIN" and is_buffer(inst):
+            if inst != "PIN" and is_repeater(inst):
                 found += sinks(net_of.get((inst, "Y"), ""))
             else:
                 found.append((inst, pin))
