@@ -171,3 +171,13 @@ proc drc_count {report} {
   }
   return $count
 }
+
+# Extracted parasitics reach the timer through a SPEF, one read per corner.
+proc extract_for_timing {spef} {
+  define_process_corner -ext_model_index 0 extraction
+  extract_parasitics -ext_model_file [file join $::flow(PLATFORM_DIR) rcx_patterns.rules]
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}

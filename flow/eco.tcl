@@ -1,0 +1,83 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_libraries
+read_db [file join $::flow(RESULTS) route datca_cim.odb]
+set ::clock_tree_built 1
+source $::flow(SDC)
+source $::flow(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::flow(DONT_USE_CELLS)
+set_routing_layers -signal $::flow(MIN_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER) \
+  -clock $::flow(MIN_CLOCK_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER)
+
+set block [ord::get_db_block]
+set dir [stage_dir eco]
+set report [file join $dir report.txt]
+file delete [file join $dir drc.rpt]
+
+extract_for_timing [file join $dir routed.spef]
+set setup [worst_slack max ss]
+set hold [worst_slack min ff]
+report_slack [file join $dir before.txt]
+
+if {$setup < $::flow(ECO_SETUP_MARGIN) || $hold < $::flow(ECO_HOLD_MARGIN)} {
+  # cells as routed
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::flow(ECO_SETUP_MARGIN) -skip_vt_swap
+  unset_dont_use $::flow(HOLD_CELLS)
+  repair_timing -hold -hold_margin $::flow(ECO_HOLD_MARGIN) -skip_vt_swap
+  set_dont_use $::flow(HOLD_CELLS)
+  detailed_placement
+
+  # Nets of new, resized or moved cells lose their wires and are routed
+  # again; the rest keep theirs.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set now [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+    if {[dict exists $routed [$inst getName]] && [dict get $routed [$inst getName]] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc [file join $dir drc.rpt] -verbose 1
+
+  filler_placement $::flow(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+} else {
+  puts [format "eco: setup %.2f ps and hold %.2f ps need no repair" $setup $hold]
+}
+
+# Written before extraction, which drops the router's patches.
+write_db [file join $dir datca_cim.odb]
+write_def [file join $dir datca_cim.def]
+write_verilog -remove_cells $::flow(FILL_CELLS) [file join $dir datca_cim.v]
+write_verilog -include_pwr_gnd [file join $dir datca_cim_physical.v]
+
+extract_for_timing [file join $dir datca_cim.spef]
+report_slack $report
+set file [open $report a]
+puts $file "router drc [drc_count [file join $dir drc.rpt]]"
+close $file
+report_hold_buffers $report
+report_insertion $report
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
