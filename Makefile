@@ -124,7 +124,7 @@ eco: route
 	$(call stage,eco,$(STAMPS)/route flow/eco.tcl $(wildcard eco/*) $(LAYOUT_SETTINGS),$(FLOW)/eco/datca_cim.def,$(call layout,eco))
 
 gds: eco
-	$(call stage,gds,$(STAMPS)/eco flow/gds.tcl $(LAYOUT_SETTINGS),$(FLOW)/route/datca_cim.gds,$(call layout,gds))
+	$(call stage,gds,$(STAMPS)/eco scripts/stream_gds.py,$(FLOW)/route/datca_cim.gds,python3 scripts/stream_gds.py --def $(FLOW)/route/datca_cim.def --out $(FLOW)/route/datca_cim.gds)
 
 handoff: gds
 	$(call stage,handoff,$(STAMPS)/gds flow/handoff.tcl $(LAYOUT_SETTINGS),$(FLOW)/handoff/datca_cim.lef,$(call layout,handoff))
