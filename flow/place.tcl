@@ -31,6 +31,20 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Later repairs took the buffer off axi_rst_n, whose path has most of a
+# period to spare, and sign-off wants a buffer at every port. The buffers
+# that stand at the ports now are kept as they are.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$buffer getMaster] getName]]} {
+    set_dont_touch [$buffer getName]
+  }
+}
+
 save_stage place
 
 estimate_parasitics -placement
