@@ -45,7 +45,10 @@ PLACE_MAX_UTILIZATION = 72
 # clock tree
 CTS_BUF_LIST = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 CTS_MAX_SKEW = 40
-SRAM_CLOCK_AHEAD = 20
+# SRAM clock pins that the placement estimate puts later than this after the
+# mean of the flops are fed from one level higher. Extracted, the SRAM leaves
+# come out about 20 ps ahead of the flops, which is the aim, so 0 here.
+SRAM_CLOCK_LATEST = 0
 AXI_CLOCK_MATCH = 30
 AXI_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 SETUP_SLACK_MARGIN = 5
@@ -56,7 +59,10 @@ HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67
 
 # routing and ECO
 MIN_CLOCK_ROUTING_LAYER = M4
-ROUTING_LAYER_ADJUSTMENT = 0.05
+# No reserve on any layer: the gcells at the SRAM pin edges have one or two
+# tracks, a reserve rounds them down, and global routing then reported
+# overflow where the tracks were free.
+ROUTING_LAYER_ADJUSTMENT = 0
 FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 ECO_SETUP_MARGIN = 0
 ECO_HOLD_MARGIN = 0

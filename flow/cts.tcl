@@ -43,10 +43,9 @@ clock_tree_synthesis -buf_list $::flow(CTS_BUF_LIST) -max_skew $::flow(CTS_MAX_S
 # SRAM clocks
 # The SRAM clock pins stay in the tree. This builder gives each SRAM a leaf
 # buffer of its own within the spread of the flops, and builds no separate
-# macro tree. An SRAM that comes later than SRAM_CLOCK_AHEAD / 2 before the
-# mean of the flops has its leaf buffer fed from one level higher.
+# macro tree.
 estimate_parasitics -placement
-set target [expr {[mean [dict get [sink_arrivals clk] flop]] - $::flow(SRAM_CLOCK_AHEAD) / 2.0}]
+set target [expr {[mean [dict get [sink_arrivals clk] flop]] + $::flow(SRAM_CLOCK_LATEST)}]
 set moved 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
