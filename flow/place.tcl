@@ -27,23 +27,44 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::flow(PLACE_SETUP_MARGIN) -max_utilization $::flow(PLACE_MAX_UTILIZATION) \
   -skip_vt_swap
-detailed_placement
-optimize_mirroring
-check_placement -verbose
 
-# Later repairs took the buffer off axi_rst_n, whose path has most of a
-# period to spare, and sign-off wants a buffer at every port. The buffers
-# that stand at the ports now are kept as they are.
-foreach bterm [[ord::get_db_block] getBTerms] {
+# port buffers
+# Sign-off wants a buffer at every port. Repair takes off the buffers of the
+# reset pins, whose paths have most of a period to spare, and scan_en, which
+# buffer_ports skips for its case analysis, drove a flop directly. Each port
+# without a buffer of its own gets one here, and all are kept from later
+# repairs.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
     continue
   }
-  set buffer [[lindex [$net getITerms] 0] getInst]
-  if {[string match BUF* [[$buffer getMaster] getName]]} {
+  set iterms [$net getITerms]
+  set buffer {}
+  if {[llength $iterms] == 1} {
+    set buffer [[lindex $iterms 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      set buffer {}
+    }
+  }
+  if {$buffer eq "" && [$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $::flow(PORT_BUFFER) -net [$net getName] -buffer_name port_buffer -net_name port_net
+    set buffer [[lindex [$net getITerms] 0] getInst]
+  }
+  if {$buffer ne ""} {
     set_dont_touch [$buffer getName]
   }
 }
+detailed_placement
+optimize_mirroring
+check_placement -verbose
 
 save_stage place
 
