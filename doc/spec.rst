@@ -518,25 +518,26 @@ Clock tree
 
 The clock pins sit at the southwest corner and the farthest sinks (the
 buffer macros and the ``dm_*`` registers) are about 550 um of wire away. The
-tree is built in two levels. A trunk on M6/M7 with double width and spacing
-runs from the pin to a tap near the center of each macro field, and the tree
-builder works only below the taps. The trunk is delay matched: the near taps
-(pilot store at about 150 um, power map at about 290 um) get padding so that
-every tap arrives with the far one (buffer field, about 380 um and 140 ps)
-within 10 ps.
+plan was a delay-matched trunk on M6/M7 from the pin to a tap in each macro
+field, with the tree builder working only below the taps. That was built and
+measured first (run 007): the taps matched within 20 ps, but below them the
+tree builder does not balance the branches behind the 294 clock gates once it
+is handed tap nets, and the flops spread over 276 ps. The tree is therefore
+built by the tree builder from the pins, with SLVT buffers of x8 to x24, and
+it stays within budget without a trunk.
 
-============================  ============
-budget at SS                  value
-============================  ============
-pin to taps                   about 160 ps
-taps to flops and SRAM pins   about 200 ps
-insertion, ``clk``            at most 380 ps
-insertion, ``axi_clk``        at most 450 ps
-skew in each domain           at most 60 ps, SRAM clock pins included
-hold buffers                  under 7% of cell area
-============================  ============
+============================  ==============  ==================
+budget at SS                  limit           run 008 (routed)
+============================  ==============  ==================
+insertion, ``clk``            at most 380 ps  about 280 to 316 ps
+insertion, ``axi_clk``        at most 450 ps  about 287 to 302 ps
+skew in each domain           at most 60 ps   56 ps, SRAM pins included
+hold buffers                  under 7%        5.8% of cell area
+============================  ==============  ==================
 
-SRAM clock pins are aimed about 20 ps early against their flops, which
-relaxes the macros' 50 ps input hold without leaving the skew budget.
-``axi_clk`` is delayed at its root to land within 30 ps of the mean ``clk``
-arrival, because configuration and status paths cross between the two.
+Each SRAM clock pin hangs on a leaf buffer of its own inside the tree. An SRAM
+whose pin lands later than 10 ps before the mean of the flops has its leaf
+buffer fed from one level higher, so the macros come slightly early, which
+relaxes their 50 ps input hold. ``axi_clk`` gets a few buffers at its root so
+that it lands near the mean ``clk`` arrival, because configuration and status
+paths cross between the two.
