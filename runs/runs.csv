@@ -4,3 +4,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 003,2026-12-21,cee788a,place,-23.3,-357,5.5,,,,synthesis with 80 ps setup margin; 77048 cells; SLVT 24.2%
 004,2026-12-21,cee788a,place,-49.4,-619,7.1,,,,synthesis with 80 ps margin and high effort; 75809 cells; SLVT 21.2%
 005,2026-12-21,d17f32c,place,-34.8,-698,6.8,,,,lane/map/weighting RTL fixes plus 60 ps synthesis margin; 76863 cells; SLVT 20.8% (40 ps margin: -40.1 ps; 17.4%)
+006,2026-12-21,36ad7d0,place,21.7,0,-7.3,,,47659,"netlist of 34992b8; setup repair sizing within each Vt (with Vt swaps +26.9 ps but SLVT 29.6%); hold with ideal clocks"
+007,2026-12-21,c3d6537,cts,-7.4,-7,5.1,,,48475,"tree builder alone, SLVT x8-x24 buffers, SRAMs kept in the tree; clk flops 326-356 ps, SRAMs 302-342 ps; hold buffers 4.0%; trunk try spread 276 ps"
+008,2026-12-21,ce0ccf6,route,12.3,0,1.7,0,0,48894,"first routed layout, netlist of 34992b8; sign-off setup +15.7 SS, hold +0.5 FF, slack and clocks pass, port_buffers fail (axi_rst_n); hold buffers 5.8%"
