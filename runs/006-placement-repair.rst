@@ -16,15 +16,15 @@ SLVT then stood at 29.6% of the cells, over the 25% limit, and later stages
 add more. With ``-skip_vt_swap`` the repair sizes and buffers within each
 threshold and still closes setup.
 
-=======================  ========  ========  ===========
+=======================  =========  ========  =========
 figure                   no repair  Vt swaps  within Vt
-=======================  ========  ========  ===========
-WNS setup, SS            -65.7     +26.9     +21.7
-TNS setup, SS            -1,998    0         0
-worst hold, FF (ideal)   (SS only)  -7.0      -7.3
-cell area (um2)          47,432    47,492    47,659
-SLVT share               17.4%     29.6%     17.7%
-=======================  ========  ========  ===========
+=======================  =========  ========  =========
+WNS setup, SS            -65.7      +26.9     +21.7
+TNS setup, SS            -1,998     0         0
+worst hold, FF (ideal)   +7.0 (SS)  -7.0      -7.3
+cell area (um2)          47,432     47,492    47,659
+SLVT share               17.4%      29.6%     17.7%
+=======================  =========  ========  =========
 
 The repair is kept with ``-skip_vt_swap`` in every later stage too. The repair
 also put pairs of inverters on some scan chain hops, which the floorplan check
