@@ -29,7 +29,7 @@ proc pad_ahead {inst master name} {
   set dbu [$block getDbUnitsPerMicron]
   set input [$inst findITerm A]
   set upstream [$input getNet]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   $input disconnect
   $input connect $net

@@ -110,6 +110,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set walk [concat [lreverse [snake_order $core_flops $core $stripe_width]] [snake_order $axi_flops $core $stripe_width]]
 set total [expr {[llength $walk] + 2 * $chain_count}]
 set lockup_master [[ord::get_db] findMaster $::flow(LOCKUP_CELL)]
+set gate_master [[ord::get_db] findMaster $::flow(SCAN_OUT_GATE_CELL)]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set chain_file [open [file join [stage_dir place] scan_chains.txt] w]
 set first 0
 
@@ -136,7 +138,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
-      set previous [odb::dbNet_create $block "scan_lockup_$chain"]
+      set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
       [$latch findITerm Q] connect $previous
       puts $chain_file "  [$latch getName]"
     }
@@ -148,13 +150,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts $chain_file "  [$flop getName]"
   }
 
+  # The last flop of a chain is a data register without reset, so its output
+  # is gated with scan_en. scan_out then reads 0 in functional mode instead
+  # of an unknown value after reset.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$port getNet]
   $port disconnect
   if {$tied ne "NULL" && [llength [$tied getITerms]] == 0} {
     odb::dbNet_destroy $tied
   }
-  $port connect $previous
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set box [$previous_flop getBBox]
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  set output [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $output
+  $port connect $output
 }
 close $chain_file
 

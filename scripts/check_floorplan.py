@@ -371,9 +371,11 @@ def check_chains(design, cells, settings, failures):
             return "OUTPUT" if design["pins"].get(pin, {}).get("direction") == "INPUT" else "INPUT"
         return cells[components[inst]["cell"]]["pins"].get(pin, "INPUT")
 
-    # Timing repair puts buffers and pairs of inverters on the chains.
+    # Timing repair puts buffers and pairs of inverters on the chains, and
+    # each chain ends in a gate that scan_en opens.
     def is_repeater(inst):
-        return re.match(r"(BUF|INV)x", components[inst]["cell"]) is not None
+        return (re.match(r"(BUF|INV|CKINVDC|HB\d)", components[inst]["cell"]) is not None
+                or inst.startswith("scan_out_gate_"))
 
     def sinks(net):
         """Loads of a net, followed through buffers and inverters."""
