@@ -47,5 +47,15 @@ wrote the routed design unchanged to ``build/flow/eco``.
 routed DEF passed ``electrical`` (13 of 13, every port now buffered) and
 ``slack`` (36 of 36) in about 16 minutes. Its own extraction gave setup
 +13.8 ps at SS and hold +2.6 ps at FF (+12.0 ps at TT), against the flow's
-+8.3 and +5.8 ps. The ``clocks`` group took 34 minutes on run 008.
++8.3 and +5.8 ps. The ``clocks`` group passed all 16 items after another
+22 minutes (39 minutes in all), with these figures::
+
+   clock_arrival_clk_func_SS_ns      0.309
+   clock_arrival_axi_clk_func_SS_ns  0.317
+   clock_skew_ns                     0.034
+   port_skew_ns                      0.015
+   clock_slew_ps                     31.7
+
+Not run here: the other sign-off groups, among them DRC and LVS on the
+streamed GDS, the power grid and IR drop.
 
