@@ -54,7 +54,6 @@ module pilot_extractor (
 
   // pin registers
   logic         pin_valid;
-  logic         pin_clk;
   logic         pin_first;
   logic         pin_carrier;
   logic [3:0]   pin_subframe;
@@ -69,14 +68,10 @@ module pilot_extractor (
       pin_valid <= fft_valid & fft_ready;
   end
 
-  clock_gate u_pin_gate (
-    .clk         (clk),
-    .enable      (fft_valid | ~rst_n),
-    .test_enable (scan_en),
-    .gclk        (pin_clk)
-  );
-
-  always_ff @(posedge pin_clk) begin
+  // The pin registers load in every cycle. A clock gate enabled by fft_valid
+  // would be clocked well ahead of them and leave the input budget little of
+  // the cycle; every later stage is qualified by pin_valid instead.
+  always_ff @(posedge clk) begin
     pin_first    <= fft_first;
     pin_carrier  <= fft_carrier;
     pin_subframe <= fft_subframe;
