@@ -124,7 +124,7 @@ eco: route
 	$(call stage,eco,$(STAMPS)/route flow/eco.tcl $(wildcard eco/*) $(LAYOUT_SETTINGS),$(FLOW)/eco/datca_cim.def,$(call layout,eco))
 
 gds: eco
-	$(call stage,gds,$(STAMPS)/eco scripts/stream_gds.py,$(FLOW)/route/datca_cim.gds,python3 scripts/stream_gds.py --def $(FLOW)/route/datca_cim.def --out $(FLOW)/route/datca_cim.gds)
+	$(call stage,gds,$(STAMPS)/eco scripts/stream_gds.py,$(FLOW)/eco/datca_cim.gds,python3 scripts/stream_gds.py --def $(FLOW)/eco/datca_cim.def --out $(FLOW)/eco/datca_cim.gds)
 
 handoff: gds
 	$(call stage,handoff,$(STAMPS)/gds flow/handoff.tcl $(LAYOUT_SETTINGS),$(FLOW)/handoff/datca_cim.lef,$(call layout,handoff))
@@ -134,7 +134,7 @@ handoff: gds
 # flow as far as it went.
 equivalence:
 	@netlist=""; \
-	for candidate in $(FLOW)/route/datca_cim.v $(FLOW)/place/place.v $(FLOW)/synth/datca_cim.v; do \
+	for candidate in $(FLOW)/eco/datca_cim.v $(FLOW)/route/datca_cim.v $(FLOW)/place/place.v $(FLOW)/synth/datca_cim.v; do \
 	  test -z "$$netlist" && test -e $$candidate && netlist=$$candidate; \
 	done; \
 	test -n "$$netlist" || { echo "equivalence: no netlist"; exit 1; }; \

@@ -17,7 +17,7 @@ if {[info exists ::env(CLOCK_DEF)]} {
   set def $::env(CLOCK_DEF)
 } else {
   set def ""
-  foreach candidate [list $results/route/datca_cim.def $results/cts/cts.def] {
+  foreach candidate [list $results/eco/datca_cim.def $results/route/datca_cim.def $results/cts/cts.def] {
     if {[file exists $candidate]} {
       set def $candidate
       break
@@ -64,7 +64,7 @@ set spef [file rootname $def].spef
 if {[file exists $spef]} {
   read_spef $spef
   set parasitics "from $spef"
-} elseif {[string match *route* $def]} {
+} elseif {[string match *route* $def] || [string match *eco* $def]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set parasitics "extracted"

@@ -16,6 +16,7 @@ import sys
 CHAINS = 12
 MARGIN_CYCLES = 256
 DEFAULT_INPUTS = [
+    "build/flow/eco/datca_cim.v",
     "build/flow/route/datca_cim.v",
     "build/flow/route/datca_cim.def",
     "build/flow/cts/cts.def",

@@ -15,8 +15,8 @@ RAMS = ("fakeram_256x64", "fakeram_256x128")
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", type=pathlib.Path, default=pathlib.Path("build/flow/route/datca_cim.def"))
-    parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/flow/route/datca_cim.gds"))
+    parser.add_argument("--def", dest="def_file", type=pathlib.Path, default=pathlib.Path("build/flow/eco/datca_cim.def"))
+    parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/flow/eco/datca_cim.gds"))
     args = parser.parse_args()
 
     platform = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"

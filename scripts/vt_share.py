@@ -13,6 +13,7 @@ STANDARD_CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
 PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)\w*_ASAP7_75t_\w+$")
 MACRO = re.compile(r"^fakeram_\w+$")
 DEFAULT_INPUTS = [
+    "build/flow/eco/datca_cim.def",
     "build/flow/route/datca_cim.def",
     "build/flow/cts/cts.def",
     "build/flow/place/place.def",

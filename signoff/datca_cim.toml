@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/datca_cim.v"
-def = "build/flow/route/datca_cim.def"
-gds = "build/flow/route/datca_cim.gds"
+def = "build/flow/eco/datca_cim.def"
+gds = "build/flow/eco/datca_cim.gds"
 
 [[macro]]
 name = "fakeram_256x64"
