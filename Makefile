@@ -86,10 +86,10 @@ bench:
 	done < build/bench/runs.txt; \
 	exit $$failed
 
-# The bench passes, so mutants run on every landing; coverage joins them at
-# RTL freeze.
+# Mutants run on every landing since the bench first passed, and coverage
+# since RTL freeze.
 signoff-bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage
 
 # synthesis
 synth_inputs = design.json $(SOURCES) constraints/func.sdc tools/synth.tcl tools/tools.mk

@@ -481,8 +481,30 @@ macro                   count  size (um)     area (um2)
 ======================  =====  ============  ==========
 
 With about 12,000 um2 of standard cells the core is
-(12,000 + 33,708) / 0.63 = 72,550 um2, or 341 x 213 um. The outline is fixed
-at RTL freeze from the frozen netlist's cell area with the same rule.
+(12,000 + 33,708) / 0.63 = 72,550 um2, or 341 x 213 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that fixes the outline in the flow settings.
+The frozen netlist has 76,959 cells (36 of them macros) with 12,059 um2 of
+standard cells, so 63% utilization at 1.6:1 gives a core of 72,646 um2. Rounded
+to 8 rows and 45 M4 tracks in height and to the site in width, the outline is:
+
+==========  ============  ============  ==========
+outline     width (um)    height (um)   area (um2)
+==========  ============  ============  ==========
+core        342.144       213.840       73,164
+die         349.056       218.160       76,150
+==========  ============  ============  ==========
+
+which is 62.6% utilization at the floorplan. From here on the outline stays
+fixed, and an RTL change needs a reason from a report, a review or a failing
+test.
+
+The planned size was about 78,000 cells at 8 lanes. The frozen count is
+1% under it at 77,000, and 8 lanes is the largest count that shortens the
+estimation, so the planned size stands corrected to 77,000.
 
 Data moves west to east, so the macro fields follow it:
 

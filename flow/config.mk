@@ -11,6 +11,10 @@ NUM_CORES = 8
 # floorplan
 CORE_UTILIZATION = 63
 CORE_ASPECT_RATIO = 1.6
+# The outline fixed at RTL freeze: 63% of the frozen netlist (12,059 um2 of
+# cells and 33,708 um2 of macros) at 1.6:1, rounded to the row and track grid.
+CORE_WIDTH = 342.144
+CORE_HEIGHT = 213.840
 # The margins keep the die at the core's ratio; 2.16 um is 8 rows and 45 M4
 # tracks, so rows and the SRAM pins stay on grid.
 CORE_MARGIN_Y = 2.16

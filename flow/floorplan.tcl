@@ -31,6 +31,13 @@ set y_step 2.16
 set core_height [expr {round(sqrt($core_area / $aspect) / $y_step) * $y_step}]
 set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
 
+# From RTL freeze on the outline is the frozen netlist's and no longer
+# follows the netlist's area.
+if {$::flow(CORE_WIDTH) ne "" && $::flow(CORE_HEIGHT) ne ""} {
+  set core_width $::flow(CORE_WIDTH)
+  set core_height $::flow(CORE_HEIGHT)
+}
+
 set margin_x $::flow(CORE_MARGIN_X)
 set margin_y $::flow(CORE_MARGIN_Y)
 set core_lx $margin_x
