@@ -1,6 +1,11 @@
 include = "signoff/datca_cim.limits.toml"
 design = "design.json"
 
+# axi_clk is clk divided by two outside the block, rising with clk, and the
+# constraints time the two together, so paths between them are ordinary
+# synchronous paths and not crossings.
+related_clocks = [["clk", "axi_clk"]]
+
 [files]
 synth = "build/flow/synth/datca_cim.v"
 def = "build/flow/eco/datca_cim.def"
@@ -54,3 +59,13 @@ load_ff = 4
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 reason = "asynchronous reset pins, each into the two-flop synchronizer of its own domain"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where the last scan chain passes from clk to axi_clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "the slave answers every access with OKAY, as the interface specification states"
