@@ -111,6 +111,7 @@ set walk [concat [lreverse [snake_order $core_flops $core $stripe_width]] [snake
 set total [expr {[llength $walk] + 2 * $chain_count}]
 set lockup_master [[ord::get_db] findMaster $::flow(LOCKUP_CELL)]
 set gate_master [[ord::get_db] findMaster $::flow(SCAN_OUT_GATE_CELL)]
+set port_buffer_master [[ord::get_db] findMaster $::flow(PORT_BUFFER)]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set chain_file [open [file join [stage_dir place] scan_chains.txt] w]
 set first 0
@@ -165,9 +166,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable
-  set output [odb::dbNet_create $block "scan_out_gated_$chain"]
-  [$gate findITerm Y] connect $output
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
+
+  # The port buffers are placed before the gates' outputs are known to be
+  # constant in functional mode, where buffer_ports would skip them.
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated
+  set output [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm Y] connect $output
   $port connect $output
+  set_dont_touch [get_cells scan_out_buffer_$chain]
 }
 close $chain_file
 
