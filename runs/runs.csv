@@ -8,3 +8,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 007,2026-12-21,c3d6537,cts,-7.4,-7,5.1,,,48475,"tree builder alone, SLVT x8-x24 buffers, SRAMs kept in the tree; clk flops 326-356 ps, SRAMs 302-342 ps; hold buffers 4.0%; trunk try spread 276 ps"
 008,2026-12-21,ce0ccf6,route,12.3,0,1.7,0,0,48894,"first routed layout, netlist of 34992b8; sign-off setup +15.7 SS, hold +0.5 FF, slack and clocks pass, port_buffers fail (axi_rst_n); hold buffers 5.8%"
 009,2026-12-21,e5f64e4,route,8.3,0,5.8,0,0,49132,"netlist of d17f32c with the 60 ps margin (76863 cells) to GDS in 7 min; sign-off setup +13.8 SS, hold +2.6 FF, slack, electrical and clocks pass (clock skew 34 ps); hold buffers 5.3%; clk 305-347 ps, SRAMs 293-327 ps, spread 54 ps"
+010,2026-12-21,e5f64e4,signoff,13.8,0,2.6,0,0,49132,"first full sign-off, 91 min: 18 checks pass; rtl/structure/crossings/equiv/power/ir/gatesim/parasitics fail on a duplicated name; drc 332 M6.W.2 + 45 V7.M7.EN.1 at grid via stacks; record has no figures"
