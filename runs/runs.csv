@@ -10,3 +10,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 009,2026-12-21,e5f64e4,route,8.3,0,5.8,0,0,49132,"netlist of d17f32c with the 60 ps margin (76863 cells) to GDS in 7 min; sign-off setup +13.8 SS, hold +2.6 FF, slack, electrical and clocks pass (clock skew 34 ps); hold buffers 5.3%; clk 305-347 ps, SRAMs 293-327 ps, spread 54 ps"
 010,2026-12-21,e5f64e4,signoff,13.8,0,2.6,0,0,49132,"first full sign-off, 91 min: 18 checks pass; rtl/structure/crossings/equiv/power/ir/gatesim/parasitics fail on a duplicated name; drc 332 M6.W.2 + 45 V7.M7.EN.1 at grid via stacks; record has no figures"
 012,2026-12-21,47bc547,gds,18.4,0,3.9,0,0,49035,"grid via stacks held to 8 cuts and M8 straps at 8.64 um per net; KLayout deck M5-V9 on the whole die: M6.W.2 1528 to 0, V7.M7.EN.1 0 to 0 (2 to 0 in each of 8 cut windows); sign-off and IR drop not run"
+011,2026-12-21,2b5da82,signoff,28.4,0,1.9,0,0,49113,"second full sign-off, stopped in drc after 85 min: slack, clocks, power, gatesim, ir (VDD 1.67%), routing, lvs, equiv, rtl pass; structure, crossings (config), port_buffers on scan_out fail"
