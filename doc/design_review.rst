@@ -74,7 +74,11 @@ First review
    * - Clock trunk taps were unbalanced (84 ps spread against 60 ps skew).
      - high
      - Delay-matched trunk, taps within 10 ps, the tree built below the taps.
-     - Clock report after the clock tree and after routing (not yet run).
+       Built and measured, it left the gated branches unbalanced (276 ps of
+       spread), so the tree is built from the pins instead (run 007).
+     - Clock report after the clock tree and after routing: insertion 290 to
+       344 ps, spread 54 ps with the SRAM pins (run 012); sign-off ``clocks``
+       group (runs 009 and 011).
 
 Second review
 -------------
