@@ -126,8 +126,12 @@ eco: route
 gds: eco
 	$(call stage,gds,$(STAMPS)/eco scripts/stream_gds.py,$(FLOW)/eco/datca_cim.gds,python3 scripts/stream_gds.py --def $(FLOW)/eco/datca_cim.def --out $(FLOW)/eco/datca_cim.gds)
 
+# Hand-off views: one session for each corner's Liberty view, then the LEF
+# abstract with the netlists, SPEF, GDS and constraints.
+handoff_command = for view in ss ff abstract; do HANDOFF_VIEW=$$view $(call layout,handoff) || exit 1; done
+
 handoff: gds
-	$(call stage,handoff,$(STAMPS)/gds flow/handoff.tcl $(LAYOUT_SETTINGS),$(FLOW)/handoff/datca_cim.lef,$(call layout,handoff))
+	$(call stage,handoff,$(STAMPS)/gds flow/handoff.tcl $(LAYOUT_SETTINGS),$(FLOW)/handoff/datca_cim.lef,$(handoff_command))
 
 # checks
 # The last netlist that the flow wrote is proved, so the check follows the
