@@ -31,7 +31,7 @@ modes                          ``func`` (``scan_en`` low), ``shift``
 lane count parameter           ``LANES``, default 8, accepted 4 to 10
 =============================  ==============================================
 
-We use 677.9 ps rather than 678 ps so that the clock is never slower than
+The period is 677.9 ps rather than 678 ps so that the clock is never slower than
 1.475 GHz.
 
 Data flow

@@ -200,7 +200,7 @@ Mutants that no test can catch
 ------------------------------
 
 Four mutants of the sign-off mutant check change nothing at the ports under
-any input, so we answer them here instead of with a case. The RTL is left as
+any input, so they are answered here instead of with a case. The RTL is left as
 it is.
 
 ``read_pending`` of pilot store bank 11 stuck at 1 (``rtl/pilot_store.sv``)

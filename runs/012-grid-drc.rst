@@ -20,7 +20,7 @@ M7 pad, so the end cuts have no enclosure above or below. The M7 of the
 V6 array (20 cuts) is shorter and does not cover them. On the whole die the
 sign-off deck gives 1,528 M6.W.2 markers, and the V7 rule shows up only in
 the sign-off's windows, where a window edge drops the lower cuts of a stack.
-Cutting windows of our own through the stacks gave the same two V7 markers
+Windows cut through the stacks in the same way gave the same two V7 markers
 in each window.
 
 Fix

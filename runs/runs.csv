@@ -11,3 +11,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 010,2026-12-21,e5f64e4,signoff,13.8,0,2.6,0,0,49132,"first full sign-off, 91 min: 18 checks pass; rtl/structure/crossings/equiv/power/ir/gatesim/parasitics fail on a duplicated name; drc 332 M6.W.2 + 45 V7.M7.EN.1 at grid via stacks; record has no figures"
 012,2026-12-21,47bc547,gds,18.4,0,3.9,0,0,49035,"grid via stacks held to 8 cuts and M8 straps at 8.64 um per net; KLayout deck M5-V9 on the whole die: M6.W.2 1528 to 0, V7.M7.EN.1 0 to 0 (2 to 0 in each of 8 cut windows); sign-off and IR drop not run"
 011,2026-12-21,2b5da82,signoff,28.4,0,1.9,0,0,49113,"second full sign-off, stopped in drc after 85 min: slack, clocks, power, gatesim, ir (VDD 1.67%), routing, lvs, equiv, rtl pass; structure, crossings (config), port_buffers on scan_out fail"
+013,2026-12-21,3f04c2e,signoff,23.0,0,3.7,0,0,49035,"layout of 47bc547 rebuilt; whole sign-off with --record, 62 min: 28 checks pass (slack, electrical, drc 0, lvs, ir VDD 1.26%, clocks skew 32.5 ps, gatesim, mutants 30/30 and 17/20, coverage 100%/99.1%); record fails only on its own pending row, which was removed"
