@@ -548,14 +548,21 @@ is handed tap nets, and the flops spread over 276 ps. The tree is therefore
 built by the tree builder from the pins, with SLVT buffers of x8 to x24, and
 it stays within budget without a trunk.
 
-============================  ==============  ==================
-budget at SS                  limit           run 008 (routed)
-============================  ==============  ==================
-insertion, ``clk``            at most 380 ps  about 280 to 316 ps
-insertion, ``axi_clk``        at most 450 ps  about 287 to 302 ps
-skew in each domain           at most 60 ps   56 ps, SRAM pins included
-hold buffers                  under 7%        5.8% of cell area
-============================  ==============  ==================
+============================  ==============  ========================
+budget at SS                  limit           run 013 (final layout)
+============================  ==============  ========================
+insertion, ``clk``            at most 380 ps  290 to 344 ps
+insertion, ``axi_clk``        at most 450 ps  337 to 344 ps
+skew in each domain           at most 60 ps   53.8 ps (``clk``), 7.5 ps
+                                              (``axi_clk``), SRAM pins
+                                              included
+hold buffers                  under 7%        5.44% of cell area
+============================  ==============  ========================
+
+The figures are the clock report's (``make clock-report``) on the final
+layout, late arrivals at SS with the 5% derate. The SRAM views carry no
+internal clock latency (no clock-tree path inside the macro), so an SRAM's
+clock latency is its pin's arrival, and that is what the skew counts.
 
 Each SRAM clock pin hangs on a leaf buffer of its own inside the tree. An SRAM
 whose pin lands later than 10 ps before the mean of the flops has its leaf

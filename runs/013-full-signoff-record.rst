@@ -57,3 +57,18 @@ among the four that the verification plan shows to change nothing at the
 ports. The drop figures are the sign-off command's own, fed at the M9 straps
 that the configuration names as sources; the power and the SRAM delays rest
 on the SRAMs' typical-only views and are estimates.
+
+Own checks
+----------
+
+``make own-checks THREADS=4`` ran on the same layout and passed every
+check::
+
+   scan_shift: 12 chains of 1630 to 1631 flops, 3080 bits checked, 0 failed
+   reset_xcheck: 424 cycles, 0 unknown (RTL and final netlist)
+   clock_report: clk 290.1-343.8 ps, spread 53.8 ps (flops 36.0, SRAM pins
+                 38.2); axi_clk 336.5-344.0 ps, spread 7.5 ps;
+                 hold buffers 12692, 5.44% of the standard cell area
+   vt_share: 18421 SLVT of 95082 standard cells, 19.37%
+   check_floorplan: core 342.144 x 213.840 um at 1.6000:1, 62.6% at the
+                 floorplan and 65.7% placed; 36 macros, 554 pins, 12 chains
