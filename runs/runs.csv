@@ -12,3 +12,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 012,2026-12-21,47bc547,gds,18.4,0,3.9,0,0,49035,"grid via stacks held to 8 cuts and M8 straps at 8.64 um per net; KLayout deck M5-V9 on the whole die: M6.W.2 1528 to 0, V7.M7.EN.1 0 to 0 (2 to 0 in each of 8 cut windows); sign-off and IR drop not run"
 011,2026-12-21,2b5da82,signoff,28.4,0,1.9,0,0,49113,"second full sign-off, stopped in drc after 85 min: slack, clocks, power, gatesim, ir (VDD 1.67%), routing, lvs, equiv, rtl pass; structure, crossings (config), port_buffers on scan_out fail"
 013,2026-12-21,3f04c2e,signoff,23.0,0,3.7,0,0,49035,"layout of 47bc547 rebuilt; whole sign-off with --record, 62 min: 28 checks pass (slack, electrical, drc 0, lvs, ir VDD 1.26%, clocks skew 32.5 ps, gatesim, mutants 30/30 and 17/20, coverage 100%/99.1%); record fails only on its own pending row, which was removed"
+015,2026-12-21,8995491,checks,,,,,,,"own checks on bad inputs: check_slack, vt_share, check_floorplan, scan_shift (SI tied low), reset_xcheck, clock_report each fail once; scan_shift passed a chain file with two flops swapped, and now traces each link in the netlist and fails it"

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Shifts a pattern through every scan chain of the final netlist and checks each scan_out.
+"""Shifts a pattern through every scan chain of the final netlist and checks each scan_out,
+after tracing each link of each chain in the netlist against the chain file.
 
 The simulator's command follows "--" and must read the file list that
 --list names; the pattern's plusargs are added at its end.
@@ -92,9 +93,10 @@ def read_chains(path):
             chain, port_in, port_out, length = (int(value) for value in header.groups())
             if not chain == port_in == port_out:
                 raise CheckError(f"{path}:{number}: chain {chain} is not on its own scan ports")
-            current = {"flops": 0, "lockups": 0, "listed": length}
+            current = {"flops": 0, "lockups": 0, "listed": length, "order": []}
             chains[chain] = current
         elif line.startswith("  ") and current is not None:
+            current["order"].append(line.strip().replace("\\", ""))
             if line.strip().startswith("scan_lockup_"):
                 current["lockups"] += 1
             else:
@@ -107,6 +109,61 @@ def read_chains(path):
         if entry["flops"] != entry["listed"]:
             raise CheckError(f"{path}: chain {chain} has {entry['flops']} flops, its header says {entry['listed']}")
     return chains
+
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);\s*$", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)?\s*\)")
+OUTPUT_PINS = {"Y", "Q", "QN"}
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_\w+$")
+
+
+def check_order(text, chains):
+    """Holds each link of each chain to the chain file's order.
+
+    The scan input of every flop (the D of a lockup latch) must be driven,
+    through buffers and inverters alone, by the output of the element
+    before it in the file. Returns the number of links checked.
+    """
+    cells = {}
+    pins = {}
+    drivers = {}
+    for cell, name, body in INSTANCE.findall(text):
+        name = name.lstrip("\\")
+        cells[name] = cell
+        pins[name] = {}
+        for pin, net in CONNECTION.findall(body):
+            if net is None or net == "":
+                continue
+            net = net.lstrip("\\")
+            pins[name][pin] = net
+            if pin in OUTPUT_PINS:
+                drivers[net] = (name, pin)
+
+    links = 0
+    for chain, entry in sorted(chains.items()):
+        order = entry["order"]
+        for index, name in enumerate(order):
+            if name not in pins:
+                raise CheckError(f"chain {chain}: {name} is not in the netlist")
+            if index == 0:
+                continue
+            input_pin = "D" if name.startswith("scan_lockup_") else "SI"
+            net = pins[name].get(input_pin)
+            previous = order[index - 1]
+            for _ in range(64):
+                driver = drivers.get(net)
+                if driver is None:
+                    raise CheckError(f"chain {chain}: {name} {input_pin} net {net} has no driver")
+                if driver[0] == previous:
+                    break
+                if not PASS_THROUGH.match(cells[driver[0]]):
+                    raise CheckError(f"chain {chain}: {name} shifts from {driver[0]}, "
+                                     f"not from {previous} as the chain file says")
+                net = pins[driver[0]].get("A")
+            else:
+                raise CheckError(f"chain {chain}: {name} {input_pin} passes 64 buffers")
+            links += 1
+    return links
 
 
 def main():
@@ -148,6 +205,8 @@ def main():
         chained = sum(entry["flops"] for entry in chains.values())
         if scan_flops != chained:
             raise CheckError(f"the netlist has {scan_flops} scan flops and the chains hold {chained}")
+        links = check_order(text, chains)
+        print(f"order: {links} links between neighbours in the chain file checked in the netlist")
         models = cell_models(netlist, work)
 
         # A pseudo-random pattern of its own a chain, so that a chain of the
@@ -210,6 +269,7 @@ def main():
     print(f"FIGURE unscanned_flops {plain_flops}")
     print(f"FIGURE scan_longest_chain {longest}")
     print(f"FIGURE scan_bits_checked {checked}")
+    print(f"FIGURE scan_order_links {links}")
     print(f"FIGURE scan_failed_chains {failed_chains}")
     print("scan_shift: " + ("pass" if failed_chains == 0 else "FAIL"))
     return 1 if failed_chains else 0
