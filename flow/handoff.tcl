@@ -17,27 +17,6 @@ set view $::env(HANDOFF_VIEW)
 set final [file join $::flow(RESULTS) eco]
 set dir [stage_dir handoff]
 
-proc read_corner_libraries {corner} {
-  set platform $::flow(PLATFORM_DIR)
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {L SL R} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  foreach ram {fakeram_256x64 fakeram_256x128} {
-    read_lef $platform/lef/$ram.lef
-  }
-  set kit_corner [string toupper $corner]
-  foreach vt {LVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*.lib*]] 0]
-    }
-  }
-  # The SRAMs have only a typical view, which serves both corners.
-  foreach ram {fakeram_256x64 fakeram_256x128} {
-    read_liberty $platform/lib/NLDM/$ram.lib
-  }
-}
-
 # The constraints of a mode, every line but set_driving_cell
 proc read_constraints_for_model {sdc} {
   set file [open $sdc]
@@ -118,7 +97,7 @@ switch -- $view {
   }
   ss -
   ff {
-    read_corner_libraries $view
+    read_libraries $view
     read_db [file join $final datca_cim.odb]
     read_constraints_for_model $::flow(SDC)
     read_spef [file join $final datca_cim.spef]

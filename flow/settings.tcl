@@ -22,7 +22,7 @@ proc stage_dir {stage} {
   return $dir
 }
 
-proc read_libraries {} {
+proc read_libraries {{corners {ss ff}}} {
   set platform $::flow(PLATFORM_DIR)
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {L SL R} {
@@ -33,18 +33,25 @@ proc read_libraries {} {
   }
 
   # Setup is judged at SS and hold at FF. The SRAMs have only a typical
-  # view, so the same file serves both corners.
-  define_corners ss ff
-  foreach corner {ss ff} {
+  # view, so the same file serves both corners. One corner alone is read
+  # without corner names, as the hand-off's timing views need.
+  set option {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set option [list -corner $corner]
+    }
     set kit_corner [string toupper $corner]
     foreach vt {LVT SLVT} {
       foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty -corner $corner \
+        read_liberty {*}$option \
           [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*.lib*]] 0]
       }
     }
     foreach ram {fakeram_256x64 fakeram_256x128} {
-      read_liberty -corner $corner $platform/lib/NLDM/$ram.lib
+      read_liberty {*}$option $platform/lib/NLDM/$ram.lib
     }
   }
 }
