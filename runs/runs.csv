@@ -4,12 +4,13 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 003,2026-12-21,cee788a,place,-23.3,-357,5.5,,,,synthesis with 80 ps setup margin; 77048 cells; SLVT 24.2%
 004,2026-12-21,cee788a,place,-49.4,-619,7.1,,,,synthesis with 80 ps margin and high effort; 75809 cells; SLVT 21.2%
 005,2026-12-21,d17f32c,place,-34.8,-698,6.8,,,,lane/map/weighting RTL fixes plus 60 ps synthesis margin; 76863 cells; SLVT 20.8% (40 ps margin: -40.1 ps; 17.4%)
-006,2026-12-21,36ad7d0,place,21.7,0,-7.3,,,47659,"netlist of 34992b8; setup repair sizing within each Vt (with Vt swaps +26.9 ps but SLVT 29.6%); hold with ideal clocks"
+006,2026-12-21,36ad7d0,place,21.7,0,-7.3,,,47659,netlist of 34992b8; setup repair sizing within each Vt (with Vt swaps +26.9 ps but SLVT 29.6%); hold with ideal clocks
 007,2026-12-21,c3d6537,cts,-7.4,-7,5.1,,,48475,"tree builder alone, SLVT x8-x24 buffers, SRAMs kept in the tree; clk flops 326-356 ps, SRAMs 302-342 ps; hold buffers 4.0%; trunk try spread 276 ps"
 008,2026-12-21,ce0ccf6,route,12.3,0,1.7,0,0,48894,"first routed layout, netlist of 34992b8; sign-off setup +15.7 SS, hold +0.5 FF, slack and clocks pass, port_buffers fail (axi_rst_n); hold buffers 5.8%"
 009,2026-12-21,e5f64e4,route,8.3,0,5.8,0,0,49132,"netlist of d17f32c with the 60 ps margin (76863 cells) to GDS in 7 min; sign-off setup +13.8 SS, hold +2.6 FF, slack, electrical and clocks pass (clock skew 34 ps); hold buffers 5.3%; clk 305-347 ps, SRAMs 293-327 ps, spread 54 ps"
 010,2026-12-21,e5f64e4,signoff,13.8,0,2.6,0,0,49132,"first full sign-off, 91 min: 18 checks pass; rtl/structure/crossings/equiv/power/ir/gatesim/parasitics fail on a duplicated name; drc 332 M6.W.2 + 45 V7.M7.EN.1 at grid via stacks; record has no figures"
-012,2026-12-21,47bc547,gds,18.4,0,3.9,0,0,49035,"grid via stacks held to 8 cuts and M8 straps at 8.64 um per net; KLayout deck M5-V9 on the whole die: M6.W.2 1528 to 0, V7.M7.EN.1 0 to 0 (2 to 0 in each of 8 cut windows); sign-off and IR drop not run"
 011,2026-12-21,2b5da82,signoff,28.4,0,1.9,0,0,49113,"second full sign-off, stopped in drc after 85 min: slack, clocks, power, gatesim, ir (VDD 1.67%), routing, lvs, equiv, rtl pass; structure, crossings (config), port_buffers on scan_out fail"
+012,2026-12-21,47bc547,gds,18.4,0,3.9,0,0,49035,"grid via stacks held to 8 cuts and M8 straps at 8.64 um per net; KLayout deck M5-V9 on the whole die: M6.W.2 1528 to 0, V7.M7.EN.1 0 to 0 (2 to 0 in each of 8 cut windows); sign-off and IR drop not run"
 013,2026-12-21,3f04c2e,signoff,23.0,0,3.7,0,0,49035,"layout of 47bc547 rebuilt; whole sign-off with --record, 62 min: 28 checks pass (slack, electrical, drc 0, lvs, ir VDD 1.26%, clocks skew 32.5 ps, gatesim, mutants 30/30 and 17/20, coverage 100%/99.1%); record fails only on its own pending row, which was removed"
+014,2026-12-21,621077f,signoff,23.0,0,3.7,0,0,49035,"whole sign-off of the run 013 layout, 60 min: SIGNOFF PASS, 29 checks pass, record 19 of 19 within 2%; drc on 154 of 770 windows; final netlist proved equal to the RTL"
 015,2026-12-21,8995491,checks,,,,,,,"own checks on bad inputs: check_slack, vt_share, check_floorplan, scan_shift (SI tied low), reset_xcheck, clock_report each fail once; scan_shift passed a chain file with two flops swapped, and now traces each link in the netlist and fails it"
