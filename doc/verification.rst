@@ -234,6 +234,32 @@ Bit 0 of ``update_pass`` inverted outside ``est_start`` (``rtl/delay_estimator.s
    symbol takes 1200 FFT cycles. The check proves this one equivalent when its
    proof finishes within its time limit.
 
+Own checks on the layout
+------------------------
+
+The sign-off command does not flush scan chains, look for unknown outputs
+after reset, split clock arrival into flops and SRAM pins, count the SLVT
+share or hold the floorplan to its targets, so ``make own-checks`` does:
+
+================  ============================================================
+check             what it holds
+================  ============================================================
+scan shift        every link of each chain traced in the netlist against the
+                  chain file, then a pattern shifted through all twelve chains
+                  of the final netlist, with their length and inversion
+reset x-check     no control output unknown once each reset has acted, on the
+                  RTL and on the final netlist, from an unknown start
+clock report      insertion and spread per domain at flops and SRAM clock
+                  pins, and the hold-buffer share of cell area
+SLVT share        SLVT cells over all standard cells, taps and fill left out
+floorplan         outline, utilization, keep-outs, pin sides, macro
+                  orientation and channels, chains and routing layers
+================  ============================================================
+
+Each was seen to fail once on a copy of a final-layout file with one fault
+in it (run 015). That run also found that the scan shift check did not hold
+the flop order inside a chain, which it now does.
+
 Running by hand
 ---------------
 
