@@ -154,9 +154,9 @@ early:
 	echo "early: $$database"; \
 	signoff run $(CONFIG) -j $(THREADS) --early $$database
 
-# slack of the last layout stage that CI runs
+# slack of the last layout stage that CI runs, and its routing counts once it is routed
 slack-check:
-	python3 scripts/check_slack.py $(FLOW)/$(CI_LAYOUT)/report.txt
+	python3 scripts/check_slack.py $(if $(filter route,$(CI_LAYOUT)),--routed) $(FLOW)/$(CI_LAYOUT)/report.txt
 
 floorplan-check:
 	python3 scripts/check_floorplan.py --def $(FLOW)/place/place.def --floorplan $(FLOW)/floorplan/floorplan.def

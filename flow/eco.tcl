@@ -76,6 +76,7 @@ extract_for_timing [file join $dir datca_cim.spef]
 report_slack $report
 set file [open $report a]
 puts $file "router drc [drc_count [file join $dir drc.rpt]]"
+puts $file "unrouted nets [unrouted_nets]"
 close $file
 report_hold_buffers $report
 report_insertion $report

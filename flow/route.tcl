@@ -76,6 +76,7 @@ report_slack $report
 set file [open $report a]
 puts $file "global route overflow $overflow"
 puts $file "router drc [drc_count [file join $dir drc.rpt]]"
+puts $file "unrouted nets [unrouted_nets]"
 close $file
 report_hold_buffers $report
 report_insertion $report

@@ -164,6 +164,23 @@ proc report_hold_buffers {report} {
   close $file
 }
 
+# Signal nets with two or more pins and no wire
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # markers in the router's report, 0 where it wrote none
 proc drc_count {report} {
   set count 0

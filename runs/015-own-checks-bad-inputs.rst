@@ -9,6 +9,10 @@ with ``sed`` outside the repository; nothing in the design changed.
 check               bad input                                   result
 ==================  ==========================================  ==========
 check_slack         the ECO report with setup slack -5.00 ps    FAIL, 1
+check_slack         with ``--routed``, the route report with 3  FAIL, 1
+                    router markers and 1 unrouted net
+unrouted_nets       the routed database with the wire of        1 counted
+                    ``fft_ready`` destroyed
 vt_share            the final DEF with every LVT cell renamed   FAIL, 1
                     to its SLVT twin (100%)
 check_floorplan     the placed DEF with pilot-store SRAM 0 at   FAIL, 1
@@ -25,6 +29,8 @@ clock_report        the placed DEF, before the clock tree       FAIL, 1
 The failing runs printed::
 
    setup: worst slack -5.00 ps is negative and signoff/pending does not list flow_slack
+   router drc: 3 router DRC markers, and signoff/pending does not list flow_routing
+   unrouted nets: 1 signal nets without a wire, and signoff/pending does not list flow_routing
    vt_share: FAIL, SLVT share 100.00% is over 25%
    FAIL orientation: u_pilot_store.g_bank\[0\].u_sram.u_ram is R90, only R0 (N) and MY (FN) are allowed
    FAIL pins: fft_data[0] is on the south edge, not the north
@@ -54,3 +60,15 @@ and on the final layout's own file it passes, with 19,553 links checked
 
    FIGURE scan_order_links 19553
    scan_shift: pass
+
+Routing counts in CI
+--------------------
+
+The same pass found that CI's slack check read only the slack lines of the
+route report, so router markers and unrouted nets would not have failed it.
+The route and ECO reports now also count signal nets without a wire, and
+with ``--routed`` (which ``make slack-check`` gives once the layout is
+routed) the check fails on overflow, router markers or unrouted nets that
+``signoff/pending`` does not list as ``flow_routing``, and on a report that
+lacks any of the three lines. The flow run again with the count added wrote
+a final DEF equal byte for byte to the one of runs 013 and 014.
