@@ -82,9 +82,9 @@ switch -- $view {
   abstract {
     read_libraries
     read_db [file join $final datca_cim.odb]
-    # Every layer that the block uses is blocked over the die, apart from the
-    # pins, so the top level routes over it only on M8 and M9 where the
-    # block's own grid leaves room.
+    # Every layer that the block uses, M1 to M9, is blocked over the whole
+    # die apart from the pins, so the top level routes nothing across the
+    # block and joins its supply on the M9 pin straps.
     write_abstract_lef -bloat_occupied_layers [file join $dir datca_cim.lef]
     foreach name {datca_cim.v datca_cim_physical.v datca_cim.spef datca_cim.gds} {
       file copy -force [file join $final $name] [file join $dir $name]
