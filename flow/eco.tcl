@@ -77,6 +77,7 @@ report_slack $report
 set file [open $report a]
 puts $file "router drc [drc_count [file join $dir drc.rpt]]"
 puts $file "unrouted nets [unrouted_nets]"
+puts $file "supply faults [supply_faults $dir]"
 close $file
 report_hold_buffers $report
 report_insertion $report

@@ -181,6 +181,26 @@ proc unrouted_nets {} {
   return $count
 }
 
+# Supply faults: instance supply pins on no net, plus one for each supply
+# net whose grid the connectivity check finds broken (its unconnected
+# instances and shapes go to VDD.rpt and VSS.rpt in the stage folder).
+proc supply_faults {dir} {
+  set faults 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr faults
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    if {![check_power_grid -net $net -error_file [file join $dir $net.rpt]]} {
+      incr faults
+    }
+  }
+  return $faults
+}
+
 # markers in the router's report, 0 where it wrote none
 proc drc_count {report} {
   set count 0

@@ -13,6 +13,8 @@ check_slack         with ``--routed``, the route report with 3  FAIL, 1
                     router markers and 1 unrouted net
 unrouted_nets       the routed database with the wire of        1 counted
                     ``fft_ready`` destroyed
+supply_faults       the routed database with the VDD pin of     1 counted
+                    one flop disconnected
 vt_share            the final DEF with every LVT cell renamed   FAIL, 1
                     to its SLVT twin (100%)
 check_floorplan     the placed DEF with pilot-store SRAM 0 at   FAIL, 1
@@ -66,9 +68,14 @@ Routing counts in CI
 
 The same pass found that CI's slack check read only the slack lines of the
 route report, so router markers and unrouted nets would not have failed it.
-The route and ECO reports now also count signal nets without a wire, and
-with ``--routed`` (which ``make slack-check`` gives once the layout is
-routed) the check fails on overflow, router markers or unrouted nets that
-``signoff/pending`` does not list as ``flow_routing``, and on a report that
-lacks any of the three lines. The flow run again with the count added wrote
-a final DEF equal byte for byte to the one of runs 013 and 014.
+Nor did any CI step look for an unconnected supply after placement. The
+route and ECO reports now also count signal nets without a wire and supply
+faults (instance supply pins on no net, and a supply grid that the
+connectivity check of the place-and-route tool finds broken), and with
+``--routed`` (which ``make slack-check`` gives once the layout is routed)
+the check fails on overflow, router markers, unrouted nets or supply faults
+that ``signoff/pending`` does not list as ``flow_routing``, and on a report
+that lacks any of the four lines. The grid half of the supply count was not
+given a broken grid; the disconnected pin above was counted by the pin
+half. The flow run again with the counts added wrote a final DEF equal byte
+for byte to the one of runs 013 and 014.

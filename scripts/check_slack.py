@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Fails on negative setup or hold slack in a layout stage's report, and with --routed also on
-global-route overflow, router DRC markers or unrouted nets, unless signoff/pending lists them."""
+global-route overflow, router DRC markers, unrouted nets or supply faults, unless signoff/pending
+lists them."""
 
 import argparse
 import pathlib
@@ -14,6 +15,7 @@ ROUTING_COUNTS = {
     "global route overflow": "gcells over capacity in global routing",
     "router drc": "router DRC markers",
     "unrouted nets": "signal nets without a wire",
+    "supply faults": "supply pins on no net or supply grids found broken",
 }
 
 
