@@ -78,8 +78,8 @@ The test command, which CI runs, is:
 
 It runs the model tests, the sign-off command's lock, design, bench, mutant and
 coverage checks, the layout flow at full size through detailed routing, a
-check of the routed design's slack, overflow, router markers and unrouted
-nets against `signoff/pending`, the early sign-off run on the placed design,
+check of the routed design's slack, overflow, router markers, unrouted nets
+and supply faults against `signoff/pending`, the early sign-off run on the placed design,
 the floorplan and scan check, and the equivalence proof of the last netlist.
 In a fresh clone with an empty home folder it took about 15 minutes on 8
 threads (at commit af03ec6). `make signoff` rebuilds every stage to GDS and the hand-off
