@@ -74,11 +74,7 @@ write_verilog -include_pwr_gnd [file join $dir datca_cim_physical.v]
 
 extract_for_timing [file join $dir datca_cim.spef]
 report_slack $report
-set file [open $report a]
-puts $file "router drc [drc_count [file join $dir drc.rpt]]"
-puts $file "unrouted nets [unrouted_nets]"
-puts $file "supply faults [supply_faults $dir]"
-close $file
+report_routing_counts $report $dir
 report_hold_buffers $report
 report_insertion $report
 report_checks -path_delay max -group_path_count 5 -format end >> $report

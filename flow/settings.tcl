@@ -201,6 +201,16 @@ proc supply_faults {dir} {
   return $faults
 }
 
+# The routing counts of a routed stage's report, each to be 0, which
+# scripts/check_slack.py reads: router markers, unrouted nets, supply faults.
+proc report_routing_counts {report dir} {
+  set file [open $report a]
+  puts $file "router drc [drc_count [file join $dir drc.rpt]]"
+  puts $file "unrouted nets [unrouted_nets]"
+  puts $file "supply faults [supply_faults $dir]"
+  close $file
+}
+
 # markers in the router's report, 0 where it wrote none
 proc drc_count {report} {
   set count 0
