@@ -60,7 +60,18 @@ layout stages' own, with the routed parasitics read back.
 | power at TT, workload | | 225 mW (193 mW SRAMs, an estimate) | run 013 |
 
 Open items stand in `signoff/pending` with their figures and causes, and
-`runs/` records every run that decided something. SRAM timing and power rest
+`runs/` records every run that decided something. Open or not done:
+
+- `limit_cells`: the locked cell limit (156,000) is twice the requirements'
+  planned size (about 78,000), so the size check is looser than planned.
+- The sign-off command's DRC ran on 154 of 770 windows, and LVS traced wires
+  to cell pins without device extraction (run 014).
+- The planned M6/M7 clock trunk was measured and set aside (run 007); the
+  tree from the pins meets the budgets.
+- Four control mutants change nothing at the ports and stay uncaught
+  (`doc/verification.rst`, Mutants that no test can catch).
+- The grid half of the CI supply-fault count has not been seen to fail on a
+  broken grid (run 015); `signoff run --release` has not been run. SRAM timing and power rest
 on the SRAMs' typical-only views, so those figures are estimates.
 
 ## Building
