@@ -63,6 +63,19 @@ max = 0
 [[goal]]
 figure = "bench_estimate_cycles"
 
+# Outline fixed at RTL freeze: 63% starting utilization of the frozen
+# netlist at 1.6:1, die 349.056 x 218.160 um.
+[[goal]]
+figure = "die_area_um2"
+min = 76149
+max = 76151
+
+[[goal]]
+figure = "outline_aspect"
+value = "width_um / height_um"
+min = 1.59
+max = 1.61
+
 [power.macro_mw]
 fakeram_256x64 = 1.0
 fakeram_256x128 = 1.8
