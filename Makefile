@@ -126,12 +126,17 @@ eco: route
 gds: eco
 	$(call stage,gds,$(STAMPS)/eco scripts/stream_gds.py,$(FLOW)/eco/datca_cim.gds,python3 scripts/stream_gds.py --def $(FLOW)/eco/datca_cim.def --out $(FLOW)/eco/datca_cim.gds)
 
-# Hand-off views: one session for each corner's Liberty view, then the LEF
-# abstract with the netlists, SPEF, GDS and constraints.
-handoff_command = for view in ss ff abstract; do HANDOFF_VIEW=$$view $(call layout,handoff) || exit 1; done
+# Hand-off views: one session for each corner's Liberty view and each mode's
+# constraints, the LEF abstract with the netlists, SPEF and GDS, and the clock
+# report. The views are then read back in fresh timer sessions.
+handoff_inputs = $(STAMPS)/gds flow/handoff.tcl scripts/clock_report.tcl scripts/check_handoff.py \
+	scripts/read_back_sdc.tcl $(LAYOUT_SETTINGS)
+handoff_command = ( for view in ss ff func shift abstract; do HANDOFF_VIEW=$$view $(call layout,handoff) || exit 1; done \
+	&& CLOCK_DEF=$(FLOW)/eco/datca_cim.def CLOCK_REPORT=$(FLOW)/handoff/clock_report.txt $(clock_report_command) \
+	&& python3 scripts/check_handoff.py $(FLOW)/handoff )
 
 handoff: gds
-	$(call stage,handoff,$(STAMPS)/gds flow/handoff.tcl $(LAYOUT_SETTINGS),$(FLOW)/handoff/datca_cim.lef,$(handoff_command))
+	$(call stage,handoff,$(handoff_inputs),$(FLOW)/handoff/datca_cim.lef,$(handoff_command))
 
 # checks
 # The last netlist that the flow wrote is proved, so the check follows the
@@ -173,8 +178,10 @@ reset-check:
 	python3 scripts/reset_xcheck.py --list build/checks/xcheck/rtl.f -- $(call SIMULATE,build/checks/xcheck/rtl.f,reset_xcheck_tb,)
 	python3 scripts/reset_xcheck.py --netlist $(LAST_DEF) --list build/checks/xcheck/final.f -- $(call SIMULATE,build/checks/xcheck/final.f,reset_xcheck_tb,)
 
+clock_report_command = NUM_CORES=$(THREADS) openroad -no_init -exit scripts/clock_report.tcl
+
 clock-report:
-	NUM_CORES=$(THREADS) openroad -no_init -exit scripts/clock_report.tcl
+	$(clock_report_command)
 
 vt-share:
 	python3 scripts/vt_share.py

@@ -1,8 +1,9 @@
 # Hand-off views of the final layout for chip integration.
 #
 # HANDOFF_VIEW selects what one session writes:
-#   abstract  the LEF abstract, the netlists, the SPEF and the constraints
-#   ss, ff    the Liberty timing view of that corner
+#   abstract     the LEF abstract, the netlists and the SPEF
+#   ss, ff       the Liberty timing view of that corner
+#   func, shift  the stand-alone constraints of that mode
 #
 # Each Liberty view is written in a session with only its own corner's
 # libraries loaded: with both loaded, the fast view takes the slow corner's
@@ -78,6 +79,42 @@ proc write_pin_order {path} {
   close $file
 }
 
+# The timer's SDC under a header of our own, with the reference pin of each
+# clock named in it
+proc write_handoff_sdc {written path mode} {
+  set file [open $written]
+  set text [read $file]
+  close $file
+  set references {}
+  foreach line [split $text "\n"] {
+    if {[regexp {\-clock \[get_clocks \{(\S+)\}\].*\-reference_pin \[get_pins \{([^\}]*)\}\]} $line -> clock pin]} {
+      dict set references $clock $pin 1
+    }
+  }
+  set out [open $path w]
+  puts $out "# datca_cim $mode mode, times in ps and loads in fF"
+  puts $out "# Written by make handoff from the final layout. Port delays count from"
+  puts $out "# the clock's arrival at the reference pin of a register near the mean"
+  puts $out "# arrival of its domain, as the integration notes describe:"
+  dict for {clock pins} $references {
+    foreach pin [dict keys $pins] {
+      puts $out "#   $clock at $pin"
+    }
+  }
+  foreach line [split [string trimright $text] "\n"] {
+    if {[regexp {^# (generated-by|libraries):} $line]} {
+      continue
+    }
+    # The timer names the slow library in each driver, which a session at
+    # the fast corner does not have. The cell name alone finds either.
+    if {[string match "set_driving_cell *" $line]} {
+      regsub { -library \S+} $line {} line
+    }
+    puts $out $line
+  }
+  close $out
+}
+
 switch -- $view {
   abstract {
     read_libraries
@@ -91,9 +128,24 @@ switch -- $view {
     }
     file copy -force [file join $::flow(RESULTS) place scan_chains.txt] [file join $dir scan_chains.txt]
     write_pin_order [file join $dir pin_order.csv]
-    foreach mode {func shift} {
-      file copy -force [file join constraints $mode.sdc] [file join $dir $mode.sdc]
+  }
+  func -
+  shift {
+    # The project's constraints place the port delays against the register
+    # nearest the mean clock arrival, which a helper finds once the tree is
+    # built. The timer writes them back out with that register's clock pin
+    # as the reference, so the delivered file needs nothing else to read.
+    read_libraries
+    read_db [file join $final datca_cim.odb]
+    foreach corner {ss ff} {
+      read_spef -corner $corner [file join $final datca_cim.spef]
     }
+    set ::clock_tree_built 1
+    read_sdc [file join constraints $view.sdc]
+    set written [file join $dir $view.written.sdc]
+    write_sdc -no_timestamp $written
+    write_handoff_sdc $written [file join $dir $view.sdc] $view
+    file delete $written
   }
   ss -
   ff {
@@ -104,6 +156,6 @@ switch -- $view {
     write_timing_model -library_name datca_cim_$view [file join $dir datca_cim_$view.lib]
   }
   default {
-    error "handoff: HANDOFF_VIEW is '$view', not abstract, ss or ff"
+    error "handoff: HANDOFF_VIEW is '$view', not abstract, ss, ff, func or shift"
   }
 }

@@ -124,10 +124,16 @@ foreach inst [$block getInsts] {
 }
 
 # report
+# The SRAM views give their clock pins no internal latency (no clock-tree
+# path inside the macro), so an SRAM's latency is its pin's arrival.
 set lines {}
 set figures {}
-lappend lines "layout $def, SS corner, propagated clocks, parasitics $parasitics"
-lappend lines [format "%-8s %-5s %6s %8s %8s %8s %8s" domain sinks count min mean max spread]
+lappend lines "Clock arrival at SS (ps), propagated clocks, from the pin to each sink"
+lappend lines "layout $def, parasitics $parasitics"
+lappend lines "SRAM latency is the clock pin's arrival, since the SRAM views have no internal clock latency."
+lappend lines ""
+lappend lines [format "%-8s %-6s %6s %7s %7s %7s %7s   %s" domain sinks count min mean max spread limits]
+set kind_label {flop flops sram SRAMs all all}
 foreach domain {clk axi_clk} {
   if {![info exists arrivals($domain,all)]} {
     lappend failures "no sinks on $domain"
@@ -135,7 +141,7 @@ foreach domain {clk axi_clk} {
   }
   foreach kind {flop sram all} {
     if {![info exists arrivals($domain,$kind)]} {
-      lappend lines [format "%-8s %-5s %6d" $domain $kind 0]
+      lappend lines [format "%-8s %-6s %6d" $domain [dict get $kind_label $kind] 0]
       continue
     }
     set values $arrivals($domain,$kind)
@@ -143,7 +149,12 @@ foreach domain {clk axi_clk} {
     set high [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set spread [expr {$high - $low}]
-    lappend lines [format "%-8s %-5s %6d %8.1f %8.1f %8.1f %8.1f" $domain $kind [llength $values] $low $mean $high $spread]
+    set limits ""
+    if {$kind eq "all"} {
+      set limits [format "insertion %.0f, spread %.0f" $limit_insertion($domain) $limit_skew]
+    }
+    lappend lines [format "%-8s %-6s %6d %7.1f %7.1f %7.1f %7.1f   %s" $domain [dict get $kind_label $kind] \
+      [llength $values] $low $mean $high $spread $limits]
     foreach {name value} [list min $low mean $mean max $high spread $spread] {
       lappend figures [format "FIGURE %s_%s_insertion_%s_ps %.1f" $domain $kind $name $value]
     }
@@ -165,11 +176,12 @@ if {$cell_area <= 0} {
 if {$hold_percent >= $limit_hold_percent} {
   lappend failures [format "hold buffers take %.2f%% of cell area, not under %.0f%%" $hold_percent $limit_hold_percent]
 }
-lappend lines [format "hold buffers %d, %.2f um2 of %.2f um2 standard cell area" $hold_count $hold_area $cell_area]
+lappend lines ""
+lappend lines [format "hold buffers: %d cells, %.2f of %.2f um2 of standard-cell area, %.2f%% (limit %.0f%%)" \
+  $hold_count $hold_area $cell_area $hold_percent $limit_hold_percent]
 lappend figures [format "FIGURE hold_buffer_count %d" $hold_count]
 lappend figures [format "FIGURE hold_buffer_area_percent %.2f" $hold_percent]
 
-set lines [concat $lines $figures]
 foreach failure $failures {
   lappend lines "miss: $failure"
 }
@@ -178,5 +190,5 @@ lappend lines [expr {[llength $failures] ? "clock_report: FAIL" : "clock_report:
 set report [open $report_path w]
 puts $report [join $lines "\n"]
 close $report
-puts [join $lines "\n"]
+puts [join [concat [lrange $lines 0 end-1] $figures [lrange $lines end end]] "\n"]
 exit [expr {[llength $failures] ? 1 : 0}]
