@@ -193,8 +193,10 @@ proc supply_faults {dir} {
       }
     }
   }
+  # The connectivity check stops with an error on a broken grid, where a
+  # count is wanted, so the error counts as one fault.
   foreach net {VDD VSS} {
-    if {![check_power_grid -net $net -error_file [file join $dir $net.rpt]]} {
+    if {[catch {check_power_grid -net $net -error_file [file join $dir $net.rpt]} connected] || !$connected} {
       incr faults
     }
   }
