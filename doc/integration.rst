@@ -1,58 +1,131 @@
 Integration notes
 =================
 
-Datca-CIM is delivered as one hard block, ``datca_cim``, with its GDS, LEF,
-Liberty at the slow and fast corners, the scan-inserted netlist, SPEF, the
-constraints by mode and the pin order. This page lists what the chip has to
-provide around it. Port behaviour is in the interface specification.
+Datca-CIM is delivered as one hard block, ``datca_cim``, 349.056 x 218.160 um,
+with its GDS, LEF, Liberty at the slow and fast corners, the scan-inserted
+netlist, SPEF, stand-alone constraints by mode, the pin order, the scan chains
+and the clock report. This page lists the views and what the chip has to
+provide around the block. Port behaviour is in the interface specification.
+The figures here come from run 017, the whole sign-off of the layout rebuilt
+from a clean checkout.
 
 Hand-off views
 --------------
 
-``make handoff`` writes them from the final (ECO) layout into
-``build/flow/handoff``:
+``make handoff`` writes every view from the final (ECO) layout into
+``build/flow/handoff``, and ``make signoff`` builds them on its way to the
+sign-off run. None of them is kept in the repository.
 
 ============================  ====================================================
 file                          content
 ============================  ====================================================
 ``datca_cim.gds``             the layout, cells and SRAMs merged
 ``datca_cim.lef``             abstract: signal pins on M4/M5, VDD and VSS on the
-                              M9 straps, M1 to M9 blocked over the die
+                              16 M9 straps of each rail, M1 to M9 blocked over the
+                              die
 ``datca_cim_ss.lib``          timing view at SS (0.63 V, 100 C), setup side
 ``datca_cim_ff.lib``          timing view at FF, hold side
 ``datca_cim.v``               scan-inserted netlist without fill cells
 ``datca_cim_physical.v``      the same with supply pins, for LVS
 ``datca_cim.spef``            extracted parasitics of the final layout
-``func.sdc``, ``shift.sdc``   the constraints by mode
+``func.sdc``, ``shift.sdc``   stand-alone constraints of each mode
 ``pin_order.csv``             each signal pin's edge, layer and centre, in order
                               along each edge
 ``scan_chains.txt``           the twelve chains, flop by flop
+``clock_report.txt``          clock arrival by domain and sink kind at SS, and
+                              the hold-buffer share
 ============================  ====================================================
+
+The same target then reads the views back as the chip would. Each mode's SDC
+is read with the delivered netlist and SPEF and the kit's Liberty in a fresh
+timer session at SS and at FF, and any warning or error from the SPEF or SDC
+reader fails the target, as does an SDC that reads another file. Each Liberty
+view is read alone, and the ports of the netlist, the LEF, both Liberty views
+and the pin order must agree by name and direction. The logs stay in the
+hand-off folder as ``read_back_*.log``.
+
+Constraints
+-----------
+
+The delivered SDC files are written by the timer from the final layout with
+its SPEF, after the clock tree, so they need no other file. Both clocks are
+propagated. Port delays count from the clock's arrival at a reference pin,
+the clock pin of the register whose arrival lies nearest the mean of its
+domain's flops (326.1 ps for ``clk`` and 339.7 ps for ``axi_clk`` at SS in the
+clock report of run 017):
+
+============  ======================================================================
+clock         reference pin
+============  ======================================================================
+``clk``       ``u_delay_estimator.lane[7].u_cmac_lane.tap[14].value[30]$_DFF_P_/CLK``
+``axi_clk``   ``u_axi_regs.g_carrier[0].window[4]$_DFFE_PP_/CLK``
+============  ======================================================================
+
+Each file names its own references in its header, since a new layout
+chooses them again. A chip that times the block from its Liberty views
+needs no reference, because the views' arcs already hold the clock
+insertion.
+
+Timing views
+------------
 
 Each Liberty view is written in a session with only its own corner loaded,
 from the functional constraints without their ``set_driving_cell`` line, so
-the input arcs hold no driver of ours. Their SRAM delays rest on the
-typical-only SRAM views, so the figures inside are estimates.
+the input arcs hold no driver of ours. The clock-to-output arcs include the
+block's clock insertion. The views have these limits:
 
-Clocks and resets
------------------
+* SRAM paths rest on the SRAMs' typical-only views, derated by 10% each way,
+  so every arc through an SRAM is an estimate.
+* One set of RC rules serves both corners.
+* Only the functional mode is modelled. Scan shift is timed in the block with
+  ``shift.sdc`` and is not in the views.
+* The block's clock insertion is given as a clock-tree path, so the views
+  must be timed with propagated clocks. With ideal clocks the timer takes it
+  out of every arc, and ``clk`` to ``dm_data[0]`` at SS then reads 78 ps
+  instead of 385 ps.
+
+Clocks
+------
 
 Both clocks come from the modem's clock controller, which sits beside the
-southwest corner where the ``clk`` and ``axi_clk`` pins are. ``axi_clk`` must be
-``clk`` divided by two with its rising edges on every other rising edge of
-``clk`` at the pins, because paths between the two domains are timed as
-ordinary synchronous paths. Skew between the two pins counts against those
-paths: keep it under 10 ps at the block's edge.
+southwest corner where the ``clk`` and ``axi_clk`` pins are. Inside the block,
+the clock report (run 017) gives these arrivals at SS from the pins:
+
+============  ===============  ==================  =======  ======
+clock         insertion limit  flops and SRAMs     spread   limit
+============  ===============  ==================  =======  ======
+``clk``       380 ps           290.1 to 343.8 ps   53.8 ps  60 ps
+``axi_clk``   450 ps           336.5 to 344.0 ps   7.5 ps   60 ps
+============  ===============  ==================  =======  ======
+
+The chip's clock controller must deliver the two pins as follows:
+
+* ``axi_clk`` is ``clk`` divided by two, with its rising edges on every other
+  rising edge of ``clk``. The phase at the block's boundary is the one that
+  counts: the two pins must rise together within 10 ps, because paths between
+  the domains are timed as ordinary synchronous paths with 20 ps of setup
+  uncertainty and 8 ps of hold.
+* The transition at each pin must be no slower than a BUFx4 cell driving the
+  pin, which is the driver that the block was signed off with.
+* Chip registers that exchange data with the block must be clocked near the
+  pin arrival plus the block's insertion above (about 326 ps for ``clk``
+  and 340 ps for ``axi_clk`` at SS), or the difference must be taken from
+  the external delays below.
+
+Resets
+------
 
 ``rst_n`` and ``axi_rst_n`` may be asserted and released at any time. Each goes
 through a two-flop synchronizer inside, so the block leaves reset two cycles
-of its domain after the pin rises. Either reset may be used alone.
+of its domain after the pin rises. Either reset may be used alone. A reset
+pin is bounded at 677.9 ps from the pin to its synchronizer without clock
+latency, and has no hold check.
 
 Boundary timing
 ---------------
 
-The block's budgets assume these external delays against the mean clock
-arrival at the port registers:
+The block's budgets assume these external delays against the reference pins
+above:
 
 ==============  ===========================
 interface       external delay (in and out)
@@ -63,8 +136,9 @@ interface       external delay (in and out)
 ``s_axi_*``     680 ps of 1355.8 ps
 ==============  ===========================
 
-``dm_ready``, ``s_axi_bready`` and ``s_axi_rready`` are used inside the same
-cycle, so the chip must deliver them within the stated delay.
+Inputs are driven by a BUFx4 cell and outputs carry 4 fF. ``dm_ready``,
+``s_axi_bready`` and ``s_axi_rready`` are used inside the same cycle, so the
+chip must deliver them within the stated delay.
 
 Equalizer protocol
 ------------------
@@ -80,15 +154,36 @@ Power
 VDD and VSS are on the M8/M9 mesh, whose M9 straps are the block's supply
 pins. The abstract blocks M1 to M9 over the whole die apart from the pins, so
 the chip routes nothing over the block and joins its supply on those straps,
-at as many points along them as its bumps allow. The
-static drop limit is 2% per rail for the block and its feed together: the
-block's own share is measured from its supply pins, and the chip's drop down
-to those pins adds to it.
+at as many points along them as its bumps allow.
+
+The static drop limit is 2% per rail for the block and its feed together.
+The block's own drop is measured from its supply pins with ideal sources at
+the M9 pin shapes, and the chip's drop down to those pins must stay within
+the rest:
+
+======  ===========================  ===================
+rail    block's drop (run 017)       left to the chip
+======  ===========================  ===================
+VDD     1.26% (estimate)             0.74%
+VSS     1.02% (estimate)             0.98%
+======  ===========================  ===================
+
+The block's drop is an estimate, because SRAM power rests on the SRAMs' own
+figures (1.0 mW per 256x64 and 1.8 mW per 256x128 at full load) and the
+activity comes from a simulation without cell delays.
 
 Test
 ----
 
 Scan shift runs at 200 MHz on twelve chains (``scan_in[11:0]`` to
-``scan_out[11:0]``) with ``scan_en`` high. The chain order is in the
-scan-inserted netlist and in ``scan_chains.txt`` among the hand-off views.
-``scan_en`` must be low in functional mode.
+``scan_out[11:0]``) of 1,630 to 1,631 flops, with ``scan_en`` high and both
+clock pins toggling in phase. The kit's scan flop has only an inverted
+output, so a chain of odd length delivers its bits inverted and one of even
+length as they went in. The last chain passes from ``clk`` to ``axi_clk``
+flops through a lockup latch. The order is in the scan-inserted
+netlist and in ``scan_chains.txt``.
+
+``scan_en`` must be low in functional mode, and it also opens every clock
+gate during shift. The reset synchronizers are not in the chains, so
+``rst_n`` and ``axi_rst_n`` should be held high through shift and capture,
+and the block must be reset before functional use after a test.

@@ -549,7 +549,7 @@ built by the tree builder from the pins, with SLVT buffers of x8 to x24, and
 it stays within budget without a trunk.
 
 ============================  ==============  ========================
-budget at SS                  limit           run 013 (final layout)
+budget at SS                  limit           run 017 (final layout)
 ============================  ==============  ========================
 insertion, ``clk``            at most 380 ps  290 to 344 ps
 insertion, ``axi_clk``        at most 450 ps  337 to 344 ps

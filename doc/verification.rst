@@ -260,6 +260,16 @@ Each was seen to fail once on a copy of a final-layout file with one fault
 in it (run 015). That run also found that the scan shift check did not hold
 the flop order inside a chain, which it now does.
 
+``make handoff`` ends with a read-back of the hand-off views
+(``scripts/check_handoff.py``): each mode's delivered SDC with the delivered
+netlist and SPEF in a fresh timer session at SS and FF, each Liberty view
+alone, and the ports of netlist, LEF, Liberty and pin order against each
+other. It fails on any warning or error of the SPEF or SDC reader and on an
+SDC that reads another file. Run 016 saw it fail on a renamed reference pin,
+on the project's own SDC, on a renamed LEF pin and on an SDC that named the
+slow library at FF, and gave the grid half of CI's supply-fault count a
+broken grid.
+
 Running by hand
 ---------------
 
