@@ -14,3 +14,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 013,2026-12-21,3f04c2e,signoff,23.0,0,3.7,0,0,49035,"layout of 47bc547 rebuilt; whole sign-off with --record, 62 min: 28 checks pass (slack, electrical, drc 0, lvs, ir VDD 1.26%, clocks skew 32.5 ps, gatesim, mutants 30/30 and 17/20, coverage 100%/99.1%); record fails only on its own pending row, which was removed"
 014,2026-12-21,621077f,signoff,23.0,0,3.7,0,0,49035,"whole sign-off of the run 013 layout, 60 min: SIGNOFF PASS, 29 checks pass, record 19 of 19 within 2%; drc on 154 of 770 windows; final netlist proved equal to the RTL"
 015,2026-12-21,8995491,checks,,,,,,,"own checks on bad inputs: check_slack, vt_share, check_floorplan, scan_shift (SI tied low), reset_xcheck, clock_report each fail once; scan_shift passed a chain file with two flops swapped, and now traces each link in the netlist and fails it"
+016,2026-12-21,a351b83,checks,,,,,,,"hand-off read-back on bad inputs: a renamed reference pin, the project's own SDC, a renamed LEF pin and an SDC naming the slow library at FF each fail; a removed M1-M2 via array stopped the grid count with an error, now counted as 1; a removed M9 strap is not counted"
+017,2026-12-21,62fd330,signoff,23.0,0,3.7,0,0,49035,"clean clone, make signoff, 74 min: final DEF equal to run 014's; SIGNOFF OPEN, 27 pass, goals open on the locked outline_aspect (no figure width_um); record 19 of 19; own checks and hand-off read-back pass"
+018,2026-12-21,658629c,release,23.0,0,3.7,0,0,49035,"signoff run --release on the run 017 build, 57 min: SIGNOFF FAIL, 28 pass, goals fails on the locked outline_aspect (no figure width_um), so release 1.0 is not signed off; lock passes"
