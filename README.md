@@ -101,8 +101,8 @@ The tools are the `signoff` sign-off command, a synthesis tool, a place and
 route tool, a four-state simulator and an equivalence checker, all installed on
 the build machine: `tools/README.rst` names them, their versions and which step
 each runs. Open tools do the rest: Verilator for the two-state bench, OpenROAD
-for reports and KLayout for the GDS and the picture. Python 3.11 with pytest
-runs the reference model.
+for reports, OpenSTA for the read-back of the hand-off views, and KLayout for
+the GDS and the picture. Python 3.11 with pytest runs the reference model.
 
 The test command, which CI runs, is:
 
