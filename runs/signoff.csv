@@ -10,6 +10,7 @@ datca_cim,excepted_endpoints,8
 datca_cim,exceptions,6
 datca_cim,hold_slack_ns,0.003744
 datca_cim,max_delays_ns,0.6779
+datca_cim,outline_aspect,1.6
 datca_cim,period_ns,0.6779
 datca_cim,power_mw,225.09
 datca_cim,setup_slack_ns,0.023022
