@@ -51,6 +51,11 @@ again. The goal stays in ``signoff/pending``. The outline it means is
 349.056 x 218.160 um, 1.6000:1, and the floorplan check holds die and core to
 1.6:1 within 1%.
 
+Afterwards, the locked goal was corrected to ``die_width_um /
+die_height_um`` with the same bounds, and run 019 found this build's outline
+within them (release 1.0.1). The figures and verdict of this run are as it
+was run.
+
 Figures
 -------
 

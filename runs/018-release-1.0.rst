@@ -27,13 +27,18 @@ all three among those that the verification plan shows to change nothing at
 the ports.
 
 Every check that passed in run 017 passed again with the same figures, and
-``lock`` passed as well. The one open item is the locked ``outline_aspect``
-goal, whose formula names figures that the command does not measure (run
-017). Because ``signoff/pending`` must be empty for a release, **release 1.0
-is not signed off**. The row is not a fault of the command: the command
-measures what its documentation says, and the locked goal names other
-figures. It stays listed until the locked goal names ``die_width_um`` and
-``die_height_um``, or the command gives ``width_um`` and ``height_um``.
+``lock`` passed as well. The one open item was the locked ``outline_aspect``
+goal of that time, whose formula named ``width_um`` and ``height_um``,
+figures that the command does not measure (run 017). Because
+``signoff/pending`` must be empty for a release, **release 1.0 is not signed
+off**. The cause was a fault of the locked limits, not of the design or of
+the command: the command measures what its documentation says, and the
+locked goal named other figures.
+
+Afterwards, the locked limits were corrected to ``die_width_um /
+die_height_um`` with the same bounds, the row left ``signoff/pending``, and
+release 1.0.1 of the same layout was signed off in run 019. The verdict
+above is run 018's as it was run.
 
 Hand-off views
 --------------

@@ -17,3 +17,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 016,2026-12-21,a351b83,checks,,,,,,,"hand-off read-back on bad inputs: a renamed reference pin, the project's own SDC, a renamed LEF pin and an SDC naming the slow library at FF each fail; a removed M1-M2 via array stopped the grid count with an error, now counted as 1; a removed M9 strap is not counted"
 017,2026-12-21,62fd330,signoff,23.0,0,3.7,0,0,49035,"clean clone, make signoff, 74 min: final DEF equal to run 014's; SIGNOFF OPEN, 27 pass, goals open on the locked outline_aspect (no figure width_um); record 19 of 19; own checks and hand-off read-back pass"
 018,2026-12-21,658629c,release,23.0,0,3.7,0,0,49035,"signoff run --release on the run 017 build, 57 min: SIGNOFF FAIL, 28 pass, goals fails on the locked outline_aspect (no figure width_um), so release 1.0 is not signed off; lock passes"
+019,2026-12-21,cf45d4a,release,23.0,0,3.7,0,0,49035,"release 1.0.1: signoff run --release on the run 017 build with the corrected locked outline goal; first attempt (47e0e8f) SIGNOFF FAIL on record alone (outline_aspect not yet recorded), recorded with --only bench,placement,goals; second attempt SIGNOFF PASS, 29 passed, record 20 of 20"

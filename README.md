@@ -23,24 +23,25 @@ tree and RTL freeze), the ports and registers are in `doc/interface.rst`, and
 `doc/model.rst` describe the testbench and the reference model, and
 `doc/integration.rst` the hand-off views and what the chip must provide.
 
-## Release 1.0
+## Release 1.0.1
 
-This is release 1.0 of the frozen design (`doc/spec.rst`, RTL freeze), and
-it is **not signed off**. The figures below come from run 017, which rebuilt
-every stage from a clean clone of commit 62fd330 with an empty build folder
-and ran `make signoff`: the whole flat sign-off, both modes at SS, TT and FF,
-followed by the project's own checks. Every check of the sign-off command
-that applied passed except `goals` (`lock` cannot compare in a clone outside
-the project's folder, and passed in run 018). The only failing item of
-`goals` is the locked
-`outline_aspect` goal, so the verdict was SIGNOFF OPEN. That goal divides
-`width_um` by `height_um`, figures that no check of the command measures
-(it gives `die_width_um` and `core_width_um`), so it errors on every run.
-The outline itself is 1.6000:1, and `scripts/check_floorplan.py` holds it.
-The item stands in `signoff/pending`. The release run (run 018,
-`--release`) allows nothing open, and gave SIGNOFF FAIL with 28 checks
-passed and `goals` failed on that item alone. The release commit carries
-the tag `v1.0`.
+This is release 1.0.1 of the frozen design (`doc/spec.rst`, RTL freeze),
+**signed off in run 019**: `signoff run signoff/datca_cim.toml --release`
+gave SIGNOFF PASS, with every check passed or not applicable, at commit
+cf45d4a, on the build of run 017. (Its first attempt failed on `record`
+alone, since the corrected goal gives a figure that the record did not
+yet hold; the figure was recorded and the run repeated.) Its figures are those of run 017, which
+rebuilt every stage from a clean clone of commit 62fd330 with an empty build
+folder and ran `make signoff`: the whole flat sign-off, both modes at SS, TT
+and FF, followed by the project's own checks. No stage's inputs changed in
+content between that commit and the release. The release commit carries the
+tag `v1.0.1`.
+
+Release 1.0 (tag `v1.0`, runs 017 and 018) was the same design on the same
+layout, and was not signed off: its locked `outline_aspect` goal divided
+`width_um` by `height_um`, figures that the sign-off command does not
+measure. The locked limits now divide `die_width_um` by `die_height_um`,
+with the same bounds, and the outline of 1.6000:1 passes it.
 
 The layout is the one signed off in run 014 (SIGNOFF PASS before the outline
 goals joined the limits): the clean rebuild wrote a final DEF equal byte for
@@ -80,20 +81,23 @@ The sign-off command's size check holds the synthesized netlist to at most
 setting is a ceiling basis and not the planned size, which is the
 specification's 77,000; the table sets the measured count against that.
 
-Open items stand in `signoff/pending` with their figures and causes, and
-`runs/` records every run that decided something. Open or not done:
+`signoff/pending` holds no row, and `runs/` records every run that decided
+something. Open or not done:
 
-- `goals:outline_aspect`: the locked goal names figures that the sign-off
-  command does not measure, so release 1.0 is not signed off (runs 017, 018).
-- The sign-off command's DRC ran on 154 of 770 windows, and LVS traced wires
-  to cell pins without device extraction (run 017).
+- What the sign-off command left out or estimated (run 019): its DRC deck
+  ran on 154 of the die's 770 windows; the kit has no LVS deck, so wires
+  were traced to the cells' pins without device extraction; 2,150 of the rtl
+  check's 62,366 compare points rest on random cycles; one RC set serves
+  both corners; SRAM timing, power and drop rest on the SRAMs' typical-only
+  views, so those figures are estimates.
 - The planned M6/M7 clock trunk was measured and set aside (run 007); the
   tree from the pins meets the budgets.
 - Four control mutants change nothing at the ports and stay uncaught
   (`doc/verification.rst`, Mutants that no test can catch).
 - The supply-fault count sees a grid that is cut in two, not a missing strap
-  that leaves it connected (run 016). SRAM timing and power rest on the
-  SRAMs' typical-only views, so those figures are estimates.
+  that leaves it connected (run 016).
+- The physical netlist of the hand-off was not read by hand, and no LVS was
+  run against it (run 018).
 
 ## Building
 
