@@ -16,7 +16,7 @@ LAYOUT_SETTINGS = flow/settings.tcl flow/config.mk constraints/func.sdc constrai
 export THREADS SOURCES
 
 .PHONY: all model-test unit bench signoff-bench synth floorplan pdn place cts route eco gds \
-	handoff equivalence early slack-check floorplan-check scan-shift reset-check clock-report \
+	handoff hold-classes equivalence early slack-check floorplan-check scan-shift reset-check clock-report \
 	vt-share own-checks signoff ci clean
 
 all: gds
@@ -185,6 +185,11 @@ clock-report:
 
 vt-share:
 	python3 scripts/vt_share.py
+
+# hold buffers of the final layout by the path that each repairs, with the
+# scan hops' clock arrivals (not a check: it fails only on missing inputs)
+hold-classes:
+	NUM_CORES=$(THREADS) RESULTS=$(FLOW) $(LAYOUT) scripts/hold_classes.tcl
 
 OWN_CHECKS = scan-shift reset-check clock-report vt-share floorplan-check
 
