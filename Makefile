@@ -16,7 +16,7 @@ LAYOUT_SETTINGS = flow/settings.tcl flow/config.mk constraints/func.sdc constrai
 export THREADS SOURCES
 
 .PHONY: all model-test unit bench signoff-bench synth floorplan pdn place cts route eco gds \
-	handoff hold-classes equivalence early slack-check floorplan-check scan-shift reset-check clock-report \
+	handoff stitch repair hold-classes equivalence early slack-check floorplan-check scan-shift reset-check clock-report \
 	vt-share own-checks signoff ci clean
 
 all: gds
@@ -117,8 +117,14 @@ place: pdn
 cts: place
 	$(call stage,cts,$(STAMPS)/place flow/cts.tcl $(LAYOUT_SETTINGS),$(FLOW)/cts/cts.def,$(call layout,cts))
 
-route: cts
-	$(call stage,route,$(STAMPS)/cts flow/route.tcl $(LAYOUT_SETTINGS),$(FLOW)/route/datca_cim.def,$(call layout,route))
+stitch: cts
+	$(call stage,stitch,$(STAMPS)/cts flow/stitch.tcl $(LAYOUT_SETTINGS),$(FLOW)/stitch/stitch.def,$(call layout,stitch))
+
+repair: stitch
+	$(call stage,repair,$(STAMPS)/stitch flow/repair.tcl $(LAYOUT_SETTINGS),$(FLOW)/repair/repair.def,$(call layout,repair))
+
+route: repair
+	$(call stage,route,$(STAMPS)/repair flow/route.tcl $(LAYOUT_SETTINGS),$(FLOW)/route/datca_cim.def,$(call layout,route))
 
 eco: route
 	$(call stage,eco,$(STAMPS)/route flow/eco.tcl $(wildcard eco/*) $(LAYOUT_SETTINGS),$(FLOW)/eco/datca_cim.def,$(call layout,eco))
@@ -167,7 +173,7 @@ floorplan-check:
 	python3 scripts/check_floorplan.py --def $(FLOW)/place/place.def --floorplan $(FLOW)/floorplan/floorplan.def
 
 # own checks, for the targets that the sign-off command does not measure
-LAST_DEF = $(firstword $(wildcard $(FLOW)/eco/datca_cim.def $(FLOW)/route/datca_cim.def $(FLOW)/cts/cts.def $(FLOW)/place/place.def))
+LAST_DEF = $(firstword $(wildcard $(FLOW)/eco/datca_cim.def $(FLOW)/route/datca_cim.def $(FLOW)/repair/repair.def $(FLOW)/stitch/stitch.def $(FLOW)/cts/cts.def $(FLOW)/place/place.def))
 
 scan-shift:
 	@mkdir -p build/checks/scan

@@ -108,14 +108,9 @@ foreach inst $axi_delays {
   set_dont_touch [$inst getName]
 }
 
-# timing repair on the built tree
-set ::clock_tree_built 1
-source $::flow(SDC)
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $::flow(SETUP_SLACK_MARGIN) -skip_vt_swap
-unset_dont_use $::flow(HOLD_CELLS)
-repair_timing -hold -hold_margin $::flow(HOLD_SLACK_MARGIN) -skip_vt_swap
-set_dont_use $::flow(HOLD_CELLS)
+# The tree is saved before any timing repair: the scan chains are ordered
+# on it next (stitch.tcl), and setup and hold are repaired after that
+# (repair.tcl).
 detailed_placement
 check_placement -verbose
 
@@ -125,10 +120,5 @@ save_stage cts
 estimate_parasitics -placement
 set report [file join [stage_dir cts] report.txt]
 report_slack $report
-report_hold_buffers $report
 report_insertion $report
 report_clock_skew >> $report
-report_checks -path_delay max -group_path_count 5 -format end >> $report
-report_checks -path_delay min -group_path_count 5 -format end >> $report
-report_checks -path_delay max -fields {slew cap fanout} >> $report
-report_checks -path_delay min -fields {slew cap fanout} >> $report

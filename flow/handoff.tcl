@@ -126,7 +126,7 @@ switch -- $view {
     foreach name {datca_cim.v datca_cim_physical.v datca_cim.spef datca_cim.gds} {
       file copy -force [file join $final $name] [file join $dir $name]
     }
-    file copy -force [file join $::flow(RESULTS) place scan_chains.txt] [file join $dir scan_chains.txt]
+    file copy -force [file join $::flow(RESULTS) stitch scan_chains.txt] [file join $dir scan_chains.txt]
     write_pin_order [file join $dir pin_order.csv]
   }
   func -

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_libraries
-read_db [file join $::flow(RESULTS) cts cts.odb]
+read_db [file join $::flow(RESULTS) repair repair.odb]
 set ::clock_tree_built 1
 source $::flow(SDC)
 source $::flow(PLATFORM_DIR)/setRC.tcl

@@ -17,7 +17,7 @@ if {[info exists ::env(CLOCK_DEF)]} {
   set def $::env(CLOCK_DEF)
 } else {
   set def ""
-  foreach candidate [list $results/eco/datca_cim.def $results/route/datca_cim.def $results/cts/cts.def] {
+  foreach candidate [list $results/eco/datca_cim.def $results/route/datca_cim.def $results/repair/repair.def $results/cts/cts.def] {
     if {[file exists $candidate]} {
       set def $candidate
       break

@@ -20,6 +20,8 @@ DEFAULT_INPUTS = [
     "build/flow/eco/datca_cim.v",
     "build/flow/route/datca_cim.v",
     "build/flow/route/datca_cim.def",
+    "build/flow/repair/repair.def",
+    "build/flow/stitch/stitch.def",
     "build/flow/cts/cts.def",
     "build/flow/place/place.v",
     "build/flow/place/place.def",
@@ -170,7 +172,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--design", type=pathlib.Path,
                         help="netlist (.v) or DEF; by default the latest stage that exists")
-    parser.add_argument("--chains", type=pathlib.Path, default=pathlib.Path("build/flow/place/scan_chains.txt"))
+    parser.add_argument("--chains", type=pathlib.Path,
+                        help="chain file; by default the one that goes with the design: placement's chains "
+                        "up to the clock tree, then the chains that the stitch stage ordered on the tree")
     parser.add_argument("--list", type=pathlib.Path, required=True, help="file list to write for the simulator")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("simulator", nargs=argparse.REMAINDER)
@@ -188,6 +192,9 @@ def main():
         if design is None:
             print("scan_shift: FAIL, no netlist or DEF in " + ", ".join(DEFAULT_INPUTS))
             return 1
+    if args.chains is None:
+        stage = "place" if design.parent.name in ("place", "cts") else "stitch"
+        args.chains = design.parent.parent / stage / "scan_chains.txt"
     for path in (design, args.chains):
         if not path.exists():
             print(f"scan_shift: FAIL, {path} is missing")

@@ -15,6 +15,8 @@ MACRO = re.compile(r"^fakeram_\w+$")
 DEFAULT_INPUTS = [
     "build/flow/eco/datca_cim.def",
     "build/flow/route/datca_cim.def",
+    "build/flow/repair/repair.def",
+    "build/flow/stitch/stitch.def",
     "build/flow/cts/cts.def",
     "build/flow/place/place.def",
     "build/flow/synth/datca_cim.v",

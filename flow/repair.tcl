@@ -1,0 +1,34 @@
+# Setup and hold repair on the built tree, with the chains in tree order
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_libraries
+read_db [file join $::flow(RESULTS) stitch stitch.odb]
+set ::clock_tree_built 1
+source $::flow(SDC)
+source $::flow(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::flow(DONT_USE_CELLS)
+set_routing_layers -signal $::flow(MIN_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER)
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::flow(SETUP_SLACK_MARGIN) -skip_vt_swap
+unset_dont_use $::flow(HOLD_CELLS)
+repair_timing -hold -hold_margin $::flow(HOLD_SLACK_MARGIN) -skip_vt_swap
+set_dont_use $::flow(HOLD_CELLS)
+detailed_placement
+check_placement -verbose
+
+save_stage repair
+
+# report
+estimate_parasitics -placement
+set report [file join [stage_dir repair] report.txt]
+report_slack $report
+report_hold_buffers $report
+report_insertion $report
+report_clock_skew >> $report
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_checks -path_delay max -fields {slew cap fanout} >> $report
+report_checks -path_delay min -fields {slew cap fanout} >> $report

@@ -1,0 +1,354 @@
+# Scan chains in clock-tree order, after the tree and before timing repair
+#
+# Placement stitches the chains in a snake through the die (scan_stitch.tcl),
+# before any clock tree exists. Consecutive flops then hang on different clock
+# gates in three hops of five, and the clock paths of the two ends share
+# little, so the timer's on-chip variation between them ate the hop's margin:
+# 9,432 hold buffers sat on scan hops between gates and none between flops of
+# one leaf net (run 019a). This stage keeps each chain's two end flops, its
+# ports, the lockup latch and the scan_out gates, and orders the flops between
+# them by a depth-first walk of the clock tree:
+#   - the flops of one leaf net follow each other, nearest first;
+#   - the leaf nets below one tree cell follow each other in decreasing
+#     order of clock arrival, so that a hop from one leaf to the next runs
+#     from the later leaf to the earlier one, which helps hold;
+#   - larger branches below one tree cell follow each other nearest first,
+#     so that the walk stays local;
+#   - the clk walk comes first and the axi_clk walk last, so that only the
+#     last chain changes domain, once, through the lockup latch.
+# The chains keep their lengths, balanced within one flop.
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_libraries
+read_db [file join $::flow(RESULTS) cts cts.odb]
+set ::clock_tree_built 1
+source $::flow(SDC)
+source $::flow(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::flow(DONT_USE_CELLS)
+set_routing_layers -signal $::flow(MIN_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dir [stage_dir stitch]
+set chain_count $::flow(SCAN_CHAINS)
+
+proc is_scan_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The tree cells below a clock net: buffers and inverters (A to Y) and clock
+# gates (CLK to GCLK). Other loads are sinks.
+proc tree_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  if {[string match BUF* $master] || [string match INV* $master]} {
+    return [[$inst findITerm Y] getNet]
+  }
+  return ""
+}
+
+# arrival at a flop's clock pin (SS, late)
+proc clock_arrival {inst} {
+  return [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] arrival_max_rise]
+}
+
+# Depth-first walk below a clock net. It returns the flops in order and
+# leaves the position of the last one in ::walk_position. Flops that are
+# not in the walk's set are skipped.
+proc subtree_summary {net} {
+  global subtree
+  if {[info exists subtree($net)]} {
+    return $subtree($net)
+  }
+  set sum 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lassign [center $inst] x y
+      set sum [expr {$sum + [clock_arrival $inst]}]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    } else {
+      set output [tree_output $inst]
+      if {$output ne "" && $output ne "NULL"} {
+        lassign [subtree_summary $output] child_mean child_count child_x child_y
+        set sum [expr {$sum + $child_mean * $child_count}]
+        set sum_x [expr {$sum_x + $child_x * $child_count}]
+        set sum_y [expr {$sum_y + $child_y * $child_count}]
+        incr count $child_count
+        set leaf 0
+      }
+    }
+  }
+  if {$count} {
+    set subtree($net) [list [expr {$sum / $count}] $count [expr {$sum_x / $count}] [expr {$sum_y / $count}] $leaf]
+  } else {
+    set subtree($net) [list 0.0 0 0.0 0.0 $leaf]
+  }
+  return $subtree($net)
+}
+
+proc walk_tree {net wanted} {
+  set flops {}
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      if {[dict exists $wanted [$inst getName]]} {
+        lappend flops $inst
+      }
+    } else {
+      set output [tree_output $inst]
+      if {$output ne "" && $output ne "NULL"} {
+        lassign [subtree_summary $output] mean count x y leaf
+        if {$count} {
+          lappend children [list $mean [$output getName] $output $x $y $leaf]
+        }
+      }
+    }
+  }
+  # the flops of this net, nearest first from where the walk stands
+  set order {}
+  while {[llength $flops]} {
+    lassign $::walk_position px py
+    set best 0
+    set best_distance 1e30
+    set index 0
+    foreach inst $flops {
+      lassign [center $inst] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set inst [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+    lappend order $inst
+    set ::walk_position [center $inst]
+  }
+  # Then the branches. Leaf nets below one tree cell go the latest first
+  # (the name breaks ties); larger branches go nearest first, by their
+  # centre, so that the walk stays local.
+  set all_leaves 1
+  foreach child $children {
+    if {![lindex $child 5]} {
+      set all_leaves 0
+    }
+  }
+  if {$all_leaves} {
+    foreach child [lsort -decreasing -real -index 0 [lsort -index 1 $children]] {
+      lappend order {*}[walk_tree [lindex $child 2] $wanted]
+    }
+  } else {
+    set children [lsort -index 1 $children]
+    while {[llength $children]} {
+      lassign $::walk_position px py
+      set best 0
+      set best_distance 1e30
+      set index 0
+      foreach child $children {
+        set distance [expr {abs([lindex $child 3] - $px) + abs([lindex $child 4] - $py)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set child [lindex $children $best]
+      set children [lreplace $children $best $best]
+      lappend order {*}[walk_tree [lindex $child 2] $wanted]
+    }
+  }
+  return $order
+}
+
+# the chains that placement stitched: ends and lengths
+proc read_chains {path} {
+  set chains {}
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^chain (\d+) } $line -> chain]} {
+      dict set chains $chain {}
+    } elseif {[string trim $line] ne ""} {
+      dict lappend chains $chain [string trim $line]
+    }
+  }
+  close $file
+  return $chains
+}
+
+set placed [read_chains [file join $::flow(RESULTS) place scan_chains.txt]]
+if {[dict size $placed] != $chain_count} {
+  error "stitch: placement wrote [dict size $placed] chains, not $chain_count"
+}
+
+# ends stay; every other scan flop is walked again
+set ends {}
+set lockup {}
+dict for {chain names} $placed {
+  set head($chain) [$block findInst [lindex $names 0]]
+  set tail($chain) [$block findInst [lindex $names end]]
+  dict set ends [lindex $names 0] 1
+  dict set ends [lindex $names end] 1
+  foreach name $names {
+    if {[string match scan_lockup_* $name]} {
+      lappend lockup [$block findInst $name]
+    }
+  }
+}
+if {[llength $lockup] > 1} {
+  error "stitch: placement wrote [llength $lockup] lockup latches"
+}
+
+set wanted(clk) {}
+set wanted(axi_clk) {}
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst]} {
+    continue
+  }
+  incr flop_count
+  if {[dict exists $ends [$inst getName]]} {
+    continue
+  }
+  set clock [get_name [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] clocks]]
+  if {$clock ni {clk axi_clk}} {
+    error "stitch: [$inst getName] is clocked by '$clock'"
+  }
+  dict set wanted($clock) [$inst getName] 1
+}
+
+# The clk walk starts at the southwest corner, where the scan ports are.
+set core [$block getCoreArea]
+set ::walk_position [list [$core xMin] [$core yMin]]
+set walk [walk_tree [$block findNet clk] $wanted(clk)]
+set core_count [llength $walk]
+lappend walk {*}[walk_tree [$block findNet axi_clk] $wanted(axi_clk)]
+set expected [expr {[dict size $wanted(clk)] + [dict size $wanted(axi_clk)]}]
+if {[llength $walk] != $expected || [llength [lsort -unique $walk]] != $expected} {
+  error "stitch: the walk holds [llength $walk] flops, not $expected"
+}
+
+# Old links: each SI between the ends, the lockup latch's input and clock.
+# Repair buffers that drove only such pins are taken out.
+set freed {}
+foreach inst $walk {
+  set si [$inst findITerm SI]
+  lappend freed [$si getNet]
+  $si disconnect
+}
+dict for {chain names} $placed {
+  set si [$tail($chain) findITerm SI]
+  lappend freed [$si getNet]
+  $si disconnect
+}
+foreach latch $lockup {
+  lappend freed [[$latch findITerm D] getNet]
+  [$latch findITerm D] disconnect
+  [$latch findITerm CLK] disconnect
+}
+set removed 0
+set destroyed {}
+while {[llength $freed]} {
+  set net [lindex $freed 0]
+  set freed [lrange $freed 1 end]
+  if {$net eq "NULL" || [dict exists $destroyed $net]} {
+    continue
+  }
+  set loads 0
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || [llength [$net getBTerms]] || $driver eq "" || [$driver isDoNotTouch]} {
+    continue
+  }
+  if {![string match BUF* [[$driver getMaster] getName]] && ![string match INV* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  dict set destroyed $net 1
+  odb::dbNet_destroy $net
+  incr removed
+  lappend freed $input
+}
+
+# new links
+set chain_file [open [file join $dir scan_chains.txt] w]
+set first 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set inner [expr {[llength $walk] / $chain_count + ($chain < [llength $walk] % $chain_count)}]
+  set members [concat [list $head($chain)] [lrange $walk $first [expr {$first + $inner - 1}]] [list $tail($chain)]]
+  incr first $inner
+  puts $chain_file "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $members]"
+  set previous_flop {}
+  foreach flop $members {
+    if {$previous_flop ne ""} {
+      set previous [[$previous_flop findITerm QN] getNet]
+      set from_clock [get_name [get_property [sta::db_to_sta_pin [$previous_flop findITerm CLK]] clocks]]
+      set to_clock [get_name [get_property [sta::db_to_sta_pin [$flop findITerm CLK]] clocks]]
+      if {$from_clock ne $to_clock} {
+        if {![llength $lockup]} {
+          error "stitch: chain $chain changes clock without a lockup latch"
+        }
+        set latch [lindex $lockup 0]
+        set lockup {}
+        [$latch findITerm D] connect $previous
+        [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+        # beside the flop whose clock it takes, so that its clock pin stays
+        # on that flop's leaf; the long wire, if any, is the latch's output
+        set box [$previous_flop getBBox]
+        $latch setLocation [$box xMin] [$box yMin]
+        set previous [[$latch findITerm Q] getNet]
+        puts $chain_file "  [$latch getName]"
+      }
+      [$flop findITerm SI] connect $previous
+    }
+    puts $chain_file "  [$flop getName]"
+    set previous_flop $flop
+  }
+}
+close $chain_file
+if {[llength $lockup]} {
+  error "stitch: the lockup latch was not used"
+}
+if {$first != [llength $walk]} {
+  error "stitch: $first of [llength $walk] walked flops were chained"
+}
+puts "stitch: $flop_count scan flops, $core_count on clk and [dict size $wanted(axi_clk)] on axi_clk walked, $removed placement buffers taken out"
+
+# The new links are placement wires until routing; their loads are repaired
+# before the timing stage.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+save_stage stitch
