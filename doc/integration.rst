@@ -31,7 +31,8 @@ file                          content
 ``func.sdc``, ``shift.sdc``   stand-alone constraints of each mode
 ``pin_order.csv``             each signal pin's edge, layer and centre, in order
                               along each edge
-``scan_chains.txt``           the twelve chains, flop by flop
+``scan_chains.txt``           the twelve chains, flop by flop, in the order
+                              that the stitch stage set on the clock tree
 ``clock_report.txt``          clock arrival by domain and sink kind at SS, and
                               the hold-buffer share
 ============================  ====================================================
@@ -181,7 +182,11 @@ clock pins toggling in phase. The kit's scan flop has only an inverted
 output, so a chain of odd length delivers its bits inverted and one of even
 length as they went in. The last chain passes from ``clk`` to ``axi_clk``
 flops through a lockup latch. The order is in the scan-inserted
-netlist and in ``scan_chains.txt``.
+netlist and in ``scan_chains.txt``. Release 1.1 ordered the flops between
+each chain's two end flops anew, on the clock tree; the ports, the end
+flops, the chain lengths and the lockup latch's place in the last chain are
+those of release 1.0.1, but patterns must be generated from this release's
+``scan_chains.txt``.
 
 ``scan_en`` must be low in functional mode, and it also opens every clock
 gate during shift. The reset synchronizers are not in the chains, so

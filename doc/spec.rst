@@ -389,9 +389,23 @@ Every register bank with an enable is clock-gated through ``clock_gate``, an
 ICG cell with its test enable on ``scan_en``. Lanes are gated off outside
 estimation, the extractor outside CRS symbols, and weighting when it is idle.
 
-Twelve scan chains of about equal length are stitched by location after
-placement. A chain changes clock only at its end, through a lockup latch. The
-reset synchronizers are not scanned.
+Twelve scan chains of 1,630 or 1,631 flops are ordered on the built clock
+tree, after the tree and before timing repair. Each chain walks the tree
+depth first: the flops of one leaf net follow each other, then the other
+leaves and branches below the same tree cell, each the nearest to where the
+chain stands, so that consecutive flops share their clock path down to the
+leaf, or to the last tree cell above it. A hop from one leaf net to another
+goes to a leaf at most 3 ps later, and mostly to an earlier one, which
+helps hold. Placement stitches a first order by location, which only serves
+until the tree exists; its end flops, next to the scan pins on the west
+edge, stay. A chain changes clock only at its end, through a lockup latch.
+The reset synchronizers are not scanned.
+
+Ordered so, 18,786 of the 19,551 hops between two scan flops join flops of
+one leaf net, and 110 hops need a hold buffer, where the snake order by
+location needed 9,449 buffers on 7,964 hops (runs 020 and 022): the flops at
+the two ends of a hop across clock gates share little of their clock path,
+and the timer's on-chip variation on the rest takes the hop's margin.
 
 Timing budgets
 --------------

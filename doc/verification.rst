@@ -245,8 +245,10 @@ share or hold the floorplan to its targets, so ``make own-checks`` does:
 check             what it holds
 ================  ============================================================
 scan shift        every link of each chain traced in the netlist against the
-                  chain file, then a pattern shifted through all twelve chains
-                  of the final netlist, with their length and inversion
+                  chain file of the same stage (placement's up to the clock
+                  tree, the stitch stage's after it), then a pattern shifted
+                  through all twelve chains of the final netlist, with their
+                  length and inversion
 reset x-check     no control output unknown once each reset has acted, on the
                   RTL and on the final netlist, from an unknown start
 clock report      insertion and spread per domain at flops and SRAM clock

@@ -47,6 +47,10 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 PLACE_SETUP_MARGIN = 10
 PLACE_MAX_UTILIZATION = 72
 PORT_BUFFER = BUFx4_ASAP7_75t_L
+# Scan chains are ordered on the clock tree (stitch.tcl). A hop between two
+# leaf nets may go to a leaf at most this much later (ps, SS); one leaf's
+# own flops spread over about 3 ps at FF.
+SCAN_LEAF_TOLERANCE = 3
 
 # clock tree
 CTS_BUF_LIST = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL

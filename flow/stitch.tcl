@@ -8,12 +8,12 @@
 # one leaf net (run 019a). This stage keeps each chain's two end flops, its
 # ports, the lockup latch and the scan_out gates, and orders the flops between
 # them by a depth-first walk of the clock tree:
-#   - the flops of one leaf net follow each other, nearest first;
-#   - the leaf nets below one tree cell follow each other in decreasing
-#     order of clock arrival, so that a hop from one leaf to the next runs
-#     from the later leaf to the earlier one, which helps hold;
-#   - larger branches below one tree cell follow each other nearest first,
-#     so that the walk stays local;
+#   - the flops of one leaf net follow each other in a short path;
+#   - the branches below one tree cell follow each other, each the nearest
+#     to where the walk stands; among leaf nets, only those within
+#     SCAN_LEAF_TOLERANCE of the latest one left may come next, so that a
+#     hop between leaves runs from the later leaf to the earlier one, or to
+#     one at most that much later, which helps hold;
 #   - the clk walk comes first and the axi_clk walk last, so that only the
 #     last chain changes domain, once, through the lockup latch.
 # The chains keep their lengths, balanced within one flop.
@@ -39,8 +39,12 @@ proc is_scan_flop {inst} {
 }
 
 proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  global center_of
+  if {![info exists center_of($inst)]} {
+    set box [$inst getBBox]
+    set center_of($inst) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $center_of($inst)
 }
 
 # The tree cells below a clock net: buffers and inverters (A to Y) and clock
@@ -61,19 +65,17 @@ proc clock_arrival {inst} {
   return [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] arrival_max_rise]
 }
 
-# Depth-first walk below a clock net. It returns the flops in order and
-# leaves the position of the last one in ::walk_position. Flops that are
-# not in the walk's set are skipped.
+# Summary of the scan flops below a clock net: mean clock arrival, count,
+# bounding box and whether the net is a leaf (no tree cell below it).
 proc subtree_summary {net} {
   global subtree
   if {[info exists subtree($net)]} {
     return $subtree($net)
   }
   set sum 0.0
-  set sum_x 0.0
-  set sum_y 0.0
   set count 0
   set leaf 1
+  set box {1e30 1e30 -1e30 -1e30}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -82,53 +84,47 @@ proc subtree_summary {net} {
     if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
       lassign [center $inst] x y
       set sum [expr {$sum + [clock_arrival $inst]}]
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
       incr count
+      set box [merge_box $box [list $x $y $x $y]]
     } else {
       set output [tree_output $inst]
       if {$output ne "" && $output ne "NULL"} {
-        lassign [subtree_summary $output] child_mean child_count child_x child_y
-        set sum [expr {$sum + $child_mean * $child_count}]
-        set sum_x [expr {$sum_x + $child_x * $child_count}]
-        set sum_y [expr {$sum_y + $child_y * $child_count}]
-        incr count $child_count
         set leaf 0
-      }
-    }
-  }
-  if {$count} {
-    set subtree($net) [list [expr {$sum / $count}] $count [expr {$sum_x / $count}] [expr {$sum_y / $count}] $leaf]
-  } else {
-    set subtree($net) [list 0.0 0 0.0 0.0 $leaf]
-  }
-  return $subtree($net)
-}
-
-proc walk_tree {net wanted} {
-  set flops {}
-  set children {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
-      if {[dict exists $wanted [$inst getName]]} {
-        lappend flops $inst
-      }
-    } else {
-      set output [tree_output $inst]
-      if {$output ne "" && $output ne "NULL"} {
-        lassign [subtree_summary $output] mean count x y leaf
-        if {$count} {
-          lappend children [list $mean [$output getName] $output $x $y $leaf]
+        lassign [subtree_summary $output] child_mean child_count child_box
+        if {$child_count} {
+          set sum [expr {$sum + $child_mean * $child_count}]
+          incr count $child_count
+          set box [merge_box $box $child_box]
         }
       }
     }
   }
-  # the flops of this net, nearest first from where the walk stands
-  set order {}
+  set subtree($net) [list [expr {$count ? $sum / $count : 0.0}] $count $box $leaf]
+  return $subtree($net)
+}
+
+proc merge_box {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+}
+
+# Manhattan distance from a point to a box, 0 inside it
+proc box_distance {x y box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+}
+
+proc flop_distance {a b} {
+  lassign [center $a] ax ay
+  lassign [center $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# The flops of one leaf net: nearest first from where the walk stands, then
+# shortened by reversing stretches of the path (2-opt), its first flop kept.
+proc leaf_path {flops} {
+  set path {}
   while {[llength $flops]} {
     lassign $::walk_position px py
     set best 0
@@ -143,43 +139,95 @@ proc walk_tree {net wanted} {
       }
       incr index
     }
-    set inst [lindex $flops $best]
+    lappend path [lindex $flops $best]
     set flops [lreplace $flops $best $best]
-    lappend order $inst
-    set ::walk_position [center $inst]
+    set ::walk_position [center [lindex $path end]]
   }
-  # Then the branches. Leaf nets below one tree cell go the latest first
-  # (the name breaks ties); larger branches go nearest first, by their
-  # centre, so that the walk stays local.
+  set n [llength $path]
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set improved 0
+    for {set i 1} {$i < $n - 1} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < $n} {incr j} {
+        set before [flop_distance [lindex $path [expr {$i - 1}]] [lindex $path $i]]
+        set after [flop_distance [lindex $path [expr {$i - 1}]] [lindex $path $j]]
+        if {$j < $n - 1} {
+          set before [expr {$before + [flop_distance [lindex $path $j] [lindex $path [expr {$j + 1}]]]}]
+          set after [expr {$after + [flop_distance [lindex $path $i] [lindex $path [expr {$j + 1}]]]}]
+        }
+        if {$after < $before} {
+          set path [concat [lrange $path 0 [expr {$i - 1}]] [lreverse [lrange $path $i $j]] [lrange $path [expr {$j + 1}] end]]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  if {$n} {
+    set ::walk_position [center [lindex $path end]]
+  }
+  return $path
+}
+
+# Depth-first walk below a clock net. It returns the flops in order and
+# leaves the position of the last one in ::walk_position. Flops that are
+# not in the walk's set are skipped.
+proc walk_tree {net wanted} {
+  set flops {}
+  set children {}
   set all_leaves 1
-  foreach child $children {
-    if {![lindex $child 5]} {
-      set all_leaves 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      if {[dict exists $wanted [$inst getName]]} {
+        lappend flops $inst
+      }
+    } else {
+      set output [tree_output $inst]
+      if {$output ne "" && $output ne "NULL"} {
+        lassign [subtree_summary $output] mean count box leaf
+        if {$count} {
+          lappend children [list $mean [$output getName] $output $box]
+          if {!$leaf} {
+            set all_leaves 0
+          }
+        }
+      }
     }
   }
-  if {$all_leaves} {
-    foreach child [lsort -decreasing -real -index 0 [lsort -index 1 $children]] {
-      lappend order {*}[walk_tree [lindex $child 2] $wanted]
+  set order [leaf_path $flops]
+  # Then the branches, each the nearest to where the walk stands. Among leaf
+  # nets below one tree cell, only those within SCAN_LEAF_TOLERANCE ps of
+  # the latest one left may come next, so that no hop between two leaves
+  # goes to a leaf later than that.
+  set children [lsort -index 1 $children]
+  while {[llength $children]} {
+    set floor -1e30
+    if {$all_leaves} {
+      set latest [tcl::mathfunc::max {*}[lmap child $children {lindex $child 0}]]
+      set floor [expr {$latest - $::flow(SCAN_LEAF_TOLERANCE)}]
     }
-  } else {
-    set children [lsort -index 1 $children]
-    while {[llength $children]} {
-      lassign $::walk_position px py
-      set best 0
-      set best_distance 1e30
-      set index 0
-      foreach child $children {
-        set distance [expr {abs([lindex $child 3] - $px) + abs([lindex $child 4] - $py)}]
+    lassign $::walk_position px py
+    set best -1
+    set best_distance 1e30
+    set index 0
+    foreach child $children {
+      if {[lindex $child 0] >= $floor} {
+        set distance [box_distance $px $py [lindex $child 3]]
         if {$distance < $best_distance} {
           set best $index
           set best_distance $distance
         }
-        incr index
       }
-      set child [lindex $children $best]
-      set children [lreplace $children $best $best]
-      lappend order {*}[walk_tree [lindex $child 2] $wanted]
+      incr index
     }
+    set child [lindex $children $best]
+    set children [lreplace $children $best $best]
+    lappend order {*}[walk_tree [lindex $child 2] $wanted]
   }
   return $order
 }
