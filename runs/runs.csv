@@ -18,3 +18,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 017,2026-12-21,62fd330,signoff,23.0,0,3.7,0,0,49035,"clean clone, make signoff, 74 min: final DEF equal to run 014's; SIGNOFF OPEN, 27 pass, goals open on the locked outline_aspect (no figure width_um); record 19 of 19; own checks and hand-off read-back pass"
 018,2026-12-21,658629c,release,23.0,0,3.7,0,0,49035,"signoff run --release on the run 017 build, 57 min: SIGNOFF FAIL, 28 pass, goals fails on the locked outline_aspect (no figure width_um), so release 1.0 is not signed off; lock passes"
 019,2026-12-21,cf45d4a,release,23.0,0,3.7,0,0,49035,"release 1.0.1: signoff run --release on the run 017 build with the corrected locked outline goal; first attempt (47e0e8f) SIGNOFF FAIL on record alone (outline_aspect not yet recorded), recorded with --only bench,placement,goals; second attempt SIGNOFF PASS, 29 passed, record 20 of 20"
+020,2026-12-21,8fd3319,hold classes,23.0,0,3.7,0,0,49035,"hold buffers of the release 1.0.1 layout by path: 9,449 of 12,692 on scan hops between clock gates, 0 within a leaf net; 650 SRAM inputs, 37 ports, 2,556 functional"
+021,2026-12-21,27ecfed,eco,23.8,0,6.7,0,0,48507,"chains ordered on the clock tree, branches by arrival: hold buffers 3,792 (1.81%), 93 on scan hops; power 225.15 mW (+0.06); scan hops 64,845 um; sign-off slack, power, clocks, electrical, parasitics, corners pass"
+022,2026-12-21,ef10933,eco,27.4,0,4.0,0,0,48494,"tree order with a local walk, leaves at most 3 ps later: hold buffers 3,770 (1.80%), 110 on scan hops; power 225.08 mW; scan hops 55,613 um; wire 790,462 um; figures recorded with --only ... --record"
