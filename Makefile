@@ -17,7 +17,7 @@ export THREADS SOURCES
 
 .PHONY: all model-test unit bench signoff-bench synth floorplan pdn place cts route eco gds \
 	handoff stitch repair hold-classes equivalence early slack-check floorplan-check scan-shift reset-check clock-report \
-	vt-share own-checks signoff ci clean
+	vt-share physical-check own-checks signoff ci clean
 
 all: gds
 
@@ -192,12 +192,19 @@ clock-report:
 vt-share:
 	python3 scripts/vt_share.py
 
+# the hand-off's physical netlist against the final DEF and the cell LEFs
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+physical-check:
+	python3 scripts/check_physical.py --netlist $(FLOW)/handoff/datca_cim_physical.v --def $(FLOW)/eco/datca_cim.def \
+	  --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef
+
 # hold buffers of the final layout by the path that each repairs, with the
 # scan hops' clock arrivals (not a check: it fails only on missing inputs)
 hold-classes:
 	NUM_CORES=$(THREADS) RESULTS=$(FLOW) $(LAYOUT) scripts/hold_classes.tcl
 
-OWN_CHECKS = scan-shift reset-check clock-report vt-share floorplan-check
+OWN_CHECKS = scan-shift reset-check clock-report vt-share floorplan-check physical-check
 
 own-checks:
 	@failed=""; \

@@ -239,7 +239,8 @@ Own checks on the layout
 
 The sign-off command does not flush scan chains, look for unknown outputs
 after reset, split clock arrival into flops and SRAM pins, count the SLVT
-share or hold the floorplan to its targets, so ``make own-checks`` does:
+share, hold the floorplan to its targets or read the hand-off's physical
+netlist, so ``make own-checks`` does:
 
 ================  ============================================================
 check             what it holds
@@ -256,11 +257,20 @@ clock report      insertion and spread per domain at flops and SRAM clock
 SLVT share        SLVT cells over all standard cells, taps and fill left out
 floorplan         outline, utilization, keep-outs, pin sides, macro
                   orientation and channels, chains and routing layers
+physical netlist  the hand-off's physical netlist against the final DEF and
+                  the cell LEFs: the same instances with the same masters,
+                  every supply pin on its rail, the same signal ports (a
+                  comparison of two views, not an LVS: nothing is extracted
+                  from the GDS)
 ================  ============================================================
 
 Each was seen to fail once on a copy of a final-layout file with one fault
 in it (run 015). That run also found that the scan shift check did not hold
-the flop order inside a chain, which it now does.
+the flop order inside a chain, which it now does. The physical netlist
+check joined later and was seen to fail in run 023 on five damaged copies of
+the delivered netlist: a flop removed, a flop's VSS pin on VDD, a flop's VDD
+pin left out, another drive strength of one flop, and the ``scan_en`` port
+removed; and on a missing input.
 
 ``make handoff`` ends with a read-back of the hand-off views
 (``scripts/check_handoff.py``): each mode's delivered SDC with the delivered
