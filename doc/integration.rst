@@ -6,8 +6,8 @@ with its GDS, LEF, Liberty at the slow and fast corners, the scan-inserted
 netlist, SPEF, stand-alone constraints by mode, the pin order, the scan chains
 and the clock report. This page lists the views and what the chip has to
 provide around the block. Port behaviour is in the interface specification.
-The figures here come from run 017, the whole sign-off of the layout rebuilt
-from a clean checkout.
+The figures here come from run 023, the whole sign-off of the release 1.1
+layout rebuilt from a clean checkout.
 
 Hand-off views
 --------------
@@ -52,14 +52,14 @@ The delivered SDC files are written by the timer from the final layout with
 its SPEF, after the clock tree, so they need no other file. Both clocks are
 propagated. Port delays count from the clock's arrival at a reference pin,
 the clock pin of the register whose arrival lies nearest the mean of its
-domain's flops (326.1 ps for ``clk`` and 339.7 ps for ``axi_clk`` at SS in the
-clock report of run 017):
+domain's flops (326.7 ps for ``clk`` and 339.3 ps for ``axi_clk`` at SS in the
+clock report of run 023):
 
 ============  ======================================================================
 clock         reference pin
 ============  ======================================================================
-``clk``       ``u_delay_estimator.lane[7].u_cmac_lane.tap[14].value[30]$_DFF_P_/CLK``
-``axi_clk``   ``u_axi_regs.g_carrier[0].window[4]$_DFFE_PP_/CLK``
+``clk``       ``u_delay_estimator.lane[3].u_cmac_lane.tap[2].value[23]$_DFF_P_/CLK``
+``axi_clk``   ``u_axi_regs.g_carrier[1].g_neighbor[0].enable$_DFF_P_/CLK``
 ============  ======================================================================
 
 Each file names its own references in its header, since a new layout
@@ -90,13 +90,13 @@ Clocks
 
 Both clocks come from the modem's clock controller, which sits beside the
 southwest corner where the ``clk`` and ``axi_clk`` pins are. Inside the block,
-the clock report (run 017) gives these arrivals at SS from the pins:
+the clock report (run 023) gives these arrivals at SS from the pins:
 
 ============  ===============  ==================  =======  ======
 clock         insertion limit  flops and SRAMs     spread   limit
 ============  ===============  ==================  =======  ======
-``clk``       380 ps           290.1 to 343.8 ps   53.8 ps  60 ps
-``axi_clk``   450 ps           336.5 to 344.0 ps   7.5 ps   60 ps
+``clk``       380 ps           292.1 to 346.0 ps   53.9 ps  60 ps
+``axi_clk``   450 ps           335.9 to 342.9 ps   6.9 ps   60 ps
 ============  ===============  ==================  =======  ======
 
 The chip's clock controller must deliver the two pins as follows:

@@ -563,14 +563,16 @@ built by the tree builder from the pins, with SLVT buffers of x8 to x24, and
 it stays within budget without a trunk.
 
 ============================  ==============  ========================
-budget at SS                  limit           run 017 (final layout)
+budget at SS                  limit           run 023 (final layout)
 ============================  ==============  ========================
-insertion, ``clk``            at most 380 ps  290 to 344 ps
-insertion, ``axi_clk``        at most 450 ps  337 to 344 ps
-skew in each domain           at most 60 ps   53.8 ps (``clk``), 7.5 ps
+insertion, ``clk``            at most 380 ps  292 to 346 ps
+insertion, ``axi_clk``        at most 450 ps  336 to 343 ps
+skew in each domain           at most 60 ps   53.9 ps (``clk``), 6.9 ps
                                               (``axi_clk``), SRAM pins
                                               included
-hold buffers                  under 7%        5.44% of cell area
+hold buffers                  under 7%        1.80% of cell area (5.44%
+                                              in release 1.0.1, run
+                                              017)
 ============================  ==============  ========================
 
 The figures are the clock report's (``make clock-report``) on the final
