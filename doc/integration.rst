@@ -163,10 +163,10 @@ the M9 pin shapes, and the chip's drop down to those pins must stay within
 the rest:
 
 ======  ===========================  ===================
-rail    block's drop (run 017)       left to the chip
+rail    block's drop (run 023)       left to the chip
 ======  ===========================  ===================
-VDD     1.26% (estimate)             0.74%
-VSS     1.02% (estimate)             0.98%
+VDD     1.28% (estimate)             0.72%
+VSS     1.08% (estimate)             0.92%
 ======  ===========================  ===================
 
 The block's drop is an estimate, because SRAM power rests on the SRAMs' own

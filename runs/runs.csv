@@ -21,3 +21,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 020,2026-12-21,8fd3319,hold classes,23.0,0,3.7,0,0,49035,"hold buffers of the release 1.0.1 layout by path: 9,449 of 12,692 on scan hops between clock gates, 0 within a leaf net; 650 SRAM inputs, 37 ports, 2,556 functional"
 021,2026-12-21,27ecfed,eco,23.8,0,6.7,0,0,48507,"chains ordered on the clock tree, branches by arrival: hold buffers 3,792 (1.81%), 93 on scan hops; power 225.15 mW (+0.06); scan hops 64,845 um; sign-off slack, power, clocks, electrical, parasitics, corners pass"
 022,2026-12-21,ef10933,eco,27.4,0,4.0,0,0,48494,"tree order with a local walk, leaves at most 3 ps later: hold buffers 3,770 (1.80%), 110 on scan hops; power 225.08 mW; scan hops 55,613 um; wire 790,462 um; figures recorded with --only ... --record"
+023,2026-12-22,d620215,signoff,27.4,0,4.0,0,0,48494,"clean clone, empty build and cache, make signoff, 41 min: flow figures equal run 022's; SIGNOFF PASS, 28 pass (lock n/a outside the checkout); record 20 of 20; own checks and hand-off read-back pass; physical netlist check (added later) passes, 840,018 instances"
+024,2026-12-22,4673738,release,27.4,0,4.0,0,0,48494,"release 1.1: signoff run --release on the run 023 build, 33 min: SIGNOFF PASS, 29 passed, lock passes, record 20 of 20; hold buffers 1.80%, hold +4.0 ps, power 225.08 mW"
