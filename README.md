@@ -109,8 +109,11 @@ something. Open or not done:
   that this release did not change, and power fell by 0.01 mW, since the
   buffers that left sat on `SI` pins that switch little (run 022).
 - In release 1.1 the routed wire grew by 4,172 um although the scan hops
-  shrank by 6,841 um, and the functional hold buffers rose from 2,556 to
-  2,992; neither was traced to its nets (runs 022 and 023).
+  shrank by 6,841 um, which was not traced to its nets (run 022); and the
+  functional hold buffers rose from 2,556 to 2,992. That rise is no change
+  of class: 557 sit on drivers that had no hold buffer in release 1.0.1,
+  where flops moved and clock arrivals at FF shifted by up to 4 ps, but no
+  path was traced to its cause (run 025).
 - The planned M6/M7 clock trunk was measured and set aside (run 007); the
   tree from the pins meets the budgets.
 - Four control mutants change nothing at the ports and stay uncaught
