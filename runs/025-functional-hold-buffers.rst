@@ -49,3 +49,30 @@ the cause stays open.
 ``scripts/compare_hold_classes.py`` given a folder without tables stopped
 with ``compare_hold_classes: FAIL, missing input /nonexistent/buffers.csv``
 (exit 1). It is a diagnosis and judges nothing.
+
+The routed wire
+---------------
+
+Release 1.1's routed wire is 4,172 um longer than release 1.0.1's although
+its scan hops are 6,841 um shorter (run 022). ``scripts/wire_by_class.py``
+summed each final DEF's routed segments by net class, each net in the first
+class that it fits: clock nets (``USE CLOCK``), nets that touch a hold
+buffer, nets into a scan flop's ``SI`` pin, and all others. Its totals equal
+the sign-off's wire figures of runs 017 and 023::
+
+   class         release 1.0.1             release 1.1               change
+   clock          51,854 um,  1,354 nets    52,204 um,  1,354 nets      +350 um
+   hold buffer   111,587 um, 22,753 nets    72,324 um,  6,276 nets   -39,263 um
+   scan hop      128,279 um, 11,495 nets   169,114 um, 19,339 nets   +40,835 um
+   other         494,569 um, 68,688 nets   496,819 um, 68,574 nets    +2,250 um
+   all           786,290 um                790,462 um                 +4,172 um
+
+A flop's output net carries its functional loads and the next flop's
+``SI`` pin in one, so the hold-buffer and scan-hop classes trade nets as the
+buffers leave: together they grew by 1,572 um. The rest of the rise lies in
+the clock nets (+350 um) and in functional nets that touch neither an
+``SI`` pin nor a hold buffer (+2,250 um), which the 4,414 scan flops moved in
+legalization may account for; that, and why the nets with ``SI`` pins grew
+while their hops shrank, was not traced net by net. The script given a DEF
+that does not exist stopped with ``wire_by_class: FAIL, missing input
+/nonexistent.def`` (exit 1); it judges nothing.

@@ -109,8 +109,10 @@ something. Open or not done:
   that this release did not change, and power fell by 0.01 mW, since the
   buffers that left sat on `SI` pins that switch little (run 022).
 - In release 1.1 the routed wire grew by 4,172 um although the scan hops
-  shrank by 6,841 um, which was not traced to its nets (run 022); and the
-  functional hold buffers rose from 2,556 to 2,992. That rise is no change
+  shrank by 6,841 um: +1,572 um on nets into `SI` pins or hold buffers,
+  +350 um on clock nets and +2,250 um on other nets, none of it traced net
+  by net (run 025); and the functional hold buffers rose from 2,556 to
+  2,992. That rise is no change
   of class: 557 sit on drivers that had no hold buffer in release 1.0.1,
   where flops moved and clock arrivals at FF shifted by up to 4 ps, but no
   path was traced to its cause (run 025).
