@@ -2,13 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_libraries
-read_db [file join $::flow(RESULTS) stitch stitch.odb]
-set ::clock_tree_built 1
-source $::flow(SDC)
-source $::flow(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use $::flow(DONT_USE_CELLS)
+open_built_tree [file join $::flow(RESULTS) stitch stitch.odb]
 set_routing_layers -signal $::flow(MIN_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER)
 
 estimate_parasitics -placement

@@ -1,12 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-read_libraries
-read_db [file join $::flow(RESULTS) repair repair.odb]
-set ::clock_tree_built 1
-source $::flow(SDC)
-source $::flow(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use $::flow(DONT_USE_CELLS)
+open_built_tree [file join $::flow(RESULTS) repair repair.odb]
 
 set dir [stage_dir route]
 set report [file join $dir report.txt]

@@ -56,6 +56,22 @@ proc read_libraries {{corners {ss ff}}} {
   }
 }
 
+# Opens a database written after the clock tree: the libraries, the
+# database, the constraints with the tree's clocks propagated, the kit's
+# wire RC and the cells left out. Until the clock nets are routed, their
+# wires are estimated on M5 (clock_wires "estimated"); once routed, not.
+proc open_built_tree {path {clock_wires estimated}} {
+  read_libraries
+  read_db $path
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::flow(SDC)]
+  uplevel #0 [list source $::flow(PLATFORM_DIR)/setRC.tcl]
+  if {$clock_wires eq "estimated"} {
+    set_wire_rc -clock -layer M5
+  }
+  set_dont_use $::flow(DONT_USE_CELLS)
+}
+
 proc save_stage {stage} {
   set dir [stage_dir $stage]
   write_db $dir/$stage.odb
@@ -79,15 +95,21 @@ proc report_slack {report {access w}} {
   report_design_area >> $report
 }
 
-# SLVT share of the standard cells, taps and fill left out
+# Standard cells are all but macros, fill and taps
+proc is_standard_cell {inst} {
+  set master [$inst getMaster]
+  return [expr {!([$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP")}]
+}
+
+# SLVT share of the standard cells
 proc slvt_share {} {
   set cells 0
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+    if {![is_standard_cell $inst]} {
       continue
     }
+    set master [$inst getMaster]
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt
@@ -148,10 +170,10 @@ proc report_hold_buffers {report} {
   set hold_area 0.0
   set cell_area 0.0
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+    if {![is_standard_cell $inst]} {
       continue
     }
+    set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
     if {[string match hold* [$inst getName]]} {

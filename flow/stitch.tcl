@@ -20,13 +20,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_libraries
-read_db [file join $::flow(RESULTS) cts cts.odb]
-set ::clock_tree_built 1
-source $::flow(SDC)
-source $::flow(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use $::flow(DONT_USE_CELLS)
+open_built_tree [file join $::flow(RESULTS) cts cts.odb]
 set_routing_layers -signal $::flow(MIN_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
@@ -121,24 +115,44 @@ proc flop_distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+# The index of the item nearest to where the walk stands, by a distance
+# command that gets the walk's x and y and the item; an item for which it
+# returns an empty string is passed over. -1 when none is left.
+proc nearest_index {items distance} {
+  lassign $::walk_position px py
+  set best -1
+  set best_distance 1e30
+  set index 0
+  foreach item $items {
+    set item_distance [{*}$distance $px $py $item]
+    if {$item_distance ne "" && $item_distance < $best_distance} {
+      set best $index
+      set best_distance $item_distance
+    }
+    incr index
+  }
+  return $best
+}
+
+proc point_distance {x y inst} {
+  lassign [center $inst] ix iy
+  return [expr {abs($ix - $x) + abs($iy - $y)}]
+}
+
+# A branch's distance, or nothing when its mean arrival is below the floor
+proc branch_distance {floor x y child} {
+  if {[lindex $child 0] < $floor} {
+    return ""
+  }
+  return [box_distance $x $y [lindex $child 3]]
+}
+
 # The flops of one leaf net: nearest first from where the walk stands, then
 # shortened by reversing stretches of the path (2-opt), its first flop kept.
 proc leaf_path {flops} {
   set path {}
   while {[llength $flops]} {
-    lassign $::walk_position px py
-    set best 0
-    set best_distance 1e30
-    set index 0
-    foreach inst $flops {
-      lassign [center $inst] x y
-      set distance [expr {abs($x - $px) + abs($y - $py)}]
-      if {$distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
+    set best [nearest_index $flops point_distance]
     lappend path [lindex $flops $best]
     set flops [lreplace $flops $best $best]
     set ::walk_position [center [lindex $path end]]
@@ -211,20 +225,7 @@ proc walk_tree {net wanted} {
       set latest [tcl::mathfunc::max {*}[lmap child $children {lindex $child 0}]]
       set floor [expr {$latest - $::flow(SCAN_LEAF_TOLERANCE)}]
     }
-    lassign $::walk_position px py
-    set best -1
-    set best_distance 1e30
-    set index 0
-    foreach child $children {
-      if {[lindex $child 0] >= $floor} {
-        set distance [box_distance $px $py [lindex $child 3]]
-        if {$distance < $best_distance} {
-          set best $index
-          set best_distance $distance
-        }
-      }
-      incr index
-    }
+    set best [nearest_index $children [list branch_distance $floor]]
     set child [lindex $children $best]
     set children [lreplace $children $best $best]
     lappend order {*}[walk_tree [lindex $child 2] $wanted]

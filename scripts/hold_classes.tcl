@@ -243,10 +243,10 @@ set total_count 0
 set total_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+  if {![is_standard_cell $inst]} {
     continue
   }
+  set master [$inst getMaster]
   set cell_area [expr {$cell_area + [area_of $inst]}]
   if {![is_hold $inst]} {
     continue
