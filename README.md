@@ -33,7 +33,9 @@ clone of commit d620215 with an empty build folder and ran `make signoff`:
 the whole flat sign-off, both modes at SS, TT and FF (SIGNOFF PASS there
 too), followed by the project's own checks. No stage's inputs changed in
 content between that commit and the release. The release commit carries
-the tag `v1.1`.
+the tag `v1.1`. Later commits shared code between the layout stages and
+rebuilt the layout from an empty build folder equal byte for byte to run
+023's (run 026).
 
 Release 1.1 changes the layout and not the RTL: the scan chains are ordered
 on the built clock tree, in a stitch stage between the tree and hold repair,
@@ -144,8 +146,8 @@ coverage checks, the layout flow at full size through detailed routing, a
 check of the routed design's slack, overflow, router markers, unrouted nets
 and supply faults against `signoff/pending`, the early sign-off run on the placed design,
 the floorplan and scan check, and the equivalence proof of the last netlist.
-In a fresh clone with an empty home folder it took about 18 minutes on 8
-threads at commit 62fd330, beside a sign-off run. `make signoff` rebuilds
+In a fresh clone with an empty home folder it took 9 minutes on 8 threads
+at commit e536894 (release 1.1), beside a flow rebuild. `make signoff` rebuilds
 every stage to GDS and the hand-off views, and runs the whole sign-off and
 the project's own checks (`make own-checks`: scan shift through all chains
 with each link traced against the chain file, four-state reset, clock
