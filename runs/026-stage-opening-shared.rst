@@ -8,8 +8,9 @@ next branch through one nearest-item procedure in place of two loops, and
 the hold-buffer class script and the flow count standard cells through one
 test. None of this is meant to change the layout.
 
-To see that it does not, a clean clone of the change (commit 8c8c0a8) with an empty build
-folder ran ``make gds THREADS=8`` (5 minutes) and ``make hold-classes``:
+To see that it does not, a clean clone of the change (commit 8c8c0a8) with
+an empty build folder ran ``make gds THREADS=8`` (5 minutes) and ``make
+hold-classes``:
 
 - the final DEF equals run 023's byte for byte (SHA-256
   ``2738b1cf56cc79834b1aa35e3c0eaf5186127551e00cfd38d0721823ae1228a7``);
