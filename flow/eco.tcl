@@ -23,11 +23,7 @@ if {$setup < $::flow(ECO_SETUP_MARGIN) || $hold < $::flow(ECO_HOLD_MARGIN)} {
 
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::flow(ECO_SETUP_MARGIN) -skip_vt_swap
-  unset_dont_use $::flow(HOLD_CELLS)
-  repair_timing -hold -hold_margin $::flow(ECO_HOLD_MARGIN) -skip_vt_swap
-  set_dont_use $::flow(HOLD_CELLS)
-  detailed_placement
+  repair_setup_and_hold $::flow(ECO_SETUP_MARGIN) $::flow(ECO_HOLD_MARGIN)
 
   # Nets of new, resized or moved cells lose their wires and are routed
   # again; the rest keep theirs.

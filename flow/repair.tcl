@@ -6,11 +6,7 @@ open_built_tree [file join $::flow(RESULTS) stitch stitch.odb]
 set_routing_layers -signal $::flow(MIN_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER)
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::flow(SETUP_SLACK_MARGIN) -skip_vt_swap
-unset_dont_use $::flow(HOLD_CELLS)
-repair_timing -hold -hold_margin $::flow(HOLD_SLACK_MARGIN) -skip_vt_swap
-set_dont_use $::flow(HOLD_CELLS)
-detailed_placement
+repair_setup_and_hold $::flow(SETUP_SLACK_MARGIN) $::flow(HOLD_SLACK_MARGIN)
 check_placement -verbose
 
 save_stage repair
@@ -19,10 +15,4 @@ save_stage repair
 estimate_parasitics -placement
 set report [file join [stage_dir repair] report.txt]
 report_slack $report
-report_hold_buffers $report
-report_insertion $report
-report_clock_skew >> $report
-report_checks -path_delay max -group_path_count 5 -format end >> $report
-report_checks -path_delay min -group_path_count 5 -format end >> $report
-report_checks -path_delay max -fields {slew cap fanout} >> $report
-report_checks -path_delay min -fields {slew cap fanout} >> $report
+report_tree_and_paths $report

@@ -17,11 +17,7 @@ estimate_parasitics -global_routing
 report_slack [file join $dir global_route.txt]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::flow(SETUP_SLACK_MARGIN) -skip_vt_swap
-unset_dont_use $::flow(HOLD_CELLS)
-repair_timing -hold -hold_margin $::flow(HOLD_SLACK_MARGIN) -skip_vt_swap
-set_dont_use $::flow(HOLD_CELLS)
-detailed_placement
+repair_setup_and_hold $::flow(SETUP_SLACK_MARGIN) $::flow(HOLD_SLACK_MARGIN)
 check_placement -verbose
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -71,10 +67,4 @@ set file [open $report a]
 puts $file "global route overflow $overflow"
 close $file
 report_routing_counts $report $dir
-report_hold_buffers $report
-report_insertion $report
-report_clock_skew >> $report
-report_checks -path_delay max -group_path_count 5 -format end >> $report
-report_checks -path_delay min -group_path_count 5 -format end >> $report
-report_checks -path_delay max -fields {slew cap fanout} >> $report
-report_checks -path_delay min -fields {slew cap fanout} >> $report
+report_tree_and_paths $report

@@ -72,6 +72,29 @@ proc open_built_tree {path {clock_wires estimated}} {
   set_dont_use $::flow(DONT_USE_CELLS)
 }
 
+# Setup repair, then hold repair with the hold cells allowed, then
+# legalization of what the two added
+proc repair_setup_and_hold {setup_margin hold_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
+  unset_dont_use $::flow(HOLD_CELLS)
+  repair_timing -hold -hold_margin $hold_margin -skip_vt_swap
+  set_dont_use $::flow(HOLD_CELLS)
+  detailed_placement
+}
+
+# The tree and paths of a stage's report after repair: hold buffers, clock
+# insertion and skew, the five worst endpoints of each group, and the worst
+# path of each side with its slews, loads and fanouts
+proc report_tree_and_paths {report} {
+  report_hold_buffers $report
+  report_insertion $report
+  report_clock_skew >> $report
+  report_checks -path_delay max -group_path_count 5 -format end >> $report
+  report_checks -path_delay min -group_path_count 5 -format end >> $report
+  report_checks -path_delay max -fields {slew cap fanout} >> $report
+  report_checks -path_delay min -fields {slew cap fanout} >> $report
+}
+
 proc save_stage {stage} {
   set dir [stage_dir $stage]
   write_db $dir/$stage.odb
