@@ -24,4 +24,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 023,2026-12-22,d620215,signoff,27.4,0,4.0,0,0,48494,"clean clone, empty build and cache, make signoff, 41 min: flow figures equal run 022's; SIGNOFF PASS, 28 pass (lock n/a outside the checkout); record 20 of 20; own checks and hand-off read-back pass; physical netlist check (added later) passes, 840,018 instances"
 024,2026-12-22,4673738,release,27.4,0,4.0,0,0,48494,"release 1.1: signoff run --release on the run 023 build, 33 min: SIGNOFF PASS, 29 passed, lock passes, record 20 of 20; hold buffers 1.80%, hold +4.0 ps, power 225.08 mW"
 025,2026-12-22,e536894,hold classes,27.4,0,4.0,0,0,48494,"release 1.0.1 rebuilt from its tag and its hold buffers classed against run 023's: the functional rise (2,556 to 2,992) is no change of class; 557 on drivers with no hold buffer before, 154 gone; scan flop arrivals at FF moved by -3.7 to +4.0 ps; wire +4,172 um: +1,572 on nets into SI pins or hold buffers, +350 clock, +2,250 other"
-026,2026-12-22,8c8c0a8,flow,27.4,0,4.0,0,0,48494,"stage scripts after the tree share their opening and the stitch stage one nearest-item procedure: clean rebuild, final DEF equal byte for byte to run 023's, hold-buffer classes equal"
+026,2026-12-22,8c8c0a8,flow,27.4,0,4.0,0,0,48494,"stage scripts after the tree share their opening, repair and report procedures (and 6a84f7d); stitch stage one nearest-item procedure: clean rebuild, final DEF equal byte for byte to run 023's, hold-buffer classes equal"
