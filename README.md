@@ -56,7 +56,8 @@ release's.
 | power at TT, workload (sign-off) | 225.09 mW, standard cells 31.89 mW (14.2%) | 225.08 mW, standard cells 31.88 mW (14.2%) |
 
 Release 1.0.1 (tag `v1.0.1`, run 019) was signed off on the layout of run
-017 and stays buildable from its tag; release 1.0 (tag `v1.0`, runs 017 and
+017 and stays buildable from its tag (run 025 rebuilt it from an empty
+build folder, with its 12,692 hold buffers); release 1.0 (tag `v1.0`, runs 017 and
 018) was the same layout and was not signed off, since its locked
 `outline_aspect` goal divided figures that the sign-off command does not
 measure.
