@@ -66,8 +66,10 @@ proc open_built_tree {path {clock_wires estimated}} {
   set ::clock_tree_built 1
   uplevel #0 [list source $::flow(SDC)]
   uplevel #0 [list source $::flow(PLATFORM_DIR)/setRC.tcl]
-  if {$clock_wires eq "estimated"} {
-    set_wire_rc -clock -layer M5
+  switch -- $clock_wires {
+    estimated { set_wire_rc -clock -layer M5 }
+    routed {}
+    default { error "open_built_tree: clock wires '$clock_wires', not estimated or routed" }
   }
   set_dont_use $::flow(DONT_USE_CELLS)
 }

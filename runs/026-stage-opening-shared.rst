@@ -25,3 +25,9 @@ first also ``make hold-classes``:
 
 The sign-off of release 1.1 (runs 023 and 024) therefore holds for the
 layout that these commits build; the sign-off command was not run again.
+
+A third commit made the shared opening stop on a clock-wire setting other
+than ``estimated`` or ``routed``, where it had taken any other word for
+routed. Rebuilt the same way, the final DEF and the ECO report are again
+equal byte for byte to run 023's; the ECO stage given ``routd`` stopped
+with ``open_built_tree: clock wires 'routd', not estimated or routed``.
