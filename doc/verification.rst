@@ -282,6 +282,18 @@ on the project's own SDC, on a renamed LEF pin and on an SDC that named the
 slow library at FF, and gave the grid half of CI's supply-fault count a
 broken grid.
 
+``make hold-classes`` is a report, not a check: it fails only on missing
+inputs. It reads a routed database at FF with its SPEF (``HOLD_DB``,
+``HOLD_SPEF``, ``HOLD_CHAINS`` and ``HOLD_OUT`` override the final layout's
+files) and sorts each hold buffer by the pins that its chain of hold buffers
+drives and the pin that drives the chain: a scan hop (split into hops within
+one leaf net, between leaves of one clock gate, and between gates), an SRAM
+input, an SRAM output, a port, or functional logic. A chain that drives
+pins of several classes counts once, in the first class of that list. The
+tables beside the report hold each hop, each buffer and each scan flop with
+its leaf net, gate and clock arrival. Run 020 explains why the classes
+matter.
+
 Running by hand
 ---------------
 

@@ -1,16 +1,4 @@
-# Hand-off views of the final layout for chip integration.
-#
-# HANDOFF_VIEW selects what one session writes:
-#   abstract     the LEF abstract, the netlists and the SPEF
-#   ss, ff       the Liberty timing view of that corner
-#   func, shift  the stand-alone constraints of that mode
-#
-# Each Liberty view is written in a session with only its own corner's
-# libraries loaded: with both loaded, the fast view takes the slow corner's
-# clock-to-output delays and hides hold misses at the top level. The
-# constraints are read without their set_driving_cell line, because the
-# model would count that driver's delay into every input arc, and the top
-# level drives the ports with cells of its own.
+# Hand-off views of the final layout, one view a session (HANDOFF_VIEW)
 
 source [file join [file dirname [info script]] settings.tcl]
 

@@ -1,22 +1,4 @@
 # Scan chains in clock-tree order, after the tree and before timing repair
-#
-# Placement stitches the chains in a snake through the die (scan_stitch.tcl),
-# before any clock tree exists. Consecutive flops then hang on different clock
-# gates in three hops of five, and the clock paths of the two ends share
-# little, so the timer's on-chip variation between them ate the hop's margin:
-# 9,432 hold buffers sat on scan hops between gates and none between flops of
-# one leaf net (run 019a). This stage keeps each chain's two end flops, its
-# ports, the lockup latch and the scan_out gates, and orders the flops between
-# them by a depth-first walk of the clock tree:
-#   - the flops of one leaf net follow each other in a short path;
-#   - the branches below one tree cell follow each other, each the nearest
-#     to where the walk stands; among leaf nets, only those within
-#     SCAN_LEAF_TOLERANCE of the latest one left may come next, so that a
-#     hop between leaves runs from the later leaf to the earlier one, or to
-#     one at most that much later, which helps hold;
-#   - the clk walk comes first and the axi_clk walk last, so that only the
-#     last chain changes domain, once, through the lockup latch.
-# The chains keep their lengths, balanced within one flop.
 
 source [file join [file dirname [info script]] settings.tcl]
 

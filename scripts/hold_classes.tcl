@@ -1,28 +1,4 @@
 # Hold buffers of a layout, classed by the path that each one repairs, at FF
-#
-# HOLD_DB      layout database (default: the final one, build/flow/eco)
-# HOLD_SPEF    its parasitics (default: datca_cim.spef beside the database);
-#              without one, wires are estimated from placement
-# HOLD_CHAINS  scan chain file (default: the newest that the flow wrote)
-# HOLD_OUT     folder for the report and the tables (default: the database's)
-#
-# Classes, from the pins that a hold buffer's chain of hold buffers drives
-# and from the pin that drives the chain:
-#   scan hop        a flop's output into the next flop's SI, split by the
-#                   clock of the two flops: the same leaf net, the same clock
-#                   gate under different leaves, or different gates
-#   SRAM input      into an SRAM pin
-#   SRAM output     from an SRAM pin into logic
-#   port            from an input port or into an output port
-#   functional      any other path
-# A chain that drives pins of several classes is counted once, in the first
-# class of this list that it drives.
-#
-# The tables hold each scan hop (hops.csv), each hold buffer (buffers.csv)
-# and each scan flop with its place, leaf net, clock gate and clock arrival
-# (flops.csv).
-# The worst paths before repair come from a copy of the layout in memory with
-# every hold buffer taken out and the wires estimated from placement.
 
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 
