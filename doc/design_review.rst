@@ -114,3 +114,87 @@ Second review
      - A skipped symbol keeps its snapshot and is weighted from the latest
        averaged map, with unity where the map is not valid.
      - ``test=config`` and ``test=lag`` with skipped symbols, against the model.
+
+Review of the ERASED ECO plan
+-----------------------------
+
+The plan of release 1.2 (the ``ERASED`` counter and the ECO that adds it to
+release 1.1's layout) went to a reviewer who had only the requirements, the
+specification and that plan, and who worked cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 32 32
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The ``clk`` spread was 53.9 ps against 60 ps. A clock gate hung by
+       distance on any leaf, with 32 flops straight on its output, could land
+       the counter's flops past 346 ps or leave their clock slew unchecked.
+     - high
+     - The gate joins the clock net of the nearest existing gate that drives
+       one leaf buffer with 16 flops or more, takes its cell, and gets a leaf
+       buffer of the same cell, as the tree built every other gate.
+     - ECO layout report and sign-off ``clocks`` (runs 027 and 028).
+   * - ``erased_event`` on a gated leaf would miss transfers while that gate
+       is closed.
+     - medium
+     - Only flops clocked by a tree buffer, not by a gate, are candidates for
+       its leaf.
+     - The plan (``scripts/eco_patch.py``); ``equiv`` and the bench on the
+       patched design (run 028).
+   * - The weight bits and ``dm_valid`` drive output ports with about 72 ps to
+       spare; new loads on those nets could break the port budget, and the
+       ``dm_ready`` net gains a load.
+     - medium
+     - The cone inputs never join a net that drives an output port; the nets
+       that gain loads count as touched, so repair may buffer them. The port
+       budgets are checked at both corners.
+     - Sign-off ``slack`` with the port budgets (run 028).
+   * - A read whose address handshake comes one edge before the core reset
+       takes hold returns 0, where "the count up to the handshake" promised
+       the old value.
+     - medium
+     - The interface specification gives the value after the edge that
+       follows the handshake, cleared at every edge at which the core is in
+       reset.
+     - ``test=resets`` reads before and after each core reset, checked
+       against the bench's own count.
+   * - Every flop has only an inverted output, so synthesis may flip a
+       register's polarity, and a cone joined by name would then read it
+       inverted.
+     - medium
+     - The plan stops if any register's polarity differs between the two
+       synthesis records. ``equiv`` compares with the resynthesized patched
+       netlist and ``rtl`` with the patched RTL.
+     - Plan stage (run 027); ``equiv`` and ``rtl`` (run 028).
+   * - The wrap from 0xFFFFFFFF and the upper counter bits are out of reach
+       of any test that counts transfers.
+     - medium
+     - None in the bench: the count cannot be loaded from the ports. The
+       model test covers the wrap.
+     - Model test only; listed as open.
+   * - Balancing 33 flops over 12 chains would put a hop across a gate into
+       every chain and send the chains far out of their way.
+     - low
+     - The counter's flops follow each other in two runs of 16, each in one
+       chain, and ``erased_event`` goes to a third: 1,630 to 1,646 flops a
+       chain, within the 2% that the floorplan check allows.
+     - ECO floorplan check and scan shift (run 028).
+   * - Address 0x030 read 0, so one OR term per bit and an address decode
+       would do, where the plan rebuilds the read multiplexer.
+     - low
+     - Not taken: the cones come from the synthesized patched RTL, so that the
+       layout follows what synthesis makes of it. Reusing existing cells of the
+       same function and inputs keeps the patch to 416 new cells (235 reused),
+       and 241 old cells are swept.
+     - The plan's estimate and the ``frozen`` figures (runs 027 and 028).
+   * - The ECO's sign-off list left out LVS, crossings, the clock report,
+       the four-state simulation and the floorplan and scan check.
+     - low
+     - The ECO has a full block configuration with the block's limits, a
+       ``[frozen]`` table and goals of its own, and the own checks run on
+       its layout too (``make eco-own-checks``).
+     - Runs 028 and 029.

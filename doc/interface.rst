@@ -107,6 +107,8 @@ configuration write during a symbol                takes effect at the next ``ff
 map clear while an estimation is pending           applied by the next CRS symbol that starts extraction
                                                    after the request, not by one extracted earlier
 AXI read and write of one register in one cycle    the read returns the value before the write
+``ERASED`` read and an erasing transfer            a transfer at the edge of the read's address handshake is
+                                                   counted, one at the next ``clk`` edge is not
 AXI write address before data, or data first       either order; the write happens when both are held
 =================================================  =========================================================
 
@@ -146,6 +148,7 @@ address    name          type  reset         fields
 0x024      SKIPPED       RO    0             CRS symbols skipped
 0x028      ERRORS        RO    0             CRS segments that found no record
 0x02C      EST_CYCLES    RO    0             cycles of the last estimation
+0x030      ERASED        RO    0             elements that left on ``dm_*`` with a layer's weight 0
 +0x00      NEIGHBOR0     RW    0             8:0 PCI, 16 enable
 +0x04      NEIGHBOR1     RW    0             8:0 PCI, 16 enable
 +0x08      DC            RW    636           10:0 NR index of the LTE DC subcarrier
@@ -157,6 +160,31 @@ address    name          type  reset         fields
 The status counters live in the core domain and are read as synchronous data.
 A core reset clears them; an AXI reset does not. A map-clear request survives a
 core reset and is dropped by an AXI reset.
+
+ERASED is new in release 1.2; release 1.1 reads 0 at its address. It counts
+the transfers on the demapper stream whose ``dm_data`` holds a weight of 0 in
+at least one of its four layers, and wraps from 0xFFFFFFFF to 0. A read of
+ERASED returns the count of such transfers at ``clk`` edges up to and
+including the edge of its own address handshake, and none after it. For
+example, a transfer at the very edge that takes ``s_axi_araddr`` is counted,
+and one at the next ``clk`` edge is not.
+
+Exactly, with ``clk`` edges numbered and the address handshake at edge
+``a``, the read returns ``E(a+1)``, the value after edge ``a+1``, where
+
+* ``E(e) = 0`` if the core is in reset at edge ``e``;
+* otherwise ``E(e) = E(e-1) + 1`` (modulo 2\ :sup:`32`) if an erasing transfer
+  took place at edge ``e-1`` and the core was not in reset at edge ``e-1``,
+  and ``E(e) = E(e-1)`` if not.
+
+The core is in reset at the edges from the third after ``rst_n`` falls to the
+second after it rises, the edges at which the ready outputs and ``dm_valid``
+are loaded low. A read whose address handshake comes at the second edge after
+``rst_n`` falls or later therefore sees the count cleared: it returns 0 until
+transfers follow the reset, and then counts only those. An AXI reset does not change
+ERASED: the first read after it returns the count kept through it, transfers
+during the AXI reset included. As for the other status counters, the value is
+defined from the first core reset on.
 
 Resets
 ------

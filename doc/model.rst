@@ -127,6 +127,16 @@ case              what it covers
 A write carries its byte strobes in the mask field of its line, and
 ``registers.py`` merges the strobed bytes into the register.
 
+Release 1.2's model is a patch in ``eco/``. There an element that leaves
+with a weight of 0 in any layer counts in ``ERASED``, and operation 7 takes the
+time of a read but gets no expected value, because the bench checks it
+against its own count and the model's output times are only approximate.
+Every case ends with a read of ``ERASED`` that expects the model's count. The
+generator refuses a run of ``ERASED`` reads meant for traffic that meets no
+erasing element, and ``case.txt`` notes how many it meets. The patched model
+tests also check the count against the weights that leave, its wrap from
+0xFFFFFFFF to 0, and its clearing by a core reset.
+
 The model tests run with ``python3 -m pytest model -q``. They check ``c(n)``
 against values worked out separately from the recurrences of TS 36.211,
 section 7.2 (the standard prints no table), the 1620-step start, the tone map

@@ -234,6 +234,60 @@ Bit 0 of ``update_pass`` inverted outside ``est_start`` (``rtl/delay_estimator.s
    symbol takes 1200 FFT cycles. The check proves this one equivalent when its
    proof finishes within its time limit.
 
+Release 1.2: the ERASED checks
+------------------------------
+
+Release 1.2's testbench, model and cases are patches in ``eco/``; the files
+above stay those of release 1.1. The patched bench adds operation 7, which
+reads ``address`` (it must be 0x030, ``ERASED``) in mid-traffic and checks
+the value against the bench's own count only.
+
+The bench keeps its own count of the transfers on ``dm_*`` that carry a
+weight of 0 in at least one layer, by the rule of the interface
+specification. It takes the core to be in reset at every ``clk`` edge at
+which ``rst_n`` was low two edges before, one edge ahead of the ports. At the
+address handshake of any read of 0x030 it takes the value that the count will
+have after the next edge, and all 32 bits of the read data must equal it. An
+AXI reset leaves the count alone. Every case ends with an operation-2 read of
+0x030, which is checked against the model's final count and against the
+bench's own.
+
+==============  ===========================================================
+run             ``ERASED`` reads in mid-traffic
+==============  ===========================================================
+workload        120 through the release of symbol 0 with ``dm_ready`` high
+backpressure    120 with ``dm_ready`` toggling every cycle, 100 with it low
+                for 200 cycles in every 400
+resets          10 before and 10 right after an AXI reset while a symbol
+                leaves, one before and the first after each core reset, and
+                40 through the release of symbol 7
+axi             0x030 as a read-only register (0x034 is now the unmapped
+                address)
+==============  ===========================================================
+
+At the end of a run the bench prints how many reads of ``ERASED`` it checked,
+at how many address handshakes an erasing transfer took place, and at how
+many edges just after one. The first count shows that a transfer at the
+handshake edge was counted, the second that one at the next edge was not.
+In the workload run 121 reads were checked, 14 with an erasing transfer at
+the handshake and 16 with one at the next edge; backpressure had 221 (18 and
+10), resets 64 (2 and 7). The ``axi_regs`` unit bench drives the new input,
+reads 0x030 and checks that a write there is ignored.
+
+Each new check was seen to fail on a bad input: the RTL counting a transfer
+one edge early or one edge late, cleared by the AXI reset instead of the core
+reset, never cleared, or counting weight 255; an operation-7 line with
+another address; the bench's address constant changed; the model's final
+count off by one; and, in the model tests, a saturating count, a count that
+a core reset keeps, and a test of weight 255 for 0.
+
+Two parts of the rule are not simulated. The wrap from 0xFFFFFFFF to 0 would
+take 2\ :sup:`32` erasing transfers, about 2.9 s of the block's time, and the
+count cannot be loaded from the ports, so only the model test covers it. No
+erasing transfer meets the edges at which a core reset takes hold or ends,
+because the model refuses a core reset with elements in flight. The lag,
+config and sweep runs read ``ERASED`` only at their end.
+
 Own checks on the layout
 ------------------------
 
