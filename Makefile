@@ -17,7 +17,9 @@ export THREADS SOURCES
 
 .PHONY: all model-test unit bench signoff-bench synth floorplan pdn place cts route eco gds \
 	handoff stitch repair hold-classes equivalence early slack-check floorplan-check scan-shift reset-check clock-report \
-	vt-share physical-check own-checks signoff ci clean
+	vt-share physical-check own-checks signoff ci clean \
+	patched eco-synth eco-plan eco-layout eco-gds eco-handoff eco-own-checks eco-except-check eco-signoff-bench \
+	eco-slack-check eco-scan-shift eco-reset-check eco-clock-report eco-vt-share eco-floorplan-check eco-physical-check
 
 all: gds
 
@@ -127,7 +129,7 @@ route: repair
 	$(call stage,route,$(STAMPS)/repair flow/route.tcl $(LAYOUT_SETTINGS),$(FLOW)/route/datca_cim.def,$(call layout,route))
 
 eco: route
-	$(call stage,eco,$(STAMPS)/route flow/eco.tcl $(wildcard eco/*) $(LAYOUT_SETTINGS),$(FLOW)/eco/datca_cim.def,$(call layout,eco))
+	$(call stage,eco,$(STAMPS)/route flow/eco.tcl $(LAYOUT_SETTINGS),$(FLOW)/eco/datca_cim.def,$(call layout,eco))
 
 gds: eco
 	$(call stage,gds,$(STAMPS)/eco scripts/stream_gds.py,$(FLOW)/eco/datca_cim.gds,python3 scripts/stream_gds.py --def $(FLOW)/eco/datca_cim.def --out $(FLOW)/eco/datca_cim.gds)
@@ -143,6 +145,110 @@ handoff_command = ( for view in ss ff func shift abstract; do HANDOFF_VIEW=$$vie
 
 handoff: gds
 	$(call stage,handoff,$(handoff_inputs),$(FLOW)/handoff/datca_cim.lef,$(handoff_command))
+
+# release 1.2: a functional ECO on release 1.1's final layout
+# The patches in eco/ apply to a copy of the frozen RTL, testbench, model
+# and cases under build/patched. No stage of release 1.1 reads eco/.
+PATCHED = build/patched
+ECO_FLOW = $(PATCHED)/flow
+ECO_STAMPS = $(ECO_FLOW)/stamps
+ECO_CONFIG = signoff/datca_cim_eco.toml
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+FROZEN_FILES = design.json $(sort $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*'))
+ECO_SOURCES = $(shell test -e $(PATCHED)/design.json && python3 -c 'import json; print(" ".join(json.load(open("$(PATCHED)/design.json"))["files"]))')
+ECO_CHANGED = u_axi_regs.s_axi_rdata*
+
+define eco_stage
+	@mkdir -p $(ECO_STAMPS) $(ECO_FLOW)/$(1)
+	@sum=$$(cat $(2) | sha256sum | cut -c1-64); \
+	if [ -e $(3) ] && [ "$$sum" = "$$(cat $(ECO_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(ECO_STAMPS)/$(1) $(3); \
+	  echo "$(1): running, log in $(ECO_FLOW)/$(1)/$(1).log"; \
+	  $(4) > $(ECO_FLOW)/$(1)/$(1).log 2>&1 || { tail -20 $(ECO_FLOW)/$(1)/$(1).log; exit 1; }; \
+	  test -e $(3) || { echo "$(1): $(3) was not written"; exit 1; }; \
+	  echo "$$sum" > $(ECO_STAMPS)/$(1); \
+	fi
+endef
+
+patched:
+	$(call eco_stage,patched,$(FROZEN_FILES) $(ECO_PATCHES) scripts/eco_copy.py,$(PATCHED)/design.json,python3 scripts/eco_copy.py --to $(PATCHED) $(ECO_PATCHES))
+
+eco_synth_command = SYNTH_OUT=$(ECO_FLOW)/synth SYNTH_THREADS=$(THREADS) SYNTH_SOURCES="$(ECO_SOURCES)" \
+	SYNTH_SDC=constraints/func.sdc $(SYNTHESIZE)
+
+eco-synth: patched
+	$(call eco_stage,synth,$(ECO_STAMPS)/patched constraints/func.sdc tools/synth.tcl tools/tools.mk,$(ECO_FLOW)/synth/datca_cim.v,$(eco_synth_command))
+
+ECO_LEF = $(foreach vt,L SL R,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef
+eco_plan_command = python3 scripts/eco_patch.py --patched $(ECO_FLOW)/synth/datca_cim.v \
+	--patched-registers $(ECO_FLOW)/synth/registers.tsv --start $(FLOW)/eco/datca_cim.v \
+	--start-def $(FLOW)/eco/datca_cim.def --start-registers $(FLOW)/synth/registers.tsv \
+	--chains $(FLOW)/stitch/scan_chains.txt --changed '$(ECO_CHANGED)' --lef $(ECO_LEF) \
+	--out $(ECO_FLOW)/plan/patch.tcl --chains-out $(ECO_FLOW)/plan/scan_chains.txt --summary $(ECO_FLOW)/plan/summary.json --removed-out $(ECO_FLOW)/plan/removed.txt
+
+eco-plan: eco-synth eco
+	$(call eco_stage,plan,$(ECO_STAMPS)/synth $(STAMPS)/eco scripts/eco_patch.py Makefile,$(ECO_FLOW)/plan/patch.tcl,$(eco_plan_command))
+	@cat $(ECO_FLOW)/plan/summary.json
+
+eco_layout = NUM_CORES=$(THREADS) RESULTS=$(ECO_FLOW) NETLIST=$(ECO_FLOW)/synth/datca_cim.v $(LAYOUT) flow/$(1).tcl
+eco_layout_command = mkdir -p $(ECO_FLOW)/stitch && cp $(ECO_FLOW)/plan/scan_chains.txt $(ECO_FLOW)/stitch/scan_chains.txt && \
+	ECO_START=$(FLOW)/eco/datca_cim.odb ECO_PATCH=$(ECO_FLOW)/plan/patch.tcl $(call eco_layout,functional_eco)
+
+eco-layout: eco-plan
+	$(call eco_stage,eco,$(ECO_STAMPS)/plan flow/functional_eco.tcl $(LAYOUT_SETTINGS),$(ECO_FLOW)/eco/datca_cim.def,$(eco_layout_command))
+
+eco-gds: eco-layout
+	$(call eco_stage,gds,$(ECO_STAMPS)/eco scripts/stream_gds.py,$(ECO_FLOW)/eco/datca_cim.gds,python3 scripts/stream_gds.py --def $(ECO_FLOW)/eco/datca_cim.def --out $(ECO_FLOW)/eco/datca_cim.gds)
+
+eco_handoff_command = ( for view in ss ff func shift abstract; do HANDOFF_VIEW=$$view $(call eco_layout,handoff) || exit 1; done \
+	&& RESULTS=$(ECO_FLOW) CLOCK_DEF=$(ECO_FLOW)/eco/datca_cim.def CLOCK_REPORT=$(ECO_FLOW)/handoff/clock_report.txt $(clock_report_command) \
+	&& python3 scripts/check_handoff.py $(ECO_FLOW)/handoff )
+
+eco-handoff: eco-gds
+	$(call eco_stage,handoff,$(ECO_STAMPS)/gds flow/handoff.tcl scripts/clock_report.tcl scripts/check_handoff.py scripts/read_back_sdc.tcl $(LAYOUT_SETTINGS),$(ECO_FLOW)/handoff/datca_cim.lef,$(eco_handoff_command))
+
+# the own checks on the ECO's layout and the patched RTL
+ECO_OWN_CHECKS = eco-scan-shift eco-reset-check eco-clock-report eco-vt-share eco-floorplan-check eco-physical-check
+
+eco-scan-shift:
+	@mkdir -p build/checks/eco-scan
+	python3 scripts/scan_shift.py --design $(ECO_FLOW)/eco/datca_cim.v --list build/checks/eco-scan/files.f \
+	  -- $(call SIMULATE,build/checks/eco-scan/files.f,scan_shift_tb,)
+
+eco-reset-check:
+	@mkdir -p build/checks/eco-xcheck
+	python3 scripts/reset_xcheck.py --design-json $(PATCHED)/design.json --list build/checks/eco-xcheck/rtl.f \
+	  -- $(call SIMULATE,build/checks/eco-xcheck/rtl.f,reset_xcheck_tb,)
+	python3 scripts/reset_xcheck.py --netlist $(ECO_FLOW)/eco/datca_cim.def --list build/checks/eco-xcheck/final.f \
+	  -- $(call SIMULATE,build/checks/eco-xcheck/final.f,reset_xcheck_tb,)
+
+eco-clock-report:
+	RESULTS=$(ECO_FLOW) CLOCK_DEF=$(ECO_FLOW)/eco/datca_cim.def CLOCK_REPORT=$(ECO_FLOW)/checks/clock_report.txt $(clock_report_command)
+
+eco-vt-share:
+	python3 scripts/vt_share.py $(ECO_FLOW)/eco/datca_cim.def
+
+eco-floorplan-check:
+	python3 scripts/check_floorplan.py --def $(ECO_FLOW)/eco/datca_cim.def --floorplan $(FLOW)/floorplan/floorplan.def
+
+eco-physical-check:
+	python3 scripts/check_physical.py --netlist $(ECO_FLOW)/handoff/datca_cim_physical.v --def $(ECO_FLOW)/eco/datca_cim.def \
+	  --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef
+
+eco-own-checks:
+	@failed=""; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "ECO own checks failed:$$failed"; exit 1; }
+
+# the swept cells that the ECO configuration lists, against the plan
+eco-except-check:
+	python3 scripts/eco_except.py --check --removed $(ECO_FLOW)/plan/removed.txt --config $(ECO_CONFIG)
 
 # checks
 # The last netlist that the flow wrote is proved, so the check follows the
@@ -214,16 +320,28 @@ own-checks:
 	done; \
 	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
 
-signoff: gds handoff
+# Release 1.1's layout is signed off under its own configuration, and the
+# ECO's layout under the ECO's.
+signoff: gds handoff eco-handoff
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-except-check || status=1; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
+
+eco-signoff-bench: patched
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench,mutants
+
+eco-slack-check:
+	python3 scripts/check_slack.py --routed $(ECO_FLOW)/eco/report.txt
 
 # CI: every step runs, and any failure fails the whole. The layout goes as
 # far as routing, or to the last stage that has a script.
 CI_LAYOUT = $(firstword $(foreach stage,route cts place,$(if $(wildcard flow/$(stage).tcl),$(stage))))
-CI_STEPS = model-test signoff-bench $(CI_LAYOUT) slack-check early floorplan-check equivalence
+CI_STEPS = model-test signoff-bench $(CI_LAYOUT) slack-check early floorplan-check equivalence \
+	eco-signoff-bench eco-layout eco-slack-check eco-except-check
 
 ci:
 	@passed=0; failed=0; failures=""; \

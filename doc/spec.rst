@@ -349,6 +349,10 @@ Status
 ``ESTIMATED``, ``SKIPPED`` and ``ERRORS`` are 32-bit counters that wrap, and
 ``EST_CYCLES`` holds the cycles of the last estimation from start to done.
 
+Release 1.2 adds ``ERASED``, a 32-bit counter that wraps, of the elements that
+leave on ``dm_*`` with a weight of 0 in at least one layer. It sits in its own
+unit, ``erased_counter``, beside weighting (see Release 1.2 below).
+
 Timing of a symbol
 ~~~~~~~~~~~~~~~~~~
 
@@ -586,3 +590,93 @@ buffer fed from one level higher, so the macros come slightly early, which
 relaxes their 50 ps input hold. ``axi_clk`` gets a few buffers at its root so
 that it lands near the mean ``clk`` arrival, because configuration and status
 paths cross between the two.
+
+Release 1.2: the ERASED counter
+-------------------------------
+
+Release 1.2 adds one status register, ``ERASED`` at 0x030, as a functional ECO
+on release 1.1's final routed layout. The RTL, testbench, model and cases of
+release 1.1 stay as they are. The changes are patches in ``eco/`` that
+``make patched`` applies to a copy in ``build/patched``, and a layout script
+(``flow/functional_eco.tcl``) works on release 1.1's final database. No stage
+of release 1.1 reads ``eco/``.
+
+The unit
+~~~~~~~~
+
+``erased_counter`` watches the demapper port. ``dm_valid`` and ``dm_data`` are
+registers of the output queue and ``dm_ready`` is the input pin, so the test
+"a transfer, with a weight byte equal to 0" is a few gates from register
+outputs. It is registered in ``erased_event``, which the core reset clears.
+The counter is ``stat_erased``, 32 flops behind its own clock gate with the
+enable ``erased_event | ~rst_n``, so it steps at the edge after the transfer
+and loads 0 in reset, like the sequencer's counters. ``axi_regs`` reads it at
+0x030 as plain synchronous data. The interface specification gives the
+exact value that a read returns. Counting the edges, the transfer at the
+read's address handshake edge ``a`` is registered at ``a``, counted at
+``a+1``, and the read data register takes the count at the ``axi_clk`` edge
+after ``a``, which is ``a+2``.
+
+Each path takes one ``clk`` period: from the output queue's registers and
+``dm_ready`` (240 ps outside) to ``erased_event``, from there through the
+gate enable and the adder to the counter, and from the counter through the
+read multiplexer to ``s_axi_rdata``, as for the other status counters.
+
+The ECO
+~~~~~~~
+
+The patched RTL is synthesized with release 1.1's script. Synthesis does not
+keep the gates of unchanged logic, so only registers are matched, by name: the
+33 new flops and the new clock gate, and the 32 ``s_axi_rdata`` flops, whose
+fan-in the patch changes (the ECO's list of changed registers). Their fan-in
+cones in the new netlist, down to register outputs and ports, are copied into
+the routed database by ``scripts/eco_patch.py``, which writes the edits as a
+plan:
+
+* A cone input joins the same register's output net in the layout, or the
+  copy of that net behind a buffer that is nearest to where the new cell will
+  go, but never a net that drives an output port. Every register must hold
+  its value in the same polarity in both synthesis records, or the plan stops.
+* A new gate whose function and inputs an existing cell already has reuses
+  that cell's output instead.
+* The old ``s_axi_rdata`` cones lose every cell that is left without a load.
+* Each new cell starts at the mean place of the cells it connects to.
+* The new clock gate joins the ``clk`` net of the nearest existing gate that
+  drives, as the tree built them, one leaf buffer with 16 flops or more
+  below it. It takes that gate's cell, and gets a leaf buffer of the same
+  cell, so its flops land where the sibling's do. ``erased_event`` joins the
+  leaf net of the nearest flop that hangs on the tree without a gate.
+* The new flops become scan flops. Those of one clock net follow each other
+  in a chain, in runs of at most 17, each after the nearest pair of ``clk``
+  flops in a chain that no other run uses.
+
+Before the first layout run the plan gave this estimate, which the ECO's own
+goals in ``signoff/datca_cim_eco.toml`` are held to:
+
+==============================================  ==========  ==============
+item                                            estimate    goal
+==============================================  ==========  ==============
+cells added                                     416         at most 624
+cells reused from the layout                    235
+cells removed (the swept read-data cones)       241         at most 241
+nets whose pins change                          1,055       rerouted at
+                                                            most 2,110
+start cells moved                               0           0
+==============================================  ==========  ==============
+
+Of the 616 cells of the new cones, 235 already exist in the layout and 416
+are added, with the gate's leaf buffer. The 1,055 nets are 639 nets of the
+layout and 416 new ones.
+
+The layout stage then removes the fill, applies the plan, and legalizes the
+new cells with every start cell locked. Start cells and untouched nets are
+held from timing repair, so setup and hold repair at global route only
+buffer or size on the nets that the patch touched. Every net whose pins
+changed, and every net on a new cell, loses its wires and is routed again.
+The other nets keep their wires. Fill, the GDS and the hand-off views
+follow as in release 1.1.
+
+The chains grow from 1,630 or 1,631 flops to 1,630 to 1,646: the two runs of
+16 counter flops go into two chains and ``erased_event`` into a third. That
+spread, 1.0% of the mean length, stays inside the 2% that the floorplan
+check allows.

@@ -18,6 +18,7 @@ CORE_FILL = (238, 238, 238)
 CELL_FILL = (200, 200, 200)
 ROUTING = (90, 100, 120)
 DIE_EDGE = (60, 60, 60)
+MARK = (204, 0, 0)
 
 UNIT_COLOURS = {
     "u_pilot_store": (52, 101, 164),
@@ -81,6 +82,7 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--mark", nargs="*", default=[], help="prefixes of instance names to mark in red")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -138,6 +140,21 @@ def main():
         image[bottom:top_row, right - 2:right] = colour
         image[bottom:bottom + 2, left:right] = colour
         image[top_row - 2:top_row, left:right] = colour
+
+    # Marked cells, a dot each, since a standard cell is smaller than a pixel
+    marked = 0
+    for instance in top.each_inst():
+        if not args.mark:
+            break
+        name = name_property(layout, instance.prop_id, names) or ""
+        if not any(name.startswith(prefix) for prefix in args.mark):
+            continue
+        centre = instance.bbox().center()
+        column, row = (centre.x - origin.x) // pixel, (centre.y - origin.y) // pixel
+        image[max(row - 2, 0):row + 3, max(column - 2, 0):column + 3] = MARK
+        marked += 1
+    if args.mark:
+        print("%d cells marked" % marked)
 
     # Die edge
     image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = DIE_EDGE

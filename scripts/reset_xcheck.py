@@ -22,6 +22,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--list", type=pathlib.Path, required=True, help="file list to write for the simulator")
     parser.add_argument("--netlist", type=pathlib.Path, help="gate-level netlist or DEF in place of the RTL")
+    parser.add_argument("--design-json", type=pathlib.Path, default=pathlib.Path("design.json"),
+                        help="design description whose RTL files are simulated")
     parser.add_argument("simulator", nargs=argparse.REMAINDER)
     args = parser.parse_args()
 
@@ -39,7 +41,7 @@ def main():
             netlist = netlist_from_def(args.netlist, work, 4) if args.netlist.suffix == ".def" else args.netlist
             design = [str(netlist), str(cell_models(netlist, work))]
         else:
-            design = json.load(open("design.json"))["files"]
+            design = json.load(open(args.design_json))["files"]
     except CheckError as error:
         print(f"reset_xcheck: FAIL, {error}")
         return 1
