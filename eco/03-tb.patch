@@ -10,7 +10,15 @@ diff -ruN a/tb/datca_cim_tb.sv b/tb/datca_cim_tb.sv
    // ports
    logic         clk;
    logic         axi_clk;
-@@ -175,6 +177,16 @@
+@@ -114,6 +116,7 @@
+   logic [111:0] axi_lines [AxiDepth];
+ 
+   string  test_name;
++  string  case_dir;
+   int     fft_total;
+   int     eq_total;
+   int     dm_total;
+@@ -175,6 +178,16 @@
    longint gap_at_last [Tags];
    longint gap_cycles = 0;
  
@@ -27,7 +35,55 @@ diff -ruN a/tb/datca_cim_tb.sv b/tb/datca_cim_tb.sv
    // dm_ready pattern
    int          dm_pattern = 0;
    logic [15:0] lfsr = 16'hACE1;
-@@ -342,6 +354,29 @@
+@@ -235,12 +248,12 @@
+   // loading
+   task automatic load_file(input string name, output bit found);
+     int fd;
+-    fd = $fopen({"tests/cases/", test_name, "/", name}, "r");
++    fd = $fopen({case_dir, "/", test_name, "/", name}, "r");
+     found = fd != 0;
+     if (found)
+       $fclose(fd);
+     else
+-      fail($sformatf("cannot open tests/cases/%s/%s", test_name, name));
++      fail($sformatf("cannot open %s/%s/%s", case_dir, test_name, name));
+   endtask
+ 
+   task automatic load_case();
+@@ -251,6 +264,11 @@
+     if (!$value$plusargs("test=%s", test_name))
+       fail("no +test=NAME given");
+ 
++    // The patched cases sit in the patched copy, which runs from the
++    // project's root beside the frozen ones.
++    if (!$value$plusargs("cases=%s", case_dir))
++      case_dir = "build/patched/tests/cases";
++
+     foreach (fft_lines[i])
+       fft_lines[i] = '1;
+     foreach (eq_lines[i])
+@@ -262,16 +280,16 @@
+ 
+     load_file("fft.hex", found);
+     if (found)
+-      $readmemh({"tests/cases/", test_name, "/fft.hex"}, fft_lines);
++      $readmemh({case_dir, "/", test_name, "/fft.hex"}, fft_lines);
+     load_file("eq.hex", found);
+     if (found)
+-      $readmemh({"tests/cases/", test_name, "/eq.hex"}, eq_lines);
++      $readmemh({case_dir, "/", test_name, "/eq.hex"}, eq_lines);
+     load_file("dm.hex", found);
+     if (found)
+-      $readmemh({"tests/cases/", test_name, "/dm.hex"}, dm_lines);
++      $readmemh({case_dir, "/", test_name, "/dm.hex"}, dm_lines);
+     load_file("axi.hex", found);
+     if (found)
+-      $readmemh({"tests/cases/", test_name, "/axi.hex"}, axi_lines);
++      $readmemh({case_dir, "/", test_name, "/axi.hex"}, axi_lines);
+ 
+     fft_total = 0;
+     while (fft_total < FftDepth && fft_lines[fft_total] !== '1)
+@@ -342,6 +360,29 @@
        axi_seen_reset = 1'b1;
    endtask
  
@@ -57,7 +113,7 @@ diff -ruN a/tb/datca_cim_tb.sv b/tb/datca_cim_tb.sv
    // control outputs of the core
    task automatic check_core_outputs();
      if (core_in_reset) begin
-@@ -658,7 +693,7 @@
+@@ -658,7 +699,7 @@
            fail($sformatf("unknown dm_ready pattern %0d", op_data));
          finish_op();
        end
@@ -66,7 +122,7 @@ diff -ruN a/tb/datca_cim_tb.sv b/tb/datca_cim_tb.sv
          last_activity = cycle;
          if (op_code == 1) begin
            start_write();
-@@ -667,6 +702,8 @@
+@@ -667,6 +708,8 @@
            op_count = op_data == 0 ? 1 : int'(op_data);
            op_state = OpAxiReset;
          end else begin
@@ -75,7 +131,7 @@ diff -ruN a/tb/datca_cim_tb.sv b/tb/datca_cim_tb.sv
            start_read();
          end
        end
-@@ -714,9 +751,15 @@
+@@ -714,9 +757,15 @@
          s_axi_rready <= 1'b1;
          if (op_code == 6)
            $display("FIGURE estimate_cycles %0d", s_axi_rdata);
@@ -92,7 +148,7 @@ diff -ruN a/tb/datca_cim_tb.sv b/tb/datca_cim_tb.sv
          finish_op();
          return;
        end
-@@ -728,6 +771,11 @@
+@@ -728,6 +777,11 @@
        read_waiting = 1'b1;
        read_busy = 1'b1;
        rvalid_wait = 2;
@@ -104,7 +160,7 @@ diff -ruN a/tb/datca_cim_tb.sv b/tb/datca_cim_tb.sv
      end
  
      s_axi_arvalid <= !ar_done;
-@@ -806,6 +854,9 @@
+@@ -806,6 +860,9 @@
      end
      if (latency_checked > 0)
        $display("FIGURE unity_latency_cycles %0d", latency_worst);
@@ -114,7 +170,7 @@ diff -ruN a/tb/datca_cim_tb.sv b/tb/datca_cim_tb.sv
  
      if (errors == 0) begin
        $display("BENCH PASS");
-@@ -842,6 +893,7 @@
+@@ -842,6 +899,7 @@
      axi_edge = clk_edges[0];
  
      observe_core_reset();
