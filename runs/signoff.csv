@@ -17,3 +17,21 @@ datca_cim,setup_slack_ns,0.02736
 datca_cim,synth_cells,76959
 datca_cim,timed_endpoints,85994
 datca_cim,wire_length_um,790462
+datca_cim_eco,bench_estimate_cycles,25618
+datca_cim_eco,bench_release_cycles,28183
+datca_cim_eco,bench_release_gap_cycles,0
+datca_cim_eco,bench_unity_latency_cycles,15
+datca_cim_eco,cell_area_um2,14471.4
+datca_cim_eco,core_area_um2,73164.1
+datca_cim_eco,die_area_um2,76150.1
+datca_cim_eco,excepted_endpoints,8
+datca_cim_eco,exceptions,6
+datca_cim_eco,hold_slack_ns,0.003961
+datca_cim_eco,max_delays_ns,0.6779
+datca_cim_eco,outline_aspect,1.6
+datca_cim_eco,period_ns,0.6779
+datca_cim_eco,power_mw,225.089
+datca_cim_eco,setup_slack_ns,0.021096
+datca_cim_eco,synth_cells,77185
+datca_cim_eco,timed_endpoints,86128
+datca_cim_eco,wire_length_um,797965
