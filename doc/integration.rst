@@ -7,7 +7,35 @@ netlist, SPEF, stand-alone constraints by mode, the pin order, the scan chains
 and the clock report. This page lists the views and what the chip has to
 provide around the block. Port behaviour is in the interface specification.
 The figures here come from run 023, the whole sign-off of the release 1.1
-layout rebuilt from a clean checkout.
+layout rebuilt from a clean checkout, and from run 028 for release 1.2.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one more status register, ``ERASED`` at
+0x030, added as a functional ECO on the routed layout. Its views have the
+same names and come from ``make eco-handoff`` into
+``build/patched/flow/handoff``. The outline, the pins, the pin order, the
+placement of every cell of release 1.1 and the clock tree are those of
+release 1.1; 467 cells were added and 241 removed. For the chip, the
+differences are:
+
+* the register map (``ERASED`` reads the count instead of 0);
+* the timing views, netlists and SPEF of the new layout, whose worst setup
+  slack at SS is +21.1 ps and hold at FF +4.0 ps (run 028);
+* the scan chains, which now hold 1,630 to 1,646 flops (the 33 new flops
+  are in chains 4, 5 and 6), listed in ``scan_chains.txt``;
+* clock arrivals at SS of 292.1 to 346.0 ps for ``clk`` (53.9 ps spread) and
+  337.3 to 344.1 ps for ``axi_clk`` (6.8 ps), with 3,768 hold buffers, 1.80%
+  of the cell area.
+
+* the reference pins of the delivered SDC, chosen anew near the mean
+  arrivals: ``u_delay_estimator.lane[3].u_cmac_lane.tap[2].value[20]$_DFF_P_/CLK``
+  for ``clk`` and ``u_axi_regs.g_carrier[1].g_neighbor[1].pci[0]$_DFFE_PP_/CLK``
+  for ``axi_clk``.
+
+The IR drop is release 1.1's (VDD 1.28%, VSS 1.08%), and the power at TT is
+225.09 mW against 225.08 mW (estimates).
 
 Hand-off views
 --------------

@@ -5,23 +5,55 @@ receiver. On carriers shared with LTE, it estimates the interference that
 neighbor LTE cells' CRS tones put on NR data elements, from the raw FFT output
 of four antennas, and scales down or erases the LLR weights of the elements
 they hit before the demapper. It is one flat ASAP7 block, `datca_cim`, clocked
-at 1.475 GHz (677.9 ps), with 36 SRAM macros and 76,959 cells at eight
-estimator lanes.
+at 1.475 GHz (677.9 ps), with 36 SRAM macros and 76,959 synthesized cells
+at eight estimator lanes in release 1.1, and 77,185 with release 1.2's
+`ERASED` counter.
 
 ![Routed layout of datca_cim](doc/layout.png)
 
-The routed layout, 349 x 218 um, drawn from the final GDS of run 023 by
-`scripts/layout_picture.py`: pilot-store SRAMs in blue in the west, the
-power map in green in the middle, the equalizer buffer in orange in two
-groups in the east, standard cells in grey by density with the estimator
-lanes between the blue and green fields, and signal routing faint. The
-M8/M9 grid is not drawn.
+The routed layout of release 1.2, 349 x 218 um, drawn from the ECO's GDS of
+run 028 by `scripts/layout_picture.py`: pilot-store SRAMs in blue in the
+west, the power map in green in the middle, the equalizer buffer in orange
+in two groups in the east, standard cells in grey by density with the
+estimator lanes between the blue and green fields, and signal routing
+faint. The 415 cells that the ECO added from the patched netlist are the red
+dots (the counter, its clock gate and the new read-data cones). The M8/M9
+grid is not drawn.
 
 The specification is `doc/spec.rst` (function, arithmetic, floorplan, clock
-tree and RTL freeze), the ports and registers are in `doc/interface.rst`, and
-`doc/design_review.rst` holds the design review. `doc/verification.rst` and
-`doc/model.rst` describe the testbench and the reference model, and
-`doc/integration.rst` the hand-off views and what the chip must provide.
+tree, RTL freeze and the ECO of release 1.2), the ports and registers are in
+`doc/interface.rst`, and `doc/design_review.rst` holds the design reviews.
+`doc/verification.rst` and `doc/model.rst` describe the testbench and the
+reference model, and `doc/integration.rst` the hand-off views and what the
+chip must provide.
+
+## Release 1.2
+
+Release 1.2 adds one status register, `ERASED` at 0x030: the number of
+elements that left on the demapper stream with a weight of 0 in at least
+one layer. It goes in as a functional ECO on release 1.1's final routed
+layout (spec, Release 1.2). Release 1.1's RTL, testbench, model, cases,
+constraints and layout scripts are unchanged, and `make` still rebuilds its
+final DEF equal to run 023's (SHA-256 `2738b1cf...28a7`, run 027). The RTL,
+model, bench and case changes are patches in `eco/`, which `make patched`
+applies to a copy in `build/patched`. A plan (`scripts/eco_patch.py`) maps
+the new and changed registers' cones from the synthesized patched RTL onto
+the routed database, and `flow/functional_eco.tcl` places, repairs and
+routes only what it touched.
+
+Two layouts are signed off, each under its own configuration:
+
+| layout | configuration | built by | signed off |
+|---|---|---|---|
+| release 1.1, `build/flow/eco` | `signoff/datca_cim.toml` | `make handoff` | runs 023 and 024 |
+| release 1.2, `build/patched/flow/eco` | `signoff/datca_cim_eco.toml` | `make eco-handoff` | run 028 (SIGNOFF PASS, recorded) |
+
+| ECO figure | estimate (plan, run 027) | goal | measured (run 028) |
+|---|---|---|---|
+| cells added | 416 | at most 624 | 467 (51 of them timing repair's) |
+| cells removed, only from the replaced read-data cones | 241 | at most 241 | 241 |
+| start cells moved | 0 | 0 | 0 |
+| nets rerouted | 1,055 nets with changed pins | at most 2,110 | 1,122 |
 
 ## Release 1.1
 
@@ -68,30 +100,32 @@ LVS deck (wires were traced to the cells' pins), and SRAM timing, power and
 drop rest on typical-only SRAM views.
 
 The figures below name the run that made them; `(flow)` figures are the
-layout stages' own, with the routed parasitics read back.
+layout stages' own, with the routed parasitics read back. Release 1.1's come
+from run 023, release 1.2's from run 028 (the ECO's sign-off and own checks).
 
-| target | limit | measured | from |
+| target | limit | release 1.1 (run 023) | release 1.2 (run 028) |
 |---|---|---|---|
-| setup at SS, 5% OCV, 20 ps uncertainty | >= 0 at 677.9 ps | +27.4 ps (sign-off), +19.9 ps (flow) | run 023 |
-| hold at FF, 8 ps uncertainty | >= 0 | +4.0 ps (sign-off), +4.9 ps (flow) | run 023 |
-| shift mode at 200 MHz | >= 0 | setup +559.2 ps, hold +4.0 ps | run 023 |
-| insertion, `clk` / `axi_clk` at SS | 380 / 450 ps | 292-346 / 336-343 ps | run 023, clock report |
-| skew per domain, SRAM pins counted | 60 ps | 53.9 ps `clk`, 6.9 ps `axi_clk`; sign-off skew 34.4 ps | run 023 |
-| hold buffers | < 7% of cell area; < 3% as release 1.1's target | 1.80% (5.44% in release 1.0.1) | run 023, clock report |
-| SLVT share | <= 25% of cells | 20.9% of placed cells, 20.7% at synthesis | run 023 |
-| outline | 1.6:1, 63% starting | die 349.056 x 218.160 um (76,150 um2), 1.6000:1, 62.6% | run 023, floorplan check |
-| pins | clocks southwest, `fft_*`/`eq_*` north, `dm_*` east, `s_axi_*` south | as planned, 554 pins | run 023, floorplan check |
-| layers | signals M1-M7, power M8/M9 | no signal above M7 | run 023 |
-| static IR drop | 2% per rail | VDD 1.28%, VSS 1.08% (estimate) | run 023 |
-| DRC, LVS | 0 | 0 of 258 rules on the sampled windows; no opens or shorts | run 023 |
-| release, last FFT tone to last element | 105,315 cycles | 28,183 cycles | bench workload, run 023 |
-| release gap with `dm_ready` high | 0 | 0 | bench workload, run 023 |
-| estimation of one CRS symbol | about 25,600 cycles | 25,618 cycles | bench workload, run 023 |
-| weighting, buffer read to `dm_data` | 10 cycles | 10 cycles | unit bench assertion |
-| cells at 8 lanes | about 78,000, corrected to 77,000 at RTL freeze | 76,959 (36 macros) | RTL freeze |
-| scan chains | 12 | 12 of 1,630 to 1,631 flops, ordered on the clock tree, shift simulated, 19,553 links traced | run 023 |
-| coverage, mutants | 90%; 85% / 70% | 100% lines, 99.1% branches; 30/30, 17/20 | run 023 |
-| power at TT, workload | must not rise in release 1.1 | 225.08 mW (193.2 mW SRAMs, an estimate; 225.09 in release 1.0.1) | run 023 |
+| setup at SS, 5% OCV, 20 ps uncertainty | >= 0 at 677.9 ps | +27.4 ps (sign-off), +19.9 ps (flow) | +21.1 ps (sign-off), +17.7 ps (flow) |
+| hold at FF, 8 ps uncertainty | >= 0 | +4.0 ps (sign-off), +4.9 ps (flow) | +4.0 ps (sign-off, 3.96), +4.9 ps (flow) |
+| shift mode at 200 MHz | >= 0 | setup +559.2 ps, hold +4.0 ps | setup +559.2 ps, hold +4.0 ps |
+| insertion, `clk` / `axi_clk` at SS (clock report) | 380 / 450 ps | 292-346 / 336-343 ps | 292-346 / 337-344 ps |
+| skew per domain, SRAM pins counted | 60 ps | 53.9 ps `clk`, 6.9 ps `axi_clk`; sign-off skew 34.4 ps | 53.9 ps `clk`, 6.8 ps `axi_clk`; sign-off skew 34.3 ps |
+| hold buffers (clock report) | < 7% of cell area; < 3% from release 1.1 | 1.80% (5.44% in release 1.0.1) | 3,768, 1.80% |
+| SLVT share | <= 25% of cells | 20.9% of placed cells, 20.7% at synthesis | 20.8% of placed cells |
+| outline | 1.6:1, 63% starting | die 349.056 x 218.160 um (76,150 um2), 1.6000:1, 62.6% | unchanged (frozen outline) |
+| pins | clocks southwest, `fft_*`/`eq_*` north, `dm_*` east, `s_axi_*` south | as planned, 554 pins | unchanged (frozen pins and pin order) |
+| layers | signals M1-M7, power M8/M9 | no signal above M7 | no signal above M7 |
+| static IR drop | 2% per rail | VDD 1.28%, VSS 1.08% (estimate) | VDD 1.28%, VSS 1.08% (estimate) |
+| DRC, LVS | 0 | 0 of 258 rules on the sampled windows; no opens or shorts | the same |
+| release, last FFT tone to last element | 105,315 cycles | 28,183 cycles | 28,183 cycles |
+| release gap with `dm_ready` high | 0 | 0 | 0 |
+| estimation of one CRS symbol | about 25,600 cycles | 25,618 cycles | 25,618 cycles |
+| weighting, buffer read to `dm_data` | 10 cycles | 10 cycles (unit bench assertion) | unchanged |
+| cells at 8 lanes | about 78,000, corrected to 77,000 at RTL freeze | 76,959 (36 macros) | 77,185 synthesized; the layout holds release 1.1's cells, less 241, plus 467 |
+| scan chains | 12, balanced within the floorplan check's 2% | 12 of 1,630 to 1,631 flops, shift simulated, 19,553 links traced | 12 of 1,630 to 1,646 flops (1.0%), shift simulated, 19,586 links traced |
+| `ERASED` read exactly at each address handshake | every read | (not in release 1.1) | 121 + 221 + 64 mid-traffic reads pass in workload, backpressure and resets |
+| coverage, mutants | 90%; 85% / 70% | 100% lines, 99.1% branches; 30/30, 17/20 | 100% lines, 99.1% branches; 30/30, 18/20 |
+| power at TT, workload | must not rise in release 1.1 | 225.08 mW (193.2 mW SRAMs, an estimate; 225.09 in release 1.0.1) | 225.09 mW (193.2 mW SRAMs, an estimate) |
 
 The sign-off command's size check holds the synthesized netlist to at most
 1.5 times the locked `cells` setting of 156,000, that is 234,000 cells. The
@@ -129,6 +163,34 @@ something. Open or not done:
   the cell LEFs by an own check (run 023: instances, masters, supply pins,
   ports), but no LVS was run against it, since the kit has no LVS deck.
 
+Open in release 1.2:
+
+- The wrap of `ERASED` from 0xFFFFFFFF to 0 and its upper bits are out of
+  reach of any simulated test (2^32 erasing transfers take about 2.9 s of
+  the block's time, and the count cannot be loaded from the ports); only the
+  model test covers the wrap. No erasing transfer meets the edges at which a
+  core reset takes hold or ends, and the lag, config and sweep runs read
+  `ERASED` only at their end.
+- The first ECO layout clocked `erased_event` from a leaf below the
+  weighting stage-7 gate. `equiv` and `rtl` caught it; of the bench runs on
+  that netlist only backpressure does (run 027).
+- Setup at SS fell from +27.4 to +21.1 ps, on a configuration path into
+  the sequencer whose net behind the first inverter the patch touched, and
+  the routed wire grew by 7,503 um; neither was traced net by net (run 028).
+- Timing repair in the ECO stage ran on global-route parasitics that gave
+  the patch's own nets no wire (the router's warning is in
+  `tools/README.rst`); the routed and extracted layout meets timing, but the
+  repair did not see the new paths' wires.
+- Synthesis of the patched RTL rebuilt gates all over the netlist, so the
+  ECO names the registers whose fan-in it changes (`ECO_CHANGED` in the
+  Makefile, the 32 `s_axi_rdata` flops) instead of finding them; the
+  equivalence checks show that no other register changed.
+- The plan review's suggestion of one OR term a read-data bit, smaller than
+  the copied cones, was not taken (`doc/design_review.rst`).
+- What the sign-off command left out or estimated on the ECO's layout (run
+  028) is what it left out on release 1.1's, with 2,146 of the rtl check's
+  62,465 compare points on random cycles.
+
 ## Building
 
 The tools are the `signoff` sign-off command, a synthesis tool, a place and
@@ -147,15 +209,22 @@ coverage checks, the layout flow at full size through detailed routing, a
 check of the routed design's slack, overflow, router markers, unrouted nets
 and supply faults against `signoff/pending`, the early sign-off run on the placed design,
 the floorplan and scan check, and the equivalence proof of the last netlist.
-In a fresh clone with an empty home folder it took 9 minutes on 8 threads
-at commit e536894 (release 1.1), beside a flow rebuild. `make signoff` rebuilds
-every stage to GDS and the hand-off views, and runs the whole sign-off and
-the project's own checks (`make own-checks`: scan shift through all chains
-with each link traced against the chain file, four-state reset, clock
-report, SLVT share, floorplan, the physical netlist against the DEF). From
-a clean clone it took 41 minutes (run 023). `make handoff` writes the hand-off views into
-`build/flow/handoff` and reads them back in fresh timer sessions; the
-integration notes list them.
+For release 1.2 it then runs the ECO configuration's lock, design, bench and
+mutant checks on the patched copy, the ECO through routing with the same
+check of its routed report, and a check that the ECO configuration lists
+exactly the cells that the plan sweeps. In a fresh clone with an empty home
+folder it took 9 minutes on 8 threads at commit e536894 (release 1.1),
+beside a flow rebuild.
+
+`make signoff` rebuilds every stage of both releases to GDS and the hand-off
+views, and runs the whole sign-off of each configuration and the project's
+own checks on each layout (`make own-checks` and `make eco-own-checks`: scan
+shift through all chains with each link traced against the chain file,
+four-state reset, clock report, SLVT share, floorplan, the physical netlist
+against the DEF). From a clean clone release 1.1 alone took 41 minutes (run
+023). `make handoff` and `make eco-handoff` write the hand-off views into
+`build/flow/handoff` and `build/patched/flow/handoff` and read them back in
+fresh timer sessions; the integration notes list them.
 
 Every result goes to `build/`, which is not part of the repository; a stage
 runs again when the content of its inputs changes.
