@@ -23,21 +23,22 @@ export THREADS SOURCES
 
 all: gds
 
-# Stage runner: $(call stage,NAME,INPUTS,OUTPUT,COMMAND)
+# Stage runner: $(call stage,NAME,INPUTS,OUTPUT,COMMAND[,ROOT])
 # A stage is skipped when the sha256 of its inputs matches its stamp and its
 # output exists. Each stage lists the stamp of the one before among its
-# inputs, so a change upstream runs everything after it again.
+# inputs, so a change upstream runs everything after it again. Stamps and
+# logs go under ROOT, which is $(FLOW) unless given.
 define stage
-	@mkdir -p $(STAMPS) $(FLOW)/$(1)
+	@mkdir -p $(or $(5),$(FLOW))/stamps $(or $(5),$(FLOW))/$(1)
 	@sum=$$(cat $(2) | sha256sum | cut -c1-64); \
-	if [ -e $(3) ] && [ "$$sum" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	if [ -e $(3) ] && [ "$$sum" = "$$(cat $(or $(5),$(FLOW))/stamps/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
-	  rm -f $(STAMPS)/$(1) $(3); \
-	  echo "$(1): running, log in $(FLOW)/$(1)/$(1).log"; \
-	  $(4) > $(FLOW)/$(1)/$(1).log 2>&1 || { tail -20 $(FLOW)/$(1)/$(1).log; exit 1; }; \
+	  rm -f $(or $(5),$(FLOW))/stamps/$(1) $(3); \
+	  echo "$(1): running, log in $(or $(5),$(FLOW))/$(1)/$(1).log"; \
+	  $(4) > $(or $(5),$(FLOW))/$(1)/$(1).log 2>&1 || { tail -20 $(or $(5),$(FLOW))/$(1)/$(1).log; exit 1; }; \
 	  test -e $(3) || { echo "$(1): $(3) was not written"; exit 1; }; \
-	  echo "$$sum" > $(STAMPS)/$(1); \
+	  echo "$$sum" > $(or $(5),$(FLOW))/stamps/$(1); \
 	fi
 endef
 
@@ -158,28 +159,14 @@ FROZEN_FILES = design.json $(sort $(shell find rtl tb model tests -type f -not -
 ECO_SOURCES = $(shell test -e $(PATCHED)/design.json && python3 -c 'import json; print(" ".join(json.load(open("$(PATCHED)/design.json"))["files"]))')
 ECO_CHANGED = u_axi_regs.s_axi_rdata*
 
-define eco_stage
-	@mkdir -p $(ECO_STAMPS) $(ECO_FLOW)/$(1)
-	@sum=$$(cat $(2) | sha256sum | cut -c1-64); \
-	if [ -e $(3) ] && [ "$$sum" = "$$(cat $(ECO_STAMPS)/$(1) 2>/dev/null)" ]; then \
-	  echo "$(1): inputs unchanged"; \
-	else \
-	  rm -f $(ECO_STAMPS)/$(1) $(3); \
-	  echo "$(1): running, log in $(ECO_FLOW)/$(1)/$(1).log"; \
-	  $(4) > $(ECO_FLOW)/$(1)/$(1).log 2>&1 || { tail -20 $(ECO_FLOW)/$(1)/$(1).log; exit 1; }; \
-	  test -e $(3) || { echo "$(1): $(3) was not written"; exit 1; }; \
-	  echo "$$sum" > $(ECO_STAMPS)/$(1); \
-	fi
-endef
-
 patched:
-	$(call eco_stage,patched,$(FROZEN_FILES) $(ECO_PATCHES) scripts/eco_copy.py,$(PATCHED)/design.json,python3 scripts/eco_copy.py --to $(PATCHED) $(ECO_PATCHES))
+	$(call stage,patched,$(FROZEN_FILES) $(ECO_PATCHES) scripts/eco_copy.py,$(PATCHED)/design.json,python3 scripts/eco_copy.py --to $(PATCHED) $(ECO_PATCHES),$(ECO_FLOW))
 
 eco_synth_command = SYNTH_OUT=$(ECO_FLOW)/synth SYNTH_THREADS=$(THREADS) SYNTH_SOURCES="$(ECO_SOURCES)" \
 	SYNTH_SDC=constraints/func.sdc $(SYNTHESIZE)
 
 eco-synth: patched
-	$(call eco_stage,synth,$(ECO_STAMPS)/patched constraints/func.sdc tools/synth.tcl tools/tools.mk,$(ECO_FLOW)/synth/datca_cim.v,$(eco_synth_command))
+	$(call stage,synth,$(ECO_STAMPS)/patched constraints/func.sdc tools/synth.tcl tools/tools.mk,$(ECO_FLOW)/synth/datca_cim.v,$(eco_synth_command),$(ECO_FLOW))
 
 ECO_LEF = $(foreach vt,L SL R,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef
 eco_plan_command = python3 scripts/eco_patch.py --patched $(ECO_FLOW)/synth/datca_cim.v \
@@ -189,7 +176,7 @@ eco_plan_command = python3 scripts/eco_patch.py --patched $(ECO_FLOW)/synth/datc
 	--out $(ECO_FLOW)/plan/patch.tcl --chains-out $(ECO_FLOW)/plan/scan_chains.txt --summary $(ECO_FLOW)/plan/summary.json --removed-out $(ECO_FLOW)/plan/removed.txt
 
 eco-plan: eco-synth eco
-	$(call eco_stage,plan,$(ECO_STAMPS)/synth $(STAMPS)/eco scripts/eco_patch.py Makefile,$(ECO_FLOW)/plan/patch.tcl,$(eco_plan_command))
+	$(call stage,plan,$(ECO_STAMPS)/synth $(STAMPS)/eco scripts/eco_patch.py Makefile,$(ECO_FLOW)/plan/patch.tcl,$(eco_plan_command),$(ECO_FLOW))
 	@cat $(ECO_FLOW)/plan/summary.json
 
 eco_layout = NUM_CORES=$(THREADS) RESULTS=$(ECO_FLOW) NETLIST=$(ECO_FLOW)/synth/datca_cim.v $(LAYOUT) flow/$(1).tcl
@@ -197,17 +184,17 @@ eco_layout_command = mkdir -p $(ECO_FLOW)/stitch && cp $(ECO_FLOW)/plan/scan_cha
 	ECO_START=$(FLOW)/eco/datca_cim.odb ECO_PATCH=$(ECO_FLOW)/plan/patch.tcl $(call eco_layout,functional_eco)
 
 eco-layout: eco-plan
-	$(call eco_stage,eco,$(ECO_STAMPS)/plan flow/functional_eco.tcl $(LAYOUT_SETTINGS),$(ECO_FLOW)/eco/datca_cim.def,$(eco_layout_command))
+	$(call stage,eco,$(ECO_STAMPS)/plan flow/functional_eco.tcl $(LAYOUT_SETTINGS),$(ECO_FLOW)/eco/datca_cim.def,$(eco_layout_command),$(ECO_FLOW))
 
 eco-gds: eco-layout
-	$(call eco_stage,gds,$(ECO_STAMPS)/eco scripts/stream_gds.py,$(ECO_FLOW)/eco/datca_cim.gds,python3 scripts/stream_gds.py --def $(ECO_FLOW)/eco/datca_cim.def --out $(ECO_FLOW)/eco/datca_cim.gds)
+	$(call stage,gds,$(ECO_STAMPS)/eco scripts/stream_gds.py,$(ECO_FLOW)/eco/datca_cim.gds,python3 scripts/stream_gds.py --def $(ECO_FLOW)/eco/datca_cim.def --out $(ECO_FLOW)/eco/datca_cim.gds,$(ECO_FLOW))
 
 eco_handoff_command = ( for view in ss ff func shift abstract; do HANDOFF_VIEW=$$view $(call eco_layout,handoff) || exit 1; done \
 	&& RESULTS=$(ECO_FLOW) CLOCK_DEF=$(ECO_FLOW)/eco/datca_cim.def CLOCK_REPORT=$(ECO_FLOW)/handoff/clock_report.txt $(clock_report_command) \
 	&& python3 scripts/check_handoff.py $(ECO_FLOW)/handoff )
 
 eco-handoff: eco-gds
-	$(call eco_stage,handoff,$(ECO_STAMPS)/gds flow/handoff.tcl scripts/clock_report.tcl scripts/check_handoff.py scripts/read_back_sdc.tcl $(LAYOUT_SETTINGS),$(ECO_FLOW)/handoff/datca_cim.lef,$(eco_handoff_command))
+	$(call stage,handoff,$(ECO_STAMPS)/gds flow/handoff.tcl scripts/clock_report.tcl scripts/check_handoff.py scripts/read_back_sdc.tcl $(LAYOUT_SETTINGS),$(ECO_FLOW)/handoff/datca_cim.lef,$(eco_handoff_command),$(ECO_FLOW))
 
 # the own checks on the ECO's layout and the patched RTL
 ECO_OWN_CHECKS = eco-scan-shift eco-reset-check eco-clock-report eco-vt-share eco-floorplan-check eco-physical-check
