@@ -196,6 +196,16 @@ eco_handoff_command = ( for view in ss ff func shift abstract; do HANDOFF_VIEW=$
 eco-handoff: eco-gds
 	$(call stage,handoff,$(ECO_STAMPS)/gds flow/handoff.tcl scripts/clock_report.tcl scripts/check_handoff.py scripts/read_back_sdc.tcl $(LAYOUT_SETTINGS),$(ECO_FLOW)/handoff/datca_cim.lef,$(eco_handoff_command),$(ECO_FLOW))
 
+# Own checks: $(call run_checks,CHECKS,WHAT) runs every one and fails if any failed
+define run_checks
+	@failed=""; \
+	for check in $(1); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "$(2) failed:$$failed"; exit 1; }
+endef
+
 # the own checks on the ECO's layout and the patched RTL
 ECO_OWN_CHECKS = eco-scan-shift eco-reset-check eco-clock-report eco-vt-share eco-floorplan-check eco-physical-check
 
@@ -226,12 +236,7 @@ eco-physical-check:
 	  $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef
 
 eco-own-checks:
-	@failed=""; \
-	for check in $(ECO_OWN_CHECKS); do \
-	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	test -z "$$failed" || { echo "ECO own checks failed:$$failed"; exit 1; }
+	$(call run_checks,$(ECO_OWN_CHECKS),ECO own checks)
 
 # the swept cells that the ECO configuration lists, against the plan
 eco-except-check:
@@ -300,12 +305,7 @@ hold-classes:
 OWN_CHECKS = scan-shift reset-check clock-report vt-share floorplan-check physical-check
 
 own-checks:
-	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
+	$(call run_checks,$(OWN_CHECKS),own checks)
 
 # Release 1.1's layout is signed off under its own configuration, and the
 # ECO's layout under the ECO's.
