@@ -348,6 +348,16 @@ tables beside the report hold each hop, each buffer and each scan flop with
 its leaf net, gate and clock arrival. Run 020 explains why the classes
 matter.
 
+The ECO of release 1.2 adds three checks of its own, each seen to fail once
+on a bad input (run 029): the plan stops when a register's polarity differs
+between the two synthesis records (a copy of the patched record with
+``s_axi_rdata[5]`` marked direct), ``make eco-except-check`` fails when the
+ECO configuration does not list exactly the cells that the plan sweeps (a
+copy with one of the 241 names taken out), and ``make patched`` fails on a
+patch that does not apply (a copy of the RTL patch with one context line
+changed). ``make eco-own-checks`` runs the checks of the table above on the
+ECO's layout and the patched RTL.
+
 Running by hand
 ---------------
 
