@@ -9,7 +9,7 @@ set_routing_layers -signal $::flow(MIN_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 set dir [stage_dir eco]
 set report [file join $dir report.txt]
-file delete [file join $dir drc.rpt]
+file delete [file join $dir drc.rpt] [file join $dir congestion.rpt]
 
 # start layout
 foreach inst [$block getInsts] {
@@ -159,7 +159,18 @@ dict for {name value} $touched {
   }
 }
 puts "eco: $rerouted nets routed again"
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file [file join $dir congestion.rpt]
+
+set overflow 0
+if {[file exists [file join $dir congestion.rpt]]} {
+  set congestion [open [file join $dir congestion.rpt]]
+  while {[gets $congestion line] >= 0} {
+    if {[regexp {violation type: Horizontal congestion|violation type: Vertical congestion} $line]} {
+      incr overflow
+    }
+  }
+  close $congestion
+}
 detailed_route -output_drc [file join $dir drc.rpt] -verbose 1
 
 foreach inst [$block getInsts] {
@@ -210,6 +221,7 @@ puts $file "eco cells removed $removed"
 puts $file "eco start cells moved $moved"
 puts $file "eco start cells resized $resized"
 puts $file "eco nets routed again $rerouted"
+puts $file "global route overflow $overflow"
 close $file
 report_routing_counts $report $dir
 report_tree_and_paths $report
