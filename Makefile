@@ -222,6 +222,7 @@ eco-reset-check:
 	  -- $(call SIMULATE,build/checks/eco-xcheck/final.f,reset_xcheck_tb,)
 
 eco-clock-report:
+	@mkdir -p $(ECO_FLOW)/checks
 	RESULTS=$(ECO_FLOW) CLOCK_DEF=$(ECO_FLOW)/eco/datca_cim.def CLOCK_REPORT=$(ECO_FLOW)/checks/clock_report.txt $(clock_report_command)
 
 eco-vt-share:
