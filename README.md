@@ -34,7 +34,7 @@ elements that left on the demapper stream with a weight of 0 in at least
 one layer. It goes in as a functional ECO on release 1.1's final routed
 layout (spec, Release 1.2). Release 1.1's RTL, testbench, model, cases,
 constraints and layout scripts are unchanged, and `make` still rebuilds its
-final DEF equal to run 023's (SHA-256 `2738b1cf...28a7`, run 027). The RTL,
+final DEF equal to run 023's (SHA-256 `2738b1cf...28a7`, runs 027 and 029). The RTL,
 model, bench and case changes are patches in `eco/`, which `make patched`
 applies to a copy in `build/patched`. A plan (`scripts/eco_patch.py`) maps
 the new and changed registers' cones from the synthesized patched RTL onto
@@ -45,8 +45,18 @@ Two layouts are signed off, each under its own configuration:
 
 | layout | configuration | built by | signed off |
 |---|---|---|---|
-| release 1.1, `build/flow/eco` | `signoff/datca_cim.toml` | `make handoff` | runs 023 and 024 |
-| release 1.2, `build/patched/flow/eco` | `signoff/datca_cim_eco.toml` | `make eco-handoff` | run 028 (SIGNOFF PASS, recorded) |
+| release 1.1, `build/flow/eco` | `signoff/datca_cim.toml` | `make handoff` | runs 023 and 024; again in runs 029 and 030 (`--release`) |
+| release 1.2, `build/patched/flow/eco` | `signoff/datca_cim_eco.toml` | `make eco-handoff` | run 028 (recorded), run 029, run 030 (`--release`) |
+
+Run 029 rebuilt both layouts from a clean clone with `make signoff`: both
+final DEFs equal the signed-off ones byte for byte, both configurations gave
+SIGNOFF PASS, and the own checks passed once the ECO's clock report got the
+folder that it writes into (it had failed for want of it; fixed in f72ad46).
+Run 030 ran `signoff run --release` on that build, at commit f72ad46, for
+each configuration: **SIGNOFF PASS** for `signoff/datca_cim.toml` (29
+passed) and for `signoff/datca_cim_eco.toml` (30 passed, with `lock`,
+`frozen`, `goals` and `record` among them). Release 1.2 is **signed off in
+run 030** on the ECO's layout; its release commit carries the tag `v1.2`.
 
 | ECO figure | estimate (plan, run 027) | goal | measured (run 028) |
 |---|---|---|---|
@@ -214,7 +224,8 @@ mutant checks on the patched copy, the ECO through routing with the same
 check of its routed report, and a check that the ECO configuration lists
 exactly the cells that the plan sweeps. In a fresh clone with an empty home
 folder it took 9 minutes on 8 threads at commit e536894 (release 1.1),
-beside a flow rebuild.
+beside a flow rebuild, and with the ECO's steps 17 minutes on 4 threads at
+commit f26612d, beside a clean `make signoff` (11 steps passed).
 
 `make signoff` rebuilds every stage of both releases to GDS and the hand-off
 views, and runs the whole sign-off of each configuration and the project's
@@ -222,7 +233,7 @@ own checks on each layout (`make own-checks` and `make eco-own-checks`: scan
 shift through all chains with each link traced against the chain file,
 four-state reset, clock report, SLVT share, floorplan, the physical netlist
 against the DEF). From a clean clone release 1.1 alone took 41 minutes (run
-023). `make handoff` and `make eco-handoff` write the hand-off views into
+023), and both releases 69 minutes (run 029). `make handoff` and `make eco-handoff` write the hand-off views into
 `build/flow/handoff` and `build/patched/flow/handoff` and read them back in
 fresh timer sessions; the integration notes list them.
 
