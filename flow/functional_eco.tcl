@@ -15,7 +15,6 @@ file delete [file join $dir drc.rpt] [file join $dir congestion.rpt]
 foreach inst [$block getInsts] {
   set start([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
 }
-set start_nets [llength [$block getNets]]
 remove_fillers
 
 # patch
@@ -193,7 +192,6 @@ write_verilog -include_pwr_gnd [file join $dir datca_cim_physical.v]
 set added 0
 set moved 0
 set resized 0
-set kept 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isFiller]} {
     continue
@@ -203,7 +201,6 @@ foreach inst [$block getInsts] {
     incr added
     continue
   }
-  incr kept
   lassign $start($name) master x y
   if {[[$inst getMaster] getName] ne $master} {
     incr resized
