@@ -29,3 +29,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 028,2026-12-22,808c3fb,eco signoff,21.1,0,4.0,0,0,48522,"second ECO layout; signoff --record on the ECO configuration, 29 min: SIGNOFF PASS, 29 passed; frozen 467 added, 241 removed, 0 moved, 1,122 nets rerouted; ECO own checks pass; clk 292.1-346.0 ps (53.9), hold buffers 1.80%, power 225.09 mW"
 029,2026-12-22,f189b90,signoff,21.1,0,4.0,0,0,48522,"clean clone, empty build, make signoff, 69 min: both final DEFs equal runs 023 and 028 byte for byte; datca_cim SIGNOFF PASS (29 passed, record 20 of 20), datca_cim_eco SIGNOFF PASS (30 passed, record 20 of 20); own checks of release 1.1 pass; the ECO's clock report failed on a folder nothing made, fixed in f72ad46, then all six ECO own checks pass in the same build"
 030,2026-12-22,f72ad46,release,21.1,0,4.0,0,0,48522,"signoff run --release on run 029's build: datca_cim SIGNOFF PASS (29 passed, lock, record 20 of 20), 32 min; datca_cim_eco SIGNOFF PASS (30 passed, lock, frozen, goals, record 20 of 20), 29 min"
+031,2026-12-22,41a2c0c,signoff,21.1,0,4.0,0,0,48522,"clean clone of the release 1.2 commit, empty build, make signoff, 69 min: exit 0; both final DEFs equal runs 023 and 028 byte for byte; datca_cim and datca_cim_eco SIGNOFF PASS (29 and 30 passed, record 20 of 20 each); all own checks of both layouts pass; CI at the same commit 11 of 11 in 16 min"

@@ -57,6 +57,9 @@ each configuration: **SIGNOFF PASS** for `signoff/datca_cim.toml` (29
 passed) and for `signoff/datca_cim_eco.toml` (30 passed, with `lock`,
 `frozen`, `goals` and `record` among them). Release 1.2 is **signed off in
 run 030** on the ECO's layout; its release commit carries the tag `v1.2`.
+Run 031 repeated the clean-clone `make signoff` at the release commit:
+both layouts again byte for byte, both configurations SIGNOFF PASS, and
+every own check of both layouts passed.
 
 | ECO figure | estimate (plan, run 027) | goal | measured (run 028) |
 |---|---|---|---|
