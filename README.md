@@ -141,12 +141,21 @@ from run 023, release 1.2's from run 028 (the ECO's sign-off and own checks).
 | power at TT, workload | must not rise in release 1.1 | 225.08 mW (193.2 mW SRAMs, an estimate; 225.09 in release 1.0.1) | 225.09 mW (193.2 mW SRAMs, an estimate) |
 
 The sign-off command's size check holds the synthesized netlist to at most
-1.5 times the locked `cells` setting of 156,000, that is 234,000 cells. The
-setting is a ceiling basis and not the planned size, which is the
-specification's 77,000; the table sets the measured count against that.
+1.5 times the locked `cells` setting of 156,000, that is 234,000 cells. That
+setting is twice the planned size of about 78,000 cells (Datca-CIM statement
+of work, opening paragraph; the specification's 77,000) and lets the check
+admit far more than the about 50,000 to 92,000 cells of the 4 to 10 lanes
+that the statement of work accepts (Function, the paragraph on lanes), so
+the setting misstates the planned size. It is kept as locked and stands as
+the row `limit_cells` in `signoff/pending`, a key of the project's own that
+names no check of the sign-off command (its lock check, run on this list,
+counts no pending row).
+The row came after the release commit, so the release runs of release 1.2
+(run 030) did not read it, and no `--release` run has read it since. The
+table sets the measured count against the planned size.
 
-`signoff/pending` holds no row, and `runs/` records every run that decided
-something. Open or not done:
+`signoff/pending` holds that one row and no row of a check, and `runs/`
+records every run that decided something. Open or not done:
 
 - What the sign-off command left out or estimated (run 024): its DRC deck
   ran on 154 of the die's 770 windows; the kit has no LVS deck, so wires
