@@ -238,7 +238,8 @@ exactly the cells that the plan sweeps. In a fresh clone with an empty home
 folder it took 9 minutes on 8 threads at commit e536894 (release 1.1),
 beside a flow rebuild, and with the ECO's steps 16 to 17 minutes on 4
 threads at commits f26612d and 41a2c0c (release 1.2), each beside a clean
-`make signoff` (11 steps passed).
+`make signoff` (11 steps passed), and 16 minutes on 4 threads at commit
+dfdb41f on a newly laid machine, alone (11 steps passed).
 
 `make signoff` rebuilds every stage of both releases to GDS and the hand-off
 views, and runs the whole sign-off of each configuration and the project's
