@@ -3,6 +3,9 @@
 # synthesis
 SYNTHESIZE = gatesyn tools/synth.tcl
 
+# a metal-only patch, mapped onto the spare kinds
+PATCH_SYNTHESIZE = gatesyn tools/metal_synth.tcl
+
 # layout, one stage script a call
 LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
 
