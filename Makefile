@@ -19,7 +19,8 @@ export THREADS SOURCES
 	handoff stitch repair hold-classes equivalence early slack-check floorplan-check scan-shift reset-check clock-report \
 	vt-share physical-check own-checks signoff ci clean \
 	patched eco-synth eco-plan eco-layout eco-gds eco-handoff eco-own-checks eco-except-check eco-signoff-bench \
-	eco-slack-check eco-scan-shift eco-reset-check eco-clock-report eco-vt-share eco-floorplan-check eco-physical-check
+	eco-slack-check eco-scan-shift eco-reset-check eco-clock-report eco-vt-share eco-floorplan-check eco-physical-check \
+	metal-patched metal-signoff-bench metal-synth metal-plan metal-layout metal-gds metal-handoff spare-check spare-power-check spare-plan spare-layout spare-gds spare-handoff
 
 all: gds
 
@@ -195,6 +196,91 @@ eco_handoff_command = ( for view in ss ff func shift abstract; do HANDOFF_VIEW=$
 
 eco-handoff: eco-gds
 	$(call stage,handoff,$(ECO_STAMPS)/gds flow/handoff.tcl scripts/clock_report.tcl scripts/check_handoff.py scripts/read_back_sdc.tcl $(LAYOUT_SETTINGS),$(ECO_FLOW)/handoff/datca_cim.lef,$(eco_handoff_command),$(ECO_FLOW))
+
+# release 1.3: spare cells placed into release 1.2's final layout
+SPARE_FLOW = build/spare/flow
+SPARE_STAMPS = $(SPARE_FLOW)/stamps
+SPARE_CONFIG = signoff/datca_cim_spare.toml
+CELL_LEF = $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef
+spare_plan_command = python3 scripts/spare_plan.py --def $(ECO_FLOW)/eco/datca_cim.def --lef $(CELL_LEF) \
+	--out $(SPARE_FLOW)/plan/groups.tcl --summary $(SPARE_FLOW)/plan/summary.json
+
+spare-plan: eco-gds
+	$(call stage,plan,$(ECO_STAMPS)/eco scripts/spare_plan.py scripts/layout_db.py flow/spare.mk,$(SPARE_FLOW)/plan/groups.tcl,$(spare_plan_command),$(SPARE_FLOW))
+
+spare_layout_command = mkdir -p $(SPARE_FLOW)/stitch && cp $(ECO_FLOW)/stitch/scan_chains.txt $(SPARE_FLOW)/stitch/scan_chains.txt && \
+	SPARE_START=$(ECO_FLOW)/eco/datca_cim.odb SPARE_PLAN=$(SPARE_FLOW)/plan/groups.tcl \
+	NUM_CORES=$(THREADS) RESULTS=$(SPARE_FLOW) NETLIST=$(ECO_FLOW)/synth/datca_cim.v $(LAYOUT) flow/spare.tcl
+
+spare-layout: spare-plan
+	$(call stage,spare,$(SPARE_STAMPS)/plan flow/spare.tcl flow/eco_common.tcl flow/spare.mk $(LAYOUT_SETTINGS),$(SPARE_FLOW)/eco/datca_cim.def,$(spare_layout_command),$(SPARE_FLOW))
+
+spare-gds: spare-layout
+	$(call stage,gds,$(SPARE_STAMPS)/spare scripts/stream_gds.py,$(SPARE_FLOW)/eco/datca_cim.gds,python3 scripts/stream_gds.py --def $(SPARE_FLOW)/eco/datca_cim.def --out $(SPARE_FLOW)/eco/datca_cim.gds,$(SPARE_FLOW))
+
+spare_layout = NUM_CORES=$(THREADS) RESULTS=$(SPARE_FLOW) NETLIST=$(ECO_FLOW)/synth/datca_cim.v $(LAYOUT) flow/$(1).tcl
+spare_handoff_command = ( for view in ss ff func shift abstract; do HANDOFF_VIEW=$$view $(call spare_layout,handoff) || exit 1; done \
+	&& RESULTS=$(SPARE_FLOW) CLOCK_DEF=$(SPARE_FLOW)/eco/datca_cim.def CLOCK_REPORT=$(SPARE_FLOW)/handoff/clock_report.txt $(clock_report_command) \
+	&& python3 scripts/check_handoff.py $(SPARE_FLOW)/handoff )
+
+spare-handoff: spare-gds
+	$(call stage,handoff,$(SPARE_STAMPS)/gds flow/handoff.tcl scripts/clock_report.tcl scripts/check_handoff.py scripts/read_back_sdc.tcl $(LAYOUT_SETTINGS),$(SPARE_FLOW)/handoff/datca_cim.lef,$(spare_handoff_command),$(SPARE_FLOW))
+
+# the spare targets of release 1.3: area share and reach, and power against release 1.2
+spare-check:
+	python3 scripts/check_spares.py --def $(SPARE_FLOW)/eco/datca_cim.def --lef $(CELL_LEF) --settings flow/spare.mk
+
+spare-power-check:
+	python3 scripts/compare_power.py --base build/signoff/datca_cim_eco/report.json \
+	  --new build/signoff/datca_cim_spare/report.json --max-mw 0.5
+
+# release 1.3.1: a metal-only functional change on release 1.3's layout
+# Its patches in eco/metal/ apply after release 1.2's, to a copy of the
+# frozen files under build/metal, so release 1.2's copy stays as it is.
+METAL = build/metal
+METAL_FLOW = $(METAL)/flow
+METAL_CONFIG = signoff/datca_cim_metal.toml
+METAL_PATCHES = $(ECO_PATCHES) $(sort $(wildcard eco/metal/*.patch))
+
+metal-patched:
+	$(call stage,patched,$(FROZEN_FILES) $(METAL_PATCHES) scripts/eco_copy.py,$(METAL)/design.json,python3 scripts/eco_copy.py --to $(METAL) $(METAL_PATCHES),$(METAL_FLOW))
+
+metal-signoff-bench: metal-patched
+	signoff run $(METAL_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage
+
+metal_synth_command = SYNTH_OUT=$(METAL_FLOW)/synth SYNTH_THREADS=$(THREADS) SYNTH_SOURCES="$(METAL_SOURCES)" \
+	SYNTH_SDC=constraints/func.sdc $(SYNTHESIZE)
+METAL_SOURCES = $(shell test -e $(METAL)/design.json && python3 -c 'import json; print(" ".join(json.load(open("$(METAL)/design.json"))["files"]))')
+
+metal-synth: metal-patched
+	$(call stage,synth,$(METAL_FLOW)/stamps/patched constraints/func.sdc tools/synth.tcl tools/tools.mk,$(METAL_FLOW)/synth/datca_cim.v,$(metal_synth_command),$(METAL_FLOW))
+
+CELL_LIB = $(foreach vt,LVT SLVT,$(foreach group,AO OA SIMPLE,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz)
+metal_plan_command = python3 scripts/metal_patch.py --start $(SPARE_FLOW)/eco/datca_cim.v --start-def $(SPARE_FLOW)/eco/datca_cim.def \
+	--patched $(METAL_FLOW)/synth/datca_cim.v --lef $(CELL_LEF) --lib $(CELL_LIB) --synthesize '$(PATCH_SYNTHESIZE)' --out $(METAL_FLOW)/plan
+
+metal-plan: metal-synth spare-gds
+	$(call stage,plan,$(METAL_FLOW)/stamps/synth $(SPARE_STAMPS)/spare scripts/metal_patch.py scripts/eco_patch.py tools/metal_synth.tcl,$(METAL_FLOW)/plan/patch.tcl,$(metal_plan_command),$(METAL_FLOW))
+	@cat $(METAL_FLOW)/plan/summary.json
+
+metal_layout_command = mkdir -p $(METAL_FLOW)/stitch && cp $(SPARE_FLOW)/stitch/scan_chains.txt $(METAL_FLOW)/stitch/scan_chains.txt && \
+	METAL_START=$(SPARE_FLOW)/eco/datca_cim.odb METAL_PATCH=$(METAL_FLOW)/plan/patch.tcl \
+	NUM_CORES=$(THREADS) RESULTS=$(METAL_FLOW) NETLIST=$(METAL_FLOW)/synth/datca_cim.v $(LAYOUT) flow/metal.tcl
+
+metal-layout: metal-plan
+	$(call stage,eco,$(METAL_FLOW)/stamps/plan flow/metal.tcl flow/eco_common.tcl flow/spare.mk $(LAYOUT_SETTINGS),$(METAL_FLOW)/eco/datca_cim.def,$(metal_layout_command),$(METAL_FLOW))
+
+metal-gds: metal-layout
+	$(call stage,gds,$(METAL_FLOW)/stamps/eco scripts/stream_gds.py,$(METAL_FLOW)/eco/datca_cim.gds,python3 scripts/stream_gds.py --def $(METAL_FLOW)/eco/datca_cim.def --out $(METAL_FLOW)/eco/datca_cim.gds,$(METAL_FLOW))
+
+metal_layout = NUM_CORES=$(THREADS) RESULTS=$(METAL_FLOW) NETLIST=$(METAL_FLOW)/synth/datca_cim.v $(LAYOUT) flow/$(1).tcl
+metal_handoff_command = ( for view in ss ff func shift abstract; do HANDOFF_VIEW=$$view $(call metal_layout,handoff) || exit 1; done \
+	&& RESULTS=$(METAL_FLOW) CLOCK_DEF=$(METAL_FLOW)/eco/datca_cim.def CLOCK_REPORT=$(METAL_FLOW)/handoff/clock_report.txt $(clock_report_command) \
+	&& python3 scripts/check_handoff.py $(METAL_FLOW)/handoff )
+
+metal-handoff: metal-gds
+	$(call stage,handoff,$(METAL_FLOW)/stamps/gds flow/handoff.tcl scripts/clock_report.tcl scripts/check_handoff.py scripts/read_back_sdc.tcl $(LAYOUT_SETTINGS),$(METAL_FLOW)/handoff/datca_cim.lef,$(metal_handoff_command),$(METAL_FLOW))
 
 # Own checks: $(call run_checks,CHECKS,WHAT) runs every one and fails if any failed
 define run_checks

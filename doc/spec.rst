@@ -680,3 +680,145 @@ The chains grow from 1,630 or 1,631 flops to 1,630 to 1,646: the two runs of
 16 counter flops go into two chains and ``erased_event`` into a third. That
 spread, 1.0% of the mean length, stays inside the 2% that the floorplan
 check allows.
+
+Release 1.3: spare cells
+------------------------
+
+The signed-off layouts of releases 1.1 and 1.2 hold no spare cells, so after
+tape-out a change would need new masks from the transistors up. Release 1.3
+is release 1.2's routed layout with groups of spare cells placed in its free
+sites. The RTL is release 1.2's. A scripted stage (``flow/spare.tcl``) starts
+from release 1.2's final database, places the groups with every start cell
+held in place, ties their inputs, routes what it added incrementally, fills,
+and writes the GDS and the hand-off views.
+
+The group
+~~~~~~~~~
+
+The mix follows what changes to this block are likely to need: counter and
+compare logic (the status counters), read-data terms and multiplexers (the
+AXI read path), buffers for hold and delay, a register and a clock gate.
+Release 1.2's ECO built its counter, gate and read-data cones mostly from
+AND, OR, AO/AOI and XOR cells and inverters, with hold delay cells and one
+clock gate, and the mix covers each of those functions. The cells are the
+LVT flavors that synthesis and repair already use, so a spare drives and
+loads like the logic around it. The ``xp`` sizes, which synthesis bars, are
+not used, apart from the hold delay cell that hold repair uses.
+
+=====================  =====  ==============================================
+cell (LVT)             count  for
+=====================  =====  ==============================================
+``SDFHx1``             1      a register, with scan pins like the design's
+``ICGx1``              1      a clock gate
+``NAND2x1``            2      decode and compare terms
+``NOR2x1``             2      decode and compare terms
+``INVx1``              2      polarity
+``AND2x2``             2      enable and compare terms
+``OR2x2``              2      read-data and enable terms
+``AOI22x1``            1      a read-data term
+``AO22x1``             1      a two-way multiplexer, with an inverter
+``AO21x1``             1      an enable with a clear or set
+``XOR2x2``             1      a counter bit or a bit compare
+``AND4x1``             1      a wide compare
+``OR4x1``              1      a wide compare or read-data OR
+``BUFx2``              2      a buffer for slew or a long wire
+``HB2xp67``            2      hold delay
+``TIELOx1``            1      the group's tie
+=====================  =====  ==============================================
+
+A group is 22 spare cells and its tie cell, 9.18 um of row, 2.48 um2.
+
+Every input of a spare cell, the register's clock and scan pins and the
+clock gate's clock and test enable included, is tied low to the group's tie
+cell, and outputs are left open. A spare register's clock is tied, not hung
+on the tree: it then has no clock power, the tree and its skew stay as
+built, and the clock tree of release 1.2 stays unchanged. Since no clock
+reaches a spare register and its data is constant, the constraints need no
+line for it, and it is no endpoint of a timed path. A change that uses the
+register joins its clock pin to the nearest leaf net of the right clock in
+metal, which then shows as a change of the clock tree, listed with its
+reason.
+
+Number and places
+~~~~~~~~~~~~~~~~~
+
+Every register of the design must lie within 30 um (Manhattan) of a complete
+group, that is within 30 um of each cell of one group. The stage chooses
+group centers greedily from a 5 um grid over the core, outside the macros,
+each time the point that brings the most registers not yet covered within
+24 um, which leaves 6 um for the spread of a group's cells after
+legalization. Where registers are dense, a point covers many and is chosen
+first. Once every register is covered, further groups go to the points with
+the most registers within 24 um, until the spare cells reach 1.5% of the
+standard-cell area, in the middle of the 1.0% to 2.0% target. At about
+14,400 um2 of standard cells that is about 87 groups, or 1,900 spare cells.
+
+The cells of a group are put at their center and legalized into the nearest
+free sites with every start cell locked, after the fill has been taken out.
+The tie nets are the only new nets. They are routed incrementally, so that
+every other net keeps its wires, and fill goes back in the remaining gaps.
+
+Targets
+~~~~~~~
+
+=======================================  ==================================
+target                                   limit
+=======================================  ==================================
+spare cells, of the standard-cell area   1.0% to 2.0%
+register to a complete group             at most 30 um, every register
+hold buffers, of the standard-cell area  under 3%
+power at TT, workload                    within 0.5 mW of release 1.2's
+every other target of this               as for release 1.2
+specification
+=======================================  ==================================
+
+The first two are measured by ``scripts/check_spares.py`` on the final DEF.
+The standard-cell area counts every placed cell but fill, spares included.
+Spare cells leak but never switch, so the power target holds them to about
+the leakage of 1,900 small LVT cells.
+
+The ``[frozen]`` table of the configuration of release 1.3 keeps ports, pins,
+pin order, outline, placement, clock tree and logic against release 1.2's
+final database, and lists only the spare and tie cells under ``except``.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change on release 1.3 is made in metal and vias only: no cell is added,
+removed, moved or resized, fill included, and M1 to M7 with their vias may
+change (M8 and M9 carry only the grid and stay). The patched RTL is
+synthesized with the same script, and a plan (``scripts/metal_patch.py``)
+finds what differs and maps it onto spare cells.
+
+* The registers of the patched netlist are matched by name with the layout's.
+  A register, clock gate enable or output port whose next-state function
+  differs is a changed point. Points are compared by simulating both
+  netlists from random values on every register and input, in several
+  draws with the ones biased high and low, so that a wide AND or OR is
+  exercised. The final netlist is proved by equivalence, so a difference
+  that the simulation misses shows there and stops the release.
+* Each changed point's cone in the patched netlist is walked back from the
+  point until it reaches nets whose simulated values equal a net of the
+  layout. Those layout nets are the patch's inputs. The logic between them
+  and the point is synthesized again with only the spare kinds allowed.
+* Each new gate is mapped, in order from the inputs, onto the nearest free
+  spare of its kind, measured from the mean place of the pins it joins. If
+  the nearest groups have run out of that kind, the next nearest group
+  with a free one serves. The plan stops when a gate finds no spare of its
+  kind within 60 um, so that a long reconnection never goes in unseen.
+* A used spare's inputs leave the tie net for the patch's nets and its
+  output drives the changed point's pin, which leaves the old driver's
+  output, or the next new gate. An old cone that is left without a load
+  stays in place, driving nothing, since cells may not be removed.
+* A used spare register joins a chain in metal, between two flops of its
+  leaf's chain, or stays out of the chains and is listed as a non-scanned
+  register. Its clock pin joins the nearest leaf net of its clock.
+
+Every net whose pins change loses its wires and is routed again, with the
+router free on M1 to M7. Timing and hold are read on the rerouted layout.
+A setup or hold miss on a touched path is repaired with spares only: a
+spare ``HB2xp67`` or ``BUFx2`` put into the net for hold or a long wire, or a
+gate swapped onto a nearer spare of the same kind. No cell is resized,
+since that would change the base layers. Antenna rules are met by the
+router's layer choice alone, because no diode can be added. Reconnections
+stay short, because a used spare is at most 60 um from what it joins.

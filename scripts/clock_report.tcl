@@ -78,6 +78,7 @@ if {[file exists $spef]} {
 # Clock gates are part of the tree, so only their outputs' sinks count.
 set failures {}
 set unclocked 0
+set tied 0
 foreach pin [all_registers -clock_pins] {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match ICG* $cell]} {
@@ -85,6 +86,11 @@ foreach pin [all_registers -clock_pins] {
   }
   set kind [expr {[string match fakeram* $cell] ? "sram" : "flop"}]
   set clocks [get_property $pin clocks]
+  # A spare register's clock is tied low until a metal change uses it.
+  if {[llength $clocks] == 0 && [string match spare_g*_tie [get_full_name [get_nets -of_objects $pin]]]} {
+    incr tied
+    continue
+  }
   if {[llength $clocks] != 1} {
     incr unclocked
     continue
@@ -179,6 +185,7 @@ if {$hold_percent >= $limit_hold_percent} {
 lappend lines ""
 lappend lines [format "hold buffers: %d cells, %.2f of %.2f um2 of standard-cell area, %.2f%% (limit %.0f%%)" \
   $hold_count $hold_area $cell_area $hold_percent $limit_hold_percent]
+lappend lines [format "spare registers with a tied clock, not counted as sinks: %d" $tied]
 lappend figures [format "FIGURE hold_buffer_count %d" $hold_count]
 lappend figures [format "FIGURE hold_buffer_area_percent %.2f" $hold_percent]
 
