@@ -822,3 +822,36 @@ gate swapped onto a nearer spare of the same kind. No cell is resized,
 since that would change the base layers. Antenna rules are met by the
 router's layer choice alone, because no diode can be added. Reconnections
 stay short, because a used spare is at most 60 um from what it joins.
+
+Release 1.3.1: the first metal-only change
+------------------------------------------
+
+Release 1.3.1 makes two small changes in metal on release 1.3. ``PARAM``
+bits 11:8 read the layout revision, which is 1 in release 1.3.1 and 0 in
+every release before it, and ``ERRORS`` holds at 0xFFFFFFFF instead of
+wrapping. Both are patches in ``eco/metal/``, which ``make metal-patched``
+applies after release 1.2's to a copy in ``build/metal``. The counter keeps
+its adder, and only its clock gate's enable changes, to
+``(error_event & ~&stat_errors) | ~rst_n``, so that a core reset still
+clears a saturated count.
+
+The plan of ``scripts/metal_patch.py`` on the patched netlist found two
+changed points, the data pin of ``s_axi_rdata[8]`` and the enable of the
+``ERRORS`` clock gate, and gave this estimate before the first layout run:
+
+=======================================  ==========  =====================
+item                                     estimate    goal
+=======================================  ==========  =====================
+spares used                              33          at most 49
+groups that give them                    7
+nets whose pins change                   87          rerouted at most 174
+layout nets that the patch reads         45
+farthest spare from its pins' mean       41.0 um     at most 60 um
+cells added, removed, moved or resized   0           0
+=======================================  ==========  =====================
+
+The spares are 12 ``NOR2x1``, 7 ``INVx1``, 6 ``AND4x1``, 3 ``AO21x1``, 2
+``OR2x2``, 1 ``AND2x2``, 1 ``AO22x1`` and 1 ``NAND2x1``. The all-ones detect of
+the 32 count bits takes most of them, as NOR2 cells on pairs of the flops'
+inverted outputs and AND4 cells above them. The nearest groups ran out of
+``OR4x1``, so the patch was synthesized again without that kind.

@@ -29,7 +29,7 @@ set row_height [expr {round(0.27 * $dbu)}]
 proc spare_group {name x y} {
   set x0 [expr {round(($x - 3.0) * $::dbu)}]
   set y0 [expr {round($y * $::dbu) - $::row_height}]
-  set tie_net [odb::dbNet_create $::block ${name}_tie]
+  set tie_net [odb::dbNet_create $::block ${name}_low]
   set tie [odb::dbInst_create $::block [[ord::get_db] findMaster $::flow(SPARE_TIE)] ${name}_tie]
   $tie setOrigin $x0 $y0
   $tie setPlacementStatus PLACED
@@ -72,7 +72,7 @@ check_placement -verbose
 # only the tie nets are new, and only they are routed
 set tie_nets {}
 foreach net [$block getNets] {
-  if {[string match spare_g*_tie [$net getName]]} {
+  if {[string match spare_g*_low [$net getName]]} {
     lappend tie_nets [$net getName]
   }
 }

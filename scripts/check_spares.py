@@ -73,7 +73,7 @@ def main():
     # complete groups
     complete = {}
     for name, cells in sorted(groups.items()):
-        tie_net = f"{name}_tie"
+        tie_net = f"{name}_low"
         tie_driven = any(c.master == tie_master and pin_net.get((c.name, "L")) == tie_net for c in cells)
         free = {}
         for cell in cells:

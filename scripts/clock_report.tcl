@@ -87,7 +87,7 @@ foreach pin [all_registers -clock_pins] {
   set kind [expr {[string match fakeram* $cell] ? "sram" : "flop"}]
   set clocks [get_property $pin clocks]
   # A spare register's clock is tied low until a metal change uses it.
-  if {[llength $clocks] == 0 && [string match spare_g*_tie [get_full_name [get_nets -of_objects $pin]]]} {
+  if {[llength $clocks] == 0 && [string match spare_g*_low [get_full_name [get_nets -of_objects $pin]]]} {
     incr tied
     continue
   }

@@ -269,7 +269,7 @@ class MetalPlan:
             match = re.match(r"^(spare_g\d+)_", instance)
             if not match or TIE.match(master):
                 continue
-            tie = f"{match.group(1)}_tie"
+            tie = f"{match.group(1)}_low"
             if all(net == tie for _, net in self.start.inputs(instance)):
                 spares.setdefault(master, []).append(instance)
         return spares
@@ -332,6 +332,7 @@ class MetalPlan:
             if best is None or best[0] > self.reach:
                 return None, master
             taken.add(best[1])
+            self.farthest = max(getattr(self, "farthest", 0), best[0] / self.units)
             assignment[cell] = best[1]
             places[cell] = self.places[best[1]]
         return (patch, assignment, source), None
@@ -364,7 +365,7 @@ class MetalPlan:
                     continue
                 lines.append(f"metal_connect {spare} {pin} {target}")
                 touched.add(target)
-            touched.add(re.match(r"^(spare_g\d+)_", spare).group(1) + "_tie")
+            touched.add(re.match(r"^(spare_g\d+)_", spare).group(1) + "_low")
         for number, (instance, pin, _) in enumerate(points):
             port = f"point{number}"
             driver = layout_net(port)
@@ -436,6 +437,7 @@ def main():
         "nets_touched": len(touched),
         "new_nets": new_nets,
         "layout_inputs": len(plan.inputs),
+        "farthest_spare_um": round(plan.farthest, 1),
     }
     (args.out / "summary.json").write_text(json.dumps(summary, indent=2) + "\n")
     print(json.dumps(summary))
