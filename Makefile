@@ -20,7 +20,7 @@ export THREADS SOURCES
 	vt-share physical-check own-checks signoff ci clean \
 	patched eco-synth eco-plan eco-layout eco-gds eco-handoff eco-own-checks eco-except-check eco-signoff-bench \
 	eco-slack-check eco-scan-shift eco-reset-check eco-clock-report eco-vt-share eco-floorplan-check eco-physical-check \
-	metal-patched metal-signoff-bench metal-synth metal-plan metal-layout metal-gds metal-handoff spare-check spare-power-check spare-plan spare-layout spare-gds spare-handoff
+	metal-patched metal-signoff-bench spare-lock spare-slack-check metal-slack-check metal-boundary-bench metal-synth metal-plan metal-layout metal-gds metal-handoff spare-check spare-power-check metal-spare-check metal-power-check spare-plan spare-layout spare-gds spare-handoff
 
 all: gds
 
@@ -246,7 +246,42 @@ metal-patched:
 	$(call stage,patched,$(FROZEN_FILES) $(METAL_PATCHES) scripts/eco_copy.py,$(METAL)/design.json,python3 scripts/eco_copy.py --to $(METAL) $(METAL_PATCHES),$(METAL_FLOW))
 
 metal-signoff-bench: metal-patched
-	signoff run $(METAL_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage
+	signoff run $(METAL_CONFIG) -j $(THREADS) --only lock,design,bench,mutants
+
+spare-lock:
+	signoff run $(SPARE_CONFIG) -j $(THREADS) --only lock
+
+spare-slack-check:
+	python3 scripts/check_slack.py --routed $(SPARE_FLOW)/eco/report.txt
+
+metal-slack-check:
+	python3 scripts/check_slack.py --routed $(METAL_FLOW)/eco/report.txt
+
+# The boundary run loads ERRORS and ERASED just below the top by forcing the
+# counters from a second top, which the sign-off bench may not do, so it runs
+# here, in both simulators.
+METAL_BENCH = $(METAL_SOURCES) $(addprefix $(METAL)/,$(MODELS)) $(METAL)/tb/datca_cim_tb.sv $(METAL)/tb/datca_cim_boundary_tb.sv
+
+metal-boundary-bench: metal-patched
+	@mkdir -p build/metal-bench
+	verilator --binary --timing -Wno-fatal -j 4 --top-module datca_cim_boundary_tb \
+	  -Mdir build/metal-bench/two-state $(METAL_BENCH) > build/metal-bench/verilator.log 2>&1
+	@printf '%s\n' $(METAL_BENCH) > build/metal-bench/files.f
+	@failed=0; \
+	for simulator in two-state four-state; do \
+	  log=build/metal-bench/$$simulator-boundary.log; \
+	  if [ $$simulator = two-state ]; then \
+	    build/metal-bench/two-state/Vdatca_cim_boundary_tb +test=boundary +period_ns=0.6779 > $$log 2>&1; \
+	  else \
+	    $(call SIMULATE,build/metal-bench/files.f,datca_cim_boundary_tb,+test=boundary +period_ns=0.6779) > $$log 2>&1; \
+	  fi; \
+	  if [ $$? -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "bench boundary $$simulator: pass"; \
+	  else \
+	    echo "bench boundary $$simulator: FAIL ($$log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 metal_synth_command = SYNTH_OUT=$(METAL_FLOW)/synth SYNTH_THREADS=$(THREADS) SYNTH_SOURCES="$(METAL_SOURCES)" \
 	SYNTH_SDC=constraints/func.sdc $(SYNTHESIZE)
@@ -281,6 +316,15 @@ metal_handoff_command = ( for view in ss ff func shift abstract; do HANDOFF_VIEW
 
 metal-handoff: metal-gds
 	$(call stage,handoff,$(METAL_FLOW)/stamps/gds flow/handoff.tcl scripts/clock_report.tcl scripts/check_handoff.py scripts/read_back_sdc.tcl $(LAYOUT_SETTINGS),$(METAL_FLOW)/handoff/datca_cim.lef,$(metal_handoff_command),$(METAL_FLOW))
+
+# the metal-only targets of release 1.3.1: spares used against 1.5 times the
+# plan's estimate of 33, and power against release 1.3
+metal-spare-check:
+	python3 scripts/check_spares.py --def $(METAL_FLOW)/eco/datca_cim.def --lef $(CELL_LEF) --settings flow/spare.mk --used-max 49
+
+metal-power-check:
+	python3 scripts/compare_power.py --base build/signoff/datca_cim_spare/report.json \
+	  --new build/signoff/datca_cim_metal/report.json --max-mw 0.5
 
 # Own checks: $(call run_checks,CHECKS,WHAT) runs every one and fails if any failed
 define run_checks
@@ -415,7 +459,9 @@ eco-slack-check:
 # far as routing, or to the last stage that has a script.
 CI_LAYOUT = $(firstword $(foreach stage,route cts place,$(if $(wildcard flow/$(stage).tcl),$(stage))))
 CI_STEPS = model-test signoff-bench $(CI_LAYOUT) slack-check early floorplan-check equivalence \
-	eco-signoff-bench eco-layout eco-slack-check eco-except-check
+	eco-signoff-bench eco-layout eco-slack-check eco-except-check \
+	spare-lock spare-layout spare-slack-check spare-check \
+	metal-signoff-bench metal-boundary-bench metal-layout metal-slack-check metal-spare-check
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -141,7 +141,7 @@ Addresses are byte addresses of 32-bit words. Per-carrier registers repeat at
 address    name          type  reset         fields
 =========  ============  ====  ============  ============================================================
 0x000      ID            RO    0x4443494D    identification
-0x004      PARAM         RO    LANES         3:0 lane count
+0x004      PARAM         RO    see below     3:0 lane count, 11:8 layout revision
 0x010      CONTROL       RW    0x00000002    2:0 averaging shift ``k``
 0x014      MAP_CLEAR     RW1S  0             0: write 1 to request a map clear; reads 1 while pending
 0x020      ESTIMATED     RO    0             CRS symbols estimated
@@ -157,9 +157,21 @@ address    name          type  reset         fields
 +0x14      ERASE         RW    0x40          7:0 erasure threshold on log2 x in eighths (signed)
 =========  ============  ====  ============  ============================================================
 
+Bits of ``PARAM`` outside its two fields read 0. The layout revision counts
+the changes made on a released layout in metal only. It is 0 in every release
+up to 1.3 and 1 in release 1.3.1, so release 1.3.1 reads 0x00000108 at the
+planned 8 lanes, and earlier releases 0x00000008.
+
 The status counters live in the core domain and are read as synchronous data.
 A core reset clears them; an AXI reset does not. A map-clear request survives a
 core reset and is dropped by an AXI reset.
+
+``ESTIMATED`` and ``SKIPPED`` wrap from 0xFFFFFFFF to 0, and so does
+``ERRORS`` up to release 1.3. From release 1.3.1 ``ERRORS`` holds at
+0xFFFFFFFF instead. A segment that finds no record at that value is not
+counted, reads return 0xFFFFFFFF until the next core reset, and that reset
+clears it to 0 as usual. For example, with ``ERRORS`` at 0xFFFFFFFE, three
+such segments leave it at 0xFFFFFFFF, and after a core reset one more gives 1.
 
 ERASED is new in release 1.2; release 1.1 reads 0 at its address. It counts
 the transfers on the demapper stream whose ``dm_data`` holds a weight of 0 in

@@ -137,6 +137,32 @@ erasing element, and ``case.txt`` notes how many it meets. The patched model
 tests also check the count against the weights that leave, its wrap from
 0xFFFFFFFF to 0, and its clearing by a core reset.
 
+Release 1.3.1's model is a further patch, in ``eco/metal/``, on top of
+release 1.2's. ``PARAM`` reads the layout revision 1 in bits 11:8 beside the
+lane count, and every bit of it is checked. ``ERRORS`` stops at 0xFFFFFFFF,
+while the other counters wrap. Operation 8 loads ``ERRORS`` or ``ERASED``
+with the line's data at its cycle. No port can do that, so only the boundary
+bench carries it out (Verification, "Release 1.3.1: the boundary checks"),
+and only the ``boundary`` case uses it:
+
+============  ==============================================================
+case          what it covers
+============  ==============================================================
+``boundary``  ``PARAM``; ``ERRORS`` loaded with 0xFFFFFFFD and read after
+              each of five segments without a record, two that take it to
+              the top and three at the top; ``ERASED`` loaded with
+              0xFFFFFFFD and read 60 times while eight erasing elements,
+              25 elements apart, leave and take it across the wrap; a core
+              reset with ``ERRORS`` at the top, and one more error after it
+============  ==============================================================
+
+The generator checks that the boundary case erases exactly eight elements
+and that all of them leave inside the run of ``ERASED`` reads. The patched
+model tests also check the ``PARAM`` value, that ``ERRORS`` holds at the top
+and clears at a core reset, and that operation 8 refuses any other address.
+The axi case changes only in its ``PARAM`` reads, and the other cases are
+the same as release 1.2's.
+
 The model tests run with ``python3 -m pytest model -q``. They check ``c(n)``
 against values worked out separately from the recurrences of TS 36.211,
 section 7.2 (the standard prints no table), the 1620-step start, the tone map

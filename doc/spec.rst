@@ -346,8 +346,10 @@ a skipped record that is the previous symbol's estimate.
 Status
 ~~~~~~
 
-``ESTIMATED``, ``SKIPPED`` and ``ERRORS`` are 32-bit counters that wrap, and
-``EST_CYCLES`` holds the cycles of the last estimation from start to done.
+``ESTIMATED`` and ``SKIPPED`` are 32-bit counters that wrap, and so is
+``ERRORS`` up to release 1.3. From release 1.3.1 ``ERRORS`` holds at
+0xFFFFFFFF (see Release 1.3.1 below). ``EST_CYCLES`` holds the cycles of the
+last estimation from start to done.
 
 Release 1.2 adds ``ERASED``, a 32-bit counter that wraps, of the elements that
 leave on ``dm_*`` with a weight of 0 in at least one layer. It sits in its own
@@ -826,14 +828,30 @@ stay short, because a used spare is at most 60 um from what it joins.
 Release 1.3.1: the first metal-only change
 ------------------------------------------
 
-Release 1.3.1 makes two small changes in metal on release 1.3. ``PARAM``
-bits 11:8 read the layout revision, which is 1 in release 1.3.1 and 0 in
-every release before it, and ``ERRORS`` holds at 0xFFFFFFFF instead of
-wrapping. Both are patches in ``eco/metal/``, which ``make metal-patched``
-applies after release 1.2's to a copy in ``build/metal``. The counter keeps
-its adder, and only its clock gate's enable changes, to
-``(error_event & ~&stat_errors) | ~rst_n``, so that a core reset still
-clears a saturated count.
+Release 1.3.1 changes two register reads, and nothing else that the ports
+show. ``PARAM`` gets the layout revision in bits 11:8, and ``ERRORS`` stops
+at 0xFFFFFFFF instead of wrapping to 0. Both are made on release 1.3's layout
+in metal and vias only, so each is kept to a few gates. The RTL, model,
+testbench and case changes are patches in ``eco/metal/`` that
+``make metal-patched`` applies after release 1.2's, to a copy in
+``build/metal``.
+
+The layout revision is 0 in every release up to 1.3 and 1 in release 1.3.1.
+In ``axi_regs`` it is a constant beside the lane count in the read
+multiplexer's term for 0x004, so only bit 8 of that term changes, from a
+constant 0 to a constant 1. At the planned 8 lanes ``PARAM`` reads
+0x00000108. Its timing is that of any other read.
+
+``stat_errors`` keeps its adder and its clock gate ``u_errors_gate``. Only the
+gate enable changes, from ``error_event | ~rst_n`` to
+``(error_event & ~&stat_errors) | ~rst_n``. At 0xFFFFFFFF an error event
+leaves the gate shut and the 32 flops keep all ones. A core reset opens the
+gate whatever the count is, so it still loads 0 into a full counter. A
+segment without a record is registered in ``error_event``, counted at the
+next ``clk`` edge, and read like the other status counters. For example,
+from 0xFFFFFFFD five errors give the reads 0xFFFFFFFE, 0xFFFFFFFF,
+0xFFFFFFFF, 0xFFFFFFFF and 0xFFFFFFFF, and after a core reset one more
+error gives 1.
 
 The plan of ``scripts/metal_patch.py`` on the patched netlist found two
 changed points, the data pin of ``s_axi_rdata[8]`` and the enable of the

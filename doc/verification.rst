@@ -288,6 +288,79 @@ erasing transfer meets the edges at which a core reset takes hold or ends,
 because the model refuses a core reset with elements in flight. The lag,
 config and sweep runs read ``ERASED`` only at their end.
 
+Release 1.3.1: the boundary checks
+----------------------------------
+
+Release 1.3.1's bench, model and cases are a further patch, in
+``eco/metal/``, on top of release 1.2's, and the bench reads the cases of
+that release's copy. The ``axi`` run now checks all 32 bits of ``PARAM``,
+which must read 0x00000108. The other runs are release 1.2's.
+
+The ``ERRORS`` saturation and the ``ERASED`` wrap need 2\ :sup:`32` events,
+so a run starts both counters just below the top. No port can load them,
+and the sign-off command's design check refuses a bench that reaches inside
+the design (a trial showed it), so the loading is left to a second top, ``tb/datca_cim_boundary_tb.sv``. It holds the top-level
+testbench as it is and carries out the new operation 8:
+
+=========  ==================================================================
+operation  action
+=========  ==================================================================
+8          load ``data`` into the counter at ``address`` (0x028 ``ERRORS`` or
+           0x030 ``ERASED``), to hold from the next ``clk`` edge on
+=========  ==================================================================
+
+The bench takes operation 8 at a ``clk`` edge and sets its own ``ERASED``
+count to the value. The boundary top then forces the counter register
+(``stat_errors`` of the sequencer or ``stat_erased`` of ``erased_counter``)
+at the falling edge that follows and releases it at once, so the register
+keeps the value until its own next edge, and an event at the edge of the
+request is still counted on top of it. Force and release behave the same in
+Verilator and in the four-state simulator. If nothing loads the counter by
+the next edge, the bench fails, so the ``boundary`` case cannot pass on the
+plain bench, and it is not one of the runs in ``design.json``.
+
+==========  =================================================================
+run         what it covers
+==========  =================================================================
+boundary    ``PARAM``; ``ERRORS`` from 0xFFFFFFFD through five segments
+            without a record, read 0xFFFFFFFE after the first and
+            0xFFFFFFFF after each of the others and before a core reset,
+            then 0 after that reset and 1 after one more segment;
+            ``ERASED`` from 0xFFFFFFFD through eight erasing transfers 25
+            elements apart, with 64 reads checked against the bench's own
+            count at every edge, across the wrap to 0
+==========  =================================================================
+
+At the end of the run the bench prints how often its ``ERASED`` count wrapped
+and how many reads returned 0xFFFFFFFF. In both simulators the run takes
+35,186 cycles, below a second, and prints::
+
+   ERASED reads 64, an erasing transfer at 0 of their address handshakes and at 1 edges after one
+   ERASED wrapped from 0xFFFFFFFF to 0 at 1 edges, and 3 reads returned 0xFFFFFFFF
+   BENCH PASS
+
+The boundary run stays outside the sign-off command. Its mutant check
+builds each mutant from a flattened copy of the RTL, in which the boundary
+top's hierarchical names do not exist, so a trial with it as an extra bench
+did not build. A mutant that keeps ``ERRORS`` wrapping changes nothing below
+the top and would survive the sign-off runs. The boundary run catches it, as
+the run on release 1.2's RTL below shows.
+
+The ``axi_regs`` unit bench expects 0x00000108 from ``PARAM``. The
+sequencer unit bench forces its counter to 0xFFFFFFFD and sends four
+segments without a record. It checks that the count reaches 0xFFFFFFFF and
+holds there, that a core reset clears it, and that one more segment gives 1.
+
+Each new check was seen to fail on a bad input: release 1.2's RTL (``PARAM``
+0x00000008, ``ERRORS`` wrapping to 0, 1 and 2) in the boundary run in both
+simulators and in both unit benches; a gate enable that a core reset cannot
+open at the top, ``(error_event | ~rst_n) & ~&stat_errors``, in the boundary
+run; the boundary top without its force lines, and the plain bench on the
+``boundary`` case; and, in the model tests, an ``ERRORS`` that wraps and a
+layout revision of 0. With the boundary run, release 1.2's open item, that
+the wrap of ``ERASED`` and its upper bits were only tested on the model, is
+closed for release 1.3.1.
+
 Own checks on the layout
 ------------------------
 
@@ -374,3 +447,8 @@ simulation models in ``tb/models/`` and the testbench make one build:
 Each run is one ``+test=NAME``. The four-state run takes the same files and
 plusargs, and its command is in ``tools/README.rst``. The sign-off bench runs
 every case listed in ``design.json`` with the kit's SRAM models.
+
+Release 1.3.1's boundary run is built in the same way from
+``build/metal/design.json``, with ``build/metal/tb/datca_cim_boundary_tb.sv``
+after the testbench and ``datca_cim_boundary_tb`` as the top in both
+simulators, and runs with ``+test=boundary``.
