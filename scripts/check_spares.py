@@ -23,6 +23,8 @@ def main():
     parser.add_argument("--min-share", type=float, default=1.0)
     parser.add_argument("--max-share", type=float, default=2.0)
     parser.add_argument("--distance", type=float, default=30.0)
+    parser.add_argument("--used-max", type=int,
+                        help="after a metal-only change: at most this many spares used, and the reach only reported")
     args = parser.parse_args()
 
     try:
@@ -72,6 +74,7 @@ def main():
 
     # complete groups
     complete = {}
+    used = 0
     for name, cells in sorted(groups.items()):
         tie_net = f"{name}_low"
         tie_driven = any(c.master == tie_master and pin_net.get((c.name, "L")) == tie_net for c in cells)
@@ -80,6 +83,8 @@ def main():
             pins = inputs.get(cell.master)
             if pins and all(pin_net.get((cell.name, pin)) == tie_net for pin in pins):
                 free[cell.master] = free.get(cell.master, 0) + 1
+            elif cell.master != tie_master:
+                used += 1
         if tie_driven and all(free.get(master, 0) >= count for master, count in mix.items()):
             # The farthest cell of a group from (x, y) in Manhattan distance
             # follows from the extremes of x + y and x - y over its cells.
@@ -105,6 +110,7 @@ def main():
     print(f"groups                {len(groups)}")
     print(f"complete groups       {len(complete)}")
     print(f"spare cells           {spare_count}")
+    print(f"spares used           {used}")
     print(f"spare area            {spare_area:.2f} um2, {share:.3f}% of the standard-cell area")
     print(f"standard-cell area    {cell_area:.2f} um2")
     print(f"registers             {len(registers)}")
@@ -120,7 +126,12 @@ def main():
         return fail(f"none of {len(groups)} groups is complete")
     if not args.min_share <= share <= args.max_share:
         return fail(f"spare share {share:.3f}% outside {args.min_share}% to {args.max_share}%")
-    if beyond:
+    if args.used_max is not None:
+        if used == 0:
+            return fail("no spare is used")
+        if used > args.used_max:
+            return fail(f"{used} spares used, more than {args.used_max}")
+    elif beyond:
         return fail(f"{beyond} registers farther than {args.distance:g} um from a complete group, worst {worst[1]} at {worst[0]:.2f} um")
     print("check_spares: PASS")
     return 0

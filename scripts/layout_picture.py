@@ -19,6 +19,7 @@ CELL_FILL = (200, 200, 200)
 ROUTING = (90, 100, 120)
 DIE_EDGE = (60, 60, 60)
 MARK = (204, 0, 0)
+SPARE = (117, 80, 123)
 
 UNIT_COLOURS = {
     "u_pilot_store": (52, 101, 164),
@@ -83,6 +84,8 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--mark", nargs="*", default=[], help="prefixes of instance names to mark in red")
+    parser.add_argument("--spare", nargs="*", default=[], help="prefixes of instance names to mark in purple")
+    parser.add_argument("--mark-list", help="file of instance names to mark in red, one a line")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -141,20 +144,30 @@ def main():
         image[bottom:bottom + 2, left:right] = colour
         image[top_row - 2:top_row, left:right] = colour
 
-    # Marked cells, a dot each, since a standard cell is smaller than a pixel
-    marked = 0
-    for instance in top.each_inst():
-        if not args.mark:
-            break
-        name = name_property(layout, instance.prop_id, names) or ""
-        if not any(name.startswith(prefix) for prefix in args.mark):
-            continue
-        centre = instance.bbox().center()
-        column, row = (centre.x - origin.x) // pixel, (centre.y - origin.y) // pixel
-        image[max(row - 2, 0):row + 3, max(column - 2, 0):column + 3] = MARK
-        marked += 1
-    if args.mark:
-        print("%d cells marked" % marked)
+    # Marked cells, a dot each, since a standard cell is smaller than a pixel.
+    # Spares go first, so that a used spare shows red over its group.
+    listed = set()
+    if args.mark_list:
+        with open(args.mark_list) as names_file:
+            listed = {line.strip() for line in names_file if line.strip()}
+    counts = {"spare": 0, "marked": 0}
+    for kind, colour, size in (("spare", SPARE, 1), ("marked", MARK, 2)):
+        for instance in top.each_inst():
+            name = name_property(layout, instance.prop_id, names) or ""
+            if kind == "spare":
+                chosen = any(name.startswith(prefix) for prefix in args.spare)
+            else:
+                chosen = name in listed or any(name.startswith(prefix) for prefix in args.mark)
+            if not chosen:
+                continue
+            centre = instance.bbox().center()
+            column, row = (centre.x - origin.x) // pixel, (centre.y - origin.y) // pixel
+            image[max(row - size, 0):row + size + 1, max(column - size, 0):column + size + 1] = colour
+            counts[kind] += 1
+    if args.spare:
+        print("%d spare cells marked" % counts["spare"])
+    if args.mark or args.mark_list:
+        print("%d cells marked" % counts["marked"])
 
     # Die edge
     image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = DIE_EDGE

@@ -363,14 +363,14 @@ class MetalPlan:
                 target = layout_net(net)
                 if target is None:
                     continue
-                lines.append(f"metal_connect {spare} {pin} {target}")
+                lines.append(f"metal_connect {{{spare}}} {pin} {{{target}}}")
                 touched.add(target)
             touched.add(re.match(r"^(spare_g\d+)_", spare).group(1) + "_low")
         for number, (instance, pin, _) in enumerate(points):
             port = f"point{number}"
             driver = layout_net(port)
             old = self.start.instances[instance][1][pin]
-            lines.append(f"metal_connect {instance} {pin} {driver}")
+            lines.append(f"metal_connect {{{instance}}} {pin} {{{driver}}}")
             touched.add(driver)
             touched.add(old)
         lines.append("")
@@ -425,6 +425,7 @@ def main():
     patch, assignment, source = mapped
     lines, touched, new_nets = plan.edits(patch, assignment, source, points)
     (args.out / "patch.tcl").write_text("\n".join(lines))
+    (args.out / "used.txt").write_text("".join(f"{spare}\n" for spare in sorted(assignment.values())))
     used = {}
     for spare in assignment.values():
         used.setdefault(plan.start.master(spare), 0)

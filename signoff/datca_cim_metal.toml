@@ -13,6 +13,13 @@ synth = "build/metal/flow/synth/datca_cim.v"
 def = "build/metal/flow/eco/datca_cim.def"
 gds = "build/metal/flow/eco/datca_cim.gds"
 
+# Release 1.3's final layout is the start. The change is made in metal and
+# vias alone: the cells, fill included, stay as they were, and nothing is
+# listed under except.
+[frozen]
+start = "build/spare/flow/eco/datca_cim.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+
 [[macro]]
 name = "fakeram_256x64"
 
@@ -71,3 +78,21 @@ reason = "the lockup latch where the last scan chain passes from clk to axi_clk 
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "the slave answers every access with OKAY, as the interface specification states"
+
+# Metal-only goals, against the plan's estimate, which comes before the
+# layout stage: 33 spares used and 87 nets whose pins change
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 174
