@@ -198,3 +198,165 @@ specification and that plan, and who worked cases through it.
        ``[frozen]`` table and goals of its own, and the own checks run on
        its layout too (``make eco-own-checks``).
      - Runs 028 and 029.
+
+Review of the spare-cell and metal-only plan
+--------------------------------------------
+
+The plan of releases 1.3 and 1.3.1 (the specification's sections on spare
+cells and on the first metal-only change, before the estimate was added)
+went to a reviewer who had only the requirements, the specification and the
+task, and who worked cases through it. A fix marked "not taken" leaves the
+case open, and the README lists it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 32 32
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The all-ones detect of the 32-bit ``ERRORS`` count needs more AND4 and
+       NAND2 cells than the nearest groups hold, and the mapper had no way on.
+     - high
+     - Only the clock gate enable changes. The mapper takes layout nets that
+       already equal a net of the patched cone as inputs, and when the groups
+       within 60 um run out of a kind the patch is synthesized again without
+       that kind.
+     - The plan stage of run 033 (no ``OR4x1`` left within reach, so the
+       patch was built from NOR2 and AND4 cells), ``equiv`` and ``rtl``
+       (run 033).
+   * - Spare registers and clock gates with a tied clock may show as
+       unconstrained endpoints or unclocked crossings.
+     - high
+     - The clock stays tied. The timer sees a constant clock pin, so no path
+       starts or ends there, and the constraints need no line.
+     - Sign-off ``constrained``, ``crossings`` and ``clocks`` on release
+       1.3 (run 032).
+   * - A used spare register loads a leaf net sized for its flops, and a used
+       spare clock gate has no leaf buffer of its own.
+     - high
+     - Not taken. The plan stops when the patched netlist has a register that
+       the layout lacks, so no spare register or clock gate is used yet.
+     - Open (README).
+   * - A used spare register needs its scan enable, a place in a chain, a
+       hold check on the new hops and a reset.
+     - high
+     - Not taken, as above.
+     - Open (README).
+   * - Random simulation misses rare differences, and a net that is 0 on
+       every low-biased draw can match a tie or constant net.
+     - high
+     - Seven draws set each register output and input to 1 with chances from
+       1/64 to 63/64, so an all-ones term takes both values. Constant and tie
+       nets never match. Equivalence of the final netlist proves the result.
+       A formal proof of each match before it is used was not taken.
+     - Plan stage (the ``ERRORS`` enable found as a changed point); ``equiv``
+       and ``rtl`` (run 033).
+   * - Without functional mode, the scan chains make every scan flop look
+       changed.
+     - medium
+     - ``scan_en`` is held at 0 in the comparison, and scan pins of the
+       layout's flops are not compared.
+     - Plan stage of run 033 (two changed points).
+   * - The ``PARAM`` change meets a multiplexer whose bit 8 has no
+       ``PARAM`` term, so the walk may rebuild the whole bit.
+     - medium
+     - The walk stops at any net that equals a layout net, so only the part
+       of the bit 8 tree above the new term is rebuilt. A patch that reads
+       the old D net as an input was not tried.
+     - Estimate in the specification (33 spares for both changes).
+   * - A group has no tie-high, so a constant 1 has no source.
+     - medium
+     - The plan stops on a constant 1. Synthesis of the patch gave none for
+       this change. No tie-high was added to the group.
+     - Plan stage of run 033; open for other changes.
+   * - The 60 um limit is taken from the mean of a gate's pins, so a single
+       reconnection can be longer.
+     - medium
+     - The plan reports the farthest spare from its pins' mean (41.0 um).
+       A bound on each pin and on each path's new wire was not taken.
+     - Estimate in the specification; sign-off ``slack`` and
+       ``electrical`` on release 1.3.1 (run 033).
+   * - Extra groups could pile onto the densest points, legalization could
+       spread a group too far, and a spare could land under a routed wire.
+     - high
+     - Extra groups keep one reach (24 um) from every chosen center. The
+       reach of every register is measured on the final layout. The router
+       and the sign-off DRC judge the shapes.
+     - ``make spare-check`` (worst register 27.05 um from a complete group,
+       run 032); router DRC 0 and sign-off ``routing`` and ``drc`` (run 032).
+   * - Tie nets with about 50 pins each are routed between wires that may
+       not move.
+     - low
+     - A group starts in three rows. The incremental route reports overflow
+       and DRC.
+     - Spare stage report (overflow 0, router DRC 0, run 032).
+   * - Long reconnections may break antenna rules, and no diode can be
+       added.
+     - medium
+     - The sign-off antenna check judges the layout. The kit has no
+       antenna rules, so that check has nothing to judge.
+     - Sign-off ``antenna`` (N/A for the kit, runs 032 and 033).
+   * - A hold fix in metal only may need a long detour to a hold cell.
+     - medium
+     - Not taken as a scripted repair. The metal change met hold without
+       one.
+     - Sign-off ``slack`` at FF (run 033); open for other changes.
+   * - What ``base_layers`` compares was not stated, the metal configuration
+       had no frozen table, and release 1.3 refills the layout.
+     - medium
+     - The metal configuration keeps base layers, ports, pins, pin order,
+       outline and clock tree with nothing under ``except``. Placement
+       leaves fill out of its comparison, and ``base_layers`` counts fill.
+     - Sign-off ``frozen`` (runs 032 and 033).
+   * - Equivalence may fail on spare registers that release 1.2 lacks.
+     - medium
+     - Spare registers have no fan-out and a tied clock, and sign-off's
+       equivalence passed with them in.
+     - Sign-off ``equiv`` and ``rtl`` (run 032).
+   * - The clock report may count tied spare registers as sinks, and the
+       spare hold cells may count as hold buffers.
+     - medium
+     - The clock report leaves registers whose clock is on a spare tie net
+       out of its sinks and prints their count. Hold buffers are counted by
+       name (``hold*``), so spares are not among them.
+     - Hand-off clock report of release 1.3 (90 tied, run 032).
+   * - A patch input may join a net that drives an output port, and a
+       register held in the other polarity looks changed.
+     - medium
+     - Nets that drive an output port are never patch inputs. Synthesis keeps
+       every register's polarity, and a register held inverted would show
+       as a changed point in the plan's output.
+     - Plan stage of run 033 (two changed points only).
+   * - The mix has no counts behind it, and a change like release 1.2's
+       would need about 33 groups.
+     - medium
+     - Not taken. The mix follows the kinds that release 1.2's ECO used,
+       not its counts.
+     - Open (README).
+   * - No estimate of release 1.3.1 before the first run.
+     - medium
+     - The plan stage writes it, and the specification gives it.
+     - Specification, release 1.3.1 section (commit before run 033).
+   * - No leakage figure, and no power target for release 1.3.1.
+     - low
+     - Power at TT is compared with release 1.2's by a script of our own.
+       Release 1.3.1's power is compared with release 1.3's in the same way.
+     - ``make spare-power-check`` and ``make metal-power-check``
+       (runs 032 and 033).
+   * - The bench cannot count to the boundary of a 32-bit counter.
+     - medium
+     - The bench loads the counter to just below the boundary and counts
+       across it with real events.
+     - Bench runs of the patched copy (run 033).
+   * - The 30 um rule does not say which points it measures, and ignores
+       macros in the way.
+     - low
+     - Cell centers are used in the plan and the check. Macros are not
+       taken into account.
+     - ``make spare-check``; macros open.
+   * - A spare freed by a swap is not put back on its tie.
+     - low
+     - No swap is done by the metal stage, so no spare is freed.
+     - Open for later changes.
