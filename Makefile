@@ -20,7 +20,7 @@ export THREADS SOURCES
 	vt-share physical-check own-checks signoff ci clean \
 	patched eco-synth eco-plan eco-layout eco-gds eco-handoff eco-own-checks eco-except-check eco-signoff-bench \
 	eco-slack-check eco-scan-shift eco-reset-check eco-clock-report eco-vt-share eco-floorplan-check eco-physical-check \
-	metal-patched metal-signoff-bench spare-lock spare-slack-check metal-slack-check metal-boundary-bench metal-synth metal-plan metal-layout metal-gds metal-handoff spare-check spare-power-check metal-spare-check metal-power-check spare-plan spare-layout spare-gds spare-handoff
+	metal-patched metal-signoff-bench spare-lock spare-slack-check metal-slack-check metal-boundary-bench metal-synth metal-plan metal-layout metal-gds metal-handoff spare-check spare-power-check metal-spare-check metal-power-check spare-own-checks metal-own-checks spare-plan spare-layout spare-gds spare-handoff
 
 all: gds
 
@@ -373,6 +373,51 @@ eco-own-checks:
 eco-except-check:
 	python3 scripts/eco_except.py --check --removed $(ECO_FLOW)/plan/removed.txt --config $(ECO_CONFIG)
 
+# The own checks of a later layout, as for release 1.2's:
+# $(call layout_checks,PREFIX,FLOW,DESIGN_JSON)
+define layout_checks
+$(1)-scan-shift:
+	@mkdir -p build/checks/$(1)-scan
+	python3 scripts/scan_shift.py --design $(2)/eco/datca_cim.v --list build/checks/$(1)-scan/files.f \
+	  -- $$(call SIMULATE,build/checks/$(1)-scan/files.f,scan_shift_tb,)
+
+$(1)-reset-check:
+	@mkdir -p build/checks/$(1)-xcheck
+	python3 scripts/reset_xcheck.py --design-json $(3) --list build/checks/$(1)-xcheck/rtl.f \
+	  -- $$(call SIMULATE,build/checks/$(1)-xcheck/rtl.f,reset_xcheck_tb,)
+	python3 scripts/reset_xcheck.py --netlist $(2)/eco/datca_cim.def --design-json $(3) --list build/checks/$(1)-xcheck/final.f \
+	  -- $$(call SIMULATE,build/checks/$(1)-xcheck/final.f,reset_xcheck_tb,)
+
+$(1)-clock-report:
+	@mkdir -p $(2)/checks
+	RESULTS=$(2) CLOCK_DEF=$(2)/eco/datca_cim.def CLOCK_REPORT=$(2)/checks/clock_report.txt $$(clock_report_command)
+
+$(1)-vt-share:
+	python3 scripts/vt_share.py $(2)/eco/datca_cim.def
+
+$(1)-floorplan-check:
+	python3 scripts/check_floorplan.py --def $(2)/eco/datca_cim.def --floorplan $$(FLOW)/floorplan/floorplan.def
+
+$(1)-physical-check:
+	python3 scripts/check_physical.py --netlist $(2)/handoff/datca_cim_physical.v --def $(2)/eco/datca_cim.def \
+	  --lef $$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $$(CELL_LEF)
+
+.PHONY: $(1)-scan-shift $(1)-reset-check $(1)-clock-report $(1)-vt-share $(1)-floorplan-check $(1)-physical-check
+endef
+LAYOUT_CHECKS = scan-shift reset-check clock-report vt-share floorplan-check physical-check
+
+$(eval $(call layout_checks,spare,$(SPARE_FLOW),$(PATCHED)/design.json))
+$(eval $(call layout_checks,metal,$(METAL_FLOW),$(METAL)/design.json))
+
+SPARE_OWN_CHECKS = $(addprefix spare-,$(LAYOUT_CHECKS)) spare-check spare-power-check
+METAL_OWN_CHECKS = $(addprefix metal-,$(LAYOUT_CHECKS)) metal-spare-check metal-power-check metal-boundary-bench
+
+spare-own-checks:
+	$(call run_checks,$(SPARE_OWN_CHECKS),release 1.3 own checks)
+
+metal-own-checks:
+	$(call run_checks,$(METAL_OWN_CHECKS),release 1.3.1 own checks)
+
 # checks
 # The last netlist that the flow wrote is proved, so the check follows the
 # flow as far as it went.
@@ -440,13 +485,17 @@ own-checks:
 
 # Release 1.1's layout is signed off under its own configuration, and the
 # ECO's layout under the ECO's.
-signoff: gds handoff eco-handoff
+signoff: gds handoff eco-handoff spare-handoff metal-handoff
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-except-check || status=1; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	signoff run $(SPARE_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory spare-own-checks || status=1; \
+	signoff run $(METAL_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	exit $$status
 
 eco-signoff-bench: patched

@@ -35,3 +35,21 @@ datca_cim_eco,setup_slack_ns,0.021096
 datca_cim_eco,synth_cells,77185
 datca_cim_eco,timed_endpoints,86128
 datca_cim_eco,wire_length_um,797965
+datca_cim_spare,bench_estimate_cycles,25618
+datca_cim_spare,bench_release_cycles,28183
+datca_cim_spare,bench_release_gap_cycles,0
+datca_cim_spare,bench_unity_latency_cycles,15
+datca_cim_spare,cell_area_um2,14694.5
+datca_cim_spare,core_area_um2,73164.1
+datca_cim_spare,die_area_um2,76150.1
+datca_cim_spare,excepted_endpoints,8
+datca_cim_spare,exceptions,6
+datca_cim_spare,hold_slack_ns,0.003961
+datca_cim_spare,max_delays_ns,0.6779
+datca_cim_spare,outline_aspect,1.6
+datca_cim_spare,period_ns,0.6779
+datca_cim_spare,power_mw,225.093
+datca_cim_spare,setup_slack_ns,0.021096
+datca_cim_spare,synth_cells,77185
+datca_cim_spare,timed_endpoints,86128
+datca_cim_spare,wire_length_um,799089

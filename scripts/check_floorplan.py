@@ -446,7 +446,11 @@ def check_chains(design, cells, settings, failures):
         failures.check(len(domains) <= 2, "scan", f"chain {chain} changes clock {len(domains) - 1} times")
         failures.check(lockups == len(domains) - 1, "scan",
                        f"chain {chain} changes clock {len(domains) - 1} times with {lockups} lockup latches")
-    failures.check(seen == scan_flops, "scan", f"{len(scan_flops - seen)} scan flops are in no chain")
+    # Spare registers (release 1.3 on) stay out of the chains until a change uses one.
+    spares = {n for n in scan_flops - seen if re.match(r"spare_g\d+_", n)}
+    if spares:
+        print(f"spare registers outside the chains: {len(spares)}")
+    failures.check(seen == scan_flops - spares, "scan", f"{len(scan_flops - seen - spares)} scan flops are in no chain")
     if lengths and min(lengths) > 0:
         spread = (max(lengths) - min(lengths)) / (sum(lengths) / len(lengths))
         failures.check(spread <= CHAIN_SPREAD, "scan", f"chain lengths spread {100 * spread:.1f}% ({min(lengths)} to {max(lengths)})")

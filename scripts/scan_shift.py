@@ -207,9 +207,16 @@ def main():
         chains = read_chains(args.chains)
         netlist = netlist_from_def(design, work, args.threads) if design.suffix == ".def" else design
         text = netlist.read_text()
-        scan_flops = len(re.findall(r"^\s*SDFH\w+\s", text, re.M))
+        # Spare registers (release 1.3 on) stay out of the chains until a
+        # change uses one.
+        in_chains = {name for entry in chains.values() for name in entry["order"]}
+        spares = [name for name in re.findall(r"^\s*SDFH\w+\s+\\?(spare_g\d+_\S+)", text, re.M)
+                  if name.replace("\\", "") not in in_chains]
+        scan_flops = len(re.findall(r"^\s*SDFH\w+\s", text, re.M)) - len(spares)
         plain_flops = len(re.findall(r"^\s*DFF\w+\s", text, re.M))
         chained = sum(entry["flops"] for entry in chains.values())
+        if spares:
+            print(f"spare registers outside the chains: {len(spares)}")
         if scan_flops != chained:
             raise CheckError(f"the netlist has {scan_flops} scan flops and the chains hold {chained}")
         links = check_order(text, chains)
