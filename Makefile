@@ -483,18 +483,19 @@ OWN_CHECKS = scan-shift reset-check clock-report vt-share floorplan-check physic
 own-checks:
 	$(call run_checks,$(OWN_CHECKS),own checks)
 
-# Release 1.1's layout is signed off under its own configuration, and the
-# ECO's layout under the ECO's.
+# Each layout is signed off under its own configuration. The layout stages
+# keep THREADS, at which their results repeat; the sign-off runs may take more.
+SIGNOFF_THREADS ?= $(THREADS)
 signoff: gds handoff eco-handoff spare-handoff metal-handoff
 	@status=0; \
-	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-except-check || status=1; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	signoff run $(SPARE_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory spare-own-checks || status=1; \
-	signoff run $(METAL_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	exit $$status
 

@@ -7,7 +7,8 @@ netlist, SPEF, stand-alone constraints by mode, the pin order, the scan chains
 and the clock report. This page lists the views and what the chip has to
 provide around the block. Port behaviour is in the interface specification.
 The figures here come from run 023, the whole sign-off of the release 1.1
-layout rebuilt from a clean checkout, and from run 028 for release 1.2.
+layout rebuilt from a clean checkout, from run 028 for release 1.2, and
+from runs 032 and 033 for releases 1.3 and 1.3.1.
 
 Release 1.2
 -----------
@@ -36,6 +37,34 @@ differences are:
 
 The IR drop is release 1.1's (VDD 1.28%, VSS 1.08%), and the power at TT is
 225.09 mW against 225.08 mW (estimates).
+
+Releases 1.3 and 1.3.1
+----------------------
+
+Release 1.3 is release 1.2's layout with 90 groups of spare cells (2,070
+cells) in free sites, and nothing else changed for the chip: the ports, the
+register map, the timing and the clock tree are release 1.2's (run 032). The
+spares' inputs are tied low and their outputs open, and their registers'
+clocks are tied, so they draw leakage only. The scan chains leave the 90
+spare registers out. Its views come from ``make spare-handoff`` into
+``build/spare/flow/handoff``.
+
+Release 1.3.1 is release 1.3 with a change in metal and vias alone: 33
+spares are rewired and 87 nets routed again, and every cell, fill included,
+stays where it was (run 033). Its views come from ``make metal-handoff``
+into ``build/metal/flow/handoff``, and they are the ones to integrate. For the
+chip, the differences from release 1.2 are:
+
+* the register map: ``PARAM`` reads 0x00000108 at 8 lanes (layout revision 1
+  in bits 11:8), and ``ERRORS`` holds at 0xFFFFFFFF (interface
+  specification);
+* the timing views, netlists and SPEF of the new layout;
+* the spare cells in the netlists, the GDS and the LEF's blockages, which a
+  later metal-only change can use;
+* the clock arrivals of the clock report in ``build/metal/flow/handoff``.
+
+The scan chains, the pin order, the outline and the supply pins are release
+1.2's.
 
 Hand-off views
 --------------

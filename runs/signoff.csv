@@ -35,6 +35,24 @@ datca_cim_eco,setup_slack_ns,0.021096
 datca_cim_eco,synth_cells,77185
 datca_cim_eco,timed_endpoints,86128
 datca_cim_eco,wire_length_um,797965
+datca_cim_metal,bench_estimate_cycles,25618
+datca_cim_metal,bench_release_cycles,28183
+datca_cim_metal,bench_release_gap_cycles,0
+datca_cim_metal,bench_unity_latency_cycles,15
+datca_cim_metal,cell_area_um2,14694.5
+datca_cim_metal,core_area_um2,73164.1
+datca_cim_metal,die_area_um2,76150.1
+datca_cim_metal,excepted_endpoints,8
+datca_cim_metal,exceptions,6
+datca_cim_metal,hold_slack_ns,0.003968
+datca_cim_metal,max_delays_ns,0.6779
+datca_cim_metal,outline_aspect,1.6
+datca_cim_metal,period_ns,0.6779
+datca_cim_metal,power_mw,225.094
+datca_cim_metal,setup_slack_ns,0.020956
+datca_cim_metal,synth_cells,77199
+datca_cim_metal,timed_endpoints,86128
+datca_cim_metal,wire_length_um,800940
 datca_cim_spare,bench_estimate_cycles,25618
 datca_cim_spare,bench_release_cycles,28183
 datca_cim_spare,bench_release_gap_cycles,0

@@ -6,19 +6,22 @@ neighbor LTE cells' CRS tones put on NR data elements, from the raw FFT output
 of four antennas, and scales down or erases the LLR weights of the elements
 they hit before the demapper. It is one flat ASAP7 block, `datca_cim`, clocked
 at 1.475 GHz (677.9 ps), with 36 SRAM macros and 76,959 synthesized cells
-at eight estimator lanes in release 1.1, and 77,185 with release 1.2's
-`ERASED` counter.
+at eight estimator lanes in release 1.1, 77,185 with release 1.2's
+`ERASED` counter, and 77,199 with release 1.3.1's function change. Release
+1.3 adds 2,070 spare cells for changes in metal alone, and release 1.3.1 is
+the first such change.
 
 ![Routed layout of datca_cim](doc/layout.png)
 
-The routed layout of release 1.2, 349 x 218 um, drawn from the ECO's GDS of
-run 028 by `scripts/layout_picture.py`: pilot-store SRAMs in blue in the
+The routed layout of release 1.3.1, 349 x 218 um, drawn from its GDS of
+run 033 by `scripts/layout_picture.py`: pilot-store SRAMs in blue in the
 west, the power map in green in the middle, the equalizer buffer in orange
 in two groups in the east, standard cells in grey by density with the
 estimator lanes between the blue and green fields, and signal routing
-faint. The 415 cells that the ECO added from the patched netlist are the red
-dots (the counter, its clock gate and the new read-data cones). The M8/M9
-grid is not drawn.
+faint. The 90 spare groups of release 1.3 are the purple marks, and the 33
+spares that release 1.3.1's metal change used are the red dots, in seven
+groups between the power map and the equalizer buffer, near the sequencer's
+`ERRORS` counter and the AXI read data. The M8/M9 grid is not drawn.
 
 The specification is `doc/spec.rst` (function, arithmetic, floorplan, clock
 tree, RTL freeze and the ECO of release 1.2), the ports and registers are in
@@ -26,6 +29,84 @@ tree, RTL freeze and the ECO of release 1.2), the ports and registers are in
 `doc/verification.rst` and `doc/model.rst` describe the testbench and the
 reference model, and `doc/integration.rst` the hand-off views and what the
 chip must provide.
+
+## Releases 1.3 and 1.3.1
+
+Release 1.3 is release 1.2's routed layout with 90 groups of spare cells
+placed in its free sites (spec, Release 1.3: spare cells). A group holds a
+scan register, a clock gate, gates for counters, compares and read-data
+terms, buffers and hold cells, 22 spares and one tie cell, with inputs tied
+low and outputs open. `scripts/spare_plan.py` chooses the group centers so
+that every register is close to a group, and `flow/spare.tcl` places them
+with every start cell locked, routes only the tie nets, and fills. No RTL
+changes. Release 1.3.1 changes two register reads in metal and vias alone:
+`PARAM` bits 11:8 read the layout revision (1), and `ERRORS` holds at
+0xFFFFFFFF. The RTL, model, bench and case changes are patches in
+`eco/metal/`, which `make metal-patched` applies after release 1.2's to a
+copy in `build/metal`. `scripts/metal_patch.py` finds the changed points,
+resynthesizes the patched logic between them and the layout's own nets onto
+the spare kinds, and maps each gate onto the nearest free spare;
+`flow/metal.tcl` rewires those spares and routes only the nets whose pins
+changed.
+
+Four layouts are signed off, each under its own configuration:
+
+| layout | configuration | built by | signed off |
+|---|---|---|---|
+| release 1.1, `build/flow/eco` | `signoff/datca_cim.toml` | `make handoff` | runs 023 and 024; runs 029 and 030 |
+| release 1.2, `build/patched/flow/eco` | `signoff/datca_cim_eco.toml` | `make eco-handoff` | runs 028, 029 and 030 |
+| release 1.3, `build/spare/flow/eco` | `signoff/datca_cim_spare.toml` | `make spare-handoff` | run 032 (recorded) |
+| release 1.3.1, `build/metal/flow/eco` | `signoff/datca_cim_metal.toml` | `make metal-handoff` | run 033 (recorded) |
+
+| figure | release 1.2 (run 028) | release 1.3 (run 032) | release 1.3.1 (run 033) |
+|---|---|---|---|
+| spare cells, of the standard-cell area (1.0% to 2.0%) | none | 2,070, 1.518% | 2,070, 33 of them used |
+| register to a complete spare group (at most 30 um) | | 27.05 um worst | 54.11 um worst, 799 beyond 30 um (7 groups used) |
+| cells added / removed / moved / resized | 467 / 241 / 0 / 0 | 2,070 / 0 / 0 / 0 | 0 / 0 / 0 / 0 |
+| nets rerouted (sign-off) | 1,122 | 134 | 98 (goal at most 174) |
+| spares used (estimate 33, goal at most 49) | | | 33 in 7 groups |
+| setup at SS, func (sign-off) | +21.1 ps | +21.1 ps | +21.0 ps |
+| hold at FF (sign-off) | +3.96 ps | +3.96 ps | +3.97 ps |
+| hold buffers, of the standard-cell area (under 3%) | 3,768, 1.80% | 3,768, 1.77% | 3,768, 1.77% |
+| `clk` insertion and spread (clock report) | 292.1 to 346.0 ps, 53.9 ps | the same | the same |
+| `axi_clk` insertion and spread | 337.3 to 344.1 ps, 6.8 ps | the same | 337.3 to 344.3 ps, 7.0 ps |
+| power at TT, workload (within 0.5 mW of the release before) | 225.09 mW | 225.093 mW | 225.094 mW |
+| routed wire | 797,965 um | 799,089 um | 800,940 um |
+| IR drop, VDD | 1.28% | 1.28% | 1.28% |
+| synthesized cells | 77,185 | 77,185 | 77,199 |
+
+The spare share and reach are `make spare-check`, the spares used `make
+metal-spare-check`, and the power comparisons `make spare-power-check` and
+`make metal-power-check`; each was seen to fail on a bad input (runs 032 and
+033). The other figures are the sign-off command's and the clock report's.
+`ERRORS` saturation and the `ERASED` wrap are reached in simulation by `make
+metal-boundary-bench`, which loads the counters just below the top from a
+second bench top and counts across it in both simulators. The sign-off
+command's bench may not reach inside the design, so that run stays outside
+it.
+
+Open in releases 1.3 and 1.3.1:
+
+- The metal-only plan refuses a change that needs a new register, so the
+  use of a spare register or clock gate (its clock, scan, reset and hold)
+  is planned in the specification but not scripted or tried
+  (`doc/design_review.rst`).
+- No timing repair with spares is scripted; release 1.3.1 needed none.
+- The changed points are found by simulation with biased random values,
+  and the layout nets that the patch reads are matched the same way, with no
+  proof of each match; only the equivalence of the final netlist proves the
+  result.
+- The group's mix follows the kinds that release 1.2's ECO used, not their
+  counts; a change of that size would need about 33 groups near one unit.
+- The 30 um reach ignores macros in the way, and a group has no tie-high,
+  so a patch that needs a constant 1 stops the plan.
+- After release 1.3.1, 799 registers are farther than 30 um from a complete
+  group, since seven groups gave up some of their cells.
+- A mutant that makes `ERRORS` wrap again is caught only by the boundary
+  bench, which the sign-off command's mutant check does not run.
+- Sign-off counts 11 more nets rerouted in release 1.3.1 than the stage
+  rerouted, and the `axi_clk` latest arrival moved by 0.2 ps; neither was
+  traced.
 
 ## Release 1.2
 
@@ -190,7 +271,8 @@ Open in release 1.2:
 - The wrap of `ERASED` from 0xFFFFFFFF to 0 and its upper bits are out of
   reach of any simulated test (2^32 erasing transfers take about 2.9 s of
   the block's time, and the count cannot be loaded from the ports); only the
-  model test covers the wrap. No erasing transfer meets the edges at which a
+  model test covers the wrap in release 1.2. Release 1.3.1's boundary bench
+  reaches the wrap in simulation. No erasing transfer meets the edges at which a
   core reset takes hold or ends, and the lag, config and sweep runs read
   `ERASED` only at their end.
 - The first ECO layout clocked `erased_event` from a leaf below the
@@ -234,16 +316,22 @@ the floorplan and scan check, and the equivalence proof of the last netlist.
 For release 1.2 it then runs the ECO configuration's lock, design, bench and
 mutant checks on the patched copy, the ECO through routing with the same
 check of its routed report, and a check that the ECO configuration lists
-exactly the cells that the plan sweeps. In a fresh clone with an empty home
+exactly the cells that the plan sweeps. For releases 1.3 and 1.3.1 it runs
+the spare configuration's lock check, the spare stage with the check of its
+routed report and the spare share and reach, the metal configuration's
+lock, design, bench and mutant checks on its patched copy, the boundary
+bench in both simulators, and the metal-only stage with the check of its
+routed report and of the spares it used. In a fresh clone with an empty home
 folder it took 9 minutes on 8 threads at commit e536894 (release 1.1),
 beside a flow rebuild, and with the ECO's steps 16 to 17 minutes on 4
 threads at commits f26612d and 41a2c0c (release 1.2), each beside a clean
 `make signoff` (11 steps passed), and 16 minutes on 4 threads at commit
 dfdb41f on a newly laid machine, alone (11 steps passed).
 
-`make signoff` rebuilds every stage of both releases to GDS and the hand-off
-views, and runs the whole sign-off of each configuration and the project's
-own checks on each layout (`make own-checks` and `make eco-own-checks`: scan
+`make signoff` rebuilds every stage of the four layouts to GDS and the
+hand-off views, and runs the whole sign-off of each configuration and the
+project's own checks on each layout (`make own-checks`, `make
+eco-own-checks`, `make spare-own-checks` and `make metal-own-checks`: scan
 shift through all chains with each link traced against the chain file,
 four-state reset, clock report, SLVT share, floorplan, the physical netlist
 against the DEF). From a clean clone release 1.1 alone took 41 minutes (run
