@@ -33,3 +33,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 032,2026-12-22,79a9cdd,spare signoff,21.1,0,4.0,0,0,14694,"release 1.3: 90 spare groups (2,070 cells, 1.518% of cell area) placed into release 1.2's routed layout, 0 start cells moved, 90 tie nets routed with 0 overflow and 0 router DRC; signoff --record on datca_cim_spare: SIGNOFF PASS, 29 passed, 29 min; worst register 27.05 um from a complete group; power 225.09 mW"
 033,2026-12-22,6784e70,metal signoff,21.0,0,4.0,0,0,14694,"release 1.3.1: PARAM revision and ERRORS saturation in metal only on release 1.3; 33 spares in 7 groups rewired (estimate 33), 87 nets rerouted by the stage, 98 by sign-off (goal 174), 0 cells added, removed, moved or resized; signoff --record on datca_cim_metal: SIGNOFF PASS, 29 passed, 29 min; own checks pass; power 225.094 mW"
 034,2026-12-22,440a33a,signoff,21.0,0,4.0,0,0,14694,"clean clone, empty build, make signoff THREADS=8 SIGNOFF_THREADS=12, 120 min, exit 0: all four final DEFs equal runs 023, 028, 032 and 033 byte for byte; datca_cim, datca_cim_eco, datca_cim_spare, datca_cim_metal SIGNOFF PASS (29, 30, 30, 30 passed); all own checks pass; CI beside it 20 of 20 in 26 min at 4 threads"
+035,2026-12-22,5ded3b7,release,21.0,0,4.0,0,0,14694,"signoff run --release on run 034's build: datca_cim_spare SIGNOFF PASS (30 passed, lock, frozen, goals, record), 22 min; datca_cim_metal SIGNOFF PASS (30 passed, lock, frozen, goals, record), 22 min"

@@ -55,8 +55,17 @@ Four layouts are signed off, each under its own configuration:
 |---|---|---|---|
 | release 1.1, `build/flow/eco` | `signoff/datca_cim.toml` | `make handoff` | runs 023 and 024; runs 029 and 030 |
 | release 1.2, `build/patched/flow/eco` | `signoff/datca_cim_eco.toml` | `make eco-handoff` | runs 028, 029 and 030 |
-| release 1.3, `build/spare/flow/eco` | `signoff/datca_cim_spare.toml` | `make spare-handoff` | run 032 (recorded) |
-| release 1.3.1, `build/metal/flow/eco` | `signoff/datca_cim_metal.toml` | `make metal-handoff` | run 033 (recorded) |
+| release 1.3, `build/spare/flow/eco` | `signoff/datca_cim_spare.toml` | `make spare-handoff` | run 032 (recorded), run 034, run 035 (`--release`) |
+| release 1.3.1, `build/metal/flow/eco` | `signoff/datca_cim_metal.toml` | `make metal-handoff` | run 033 (recorded), run 034, run 035 (`--release`) |
+
+Run 034 rebuilt all four layouts from a clean clone with `make signoff` in
+120 minutes: every final DEF equals the signed-off one byte for byte, all
+four configurations gave SIGNOFF PASS, and every own check passed. Run 035
+ran `signoff run --release` on that build, at commit 5ded3b7, for the two
+new configurations: **SIGNOFF PASS** for `signoff/datca_cim_spare.toml` and
+for `signoff/datca_cim_metal.toml` (30 passed each, with `lock`, `frozen`,
+`goals` and `record` among them). Releases 1.3 and 1.3.1 are **signed off
+in run 035**; the release commit carries the tags `v1.3` and `v1.3.1`.
 
 | figure | release 1.2 (run 028) | release 1.3 (run 032) | release 1.3.1 (run 033) |
 |---|---|---|---|
@@ -326,7 +335,9 @@ folder it took 9 minutes on 8 threads at commit e536894 (release 1.1),
 beside a flow rebuild, and with the ECO's steps 16 to 17 minutes on 4
 threads at commits f26612d and 41a2c0c (release 1.2), each beside a clean
 `make signoff` (11 steps passed), and 16 minutes on 4 threads at commit
-dfdb41f on a newly laid machine, alone (11 steps passed).
+dfdb41f on a newly laid machine, alone (11 steps passed). With the steps of
+releases 1.3 and 1.3.1 it took 26 minutes on 4 threads at commit 440a33a,
+beside a clean `make signoff` (20 steps passed, run 034).
 
 `make signoff` rebuilds every stage of the four layouts to GDS and the
 hand-off views, and runs the whole sign-off of each configuration and the
@@ -335,9 +346,11 @@ eco-own-checks`, `make spare-own-checks` and `make metal-own-checks`: scan
 shift through all chains with each link traced against the chain file,
 four-state reset, clock report, SLVT share, floorplan, the physical netlist
 against the DEF). From a clean clone release 1.1 alone took 41 minutes (run
-023), and both releases 69 minutes (run 029). `make handoff` and `make eco-handoff` write the hand-off views into
-`build/flow/handoff` and `build/patched/flow/handoff` and read them back in
-fresh timer sessions; the integration notes list them.
+023), both releases 69 minutes (run 029), and all four layouts 120 minutes
+with the sign-off runs on 12 threads (`SIGNOFF_THREADS=12`, run 034). `make handoff`, `make eco-handoff`, `make
+spare-handoff` and `make metal-handoff` write the hand-off views into the
+`handoff` folder of each layout's build folder and read them back in fresh
+timer sessions; the integration notes list them.
 
 Every result goes to `build/`, which is not part of the repository; a stage
 runs again when the content of its inputs changes.
