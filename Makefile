@@ -7,7 +7,9 @@ include tools/tools.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 
-CONFIG = signoff/datca_cim.toml
+# The layout is built for the 1.6 GHz grade and signed off at both grades.
+CONFIG = signoff/datca_cim_fast.toml
+MISSION_CONFIG = signoff/datca_cim.toml
 FLOW = build/flow
 STAMPS = $(FLOW)/stamps
 SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -15,12 +17,10 @@ MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/icg_
 LAYOUT_SETTINGS = flow/settings.tcl flow/config.mk constraints/func.sdc constraints/shift.sdc
 export THREADS SOURCES
 
-.PHONY: all model-test unit bench signoff-bench synth floorplan pdn place cts route eco gds \
+.PHONY: all model-test unit bench boundary-bench signoff-bench synth floorplan pdn place cts route spare-plan spare eco gds \
 	handoff stitch repair hold-classes equivalence early slack-check floorplan-check scan-shift reset-check clock-report \
-	vt-share physical-check own-checks signoff ci clean \
-	patched eco-synth eco-plan eco-layout eco-gds eco-handoff eco-own-checks eco-except-check eco-signoff-bench \
-	eco-slack-check eco-scan-shift eco-reset-check eco-clock-report eco-vt-share eco-floorplan-check eco-physical-check \
-	metal-patched metal-signoff-bench spare-lock spare-slack-check metal-slack-check metal-boundary-bench metal-synth metal-plan metal-layout metal-gds metal-handoff spare-check spare-power-check metal-spare-check metal-power-check spare-own-checks metal-own-checks spare-plan spare-layout spare-gds spare-handoff
+	vt-share physical-check spare-check power-check own-checks signoff ci clean \
+	metal-patched metal-synth metal-plan metal-layout metal-gds metal-handoff metal-spare-check
 
 all: gds
 
@@ -77,9 +77,9 @@ bench:
 	  for simulator in two-state four-state; do \
 	    log=build/bench/$$simulator-$$name.log; \
 	    if [ $$simulator = two-state ]; then \
-	      build/bench/two-state/Vdatca_cim_tb $$run +period_ns=0.6779 > $$log 2>&1; \
+	      build/bench/two-state/Vdatca_cim_tb $$run +period_ns=0.625 > $$log 2>&1; \
 	    else \
-	      $(call SIMULATE,build/bench/files.f,datca_cim_tb,$$run +period_ns=0.6779) > $$log 2>&1; \
+	      $(call SIMULATE,build/bench/files.f,datca_cim_tb,$$run +period_ns=0.625) > $$log 2>&1; \
 	    fi; \
 	    if [ $$? -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
 	      echo "bench $$name $$simulator: pass"; \
@@ -130,8 +130,20 @@ repair: stitch
 route: repair
 	$(call stage,route,$(STAMPS)/repair flow/route.tcl $(LAYOUT_SETTINGS),$(FLOW)/route/datca_cim.def,$(call layout,route))
 
-eco: route
-	$(call stage,eco,$(STAMPS)/route flow/eco.tcl $(LAYOUT_SETTINGS),$(FLOW)/eco/datca_cim.def,$(call layout,eco))
+# Spare groups go into the routed layout ahead of the last timing repair,
+# which then sees them. Their centers are chosen from the routed DEF.
+CELL_LEF = $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef
+spare_plan_command = python3 scripts/spare_plan.py --def $(FLOW)/route/datca_cim.def --lef $(CELL_LEF) \
+	--out $(FLOW)/spare-plan/groups.tcl --summary $(FLOW)/spare-plan/summary.json
+
+spare-plan: route
+	$(call stage,spare-plan,$(STAMPS)/route scripts/spare_plan.py scripts/layout_db.py flow/spare.mk,$(FLOW)/spare-plan/groups.tcl,$(spare_plan_command))
+
+spare: spare-plan
+	$(call stage,spare,$(STAMPS)/spare-plan flow/spare.tcl flow/eco_common.tcl flow/spare.mk $(LAYOUT_SETTINGS),$(FLOW)/spare/datca_cim.def,SPARE_PLAN=$(FLOW)/spare-plan/groups.tcl $(call layout,spare))
+
+eco: spare
+	$(call stage,eco,$(STAMPS)/spare flow/eco.tcl $(LAYOUT_SETTINGS),$(FLOW)/eco/datca_cim.def,$(call layout,eco))
 
 gds: eco
 	$(call stage,gds,$(STAMPS)/eco scripts/stream_gds.py,$(FLOW)/eco/datca_cim.gds,python3 scripts/stream_gds.py --def $(FLOW)/eco/datca_cim.def --out $(FLOW)/eco/datca_cim.gds)
@@ -141,139 +153,30 @@ gds: eco
 # report. The views are then read back in fresh timer sessions.
 handoff_inputs = $(STAMPS)/gds flow/handoff.tcl scripts/clock_report.tcl scripts/check_handoff.py \
 	scripts/read_back_sdc.tcl $(LAYOUT_SETTINGS)
-handoff_command = ( for view in ss ff func shift abstract; do HANDOFF_VIEW=$$view $(call layout,handoff) || exit 1; done \
+handoff_command = ( for view in ss ff func func_1475 shift abstract; do HANDOFF_VIEW=$$view $(call layout,handoff) || exit 1; done \
 	&& CLOCK_DEF=$(FLOW)/eco/datca_cim.def CLOCK_REPORT=$(FLOW)/handoff/clock_report.txt $(clock_report_command) \
 	&& python3 scripts/check_handoff.py $(FLOW)/handoff )
 
 handoff: gds
 	$(call stage,handoff,$(handoff_inputs),$(FLOW)/handoff/datca_cim.lef,$(handoff_command))
 
-# release 1.2: a functional ECO on release 1.1's final layout
-# The patches in eco/ apply to a copy of the frozen RTL, testbench, model
-# and cases under build/patched. No stage of release 1.1 reads eco/.
-PATCHED = build/patched
-ECO_FLOW = $(PATCHED)/flow
-ECO_STAMPS = $(ECO_FLOW)/stamps
-ECO_CONFIG = signoff/datca_cim_eco.toml
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-FROZEN_FILES = design.json $(sort $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*'))
-ECO_SOURCES = $(shell test -e $(PATCHED)/design.json && python3 -c 'import json; print(" ".join(json.load(open("$(PATCHED)/design.json"))["files"]))')
-ECO_CHANGED = u_axi_regs.s_axi_rdata*
-
-patched:
-	$(call stage,patched,$(FROZEN_FILES) $(ECO_PATCHES) scripts/eco_copy.py,$(PATCHED)/design.json,python3 scripts/eco_copy.py --to $(PATCHED) $(ECO_PATCHES),$(ECO_FLOW))
-
-eco_synth_command = SYNTH_OUT=$(ECO_FLOW)/synth SYNTH_THREADS=$(THREADS) SYNTH_SOURCES="$(ECO_SOURCES)" \
-	SYNTH_SDC=constraints/func.sdc $(SYNTHESIZE)
-
-eco-synth: patched
-	$(call stage,synth,$(ECO_STAMPS)/patched constraints/func.sdc tools/synth.tcl tools/tools.mk,$(ECO_FLOW)/synth/datca_cim.v,$(eco_synth_command),$(ECO_FLOW))
-
-ECO_LEF = $(foreach vt,L SL R,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef
-eco_plan_command = python3 scripts/eco_patch.py --patched $(ECO_FLOW)/synth/datca_cim.v \
-	--patched-registers $(ECO_FLOW)/synth/registers.tsv --start $(FLOW)/eco/datca_cim.v \
-	--start-def $(FLOW)/eco/datca_cim.def --start-registers $(FLOW)/synth/registers.tsv \
-	--chains $(FLOW)/stitch/scan_chains.txt --changed '$(ECO_CHANGED)' --lef $(ECO_LEF) \
-	--out $(ECO_FLOW)/plan/patch.tcl --chains-out $(ECO_FLOW)/plan/scan_chains.txt --summary $(ECO_FLOW)/plan/summary.json --removed-out $(ECO_FLOW)/plan/removed.txt
-
-eco-plan: eco-synth eco
-	$(call stage,plan,$(ECO_STAMPS)/synth $(STAMPS)/eco scripts/eco_patch.py Makefile,$(ECO_FLOW)/plan/patch.tcl,$(eco_plan_command),$(ECO_FLOW))
-	@cat $(ECO_FLOW)/plan/summary.json
-
-eco_layout = NUM_CORES=$(THREADS) RESULTS=$(ECO_FLOW) NETLIST=$(ECO_FLOW)/synth/datca_cim.v $(LAYOUT) flow/$(1).tcl
-eco_layout_command = mkdir -p $(ECO_FLOW)/stitch && cp $(ECO_FLOW)/plan/scan_chains.txt $(ECO_FLOW)/stitch/scan_chains.txt && \
-	ECO_START=$(FLOW)/eco/datca_cim.odb ECO_PATCH=$(ECO_FLOW)/plan/patch.tcl $(call eco_layout,functional_eco)
-
-eco-layout: eco-plan
-	$(call stage,eco,$(ECO_STAMPS)/plan flow/functional_eco.tcl $(LAYOUT_SETTINGS),$(ECO_FLOW)/eco/datca_cim.def,$(eco_layout_command),$(ECO_FLOW))
-
-eco-gds: eco-layout
-	$(call stage,gds,$(ECO_STAMPS)/eco scripts/stream_gds.py,$(ECO_FLOW)/eco/datca_cim.gds,python3 scripts/stream_gds.py --def $(ECO_FLOW)/eco/datca_cim.def --out $(ECO_FLOW)/eco/datca_cim.gds,$(ECO_FLOW))
-
-eco_handoff_command = ( for view in ss ff func shift abstract; do HANDOFF_VIEW=$$view $(call eco_layout,handoff) || exit 1; done \
-	&& RESULTS=$(ECO_FLOW) CLOCK_DEF=$(ECO_FLOW)/eco/datca_cim.def CLOCK_REPORT=$(ECO_FLOW)/handoff/clock_report.txt $(clock_report_command) \
-	&& python3 scripts/check_handoff.py $(ECO_FLOW)/handoff )
-
-eco-handoff: eco-gds
-	$(call stage,handoff,$(ECO_STAMPS)/gds flow/handoff.tcl scripts/clock_report.tcl scripts/check_handoff.py scripts/read_back_sdc.tcl $(LAYOUT_SETTINGS),$(ECO_FLOW)/handoff/datca_cim.lef,$(eco_handoff_command),$(ECO_FLOW))
-
-# release 1.3: spare cells placed into release 1.2's final layout
-SPARE_FLOW = build/spare/flow
-SPARE_STAMPS = $(SPARE_FLOW)/stamps
-SPARE_CONFIG = signoff/datca_cim_spare.toml
-CELL_LEF = $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef
-spare_plan_command = python3 scripts/spare_plan.py --def $(ECO_FLOW)/eco/datca_cim.def --lef $(CELL_LEF) \
-	--out $(SPARE_FLOW)/plan/groups.tcl --summary $(SPARE_FLOW)/plan/summary.json
-
-spare-plan: eco-gds
-	$(call stage,plan,$(ECO_STAMPS)/eco scripts/spare_plan.py scripts/layout_db.py flow/spare.mk,$(SPARE_FLOW)/plan/groups.tcl,$(spare_plan_command),$(SPARE_FLOW))
-
-spare_layout_command = mkdir -p $(SPARE_FLOW)/stitch && cp $(ECO_FLOW)/stitch/scan_chains.txt $(SPARE_FLOW)/stitch/scan_chains.txt && \
-	SPARE_START=$(ECO_FLOW)/eco/datca_cim.odb SPARE_PLAN=$(SPARE_FLOW)/plan/groups.tcl \
-	NUM_CORES=$(THREADS) RESULTS=$(SPARE_FLOW) NETLIST=$(ECO_FLOW)/synth/datca_cim.v $(LAYOUT) flow/spare.tcl
-
-spare-layout: spare-plan
-	$(call stage,spare,$(SPARE_STAMPS)/plan flow/spare.tcl flow/eco_common.tcl flow/spare.mk $(LAYOUT_SETTINGS),$(SPARE_FLOW)/eco/datca_cim.def,$(spare_layout_command),$(SPARE_FLOW))
-
-spare-gds: spare-layout
-	$(call stage,gds,$(SPARE_STAMPS)/spare scripts/stream_gds.py,$(SPARE_FLOW)/eco/datca_cim.gds,python3 scripts/stream_gds.py --def $(SPARE_FLOW)/eco/datca_cim.def --out $(SPARE_FLOW)/eco/datca_cim.gds,$(SPARE_FLOW))
-
-spare_layout = NUM_CORES=$(THREADS) RESULTS=$(SPARE_FLOW) NETLIST=$(ECO_FLOW)/synth/datca_cim.v $(LAYOUT) flow/$(1).tcl
-spare_handoff_command = ( for view in ss ff func shift abstract; do HANDOFF_VIEW=$$view $(call spare_layout,handoff) || exit 1; done \
-	&& RESULTS=$(SPARE_FLOW) CLOCK_DEF=$(SPARE_FLOW)/eco/datca_cim.def CLOCK_REPORT=$(SPARE_FLOW)/handoff/clock_report.txt $(clock_report_command) \
-	&& python3 scripts/check_handoff.py $(SPARE_FLOW)/handoff )
-
-spare-handoff: spare-gds
-	$(call stage,handoff,$(SPARE_STAMPS)/gds flow/handoff.tcl scripts/clock_report.tcl scripts/check_handoff.py scripts/read_back_sdc.tcl $(LAYOUT_SETTINGS),$(SPARE_FLOW)/handoff/datca_cim.lef,$(spare_handoff_command),$(SPARE_FLOW))
-
-# the spare targets of release 1.3: area share and reach, and power against release 1.2
-spare-check:
-	python3 scripts/check_spares.py --def $(SPARE_FLOW)/eco/datca_cim.def --lef $(CELL_LEF) --settings flow/spare.mk
-
-spare-power-check:
-	python3 scripts/compare_power.py --base build/signoff/datca_cim_eco/report.json \
-	  --new build/signoff/datca_cim_spare/report.json --max-mw 0.5
-
-# release 1.3.1: a metal-only functional change on release 1.3's layout
-# Its patches in eco/metal/ apply after release 1.2's, to a copy of the
-# frozen files under build/metal, so release 1.2's copy stays as it is.
-METAL = build/metal
-METAL_FLOW = $(METAL)/flow
-METAL_CONFIG = signoff/datca_cim_metal.toml
-METAL_PATCHES = $(ECO_PATCHES) $(sort $(wildcard eco/metal/*.patch))
-
-metal-patched:
-	$(call stage,patched,$(FROZEN_FILES) $(METAL_PATCHES) scripts/eco_copy.py,$(METAL)/design.json,python3 scripts/eco_copy.py --to $(METAL) $(METAL_PATCHES),$(METAL_FLOW))
-
-metal-signoff-bench: metal-patched
-	signoff run $(METAL_CONFIG) -j $(THREADS) --only lock,design,bench,mutants
-
-spare-lock:
-	signoff run $(SPARE_CONFIG) -j $(THREADS) --only lock
-
-spare-slack-check:
-	python3 scripts/check_slack.py --routed $(SPARE_FLOW)/eco/report.txt
-
-metal-slack-check:
-	python3 scripts/check_slack.py --routed $(METAL_FLOW)/eco/report.txt
-
 # The boundary run loads ERRORS and ERASED just below the top by forcing the
 # counters from a second top, which the sign-off bench may not do, so it runs
 # here, in both simulators.
-METAL_BENCH = $(METAL_SOURCES) $(addprefix $(METAL)/,$(MODELS)) $(METAL)/tb/datca_cim_tb.sv $(METAL)/tb/datca_cim_boundary_tb.sv
+BOUNDARY_BENCH = $(SOURCES) $(MODELS) tb/datca_cim_tb.sv tb/datca_cim_boundary_tb.sv
 
-metal-boundary-bench: metal-patched
-	@mkdir -p build/metal-bench
+boundary-bench:
+	@mkdir -p build/boundary-bench
 	verilator --binary --timing -Wno-fatal -j 4 --top-module datca_cim_boundary_tb \
-	  -Mdir build/metal-bench/two-state $(METAL_BENCH) > build/metal-bench/verilator.log 2>&1
-	@printf '%s\n' $(METAL_BENCH) > build/metal-bench/files.f
+	  -Mdir build/boundary-bench/two-state $(BOUNDARY_BENCH) > build/boundary-bench/verilator.log 2>&1
+	@printf '%s\n' $(BOUNDARY_BENCH) > build/boundary-bench/files.f
 	@failed=0; \
 	for simulator in two-state four-state; do \
-	  log=build/metal-bench/$$simulator-boundary.log; \
+	  log=build/boundary-bench/$$simulator-boundary.log; \
 	  if [ $$simulator = two-state ]; then \
-	    build/metal-bench/two-state/Vdatca_cim_boundary_tb +test=boundary +period_ns=0.6779 > $$log 2>&1; \
+	    build/boundary-bench/two-state/Vdatca_cim_boundary_tb +test=boundary +cases=tests/cases +period_ns=0.625 > $$log 2>&1; \
 	  else \
-	    $(call SIMULATE,build/metal-bench/files.f,datca_cim_boundary_tb,+test=boundary +period_ns=0.6779) > $$log 2>&1; \
+	    $(call SIMULATE,build/boundary-bench/files.f,datca_cim_boundary_tb,+test=boundary +cases=tests/cases +period_ns=0.625) > $$log 2>&1; \
 	  fi; \
 	  if [ $$? -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
 	    echo "bench boundary $$simulator: pass"; \
@@ -283,25 +186,37 @@ metal-boundary-bench: metal-patched
 	done; \
 	exit $$failed
 
+# A metal-only change after tape-out: patches in eco/metal/ apply to a copy
+# of the RTL, testbench, model and cases under build/metal, and the change is
+# mapped onto the spare cells of the final layout. The change's own sign-off
+# configuration names the copy and the layout under build/metal/flow.
+METAL = build/metal
+METAL_FLOW = $(METAL)/flow
+METAL_PATCHES = $(sort $(wildcard eco/metal/*.patch))
+FROZEN_FILES = design.json $(sort $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*'))
+METAL_SOURCES = $(shell test -e $(METAL)/design.json && python3 -c 'import json; print(" ".join(json.load(open("$(METAL)/design.json"))["files"]))')
+
+metal-patched:
+	$(call stage,patched,$(FROZEN_FILES) $(METAL_PATCHES) scripts/eco_copy.py,$(METAL)/design.json,python3 scripts/eco_copy.py --to $(METAL) $(METAL_PATCHES),$(METAL_FLOW))
+
 metal_synth_command = SYNTH_OUT=$(METAL_FLOW)/synth SYNTH_THREADS=$(THREADS) SYNTH_SOURCES="$(METAL_SOURCES)" \
 	SYNTH_SDC=constraints/func.sdc $(SYNTHESIZE)
-METAL_SOURCES = $(shell test -e $(METAL)/design.json && python3 -c 'import json; print(" ".join(json.load(open("$(METAL)/design.json"))["files"]))')
 
 metal-synth: metal-patched
 	$(call stage,synth,$(METAL_FLOW)/stamps/patched constraints/func.sdc tools/synth.tcl tools/tools.mk,$(METAL_FLOW)/synth/datca_cim.v,$(metal_synth_command),$(METAL_FLOW))
 
 CELL_LIB = $(foreach vt,LVT SLVT,$(foreach group,AO OA SIMPLE,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz)
-metal_plan_command = python3 scripts/metal_patch.py --start $(SPARE_FLOW)/eco/datca_cim.v --start-def $(SPARE_FLOW)/eco/datca_cim.def \
+metal_plan_command = python3 scripts/metal_patch.py --start $(FLOW)/eco/datca_cim.v --start-def $(FLOW)/eco/datca_cim.def \
 	--patched $(METAL_FLOW)/synth/datca_cim.v --lef $(CELL_LEF) --lib $(CELL_LIB) --synthesize '$(PATCH_SYNTHESIZE)' --out $(METAL_FLOW)/plan
 
-metal-plan: metal-synth spare-gds
-	$(call stage,plan,$(METAL_FLOW)/stamps/synth $(SPARE_STAMPS)/spare scripts/metal_patch.py scripts/eco_patch.py tools/metal_synth.tcl,$(METAL_FLOW)/plan/patch.tcl,$(metal_plan_command),$(METAL_FLOW))
+metal-plan: metal-synth gds
+	$(call stage,plan,$(METAL_FLOW)/stamps/synth $(STAMPS)/eco scripts/metal_patch.py scripts/eco_patch.py tools/metal_synth.tcl,$(METAL_FLOW)/plan/patch.tcl,$(metal_plan_command),$(METAL_FLOW))
 	@cat $(METAL_FLOW)/plan/summary.json
 
-metal_layout_command = mkdir -p $(METAL_FLOW)/stitch && cp $(SPARE_FLOW)/stitch/scan_chains.txt $(METAL_FLOW)/stitch/scan_chains.txt && \
-	METAL_START=$(SPARE_FLOW)/eco/datca_cim.odb METAL_PATCH=$(METAL_FLOW)/plan/patch.tcl \
-	NUM_CORES=$(THREADS) RESULTS=$(METAL_FLOW) NETLIST=$(METAL_FLOW)/synth/datca_cim.v $(LAYOUT) flow/metal.tcl
+metal_layout = NUM_CORES=$(THREADS) RESULTS=$(METAL_FLOW) NETLIST=$(METAL_FLOW)/synth/datca_cim.v $(LAYOUT) flow/$(1).tcl
+metal_layout_command = mkdir -p $(METAL_FLOW)/stitch && cp $(FLOW)/stitch/scan_chains.txt $(METAL_FLOW)/stitch/scan_chains.txt && \
+	METAL_START=$(FLOW)/eco/datca_cim.odb METAL_PATCH=$(METAL_FLOW)/plan/patch.tcl $(call metal_layout,metal)
 
 metal-layout: metal-plan
 	$(call stage,eco,$(METAL_FLOW)/stamps/plan flow/metal.tcl flow/eco_common.tcl flow/spare.mk $(LAYOUT_SETTINGS),$(METAL_FLOW)/eco/datca_cim.def,$(metal_layout_command),$(METAL_FLOW))
@@ -309,22 +224,18 @@ metal-layout: metal-plan
 metal-gds: metal-layout
 	$(call stage,gds,$(METAL_FLOW)/stamps/eco scripts/stream_gds.py,$(METAL_FLOW)/eco/datca_cim.gds,python3 scripts/stream_gds.py --def $(METAL_FLOW)/eco/datca_cim.def --out $(METAL_FLOW)/eco/datca_cim.gds,$(METAL_FLOW))
 
-metal_layout = NUM_CORES=$(THREADS) RESULTS=$(METAL_FLOW) NETLIST=$(METAL_FLOW)/synth/datca_cim.v $(LAYOUT) flow/$(1).tcl
-metal_handoff_command = ( for view in ss ff func shift abstract; do HANDOFF_VIEW=$$view $(call metal_layout,handoff) || exit 1; done \
+metal_handoff_command = ( for view in ss ff func func_1475 shift abstract; do HANDOFF_VIEW=$$view $(call metal_layout,handoff) || exit 1; done \
 	&& RESULTS=$(METAL_FLOW) CLOCK_DEF=$(METAL_FLOW)/eco/datca_cim.def CLOCK_REPORT=$(METAL_FLOW)/handoff/clock_report.txt $(clock_report_command) \
 	&& python3 scripts/check_handoff.py $(METAL_FLOW)/handoff )
 
 metal-handoff: metal-gds
 	$(call stage,handoff,$(METAL_FLOW)/stamps/gds flow/handoff.tcl scripts/clock_report.tcl scripts/check_handoff.py scripts/read_back_sdc.tcl $(LAYOUT_SETTINGS),$(METAL_FLOW)/handoff/datca_cim.lef,$(metal_handoff_command),$(METAL_FLOW))
 
-# the metal-only targets of release 1.3.1: spares used against 1.5 times the
-# plan's estimate of 33, and power against release 1.3
+# Spares used by a metal change, against 1.5 times its plan's estimate,
+# which is given as METAL_SPARES_MAX
 metal-spare-check:
-	python3 scripts/check_spares.py --def $(METAL_FLOW)/eco/datca_cim.def --lef $(CELL_LEF) --settings flow/spare.mk --used-max 49
-
-metal-power-check:
-	python3 scripts/compare_power.py --base build/signoff/datca_cim_spare/report.json \
-	  --new build/signoff/datca_cim_metal/report.json --max-mw 0.5
+	@test -n "$(METAL_SPARES_MAX)" || { echo "metal-spare-check: METAL_SPARES_MAX is not set"; exit 1; }
+	python3 scripts/check_spares.py --def $(METAL_FLOW)/eco/datca_cim.def --lef $(CELL_LEF) --settings flow/spare.mk --used-max $(METAL_SPARES_MAX)
 
 # Own checks: $(call run_checks,CHECKS,WHAT) runs every one and fails if any failed
 define run_checks
@@ -335,88 +246,6 @@ define run_checks
 	done; \
 	test -z "$$failed" || { echo "$(2) failed:$$failed"; exit 1; }
 endef
-
-# the own checks on the ECO's layout and the patched RTL
-ECO_OWN_CHECKS = eco-scan-shift eco-reset-check eco-clock-report eco-vt-share eco-floorplan-check eco-physical-check
-
-eco-scan-shift:
-	@mkdir -p build/checks/eco-scan
-	python3 scripts/scan_shift.py --design $(ECO_FLOW)/eco/datca_cim.v --list build/checks/eco-scan/files.f \
-	  -- $(call SIMULATE,build/checks/eco-scan/files.f,scan_shift_tb,)
-
-eco-reset-check:
-	@mkdir -p build/checks/eco-xcheck
-	python3 scripts/reset_xcheck.py --design-json $(PATCHED)/design.json --list build/checks/eco-xcheck/rtl.f \
-	  -- $(call SIMULATE,build/checks/eco-xcheck/rtl.f,reset_xcheck_tb,)
-	python3 scripts/reset_xcheck.py --netlist $(ECO_FLOW)/eco/datca_cim.def --list build/checks/eco-xcheck/final.f \
-	  -- $(call SIMULATE,build/checks/eco-xcheck/final.f,reset_xcheck_tb,)
-
-eco-clock-report:
-	@mkdir -p $(ECO_FLOW)/checks
-	RESULTS=$(ECO_FLOW) CLOCK_DEF=$(ECO_FLOW)/eco/datca_cim.def CLOCK_REPORT=$(ECO_FLOW)/checks/clock_report.txt $(clock_report_command)
-
-eco-vt-share:
-	python3 scripts/vt_share.py $(ECO_FLOW)/eco/datca_cim.def
-
-eco-floorplan-check:
-	python3 scripts/check_floorplan.py --def $(ECO_FLOW)/eco/datca_cim.def --floorplan $(FLOW)/floorplan/floorplan.def
-
-eco-physical-check:
-	python3 scripts/check_physical.py --netlist $(ECO_FLOW)/handoff/datca_cim_physical.v --def $(ECO_FLOW)/eco/datca_cim.def \
-	  --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef
-
-eco-own-checks:
-	$(call run_checks,$(ECO_OWN_CHECKS),ECO own checks)
-
-# the swept cells that the ECO configuration lists, against the plan
-eco-except-check:
-	python3 scripts/eco_except.py --check --removed $(ECO_FLOW)/plan/removed.txt --config $(ECO_CONFIG)
-
-# The own checks of a later layout, as for release 1.2's:
-# $(call layout_checks,PREFIX,FLOW,DESIGN_JSON)
-define layout_checks
-$(1)-scan-shift:
-	@mkdir -p build/checks/$(1)-scan
-	python3 scripts/scan_shift.py --design $(2)/eco/datca_cim.v --list build/checks/$(1)-scan/files.f \
-	  -- $$(call SIMULATE,build/checks/$(1)-scan/files.f,scan_shift_tb,)
-
-$(1)-reset-check:
-	@mkdir -p build/checks/$(1)-xcheck
-	python3 scripts/reset_xcheck.py --design-json $(3) --list build/checks/$(1)-xcheck/rtl.f \
-	  -- $$(call SIMULATE,build/checks/$(1)-xcheck/rtl.f,reset_xcheck_tb,)
-	python3 scripts/reset_xcheck.py --netlist $(2)/eco/datca_cim.def --design-json $(3) --list build/checks/$(1)-xcheck/final.f \
-	  -- $$(call SIMULATE,build/checks/$(1)-xcheck/final.f,reset_xcheck_tb,)
-
-$(1)-clock-report:
-	@mkdir -p $(2)/checks
-	RESULTS=$(2) CLOCK_DEF=$(2)/eco/datca_cim.def CLOCK_REPORT=$(2)/checks/clock_report.txt $$(clock_report_command)
-
-$(1)-vt-share:
-	python3 scripts/vt_share.py $(2)/eco/datca_cim.def
-
-$(1)-floorplan-check:
-	python3 scripts/check_floorplan.py --def $(2)/eco/datca_cim.def --floorplan $$(FLOW)/floorplan/floorplan.def
-
-$(1)-physical-check:
-	python3 scripts/check_physical.py --netlist $(2)/handoff/datca_cim_physical.v --def $(2)/eco/datca_cim.def \
-	  --lef $$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $$(CELL_LEF)
-
-.PHONY: $(1)-scan-shift $(1)-reset-check $(1)-clock-report $(1)-vt-share $(1)-floorplan-check $(1)-physical-check
-endef
-LAYOUT_CHECKS = scan-shift reset-check clock-report vt-share floorplan-check physical-check
-
-$(eval $(call layout_checks,spare,$(SPARE_FLOW),$(PATCHED)/design.json))
-$(eval $(call layout_checks,metal,$(METAL_FLOW),$(METAL)/design.json))
-
-SPARE_OWN_CHECKS = $(addprefix spare-,$(LAYOUT_CHECKS)) spare-check spare-power-check
-METAL_OWN_CHECKS = $(addprefix metal-,$(LAYOUT_CHECKS)) metal-spare-check metal-power-check metal-boundary-bench
-
-spare-own-checks:
-	$(call run_checks,$(SPARE_OWN_CHECKS),release 1.3 own checks)
-
-metal-own-checks:
-	$(call run_checks,$(METAL_OWN_CHECKS),release 1.3.1 own checks)
 
 # checks
 # The last netlist that the flow wrote is proved, so the check follows the
@@ -441,13 +270,13 @@ early:
 
 # slack of the last layout stage that CI runs, and its routing counts once it is routed
 slack-check:
-	python3 scripts/check_slack.py $(if $(filter route,$(CI_LAYOUT)),--routed) $(FLOW)/$(CI_LAYOUT)/report.txt
+	python3 scripts/check_slack.py $(if $(filter route eco,$(CI_LAYOUT)),--routed) $(FLOW)/$(CI_LAYOUT)/report.txt
 
 floorplan-check:
 	python3 scripts/check_floorplan.py --def $(FLOW)/place/place.def --floorplan $(FLOW)/floorplan/floorplan.def
 
 # own checks, for the targets that the sign-off command does not measure
-LAST_DEF = $(firstword $(wildcard $(FLOW)/eco/datca_cim.def $(FLOW)/route/datca_cim.def $(FLOW)/repair/repair.def $(FLOW)/stitch/stitch.def $(FLOW)/cts/cts.def $(FLOW)/place/place.def))
+LAST_DEF = $(firstword $(wildcard $(FLOW)/eco/datca_cim.def $(FLOW)/spare/datca_cim.def $(FLOW)/route/datca_cim.def $(FLOW)/repair/repair.def $(FLOW)/stitch/stitch.def $(FLOW)/cts/cts.def $(FLOW)/place/place.def))
 
 scan-shift:
 	@mkdir -p build/checks/scan
@@ -470,48 +299,41 @@ vt-share:
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 physical-check:
 	python3 scripts/check_physical.py --netlist $(FLOW)/handoff/datca_cim_physical.v --def $(FLOW)/eco/datca_cim.def \
-	  --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef
+	  --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CELL_LEF)
+
+# spare share and reach on the final layout
+spare-check:
+	python3 scripts/check_spares.py --def $(FLOW)/eco/datca_cim.def --lef $(CELL_LEF) --settings flow/spare.mk
+
+# Standard-cell power at 1.475 GHz against release 1.3.1's
+power-check:
+	python3 scripts/compare_power.py --report build/signoff/datca_cim/report.json
 
 # hold buffers of the final layout by the path that each repairs, with the
 # scan hops' clock arrivals (not a check: it fails only on missing inputs)
 hold-classes:
 	NUM_CORES=$(THREADS) RESULTS=$(FLOW) $(LAYOUT) scripts/hold_classes.tcl
 
-OWN_CHECKS = scan-shift reset-check clock-report vt-share floorplan-check physical-check
+OWN_CHECKS = scan-shift reset-check clock-report vt-share floorplan-check physical-check spare-check boundary-bench
 
 own-checks:
 	$(call run_checks,$(OWN_CHECKS),own checks)
 
-# Each layout is signed off under its own configuration. The layout stages
-# keep THREADS, at which their results repeat; the sign-off runs may take more.
+# One layout, signed off at both grades. The layout stages keep THREADS, at
+# which their results repeat; the sign-off runs may take more.
 SIGNOFF_THREADS ?= $(THREADS)
-signoff: gds handoff eco-handoff spare-handoff metal-handoff
+signoff: gds handoff
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(MISSION_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) --no-print-directory power-check || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-except-check || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) --no-print-directory spare-own-checks || status=1; \
-	signoff run $(METAL_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	exit $$status
 
-eco-signoff-bench: patched
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench,mutants
-
-eco-slack-check:
-	python3 scripts/check_slack.py --routed $(ECO_FLOW)/eco/report.txt
-
 # CI: every step runs, and any failure fails the whole. The layout goes as
-# far as routing, or to the last stage that has a script.
-CI_LAYOUT = $(firstword $(foreach stage,route cts place,$(if $(wildcard flow/$(stage).tcl),$(stage))))
-CI_STEPS = model-test signoff-bench $(CI_LAYOUT) slack-check early floorplan-check equivalence \
-	eco-signoff-bench eco-layout eco-slack-check eco-except-check \
-	spare-lock spare-layout spare-slack-check spare-check \
-	metal-signoff-bench metal-boundary-bench metal-layout metal-slack-check metal-spare-check
+# far as the last timing repair, or to the last stage that has a script.
+CI_LAYOUT = $(firstword $(foreach stage,eco route cts place,$(if $(wildcard flow/$(stage).tcl),$(stage))))
+CI_STEPS = model-test signoff-bench boundary-bench $(CI_LAYOUT) slack-check early floorplan-check spare-check equivalence
 
 ci:
 	@passed=0; failed=0; failures=""; \

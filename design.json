@@ -17,14 +17,15 @@
     "rtl/eq_buffer.sv",
     "rtl/output_queue.sv",
     "rtl/weighting.sv",
+    "rtl/erased_counter.sv",
     "rtl/sequencer.sv",
     "rtl/axi_regs.sv",
     "rtl/datca_cim.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.6779, "target_ns": 0.6779},
-    {"port": "axi_clk", "period_ns": 1.3558, "target_ns": 1.3558}
+    {"port": "clk", "period_ns": 0.625, "target_ns": 0.625},
+    {"port": "axi_clk", "period_ns": 1.25, "target_ns": 1.25}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
@@ -35,13 +36,13 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=backpressure",
-      "+test=lag",
-      "+test=resets",
-      "+test=config",
-      "+test=sweep",
-      "+test=axi"
+      "+test=workload +cases=tests/cases",
+      "+test=backpressure +cases=tests/cases",
+      "+test=lag +cases=tests/cases",
+      "+test=resets +cases=tests/cases",
+      "+test=config +cases=tests/cases",
+      "+test=sweep +cases=tests/cases",
+      "+test=axi +cases=tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

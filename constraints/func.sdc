@@ -1,13 +1,19 @@
 # Datca-CIM functional mode (times in ps, loads in fF)
 
 # core clock
-create_clock -name clk -period 677.9 [get_ports clk]
+# The layout is built for the 1.6 GHz grade. The 1.475 GHz grade reads the
+# same layout with CORE_PERIOD set to 677.9.
+set core_period 625.0
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 
 # AXI clock
 # axi_clk is clk divided by two outside the block with its rising edges on
 # every other clk edge, so it is created on its own port with the same phase
 # and paths between the two clocks are timed as ordinary synchronous paths.
-create_clock -name axi_clk -period 1355.8 [get_ports axi_clk]
+create_clock -name axi_clk -period [expr {2 * $core_period}] [get_ports axi_clk]
 
 # uncertainty
 set_clock_uncertainty -setup 20 [all_clocks]
@@ -73,7 +79,8 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 
 # scan chain ends
 # The chains stay connected in this mode, so their ends are timed against clk
-# at half the period to keep the first and last flops of each chain checked.
+# to keep the first and last flops of each chain checked. 339 ps is half the
+# 1.475 GHz period and is kept at both grades.
 set_input_delay {*}$core -max 339 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 339 [get_ports scan_out*]
@@ -83,7 +90,7 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # rst_n and axi_rst_n are asynchronous at the pins and feed only the first
 # stage of their two-flop synchronizers, so they are bounded to one core
 # period from the pin without clock latency.
-set_max_delay 677.9 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 # No hold check on the reset pins, because the synchronizer takes an arrival
 # in any phase of the clock.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

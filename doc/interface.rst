@@ -141,7 +141,7 @@ Addresses are byte addresses of 32-bit words. Per-carrier registers repeat at
 address    name          type  reset         fields
 =========  ============  ====  ============  ============================================================
 0x000      ID            RO    0x4443494D    identification
-0x004      PARAM         RO    see below     3:0 lane count, 11:8 layout revision
+0x004      PARAM         RO    see below     3:0 lane count, 11:8 layout revision, 15:12 release
 0x010      CONTROL       RW    0x00000002    2:0 averaging shift ``k``
 0x014      MAP_CLEAR     RW1S  0             0: write 1 to request a map clear; reads 1 while pending
 0x020      ESTIMATED     RO    0             CRS symbols estimated
@@ -157,18 +157,20 @@ address    name          type  reset         fields
 +0x14      ERASE         RW    0x40          7:0 erasure threshold on log2 x in eighths (signed)
 =========  ============  ====  ============  ============================================================
 
-Bits of ``PARAM`` outside its two fields read 0. The layout revision counts
-the changes made on a released layout in metal only. It is 0 in every release
-up to 1.3 and 1 in release 1.3.1, so release 1.3.1 reads 0x00000108 at the
-planned 8 lanes, and earlier releases 0x00000008.
+Bits of ``PARAM`` outside its three fields read 0. The release field holds
+the major release of the layout, 2 from release 2.0 on. It reads 0 in every
+1.x release, where the field was not yet defined. The layout revision counts
+the changes made on a released layout in metal only and starts from 0 on each
+new layout. At the planned 8 lanes, release 2.0 reads 0x00002008, release
+1.3.1 reads 0x00000108, and releases 1.0 to 1.3 read 0x00000008, so software
+tells every layout apart.
 
 The status counters live in the core domain and are read as synchronous data.
 A core reset clears them; an AXI reset does not. A map-clear request survives a
 core reset and is dropped by an AXI reset.
 
-``ESTIMATED`` and ``SKIPPED`` wrap from 0xFFFFFFFF to 0, and so does
-``ERRORS`` up to release 1.3. From release 1.3.1 ``ERRORS`` holds at
-0xFFFFFFFF instead. A segment that finds no record at that value is not
+``ESTIMATED`` and ``SKIPPED`` wrap from 0xFFFFFFFF to 0. ``ERRORS`` holds at
+0xFFFFFFFF instead (releases up to 1.3 let it wrap). A segment that finds no record at that value is not
 counted, reads return 0xFFFFFFFF until the next core reset, and that reset
 clears it to 0 as usual. For example, with ``ERRORS`` at 0xFFFFFFFE, three
 such segments leave it at 0xFFFFFFFF, and after a core reset one more gives 1.

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-open_built_tree [file join $::flow(RESULTS) route datca_cim.odb] routed
+open_built_tree [file join $::flow(RESULTS) spare datca_cim.odb] routed
 set_routing_layers -signal $::flow(MIN_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER) \
   -clock $::flow(MIN_CLOCK_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER)
 

@@ -1,14 +1,14 @@
-# Spare cells placed into release 1.2's routed layout
+# Spare groups placed into the routed layout, ahead of the last timing repair
 
 source [file join [file dirname [info script]] eco_common.tcl]
 
-open_built_tree $::env(SPARE_START) routed
+open_built_tree [file join $::flow(RESULTS) route datca_cim.odb] routed
 set_routing_layers -signal $::flow(MIN_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER) \
   -clock $::flow(MIN_CLOCK_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set dir [stage_dir eco]
+set dir [stage_dir spare]
 set report [file join $dir report.txt]
 file delete [file join $dir drc.rpt] [file join $dir congestion.rpt]
 
@@ -34,7 +34,11 @@ proc spare_group {name x y} {
   $tie setOrigin $x0 $y0
   $tie setPlacementStatus PLACED
   [$tie findITerm L] connect $tie_net
-  set cursor [list [expr {$x0 + [[$tie getMaster] getWidth]}] $y0]
+  # The tie-high stays unconnected until a change needs a constant one.
+  set high [odb::dbInst_create $::block [[ord::get_db] findMaster $::flow(SPARE_TIE_HIGH)] ${name}_tiehi]
+  $high setOrigin [expr {$x0 + [[$tie getMaster] getWidth]}] $y0
+  $high setPlacementStatus PLACED
+  set cursor [list [expr {$x0 + [[$tie getMaster] getWidth] + [[$high getMaster] getWidth]}] $y0]
   set index 0
   foreach {master count} $::group {
     set cell [[ord::get_db] findMaster $master]

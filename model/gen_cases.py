@@ -10,9 +10,9 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from datca import registers as reg
-from datca.block import Block, est_cycles, MARGIN
+from datca.block import Block, ModelError, est_cycles, MARGIN, READ_CYCLES
 from datca.casefile import FftBeat, EqBeat, Op, write_hex, eq_data
-from datca.casefile import OP_WRITE, OP_READ, OP_CORE_RESET, OP_AXI_RESET, OP_READY, OP_FIGURE, OP_END
+from datca.casefile import OP_WRITE, OP_READ, OP_CORE_RESET, OP_AXI_RESET, OP_READY, OP_FIGURE, OP_ERASED_READ, OP_LOAD, OP_END
 from datca.casefile import READY_HIGH, READY_TOGGLE, READY_STRETCH, READY_RANDOM
 from datca.extract import pack_tone
 from datca.gold import reference
@@ -49,6 +49,7 @@ class Case:
         self.channels = {}
         self.noise = 60
         self.notes = []
+        self.erased_windows = []
 
     # operations
     def op(self, t, code, address=0, data=0, mask=0):
@@ -59,6 +60,17 @@ class Case:
 
     def read(self, t, address, mask=None):
         self.op(t, OP_READ, address, 0, reg.readable_mask(address) if mask is None else mask)
+
+    def erased_reads(self, t, count=1, traffic=True):
+        """ERASED read count times in a row from cycle t, for the bench to check against its own count."""
+        for _ in range(count):
+            self.op(t, OP_ERASED_READ, reg.ERASED)
+        if traffic:
+            self.erased_windows.append((t, t + count * READ_CYCLES))
+
+    def load(self, t, address, value):
+        """A counter loaded from outside the ports, which only the boundary bench can do."""
+        self.op(t, OP_LOAD, address, value)
 
     def configure(self, t, c, neighbors, dc=None, windows=None, invns=None, erase=None):
         """Carrier c's registers, one write every 16 cycles from t; returns the next free cycle."""
@@ -169,6 +181,14 @@ class Case:
         for op, value in block.reads:
             if op.op == OP_READ:
                 op.data = value
+
+        # Reads placed in traffic must meet erasing transfers, or they test nothing new.
+        for start, stop in self.erased_windows:
+            erased = sum(1 for t in block.events["erased"] if start <= t < stop)
+            if erased == 0:
+                raise ModelError("the ERASED reads at cycle %d meet no erasing transfer" % start)
+            self.notes.append("ERASED read %d times from cycle %d, across %d erasing transfers"
+                              % ((stop - start) // READ_CYCLES, start, erased))
         self.block = block
         return block
 
@@ -196,6 +216,7 @@ class Case:
             "estimated %d" % status[reg.ESTIMATED],
             "skipped %d" % status[reg.SKIPPED],
             "errors %d" % status[reg.ERRORS],
+            "erased %d" % status[reg.ERASED],
         ]
         margin = min((value[0] for value in self.margins.values()), default=None)
         lines.append("closest_decision_cycles %s" % margin)
@@ -209,11 +230,17 @@ def status_reads(case, t):
     case.read(t + 40, reg.ERRORS)
     case.read(t + 60, reg.EST_CYCLES)
     case.read(t + 80, reg.MAP_CLEAR)
-    return t + 100
+    case.read(t + 100, reg.ERASED)
+    return t + 120
 
 
 def symbol_time(start, period, subframe, symbol):
     return start + tag_index(subframe, symbol) * period
+
+
+def release_time(start, period, subframe, symbol):
+    """When a held CRS symbol starts to leave, its estimation having started at its last tone."""
+    return symbol_time(start, period, subframe, symbol) + CARRIER_GAP + 1200 + est_cycles(LANES)
 
 
 def expect(block, estimated, skipped, errors):
@@ -239,6 +266,9 @@ def workload():
             for c in range(2):
                 tones = list(range(NR_TONES)) if is_crs(symbol) else case.subset(80)
                 t = case.eq_symbol(t, c, subframe, symbol, tones)
+
+    # Carrier 0 keeps the default threshold and erases nothing, so these start in carrier 1's half.
+    case.erased_reads(release_time(start, period, 0, 0) + 1400, 120)
 
     t = symbol_time(start, period, 1, 13) + 23000
     case.op(t, OP_FIGURE, reg.EST_CYCLES)
@@ -277,6 +307,10 @@ def backpressure():
     standard_config(case, 10)
     subframe_traffic(case, start, period, 0, range(14), crs_count=400, other_count=60)
     case.op(symbol_time(start, period, 0, 5) + 5000, OP_READY, data=READY_STRETCH)
+
+    # ERASED read through a release under each pattern
+    case.erased_reads(release_time(start, period, 0, 0) + 100, 120)
+    case.erased_reads(release_time(start, period, 0, 4) + 30, 100)
     t = status_reads(case, symbol_time(start, period, 0, 13) + 23000)
     block = case.run(t + 100)
     expect(block, 4, 0, 0)
@@ -331,16 +365,29 @@ def resets():
                 tones = case.subset(40)
             t = case.eq_symbol(t, c, 0, symbol, tones)
 
+    # AXI reset while symbol 0 leaves, with ERASED read before it and first after it
+    t = release_time(start, period, 0, 0) + 30
+    case.erased_reads(t, 10)
+    case.op(t + 150, OP_AXI_RESET, data=8)
+    case.erased_reads(t + 150, 10)
+    standard_config(case, t + 500)
+
     # The first reset cuts carrier 0 of symbol 4, so symbol 4 opens on carrier 1 and is
     # skipped at symbol 5. Its carrier 0 sends an empty marker, because no snapshot exists.
     t = symbol_time(start, period, 0, 4) + 600
+    case.erased_reads(t - 100, traffic=False)
     case.op(t, OP_CORE_RESET, data=20)
+    case.erased_reads(t, traffic=False)
     case.read(t + 300, reg.ESTIMATED)
 
     # The second reset ends while the first tone of symbol 7 is offered.
     t = symbol_time(start, period, 0, 7) - 10
     case.op(t, OP_CORE_RESET, data=20)
+    case.erased_reads(t, traffic=False)
     case.read(t + 400, reg.SKIPPED)
+
+    # Symbol 7 is the first to erase after the second reset.
+    case.erased_reads(release_time(start, period, 0, 7) + 50, 40)
 
     t = symbol_time(start, period, 0, 9) + 5000
     case.op(t, OP_AXI_RESET, data=8)
@@ -469,7 +516,7 @@ def axi():
     case = Case("axi", 7, "register defaults, write and read back, byte strobes, read-only and unmapped addresses")
     addresses = [reg.ID, reg.PARAM, reg.CONTROL, reg.MAP_CLEAR] + list(reg.COUNTERS)
     addresses += [base + offset for base in reg.CARRIER_BASE for offset in sorted(reg.CARRIER_FIELDS)]
-    unmapped = [0x008, 0x018, 0x030, 0x0FC, 0x118, 0x13C, 0x158, 0x180, 0x800, 0xFFC]
+    unmapped = [0x008, 0x018, 0x034, 0x0FC, 0x118, 0x13C, 0x158, 0x180, 0x800, 0xFFC]
     t = 20
     for address in addresses + unmapped:
         case.read(t, address, 0xFFFFFFFF if address in unmapped else None)
@@ -514,7 +561,77 @@ def axi():
     return case
 
 
-BUILDERS = [workload, backpressure, lag, resets, config, sweep, axi]
+def boundary():
+    case = Case("boundary", 8, "ERRORS held at all ones and ERASED wrapping to 0, both loaded near the top")
+    start = 1000
+    case.op(0, OP_READY, data=READY_HIGH)
+    case.configure(10, 0, [(6, True), (101, False)], erase=-128)
+    case.read(200, reg.PARAM)
+
+    # Both counters start three events below the top.
+    case.load(300, reg.ERRORS, 0xFFFFFFFD)
+    case.load(310, reg.ERASED, 0xFFFFFFFD)
+    case.read(600, reg.ERRORS)
+    case.read(620, reg.ERASED)
+
+    # ERRORS: CRS segments without a record, two to reach the top and three more at it
+    t = start
+    for subframe, symbol, c in ((0, 4, 0), (0, 4, 1), (0, 7, 0), (0, 7, 1), (0, 11, 0)):
+        case.eq_symbol(t, c, subframe, symbol, case.subset(4))
+        case.read(t + 250, reg.ERRORS)
+        t += 500
+
+    # ERASED: symbol 0 of subframe 1 erases eight elements, spread 25 elements apart
+    # so that the reads in between see every count across the wrap.
+    t0 = 4000
+    for c in range(2):
+        case.fft_symbol(t0 + c * CARRIER_GAP, c, 1, 0)
+    hits = sorted(case.crs_hit_tones(0, 0, count=400))
+    hit_set = set(hits)
+    tones = []
+    previous = -1
+    for tone in hits[20::48][:8]:
+        between = [k for k in range(previous + 1, tone) if k not in hit_set]
+        tones += sorted(case.rng.sample(between, 24))
+        tones.append(tone)
+        previous = tone
+    t = t0 + EQ_DELAY
+    for i, tone in enumerate(tones):
+        data = case.element(80) if tone in hit_set else case.element()
+        case.eq.append(EqBeat(t + i, int(i == 0), 0, 0, 1, 0, tone, data))
+    t = case.eq_symbol(t + len(tones) + 20, 1, 1, 0, [])
+    case.eq_symbol(t + 20, 0, 1, 1, case.subset(10))
+
+    release = t0 + CARRIER_GAP + 1200 + est_cycles(LANES)
+    reads = 60
+    case.erased_reads(release - 100, reads)
+    t = release + 1500
+    case.read(t, reg.ERRORS)
+    case.read(t + 20, reg.ERASED)
+
+    # A core reset clears ERRORS at the top, and it counts again from 0.
+    t += 500
+    case.op(t, OP_CORE_RESET, data=20)
+    case.read(t + 300, reg.ERRORS)
+    case.read(t + 320, reg.ERASED)
+    case.eq_symbol(t + 600, 0, 2, 4, case.subset(4))
+    t = status_reads(case, t + 900)
+    block = case.run(t + 100)
+    expect(block, 0, 0, 1)
+
+    erased = block.events["erased"]
+    if len(erased) != 8:
+        raise ModelError("the boundary case erases %d elements, not 8" % len(erased))
+    window = (release - 100, release - 100 + reads * READ_CYCLES)
+    if erased[0] < window[0] + 50 or erased[-1] > window[1] - 50:
+        raise ModelError("the erasing transfers at cycles %d to %d leave the ERASED reads" % (erased[0], erased[-1]))
+    case.notes.append("ERRORS loaded with 0xFFFFFFFD, five error segments, then a core reset and one more")
+    case.notes.append("ERASED loaded with 0xFFFFFFFD, eight erasing transfers from cycle %d to %d"
+                      % (erased[0], erased[-1]))
+    return case
+
+
+BUILDERS = [workload, backpressure, lag, resets, config, sweep, axi, boundary]
 
 
 def main(names):

@@ -2,13 +2,14 @@ import cmath
 import math
 
 from datca.block import Block, ModelError, est_cycles
-from datca.casefile import FftBeat, EqBeat, Op, OP_END, OP_WRITE, eq_data
+from datca.casefile import FftBeat, EqBeat, Op, OP_END, OP_WRITE, OP_READ, OP_CORE_RESET, OP_LOAD, eq_data
 from datca.estimate import project, forward, TAPS
 from datca.gold import gold, register_start, reference, crs_c_init
 from datca.powermap import PowerMap
-from datca.registers import Registers, CONTROL, MAP_CLEAR
+from datca.registers import Registers, CONTROL, MAP_CLEAR, ERASED, ERRORS, PARAM
 from datca.tones import lte_index, decode, port_offset, is_later
 from datca.weights import log8, layer_weight
+from gen_cases import Case
 from tables import WEIGHT
 
 import pytest
@@ -182,3 +183,73 @@ def test_block_refuses_close_decisions():
     block.run(fft, [], ops)
     with pytest.raises(ModelError):
         block.check_margins()
+
+
+def erasing_symbol():
+    """CRS symbol 0 with neighbor 0 of carrier 0 erasing every hit element that has a gain."""
+    case = Case("erasing", 11, "")
+    case.configure(10, 0, [(6, True), (101, False)], erase=-128)
+    for c in range(2):
+        case.fft_symbol(400 + c * 1300, c, 0, 0)
+    case.eq_symbol(3000, 0, 0, 0, case.subset(60, case.crs_hit_tones(0, 0, count=30)))
+    case.eq_symbol(3100, 1, 0, 0, [])
+    case.eq_symbol(3200, 0, 0, 1, case.subset(10))
+    return case
+
+
+def test_erased_counts_elements_with_a_zero_weight():
+    case = erasing_symbol()
+    case.op(40000, OP_READ, ERASED)
+    case.op(40100, OP_END)
+    block = Block(8)
+    dm = block.run(case.fft, case.eq, case.ops)
+    erased = [beat for beat in dm if any(beat.data >> (32 * y + 24) & 0xFF == 0 for y in range(4))]
+    assert 0 < len(erased) < len(dm)
+    assert [value for op, value in block.reads] == [len(erased)]
+
+
+def test_erased_wraps_and_clears_at_core_reset():
+    case = erasing_symbol()
+    case.op(40000, OP_READ, ERASED)
+    case.op(40100, OP_CORE_RESET, data=20)
+    case.op(40200, OP_READ, ERASED)
+    case.op(40300, OP_END)
+    block = Block(8)
+    block.status[ERASED] = 0xFFFFFFFE
+    dm = block.run(case.fft, case.eq, case.ops)
+    erased = sum(1 for beat in dm if beat.erased)
+    assert erased > 2
+    assert [value for op, value in block.reads] == [erased - 2, 0]
+
+
+def test_param_reads_lanes_release_and_layout_revision():
+    assert Registers(8).read(PARAM, {}) == 0x2008
+    assert Registers(4).read(PARAM, {}) == 0x2004
+
+
+def error_segments(t, tags):
+    """One CRS segment of four elements for each (carrier, subframe, symbol), none with a record."""
+    data = eq_data([(1, 2), (3, 4), (5, 6), (7, 8)], 64)
+    beats = []
+    for c, subframe, symbol in tags:
+        beats += [EqBeat(t + k, int(k == 0), 0, c, subframe, symbol, 36 + k, data) for k in range(4)]
+        t += 500
+    return beats
+
+
+def test_errors_holds_at_the_top_and_clears_at_core_reset():
+    eq = error_segments(1000, [(0, 0, 4), (1, 0, 4), (0, 0, 7), (1, 0, 7)])
+    eq += error_segments(4000, [(0, 1, 4)])
+    ops = [Op(100, OP_LOAD, ERRORS, 0xFFFFFFFD)]
+    ops += [Op(1250 + 500 * n, OP_READ, ERRORS) for n in range(4)]
+    ops += [Op(3000, OP_CORE_RESET, data=20), Op(3300, OP_READ, ERRORS), Op(4300, OP_READ, ERRORS), Op(4400, OP_END)]
+    block = Block(8)
+    block.run([], eq, ops)
+    block.check_margins()
+    assert [value for op, value in block.reads] == [0xFFFFFFFE, 0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFF, 0, 1]
+
+
+def test_load_takes_only_the_boundary_counters():
+    block = Block(8)
+    with pytest.raises(ModelError):
+        block.run([], [], [Op(100, OP_LOAD, CONTROL, 1), Op(200, OP_END)])

@@ -40,7 +40,8 @@ module axi_regs #(
   input  logic [31:0]          stat_estimated,
   input  logic [31:0]          stat_skipped,
   input  logic [31:0]          stat_errors,
-  input  logic [31:0]          stat_est_cycles
+  input  logic [31:0]          stat_est_cycles,
+  input  logic [31:0]          stat_erased
 );
 
   // register addresses
@@ -52,10 +53,13 @@ module axi_regs #(
   localparam logic [11:0] SKIPPED_ADDR    = 12'h024;
   localparam logic [11:0] ERRORS_ADDR     = 12'h028;
   localparam logic [11:0] EST_CYCLES_ADDR = 12'h02C;
+  localparam logic [11:0] ERASED_ADDR     = 12'h030;
   localparam logic [11:0] CARRIER_ADDR    = 12'h100;
   localparam logic [11:0] CARRIER_STRIDE  = 12'h040;
 
   localparam logic [31:0] ID_VALUE = 32'h4443494D;
+  localparam logic [3:0]  MAJOR_RELEASE = 4'd2;
+  localparam logic [3:0]  LAYOUT_REVISION = 4'd0;
 
   function automatic logic [31:0] merge_bytes(
     input logic [31:0] old_value,
@@ -360,13 +364,14 @@ module axi_regs #(
   always_comb begin
     case (read_addr)
       ID_ADDR:         read_value = ID_VALUE;
-      PARAM_ADDR:      read_value = {28'd0, 4'(LANES)};
+      PARAM_ADDR:      read_value = {16'd0, MAJOR_RELEASE, LAYOUT_REVISION, 4'd0, 4'(LANES)};
       CONTROL_ADDR:    read_value = {29'd0, cfg_avg_shift};
       MAP_CLEAR_ADDR:  read_value = {31'd0, clear_pending};
       ESTIMATED_ADDR:  read_value = stat_estimated;
       SKIPPED_ADDR:    read_value = stat_skipped;
       ERRORS_ADDR:     read_value = stat_errors;
       EST_CYCLES_ADDR: read_value = stat_est_cycles;
+      ERASED_ADDR:     read_value = stat_erased;
       default:         read_value = read_in_carrier ? carrier_value : 32'd0;
     endcase
   end

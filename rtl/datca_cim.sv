@@ -91,6 +91,7 @@ module datca_cim #(
   logic [31:0]          stat_skipped;
   logic [31:0]          stat_errors;
   logic [31:0]          stat_est_cycles;
+  logic [31:0]          stat_erased;
 
   axi_regs #(.LANES(LANES)) u_axi_regs (
     .axi_clk          (axi_clk),
@@ -125,7 +126,8 @@ module datca_cim #(
     .stat_estimated   (stat_estimated),
     .stat_skipped     (stat_skipped),
     .stat_errors      (stat_errors),
-    .stat_est_cycles  (stat_est_cycles)
+    .stat_est_cycles  (stat_est_cycles),
+    .stat_erased      (stat_erased)
   );
 
   // FFT side
@@ -381,6 +383,17 @@ module datca_cim #(
     .dm_subframe     (dm_subframe),
     .dm_symbol       (dm_symbol),
     .dm_tone         (dm_tone)
+  );
+
+  // erased-element count
+  erased_counter u_erased_counter (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .dm_valid    (dm_valid),
+    .dm_ready    (dm_ready),
+    .dm_data     (dm_data),
+    .stat_erased (stat_erased)
   );
 
 endmodule

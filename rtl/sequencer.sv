@@ -690,9 +690,11 @@ module sequencer (
       stat_skipped <= stat_skipped + 32'(skip_event);
   end
 
+  // At all ones the gate stays shut, so ERRORS holds there. The adder is
+  // left as it was, to keep the change within a few spare cells.
   clock_gate u_errors_gate (
     .clk         (clk),
-    .enable      (error_event | ~rst_n),
+    .enable      ((error_event & ~&stat_errors) | ~rst_n),
     .test_enable (scan_en),
     .gclk        (errors_gclk)
   );

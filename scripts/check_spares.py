@@ -31,6 +31,7 @@ def main():
         settings = layout_db.read_settings(args.settings)
         mix = dict(layout_db.spare_group(settings))
         tie_master = settings["SPARE_TIE"]
+        high_master = settings["SPARE_TIE_HIGH"]
         sizes = layout_db.read_lef_sizes(args.lef)
         inputs = layout_db.read_lef_inputs(args.lef)
         _, components = layout_db.read_def(args.def_path)
@@ -78,14 +79,20 @@ def main():
     for name, cells in sorted(groups.items()):
         tie_net = f"{name}_low"
         tie_driven = any(c.master == tie_master and pin_net.get((c.name, "L")) == tie_net for c in cells)
+        high_free = False
         free = {}
         for cell in cells:
             pins = inputs.get(cell.master)
-            if pins and all(pin_net.get((cell.name, pin)) == tie_net for pin in pins):
+            if cell.master == high_master:
+                if (cell.name, "H") in pin_net:
+                    used += 1
+                else:
+                    high_free = True
+            elif pins and all(pin_net.get((cell.name, pin)) == tie_net for pin in pins):
                 free[cell.master] = free.get(cell.master, 0) + 1
             elif cell.master != tie_master:
                 used += 1
-        if tie_driven and all(free.get(master, 0) >= count for master, count in mix.items()):
+        if tie_driven and high_free and all(free.get(master, 0) >= count for master, count in mix.items()):
             # The farthest cell of a group from (x, y) in Manhattan distance
             # follows from the extremes of x + y and x - y over its cells.
             sums = [sum(layout_db.center(c, sizes)) for c in cells]

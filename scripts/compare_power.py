@@ -1,43 +1,52 @@
 #!/usr/bin/env python3
-"""Compares the workload power of two releases' sign-off reports."""
+"""Checks the standard-cell power of a sign-off report against release 1.3.1's."""
 
 import argparse
 import json
 import sys
 
+# Release 1.3.1 at 1.475 GHz with the workload, TT: 225.0936 mW in all, of
+# which 193.1994 mW in the SRAM macros (sign-off report of run 035, which read
+# the final DEF of run 033 byte for byte).
+RELEASE_1_3_1_CELLS_MW = 225.0936 - 193.1994
 
-def read_power(path):
+
+def read_cell_power(path):
     with open(path) as text:
         report = json.load(text)
     status = report.get("checks", {}).get("power", {}).get("status", "not run")
     if status != "pass":
         raise ValueError(f"power check {status} in {path}")
-    power = report.get("figures", {}).get("power_mw")
-    if isinstance(power, bool) or not isinstance(power, (int, float)):
-        raise ValueError(f"no power_mw figure in {path}")
-    return float(power)
+    figures = report.get("figures", {})
+    values = {}
+    for name in ("power_mw", "macro_power_mw"):
+        value = figures.get(name)
+        if isinstance(value, bool) or not isinstance(value, (int, float)):
+            raise ValueError(f"no {name} figure in {path}")
+        values[name] = float(value)
+    return values["power_mw"], values["macro_power_mw"]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--base", required=True, help="report.json of the earlier release")
-    parser.add_argument("--new", required=True, help="report.json of the release checked")
-    parser.add_argument("--max-mw", type=float, default=0.5)
+    parser.add_argument("--report", required=True, help="report.json of the 1.475 GHz sign-off")
+    parser.add_argument("--max-increase", type=float, default=10.0, help="percent over release 1.3.1")
     args = parser.parse_args()
 
     try:
-        base = read_power(args.base)
-        new = read_power(args.new)
+        total, macros = read_cell_power(args.report)
     except (OSError, ValueError, AttributeError) as error:
         print(f"compare_power: FAIL, {error}")
         return 1
 
-    difference = new - base
-    print(f"base power    {base:.3f} mW  {args.base}")
-    print(f"new power     {new:.3f} mW  {args.new}")
-    print(f"difference    {difference:+.3f} mW, bound {args.max_mw:g} mW")
-    if abs(difference) > args.max_mw:
-        print(f"compare_power: FAIL, power differs by {difference:+.3f} mW, more than {args.max_mw:g} mW")
+    cells = total - macros
+    bound = RELEASE_1_3_1_CELLS_MW * (1 + args.max_increase / 100)
+    change = 100 * (cells / RELEASE_1_3_1_CELLS_MW - 1)
+    print(f"power         {total:.3f} mW, macros {macros:.3f} mW  {args.report}")
+    print(f"cells         {cells:.3f} mW against release 1.3.1's {RELEASE_1_3_1_CELLS_MW:.3f} mW ({change:+.1f}%)")
+    print(f"bound         {bound:.3f} mW ({args.max_increase:g}% more)")
+    if cells > bound:
+        print(f"compare_power: FAIL, standard cells take {change:+.1f}%, more than {args.max_increase:g}%")
         return 1
     print("compare_power: PASS")
     return 0

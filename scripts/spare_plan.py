@@ -24,7 +24,7 @@ def main():
     pitch = float(settings["SPARE_GRID"])
     share = float(settings["SPARE_AREA_SHARE"]) / 100.0
     group = layout_db.spare_group(settings)
-    tie = settings["SPARE_TIE"]
+    ties = [settings["SPARE_TIE"], settings["SPARE_TIE_HIGH"]]
     sizes = layout_db.read_lef_sizes(args.lef)
     die, components = layout_db.read_def(args.def_path)
 
@@ -52,7 +52,7 @@ def main():
     if not registers:
         print("spare_plan: FAIL, no registers in the layout")
         return 1
-    group_area = sum(area(master) * count for master, count in group) + area(tie)
+    group_area = sum(area(master) * count for master, count in group) + sum(area(tie) for tie in ties)
 
     # candidate points off the macros
     points = []

@@ -1,3 +1,6 @@
+# The 1.475 GHz grade of the statement of work, read from the layout built
+# for 1.6 GHz. Only the limits and CORE_PERIOD differ from the 1.6 GHz
+# configuration.
 include = "signoff/datca_cim.limits.toml"
 design = "design.json"
 
@@ -29,6 +32,7 @@ workload = "test=workload"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "677.9" }
 
 [[mode]]
 name = "shift"

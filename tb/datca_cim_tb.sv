@@ -30,6 +30,9 @@ module datca_cim_tb;
   // the specification does not time, so elements this close to a possible start are not checked.
   localparam longint HandoverCycles = 16;
 
+  localparam logic [11:0] ErrorsAddress = 12'h028;
+  localparam logic [11:0] ErasedAddress = 12'h030;
+
   // ports
   logic         clk;
   logic         axi_clk;
@@ -114,6 +117,7 @@ module datca_cim_tb;
   logic [111:0] axi_lines [AxiDepth];
 
   string  test_name;
+  string  case_dir;
   int     fft_total;
   int     eq_total;
   int     dm_total;
@@ -175,6 +179,24 @@ module datca_cim_tb;
   longint gap_at_last [Tags];
   longint gap_cycles = 0;
 
+  // ERASED as the bench counts it
+  logic [31:0] erased_count = '0;
+  logic [31:0] erased_next = '0;
+  bit          erased_now = 1'b0;
+  bit          erased_after_handshake = 1'b0;
+  logic [31:0] erased_expected;
+  int          erased_reads = 0;
+  int          erased_at_handshake = 0;
+  int          erased_after = 0;
+  int          erased_wraps = 0;
+  int          erased_top_reads = 0;
+
+  // counter loads, carried out by the boundary bench
+  bit          load_now = 1'b0;
+  bit          load_taken = 1'b0;
+  logic [11:0] load_address;
+  logic [31:0] load_value;
+
   // dm_ready pattern
   int          dm_pattern = 0;
   logic [15:0] lfsr = 16'hACE1;
@@ -235,12 +257,12 @@ module datca_cim_tb;
   // loading
   task automatic load_file(input string name, output bit found);
     int fd;
-    fd = $fopen({"tests/cases/", test_name, "/", name}, "r");
+    fd = $fopen({case_dir, "/", test_name, "/", name}, "r");
     found = fd != 0;
     if (found)
       $fclose(fd);
     else
-      fail($sformatf("cannot open tests/cases/%s/%s", test_name, name));
+      fail($sformatf("cannot open %s/%s/%s", case_dir, test_name, name));
   endtask
 
   task automatic load_case();
@@ -250,6 +272,11 @@ module datca_cim_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
+
+    // Release 1.3.1's cases sit in its own copy, which runs from the
+    // project's root beside the frozen ones.
+    if (!$value$plusargs("cases=%s", case_dir))
+      case_dir = "build/metal/tests/cases";
 
     foreach (fft_lines[i])
       fft_lines[i] = '1;
@@ -262,16 +289,16 @@ module datca_cim_tb;
 
     load_file("fft.hex", found);
     if (found)
-      $readmemh({"tests/cases/", test_name, "/fft.hex"}, fft_lines);
+      $readmemh({case_dir, "/", test_name, "/fft.hex"}, fft_lines);
     load_file("eq.hex", found);
     if (found)
-      $readmemh({"tests/cases/", test_name, "/eq.hex"}, eq_lines);
+      $readmemh({case_dir, "/", test_name, "/eq.hex"}, eq_lines);
     load_file("dm.hex", found);
     if (found)
-      $readmemh({"tests/cases/", test_name, "/dm.hex"}, dm_lines);
+      $readmemh({case_dir, "/", test_name, "/dm.hex"}, dm_lines);
     load_file("axi.hex", found);
     if (found)
-      $readmemh({"tests/cases/", test_name, "/axi.hex"}, axi_lines);
+      $readmemh({case_dir, "/", test_name, "/axi.hex"}, axi_lines);
 
     fft_total = 0;
     while (fft_total < FftDepth && fft_lines[fft_total] !== '1)
@@ -340,6 +367,31 @@ module datca_cim_tb;
     axi_pin_history = {axi_pin_history[1:0], axi_rst_n};
     if (axi_in_reset)
       axi_seen_reset = 1'b1;
+  endtask
+
+  // ERASED after this edge and after the next
+  // The core's registers are in reset at an edge when the pin was low two edges before, one edge
+  // ahead of its ports. core_pin_history already holds the pin at this edge.
+  task automatic count_erased();
+    bit in_reset;
+    bit erasing;
+
+    in_reset = !core_pin_history[2];
+    if (!in_reset && erased_now && erased_count == '1)
+      erased_wraps = erased_wraps + 1;
+    erased_count = in_reset ? 32'd0 : erased_count + erased_now;
+
+    erasing = 1'b0;
+    if (dm_valid === 1'b1 && dm_ready === 1'b1)
+      for (int y = 0; y < 4; y++)
+        if (dm_data[32 * y + 24 +: 8] === 8'd0)
+          erasing = 1'b1;
+    erased_now = erasing && !in_reset;
+    erased_next = !core_pin_history[1] ? 32'd0 : erased_count + erased_now;
+
+    if (erased_after_handshake && erased_now)
+      erased_after = erased_after + 1;
+    erased_after_handshake = 1'b0;
   endtask
 
   // control outputs of the core
@@ -658,7 +710,18 @@ module datca_cim_tb;
           fail($sformatf("unknown dm_ready pattern %0d", op_data));
         finish_op();
       end
-      1, 2, 4, 6: if (axi_edge && op_cycle <= cycle + 2) begin
+      8: if (op_cycle <= cycle + 1) begin
+        if (op_address != ErrorsAddress && op_address != ErasedAddress)
+          fail($sformatf("operation 8 in line %0d loads 0x%03h, not ERRORS or ERASED", op_index, op_address));
+        load_address = op_address;
+        load_value = op_data;
+        load_now = 1'b1;
+        load_taken = 1'b0;
+        if (op_address == ErasedAddress)
+          erased_count = op_data;
+        finish_op();
+      end
+      1, 2, 4, 6, 7: if (axi_edge && op_cycle <= cycle + 2) begin
         last_activity = cycle;
         if (op_code == 1) begin
           start_write();
@@ -667,6 +730,8 @@ module datca_cim_tb;
           op_count = op_data == 0 ? 1 : int'(op_data);
           op_state = OpAxiReset;
         end else begin
+          if (op_code == 7 && op_address != ErasedAddress)
+            fail($sformatf("operation 7 in line %0d reads 0x%03h, not ERASED", op_index, op_address));
           start_read();
         end
       end
@@ -714,9 +779,17 @@ module datca_cim_tb;
         s_axi_rready <= 1'b1;
         if (op_code == 6)
           $display("FIGURE estimate_cycles %0d", s_axi_rdata);
-        else if ((s_axi_rdata & op_mask) !== (op_data & op_mask))
+        else if (op_code == 2 && (s_axi_rdata & op_mask) !== (op_data & op_mask))
           fail($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h under mask 0x%08h",
                          op_address, s_axi_rdata, op_data, op_mask));
+        if (op_address == ErasedAddress) begin
+          erased_reads = erased_reads + 1;
+          if (s_axi_rdata !== erased_expected)
+            fail($sformatf("read of ERASED gave 0x%08h, the bench counts 0x%08h at its address handshake",
+                           s_axi_rdata, erased_expected));
+          if (erased_expected == '1)
+            erased_top_reads = erased_top_reads + 1;
+        end
         finish_op();
         return;
       end
@@ -728,6 +801,11 @@ module datca_cim_tb;
       read_waiting = 1'b1;
       read_busy = 1'b1;
       rvalid_wait = 2;
+      if (op_address == ErasedAddress) begin
+        erased_expected = erased_next;
+        erased_at_handshake = erased_at_handshake + int'(erased_now);
+        erased_after_handshake = 1'b1;
+      end
     end
 
     s_axi_arvalid <= !ar_done;
@@ -806,6 +884,12 @@ module datca_cim_tb;
     end
     if (latency_checked > 0)
       $display("FIGURE unity_latency_cycles %0d", latency_worst);
+    if (erased_reads > 0)
+      $display("ERASED reads %0d, an erasing transfer at %0d of their address handshakes and at %0d edges after one",
+               erased_reads, erased_at_handshake, erased_after);
+    if (erased_wraps > 0 || erased_top_reads > 0)
+      $display("ERASED wrapped from 0xFFFFFFFF to 0 at %0d edges, and %0d reads returned 0xFFFFFFFF",
+               erased_wraps, erased_top_reads);
 
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -841,7 +925,15 @@ module datca_cim_tb;
     cycle = clk_edges - StartEdge;
     axi_edge = clk_edges[0];
 
+    // The boundary bench loads the counter between the edges.
+    if (load_now) begin
+      if (!load_taken)
+        fail("operation 8 found nothing to load the counter, which only the boundary bench does");
+      load_now = 1'b0;
+    end
+
     observe_core_reset();
+    count_erased();
     if (axi_edge) begin
       axi_edges = axi_edges + 1;
       observe_axi_reset();

@@ -13,7 +13,7 @@ from collections import defaultdict
 
 from . import registers as reg
 from .casefile import DmBeat, dm_data, OP_WRITE, OP_READ, OP_CORE_RESET, OP_AXI_RESET
-from .casefile import OP_READY, OP_FIGURE, OP_END, READY_HIGH, READY_TOGGLE, READY_STRETCH
+from .casefile import OP_READY, OP_FIGURE, OP_ERASED_READ, OP_LOAD, OP_END, READY_HIGH, READY_TOGGLE, READY_STRETCH
 from .estimate import estimate, passes, PASS_CYCLES
 from .extract import extract, unpack_tone
 from .powermap import PowerMap
@@ -145,7 +145,11 @@ class Block:
         self.last_done = None
 
     def count(self, address, t, value=None):
-        self.status[address] = self.status[address] + 1 if value is None else value
+        if value is None:
+            value = self.status[address] + 1
+            if address in reg.SATURATING:
+                value = min(value, reg.COUNTER_MAX)
+        self.status[address] = value & reg.COUNTER_MAX
         self.events["counter %03x" % address].append(t)
 
     # FFT side
@@ -383,6 +387,9 @@ class Block:
             self.dm.append(entry.dm)
             self.output += 1
             self.events["output"].append(t)
+            if entry.dm.erased:
+                self.count(reg.ERASED, t)
+                self.events["erased"].append(t)
 
     # operations
     def run_op(self, op, t):
@@ -401,6 +408,14 @@ class Block:
             self.reads.append((op, value))
             self.events["read %03x" % op.address].append(t)
             return t + READ_CYCLES
+        if op.op == OP_ERASED_READ:
+            # The bench checks these reads against its own count, because the model's output times are approximate.
+            return t + READ_CYCLES
+        if op.op == OP_LOAD:
+            if op.address not in (reg.ERRORS, reg.ERASED):
+                raise ModelError("operation 8 loads ERRORS or ERASED, not 0x%03x" % op.address)
+            self.count(op.address, t, op.data)
+            return t + 1
         if op.op == OP_CORE_RESET:
             if self.output < len(self.stream):
                 raise ModelError("released elements still in flight at the core reset of cycle %d" % t)

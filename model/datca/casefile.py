@@ -9,6 +9,8 @@ OP_CORE_RESET = 3
 OP_AXI_RESET = 4
 OP_READY = 5
 OP_FIGURE = 6
+OP_ERASED_READ = 7
+OP_LOAD = 8
 
 READY_HIGH = 0
 READY_TOGGLE = 1
@@ -69,6 +71,11 @@ class DmBeat:
     symbol: int
     tone: int
     data: int
+
+    @property
+    def erased(self):
+        """At least one layer leaves with weight 0."""
+        return any(self.data >> (32 * y + 24) & 0xFF == 0 for y in range(4))
 
     def hex(self):
         word = (self.first << 1 | self.carrier) << 148 | self.subframe << 144 | self.symbol << 140

@@ -3,6 +3,9 @@
 from .extract import signed
 
 ID_VALUE = 0x4443494D
+MAJOR_RELEASE = 2
+LAYOUT_REVISION = 0
+COUNTER_MAX = 0xFFFFFFFF
 ID = 0x000
 PARAM = 0x004
 CONTROL = 0x010
@@ -11,6 +14,7 @@ ESTIMATED = 0x020
 SKIPPED = 0x024
 ERRORS = 0x028
 EST_CYCLES = 0x02C
+ERASED = 0x030
 CARRIER_BASE = (0x100, 0x140)
 NEIGHBOR0 = 0x00
 NEIGHBOR1 = 0x04
@@ -30,15 +34,15 @@ CARRIER_FIELDS = {
 }
 CONTROL_MASK = 0x7
 CONTROL_RESET = 2
-COUNTERS = (ESTIMATED, SKIPPED, ERRORS, EST_CYCLES)
+COUNTERS = (ESTIMATED, SKIPPED, ERRORS, EST_CYCLES, ERASED)
+# ERRORS holds at all ones from release 1.3.1, and the others wrap.
+SATURATING = (ERRORS,)
 
 
 def readable_mask(address):
     """Bits of a register that the map defines; other bits are not checked."""
-    if address in (ID, ESTIMATED, SKIPPED, ERRORS, EST_CYCLES):
+    if address in (ID, PARAM, ESTIMATED, SKIPPED, ERRORS, EST_CYCLES, ERASED):
         return 0xFFFFFFFF
-    if address == PARAM:
-        return 0xF
     if address == CONTROL:
         return CONTROL_MASK
     if address == MAP_CLEAR:
@@ -82,13 +86,13 @@ class Registers:
         if address == ID:
             return ID_VALUE
         if address == PARAM:
-            return self.lanes & 0xF
+            return MAJOR_RELEASE << 12 | LAYOUT_REVISION << 8 | self.lanes & 0xF
         if address == CONTROL:
             return self.control
         if address == MAP_CLEAR:
             return int(self.clear_pending)
         if address in COUNTERS:
-            return status[address] & 0xFFFFFFFF
+            return status[address] & COUNTER_MAX
         for c, base in enumerate(CARRIER_BASE):
             if address - base in CARRIER_FIELDS:
                 return self.carrier[c][address - base]

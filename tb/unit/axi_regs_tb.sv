@@ -2,6 +2,8 @@
 module axi_regs_tb;
 
   localparam int LANES = 8;
+  localparam int MajorRelease = 2;
+  localparam int LayoutRevision = 0;
 
   logic clk = 1'b0;
   logic axi_clk = 1'b0;
@@ -50,6 +52,7 @@ module axi_regs_tb;
   logic [31:0]          stat_skipped = '0;
   logic [31:0]          stat_errors = '0;
   logic [31:0]          stat_est_cycles = '0;
+  logic [31:0]          stat_erased = '0;
 
   reset_sync u_rst_sync (
     .clk       (axi_clk),
@@ -90,7 +93,8 @@ module axi_regs_tb;
     .stat_estimated   (stat_estimated),
     .stat_skipped     (stat_skipped),
     .stat_errors      (stat_errors),
-    .stat_est_cycles  (stat_est_cycles)
+    .stat_est_cycles  (stat_est_cycles),
+    .stat_erased      (stat_erased)
   );
 
   int errors = 0;
@@ -132,7 +136,7 @@ module axi_regs_tb;
     if (addr == 12'h000)
       return 32'h4443494D;
     if (addr == 12'h004)
-      return LANES;
+      return 32'(MajorRelease << 12 | LayoutRevision << 8 | LANES);
     if (addr == 12'h014)
       return 32'(model_clear_pending);
     if (addr == 12'h020)
@@ -143,6 +147,8 @@ module axi_regs_tb;
       return stat_errors;
     if (addr == 12'h02C)
       return stat_est_cycles;
+    if (addr == 12'h030)
+      return stat_erased;
     if (writable.exists(addr))
       return expected[addr];
     return 32'h0;
@@ -386,6 +392,7 @@ module axi_regs_tb;
     register_list.push_back(12'h024);
     register_list.push_back(12'h028);
     register_list.push_back(12'h02C);
+    register_list.push_back(12'h030);
     register_list.push_back(12'h008);
     register_list.push_back(12'h118);
     register_list.push_back(12'h13C);
@@ -405,10 +412,12 @@ module axi_regs_tb;
     stat_skipped    = 32'h0000_0003;
     stat_errors     = 32'hFFFF_FFFE;
     stat_est_cycles = 32'd25612;
+    stat_erased     = 32'h8000_0001;
     check_read(12'h020);
     check_read(12'h024);
     check_read(12'h028);
     check_read(12'h02C);
+    check_read(12'h030);
 
     // full writes, all orders, readies held high
     foreach (writable[addr]) begin
@@ -422,6 +431,7 @@ module axi_regs_tb;
     axi_write(12'h000, 32'hFFFF_FFFF);
     axi_write(12'h004, 32'hFFFF_FFFF);
     axi_write(12'h020, 32'hFFFF_FFFF);
+    axi_write(12'h030, 32'hFFFF_FFFF);
     axi_write(12'h118, 32'hFFFF_FFFF);
     axi_write(12'h111, 32'hFFFF_FFFF);
     check_all();

@@ -842,6 +842,24 @@ module sequencer_tb;
     if (map_releases == 0)
       fail("no map entry was ever released");
 
+    // ERRORS from two below the top: it holds there, and a core reset still clears it
+    core_reset();
+    force dut.stat_errors = 32'hFFFF_FFFD;
+    release dut.stat_errors;
+    eq_symbol(0, 5, 0, 2, 1'b0);
+    eq_symbol(1, 5, 0, 2, 1'b0);
+    drain(200);
+    expect_value("ERRORS at the top", stat_errors, 32'hFFFF_FFFF);
+    eq_symbol(0, 5, 4, 2, 1'b0);
+    eq_symbol(1, 5, 4, 2, 1'b0);
+    drain(200);
+    expect_value("ERRORS held at the top", stat_errors, 32'hFFFF_FFFF);
+    core_reset();
+    expect_value("ERRORS after a core reset at the top", stat_errors, 0);
+    eq_symbol(0, 5, 7, 2, 1'b0);
+    drain(200);
+    expect_value("ERRORS counting again", stat_errors, 1);
+
     if (errors == 0)
       $display("UNIT PASS");
     else

@@ -1,4 +1,6 @@
-# Datca-CIM functional ECO: limits from the specification, the same as the block's
+# Datca-CIM, 1.6 GHz grade: the block's limits with the core clock at 625.0 ps
+# and the AXI clock at 1250.0 ps. Port budgets and uncertainty stay as the
+# specification gives them; the SRAM loads scale with the clock.
 kind = "block"
 kit = "asap7"
 cells = 156000
@@ -13,13 +15,13 @@ top_supply_layer = "M9"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.6779
+period_ns = 0.625
 uncertainty_ns = [0.008, 0.020]
 
 [[timing.clock]]
 name = "axi_clk"
 modes = ["func"]
-period_ns = 1.3558
+period_ns = 1.25
 uncertainty_ns = [0.008, 0.020]
 
 [[timing.clock]]
@@ -76,6 +78,7 @@ value = "die_width_um / die_height_um"
 min = 1.59
 max = 1.61
 
+# 1.0 and 1.8 mW at 1.475 GHz, scaled by 1.6 / 1.475
 [power.macro_mw]
-fakeram_256x64 = 1.0
-fakeram_256x128 = 1.8
+fakeram_256x64 = 1.085
+fakeram_256x128 = 1.953

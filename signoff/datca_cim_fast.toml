@@ -1,24 +1,17 @@
-include = "signoff/datca_cim.limits.toml"
-design = "build/metal/design.json"
+# The 1.6 GHz grade, for which the layout is built. Only the limits and
+# CORE_PERIOD differ from the 1.475 GHz configuration.
+include = "signoff/datca_cim_fast.limits.toml"
+design = "design.json"
 
 # axi_clk is clk divided by two outside the block, rising with clk, and the
 # constraints time the two together, so paths between them are ordinary
 # synchronous paths and not crossings.
 related_clocks = [["clk", "axi_clk"]]
 
-# Release 1.3.1: a functional change made on release 1.3's layout in metal
-# and vias only. The design is the copy patched by eco/ and eco/metal/.
 [files]
-synth = "build/metal/flow/synth/datca_cim.v"
-def = "build/metal/flow/eco/datca_cim.def"
-gds = "build/metal/flow/eco/datca_cim.gds"
-
-# Release 1.3's final layout is the start. The change is made in metal and
-# vias alone: the cells, fill included, stay as they were, and nothing is
-# listed under except.
-[frozen]
-start = "build/spare/flow/eco/datca_cim.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+synth = "build/flow/synth/datca_cim.v"
+def = "build/flow/eco/datca_cim.def"
+gds = "build/flow/eco/datca_cim.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -38,6 +31,7 @@ workload = "test=workload"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "625.0" }
 
 [[mode]]
 name = "shift"
@@ -78,21 +72,3 @@ reason = "the lockup latch where the last scan chain passes from clk to axi_clk 
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "the slave answers every access with OKAY, as the interface specification states"
-
-# Metal-only goals, against the plan's estimate, which comes before the
-# layout stage: 33 spares used and 87 nets whose pins change
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 174

@@ -1,81 +1,0 @@
-include = "signoff/datca_cim.limits.toml"
-design = "build/patched/design.json"
-
-# axi_clk is clk divided by two outside the block, rising with clk, and the
-# constraints time the two together, so paths between them are ordinary
-# synchronous paths and not crossings.
-related_clocks = [["clk", "axi_clk"]]
-
-# Release 1.3: release 1.2's routed layout with spare cells placed in it.
-# The design is release 1.2's patched RTL, unchanged.
-[files]
-synth = "build/patched/flow/synth/datca_cim.v"
-def = "build/spare/flow/eco/datca_cim.def"
-gds = "build/spare/flow/eco/datca_cim.gds"
-
-# Release 1.2's final layout is the start. Only the spare groups are added:
-# each group's spare cells and its tie cell, all named spare_g*.
-[frozen]
-start = "build/patched/flow/eco/datca_cim.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["spare_g*"]
-reason = "the spare cells and their tie cells are added into free sites, with inputs tied low and outputs open, for later metal-only changes"
-
-[[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
-name = "fakeram_256x128"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chains are stitched by location after placement"
-
-[power]
-workload = "test=workload"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.339]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.339]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "axi_rst_n"]
-reason = "asynchronous reset pins, each into the two-flop synchronizer of its own domain"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "the lockup latch where the last scan chain passes from clk to axi_clk flops"
-
-[[allow]]
-what = "constant_output"
-names = ["s_axi_bresp", "s_axi_rresp"]
-reason = "the slave answers every access with OKAY, as the interface specification states"
