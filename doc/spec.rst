@@ -9,8 +9,9 @@ antenna, turns it into an interference power per pilot tone, and scales down or
 erases the LLR weights of the NR elements that those tones hit. Elements of
 other symbols pass with unity weight.
 
-The block is one flat level, ``datca_cim``, in ASAP7 at 677.9 ps (1.475 GHz),
-with 36 SRAM macros. One instance serves two 20 MHz carriers, four receive
+The block is one flat level, ``datca_cim``, in ASAP7 with 36 SRAM macros. It
+is built for 625.0 ps (1.6 GHz) and also signed off at the statement of
+work's 677.9 ps (1.475 GHz). One instance serves two 20 MHz carriers, four receive
 antennas, four layers and up to two neighbor cells with two CRS ports each.
 Ports and registers are specified in the interface specification. This document is the
 plan: function, arithmetic, units, floorplan and clocking. The Python model in
@@ -592,6 +593,101 @@ buffer fed from one level higher, so the macros come slightly early, which
 relaxes their 50 ps input hold. ``axi_clk`` gets a few buffers at its root so
 that it lands near the mean ``clk`` arrival, because configuration and status
 paths cross between the two.
+
+The 1.6 GHz grade
+-----------------
+
+From release 2.0 the layout is built for a 1.6 GHz grade: ``clk`` at 625.0 ps
+and ``axi_clk`` at 1250.0 ps, still divided by two outside the block and
+synchronous. Outline, pins, layers, port budgets, uncertainty, insertion,
+skew, hold buffers, SLVT, IR drop, the weighting latency and the throughput
+stay as at 1.475 GHz. One layout is signed off at both grades. The
+functional constraints take the core period from ``CORE_PERIOD`` (625.0 ps
+unless it is set), and the 1.475 GHz configuration reads the same layout with
+677.9 ps.
+
+Budgets at 625 ps
+~~~~~~~~~~~~~~~~~
+
+We worked the budgets out on release 1.3.1's routed layout, re-timed at
+625.0 ps with its own parasitics (run 036, a timer run, not a sign-off). At SS
+it misses setup by 35.7 ps on 700 endpoints (TNS -6,457 ps). Hold at FF does
+not depend on the period and stays at +4.9 ps. Each register-to-register path
+has 625 - 20 = 605 ps less its clock-to-output, setup and the clock skew that
+on-chip variation leaves between launch and capture.
+
+=====================  ===========================  ======================  ==========================
+path class             budget at 625.0 ps           release 1.3.1 (run      change for release 2.0
+                                                    036), worst slack
+=====================  ===========================  ======================  ==========================
+SRAM read              605 - 1.1 x 218 = 365 ps     +169.9 ps (power map    none
+                       for wire, bank mux and       read word)
+                       capture setup (418 ps at
+                       677.9)
+SRAM address and       605 ps less the launch's     +5.6 ps (buffer bank    none, watched
+write data             clock-to-output and the      7 address)
+                       macro's setup
+estimator              about 490 ps for operand     -33.0 ps, 601           synthesis at 625 ps
+accumulators           select, carry-save stage     endpoints
+                       and one adder of at most
+                       24 bits
+sequencer              605 ps less 58 ps by which   -35.7 ps (record        synthesis at 625 ps, then
+configuration          ``axi_clk`` reaches the      snapshot ``vshift``),   the RTL change below if a
+arithmetic             ``pci`` registers later      -20.4 ps, -15.0 ps      placed run still misses
+                       than ``clk`` reaches the
+                       snapshots
+other core logic       605 ps                       -20.7 ps (buffer        synthesis at 625 ps
+                                                    write head), -18.4 ps
+                                                    (pilot write data),
+                                                    -14.9 ps (power map),
+                                                    -5.9 ps (weighting)
+inputs                 625 - budget - 20: 265 ps    +3.5 ps (``dm_ready``   none, watched
+                       (``fft_*``), 335 ps          to an output-queue
+                       (``eq_*``), 365 ps           gate), +10.3 ps
+                       (``dm_*``), 550 ps of        (``fft_*``)
+                       1250 (``s_axi_*``)
+outputs                625 - budget - 20 less the   +80.8 ps                none
+                       insertion, from a flop       (``fft_ready``)
+clock insertion        independent of the period:   292 to 346 ps, spread   none
+                       at most 380 ps, 450 ps on    54.1 ps; ``axi_clk``
+                       ``axi_clk``, spread 60 ps    337 to 344 ps
+hold at FF             independent of the period    +4.9 ps; SRAM outputs   hold buffers under 3% of
+                                                    +145.5 ps               the cell area
+=====================  ===========================  ======================  ==========================
+
+The sequencer's worst path runs from a ``pci`` register in the AXI domain
+through ``pci % 6`` into a record's ``vshift`` snapshot. The residue is a chain
+of full adders, about 500 ps of cells at SS, and the path also loses 58 ps
+because the AXI tree is matched to the mean ``clk`` arrival (340 ps) while the
+snapshots sit behind a clock gate at 282 ps. The planned RTL change, taken only
+if a placed run shows that the flow cannot close it, is to compute the residue
+in the AXI domain when ``NEIGHBOR0`` or ``NEIGHBOR1`` is written, in a register
+beside ``pci``, so that the crossing carries three bits from register to
+register. Nothing visible at the ports or registers changes, and no cycle
+count changes.
+
+The estimator's lanes hold most of the failing endpoints. Their loop is
+already one adder deep, so the first attempt leaves the RTL alone and builds
+the logic for 625 ps. A lane pipeline change would add a cycle to every
+multiply-accumulate pass, and the plan keeps that in reserve.
+
+What changes
+~~~~~~~~~~~~
+
+* Synthesis builds for 625 ps at high effort. Its extra setup margin for scan
+  flops and wire drops from 60 to 30 ps, because with 60 ps it put 26 to 29%
+  of the cells into SLVT, over the 25% limit; the layout's sizing finds the
+  rest.
+* The layout's repair stages read the same constraints, so they repair to
+  625 ps. Threshold swaps stay off in repair, because they took SLVT past 25%
+  at 677.9 ps already.
+* Floorplan, pins and power grid stay as in release 1.1, since the outline and
+  pins are fixed. The IR drop scales with the SRAM loads and the clock, from
+  1.28% in release 1.3.1 to about 1.39% (an estimate, limit 2%).
+* The clock tree is built as before. Its insertion does not depend on the
+  period, but each picosecond of skew is now a larger part of the period.
+* Spare groups are placed into the routed layout ahead of the last timing
+  repair, which then sees them. Each group gets a tie-high beside its tie-low.
 
 Release 1.2: the ERASED counter
 -------------------------------

@@ -1,0 +1,19 @@
+# Timer run on a routed database at the period in CORE_PERIOD, with the
+# parasitics that its stage extracted. Nothing is changed or written back.
+source [file join [file dirname [info script]] settings.tcl]
+
+open_built_tree $::env(RETIME_DB) routed
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(RETIME_SPEF)
+}
+
+set dir $::env(RETIME_DIR)
+file mkdir $dir
+set report [file join $dir report.txt]
+report_slack $report
+report_insertion $report
+
+# endpoints and paths, worst first
+report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -format end -scenes ss > [file join $dir setup_ends.txt]
+report_checks -path_delay min -group_path_count 200 -endpoint_path_count 1 -format end -scenes ff > [file join $dir hold_ends.txt]
+report_checks -path_delay max -group_path_count 60 -endpoint_path_count 1 -fields {slew cap fanout} -scenes ss > [file join $dir setup_paths.txt]
