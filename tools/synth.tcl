@@ -51,9 +51,11 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # Synthesis sizes against plain flops, but every flop becomes a scan flop
 # after the floorplan, with about 50 ps more clock-to-output, and placement
-# adds wire. 60 ps more setup uncertainty here, and only here, leaves that
-# room (runs 002 to 005).
-set_clock_uncertainty -setup 80 [all_clocks]
+# adds wire. At 677.9 ps, 60 ps more setup uncertainty here left that room
+# (runs 002 to 005). At 625 ps the same 60 ps took SLVT to 26 to 29% of the
+# cells, over the 25% limit, so synthesis keeps 30 ps and the layout's
+# sizing finds the rest (run 037).
+set_clock_uncertainty -setup 50 [all_clocks]
 
 # Clock gates come from rtl/clock_gate.sv only. An enable that is constant
 # would let synthesis drop its gate, so every instance is held.
@@ -61,7 +63,9 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 
 # build
 file delete -force $out/stages
-synthesize -stages $out/stages
+# High effort builds at medium too and keeps the better. At 625 ps and the
+# same margin its worst path came 66 ps closer than medium's by the estimate.
+synthesize -stages $out/stages -effort high
 
 # reports
 report_results > $out/results.txt
