@@ -56,9 +56,11 @@ SCAN_LEAF_TOLERANCE = 3
 CTS_BUF_LIST = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 CTS_MAX_SKEW = 40
 # SRAM clock pins that the placement estimate puts later than this after the
-# mean of the flops are fed from one level higher. Extracted, the SRAM leaves
-# come out about 20 ps ahead of the flops, which is the aim, so 0 here.
-SRAM_CLOCK_LATEST = 0
+# mean of the flops are fed from one level higher, which brings them about
+# 25 ps earlier. At 625 ps the flops alone spread over 50 ps once routed, and
+# with 0 here the lifted SRAMs landed 14 ps ahead of the earliest flop (64.9 ps
+# in all, run 037), so only SRAMs in the late part are lifted.
+SRAM_CLOCK_LATEST = 15
 AXI_CLOCK_MATCH = 30
 AXI_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 SETUP_SLACK_MARGIN = 5

@@ -10,7 +10,9 @@ if {[info exists ::env(RESULTS)]} {
 set limit_insertion(clk) 380.0
 set limit_insertion(axi_clk) 450.0
 set limit_skew 60.0
-set limit_hold_percent 7.0
+# Release 2.0 holds the hold buffers under 3%, inside the statement of
+# work's 7%.
+set limit_hold_percent 3.0
 
 # layout database: CLOCK_DEF, else the routed one, else the clock tree's
 if {[info exists ::env(CLOCK_DEF)]} {
