@@ -29,6 +29,7 @@ module axi_regs #(
   output logic [1:0]           s_axi_rresp,
 
   output logic [1:0][1:0][8:0] cfg_pci,
+  output logic [1:0][1:0][2:0] cfg_vshift,
   output logic [1:0][1:0]      cfg_enable,
   output logic [1:0][10:0]     cfg_dc,
   output logic [1:0][1:0][7:0] cfg_window,
@@ -227,6 +228,8 @@ module axi_regs #(
       logic       neighbor_write;
       logic       neighbor_gclk;
       logic [8:0] pci;
+      logic [8:0] pci_next;
+      logic [2:0] vshift;
       logic       enable;
 
       assign neighbor_write = write_now & (write_addr == BASE + 12'(4 * j));
@@ -238,17 +241,25 @@ module axi_regs #(
         .gclk        (neighbor_gclk)
       );
 
+      assign pci_next = 9'(merge_bytes({23'd0, pci}, write_data, write_strobe));
+
+      // The residue PCI mod 6 is taken here, on the write, and held beside
+      // the PCI. Computed in the core it was the longest path from this
+      // clock into clk at 625 ps, with the AXI tree landing late.
       always_ff @(posedge neighbor_gclk) begin
         if (!rst_n) begin
           pci    <= 9'd0;
+          vshift <= 3'd0;
           enable <= 1'b0;
         end else begin
-          pci    <= 9'(merge_bytes({23'd0, pci}, write_data, write_strobe));
+          pci    <= pci_next;
+          vshift <= 3'(pci_next % 9'd6);
           enable <= write_strobe[2] ? write_data[16] : enable;
         end
       end
 
       assign cfg_pci[c][j]         = pci;
+      assign cfg_vshift[c][j]      = vshift;
       assign cfg_enable[c][j]      = enable;
       assign carrier_view[c][j]    = {15'd0, enable, 7'd0, pci};
     end

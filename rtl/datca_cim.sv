@@ -79,6 +79,7 @@ module datca_cim #(
 
   // configuration and status
   logic [1:0][1:0][8:0] cfg_pci;
+  logic [1:0][1:0][2:0] cfg_vshift;
   logic [1:0][1:0]      cfg_enable;
   logic [1:0][10:0]     cfg_dc;
   logic [1:0][1:0][7:0] cfg_window;
@@ -115,6 +116,7 @@ module datca_cim #(
     .s_axi_rdata      (s_axi_rdata),
     .s_axi_rresp      (s_axi_rresp),
     .cfg_pci          (cfg_pci),
+    .cfg_vshift       (cfg_vshift),
     .cfg_enable       (cfg_enable),
     .cfg_dc           (cfg_dc),
     .cfg_window       (cfg_window),
@@ -153,6 +155,7 @@ module datca_cim #(
     .fft_subframe (fft_subframe),
     .fft_symbol   (fft_symbol),
     .cfg_pci      (cfg_pci),
+    .cfg_vshift   (cfg_vshift),
     .cfg_enable   (cfg_enable),
     .sym_start    (sym_start),
     .sym_carrier  (sym_carrier),
@@ -301,7 +304,7 @@ module datca_cim #(
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
-    .cfg_pci          (cfg_pci),
+    .cfg_vshift       (cfg_vshift),
     .cfg_enable       (cfg_enable),
     .cfg_dc           (cfg_dc),
     .cfg_window       (cfg_window),

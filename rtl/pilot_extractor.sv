@@ -18,6 +18,7 @@ module pilot_extractor (
   input  logic [3:0]            fft_symbol,
 
   input  logic [1:0][1:0][8:0]  cfg_pci,
+  input  logic [1:0][1:0][2:0]  cfg_vshift,
   input  logic [1:0][1:0]       cfg_enable,
 
   output logic                  sym_start,
@@ -161,7 +162,7 @@ module pilot_extractor (
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      vshift[j] = 3'(cfg_pci[pin_carrier][j] % 9'd6);
+      vshift[j] = cfg_vshift[pin_carrier][j];
     end
   end
 

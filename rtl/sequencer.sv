@@ -9,7 +9,7 @@ module sequencer (
   input  logic                 rst_n,
   input  logic                 scan_en,
 
-  input  logic [1:0][1:0][8:0] cfg_pci,
+  input  logic [1:0][1:0][2:0] cfg_vshift,
   input  logic [1:0][1:0]      cfg_enable,
   input  logic [1:0][10:0]     cfg_dc,
   input  logic [1:0][1:0][7:0] cfg_window,
@@ -392,8 +392,7 @@ module sequencer (
 
       always_ff @(posedge snap_gclk) begin
         enable    <= (sym_carrier == 1'(c)) ? cfg_enable[c] : 2'b00;
-        vshift[0] <= 3'(cfg_pci[c][0] % 9'd6);
-        vshift[1] <= 3'(cfg_pci[c][1] % 9'd6);
+        vshift    <= cfg_vshift[c];
         dc        <= cfg_dc[c];
         window    <= cfg_window[c];
         invn      <= cfg_invn[c];

@@ -40,6 +40,7 @@ module axi_regs_tb;
   logic [1:0]  s_axi_rresp;
 
   logic [1:0][1:0][8:0] cfg_pci;
+  logic [1:0][1:0][2:0] cfg_vshift;
   logic [1:0][1:0]      cfg_enable;
   logic [1:0][10:0]     cfg_dc;
   logic [1:0][1:0][7:0] cfg_window;
@@ -82,6 +83,7 @@ module axi_regs_tb;
     .s_axi_rdata      (s_axi_rdata),
     .s_axi_rresp      (s_axi_rresp),
     .cfg_pci          (cfg_pci),
+    .cfg_vshift       (cfg_vshift),
     .cfg_enable       (cfg_enable),
     .cfg_dc           (cfg_dc),
     .cfg_window       (cfg_window),
@@ -172,6 +174,8 @@ module axi_regs_tb;
       for (int j = 0; j < 2; j++) begin
         if (cfg_pci[c][j] !== expected[base + 12'(4 * j)][8:0])
           fail($sformatf("cfg_pci[%0d][%0d] = %h", c, j, cfg_pci[c][j]));
+        if (cfg_vshift[c][j] !== 3'(expected[base + 12'(4 * j)][8:0] % 9'd6))
+          fail($sformatf("cfg_vshift[%0d][%0d] = %0d", c, j, cfg_vshift[c][j]));
         if (cfg_enable[c][j] !== expected[base + 12'(4 * j)][16])
           fail($sformatf("cfg_enable[%0d][%0d] = %b", c, j, cfg_enable[c][j]));
       end

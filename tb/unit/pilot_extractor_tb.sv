@@ -22,6 +22,14 @@ module pilot_extractor_tb;
   logic [3:0]           fft_symbol = '0;
   logic                 fft_allow = 1'b0;
   logic [1:0][1:0][8:0] cfg_pci = '0;
+
+  // The AXI register block holds the residue beside each PCI.
+  logic [1:0][1:0][2:0] cfg_vshift;
+  for (genvar c = 0; c < 2; c++) begin : g_vshift_carrier
+    for (genvar j = 0; j < 2; j++) begin : g_vshift_neighbor
+      assign cfg_vshift[c][j] = 3'(cfg_pci[c][j] % 9'd6);
+    end
+  end
   logic [1:0][1:0]      cfg_enable = '0;
 
   logic                 sym_start;
@@ -61,6 +69,7 @@ module pilot_extractor_tb;
     .fft_subframe (fft_subframe),
     .fft_symbol   (fft_symbol),
     .cfg_pci      (cfg_pci),
+    .cfg_vshift   (cfg_vshift),
     .cfg_enable   (cfg_enable),
     .sym_start    (sym_start),
     .sym_carrier  (sym_carrier),

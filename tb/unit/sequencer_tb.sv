@@ -8,6 +8,14 @@ module sequencer_tb;
 
   // configuration
   logic [1:0][1:0][8:0] cfg_pci = '0;
+
+  // The AXI register block holds the residue beside each PCI.
+  logic [1:0][1:0][2:0] cfg_vshift;
+  for (genvar c = 0; c < 2; c++) begin : g_vshift_carrier
+    for (genvar j = 0; j < 2; j++) begin : g_vshift_neighbor
+      assign cfg_vshift[c][j] = 3'(cfg_pci[c][j] % 9'd6);
+    end
+  end
   logic [1:0][1:0]      cfg_enable = '0;
   logic [1:0][10:0]     cfg_dc = {11'd636, 11'd636};
   logic [1:0][1:0][7:0] cfg_window = {16'hFEFE, 16'hFEFE};
@@ -68,7 +76,7 @@ module sequencer_tb;
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (1'b0),
-    .cfg_pci          (cfg_pci),
+    .cfg_vshift       (cfg_vshift),
     .cfg_enable       (cfg_enable),
     .cfg_dc           (cfg_dc),
     .cfg_window       (cfg_window),
