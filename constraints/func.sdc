@@ -19,6 +19,15 @@ create_clock -name axi_clk -period [expr {2 * $core_period}] [get_ports axi_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock phase at the pins
+# axi_clk is divided from clk outside the block, and its edge may stand up
+# to 20 ps either side of the clk edge at the pins. Paths between the two
+# clocks carry that on top of the uncertainty above.
+set_clock_uncertainty -setup 40 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 40 -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 28 -from [get_clocks axi_clk] -to [get_clocks clk]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
