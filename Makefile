@@ -143,7 +143,7 @@ spare: spare-plan
 	$(call stage,spare,$(STAMPS)/spare-plan flow/spare.tcl flow/eco_common.tcl flow/spare.mk $(LAYOUT_SETTINGS),$(FLOW)/spare/datca_cim.def,SPARE_PLAN=$(FLOW)/spare-plan/groups.tcl $(call layout,spare))
 
 eco: spare
-	$(call stage,eco,$(STAMPS)/spare flow/eco.tcl $(LAYOUT_SETTINGS),$(FLOW)/eco/datca_cim.def,$(call layout,eco))
+	$(call stage,eco,$(STAMPS)/spare flow/eco.tcl flow/eco_common.tcl $(LAYOUT_SETTINGS),$(FLOW)/eco/datca_cim.def,$(call layout,eco))
 
 gds: eco
 	$(call stage,gds,$(STAMPS)/eco scripts/stream_gds.py,$(FLOW)/eco/datca_cim.gds,python3 scripts/stream_gds.py --def $(FLOW)/eco/datca_cim.def --out $(FLOW)/eco/datca_cim.gds)

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 
 open_built_tree [file join $::flow(RESULTS) spare datca_cim.odb] routed
 set_routing_layers -signal $::flow(MIN_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER) \
@@ -7,7 +7,7 @@ set_routing_layers -signal $::flow(MIN_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 set dir [stage_dir eco]
 set report [file join $dir report.txt]
-file delete [file join $dir drc.rpt]
+file delete [file join $dir drc.rpt] [file join $dir congestion.rpt]
 
 extract_for_timing [file join $dir routed.spef]
 set setup [worst_slack max ss]
@@ -47,7 +47,8 @@ if {$setup < $::flow(ECO_SETUP_MARGIN) || $hold < $::flow(ECO_HOLD_MARGIN)} {
     }
   }
   puts "eco: [dict size $touched] nets routed again"
-  global_route -end_incremental
+  global_route -end_incremental -congestion_report_file [file join $dir congestion.rpt]
+  set overflow [overflow_count [file join $dir congestion.rpt]]
   detailed_route -output_drc [file join $dir drc.rpt] -verbose 1
 
   filler_placement $::flow(FILL_CELLS)
@@ -55,6 +56,17 @@ if {$setup < $::flow(ECO_SETUP_MARGIN) || $hold < $::flow(ECO_HOLD_MARGIN)} {
   check_placement -verbose
 } else {
   puts [format "eco: setup %.2f ps and hold %.2f ps need no repair" $setup $hold]
+
+  # The wires stay as the spare stage routed them, so its overflow stands.
+  set overflow ""
+  set file [open [file join $::flow(RESULTS) spare report.txt]]
+  while {[gets $file line] >= 0} {
+    regexp {^global route overflow (\d+)$} $line -> overflow
+  }
+  close $file
+  if {$overflow eq ""} {
+    error "eco: no overflow line in the spare stage's report"
+  }
 }
 
 # Written before extraction, which drops the router's patches.
@@ -65,6 +77,9 @@ write_verilog -include_pwr_gnd [file join $dir datca_cim_physical.v]
 
 extract_for_timing [file join $dir datca_cim.spef]
 report_slack $report
+set file [open $report a]
+puts $file "global route overflow $overflow"
+close $file
 report_routing_counts $report $dir
 report_hold_buffers $report
 report_insertion $report

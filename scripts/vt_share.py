@@ -12,6 +12,7 @@ LIMIT_PERCENT = 25.0
 STANDARD_CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
 PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)\w*_ASAP7_75t_\w+$")
 MACRO = re.compile(r"^fakeram_\w+$")
+SPARE = re.compile(r"^spare_g\d+_")
 DEFAULT_INPUTS = [
     "build/flow/eco/datca_cim.def",
     "build/flow/route/datca_cim.def",
@@ -45,7 +46,7 @@ def def_masters(path):
             elif inside and words[0] == "END" and words[1:2] == ["COMPONENTS"]:
                 break
             elif inside and words[0] == "-":
-                masters.append(words[2])
+                masters.append((words[1], words[2]))
     if declared is None:
         raise ValueError(f"{path} has no COMPONENTS section")
     if declared != len(masters):
@@ -60,7 +61,7 @@ def verilog_masters(path):
         for line in lines:
             found = instance.match(line)
             if found and found.group(1) not in VERILOG_WORDS:
-                masters.append(found.group(1))
+                masters.append((found.group(2).lstrip("\\"), found.group(1)))
     if not masters:
         raise ValueError(f"{path} holds no cell instances")
     return masters
@@ -94,16 +95,21 @@ def main():
 
     # Taps, fill and decaps have no logic and the SRAMs no flavor, so the
     # share is taken over the logic cells alone.
+    # Spare cells are LVT and would dilute the share, so it is also taken
+    # without them, and both must hold.
     flavors = collections.Counter()
+    spare_flavors = collections.Counter()
     left_out = collections.Counter()
     unknown = collections.Counter()
-    for master in masters:
+    for name, master in masters:
         if PHYSICAL_CELL.match(master):
             left_out["physical"] += 1
         elif MACRO.match(master):
             left_out["macro"] += 1
         elif STANDARD_CELL.match(master):
             flavors[STANDARD_CELL.match(master).group(1)] += 1
+            if SPARE.match(name):
+                spare_flavors[STANDARD_CELL.match(master).group(1)] += 1
         else:
             unknown[master] += 1
     if unknown:
@@ -116,6 +122,8 @@ def main():
         print(f"vt_share: FAIL, no standard cells in {design}")
         return 1
     share = 100.0 * flavors["SL"] / total
+    functional = total - sum(spare_flavors.values())
+    functional_share = 100.0 * (flavors["SL"] - spare_flavors["SL"]) / functional
 
     lines = [
         f"design {design}",
@@ -125,10 +133,13 @@ def main():
         f"FIGURE lvt_cells {flavors['L']}",
         f"FIGURE rvt_cells {flavors['R']}",
         f"FIGURE slvt_share_percent {share:.2f}",
+        f"FIGURE spare_cells {sum(spare_flavors.values())}",
+        f"FIGURE slvt_share_without_spares_percent {functional_share:.2f}",
         f"limit {LIMIT_PERCENT:.0f}%",
     ]
-    passed = share <= LIMIT_PERCENT
-    lines.append("vt_share: " + ("pass" if passed else f"FAIL, SLVT share {share:.2f}% is over {LIMIT_PERCENT:.0f}%"))
+    worst = max(share, functional_share)
+    passed = worst <= LIMIT_PERCENT
+    lines.append("vt_share: " + ("pass" if passed else f"FAIL, SLVT share {worst:.2f}% is over {LIMIT_PERCENT:.0f}%"))
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if args.report:

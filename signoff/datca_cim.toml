@@ -27,7 +27,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched by location after placement"
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=tests/cases"
 
 [[mode]]
 name = "func"
