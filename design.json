@@ -24,8 +24,8 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.625, "target_ns": 0.625},
-    {"port": "axi_clk", "period_ns": 1.25, "target_ns": 1.25}
+    {"port": "clk", "period_ns": 0.625, "target_ns": 0.6779},
+    {"port": "axi_clk", "period_ns": 1.25, "target_ns": 1.3558}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],

@@ -1,6 +1,6 @@
 # The 1.475 GHz grade of the statement of work, read from the layout built
-# for 1.6 GHz. Only the limits and CORE_PERIOD differ from the 1.6 GHz
-# configuration.
+# for 1.6 GHz. Only the limits, CORE_PERIOD and the workload's clock period
+# differ from the 1.6 GHz configuration.
 include = "signoff/datca_cim.limits.toml"
 design = "design.json"
 
@@ -27,7 +27,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched by location after placement"
 
 [power]
-workload = "+test=workload +cases=tests/cases"
+workload = "+test=workload +cases=tests/cases +period_ns=0.6779"
 
 [[mode]]
 name = "func"

@@ -1,5 +1,6 @@
-# The 1.6 GHz grade, for which the layout is built. Only the limits and
-# CORE_PERIOD differ from the 1.475 GHz configuration.
+# The 1.6 GHz grade, for which the layout is built. Only the limits,
+# CORE_PERIOD and the workload's clock period differ from the 1.475 GHz
+# configuration.
 include = "signoff/datca_cim_fast.limits.toml"
 design = "design.json"
 
@@ -26,7 +27,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched by location after placement"
 
 [power]
-workload = "+test=workload +cases=tests/cases"
+workload = "+test=workload +cases=tests/cases +period_ns=0.625"
 
 [[mode]]
 name = "func"
