@@ -338,7 +338,7 @@ case open, and the README lists it.
    * - No estimate of release 1.3.1 before the first run.
      - medium
      - The plan stage writes it, and the specification gives it.
-     - Specification, release 1.3.1 section (commit before run 033).
+     - Release history, release 1.3.1 (commit before run 033).
    * - No leakage figure, and no power target for release 1.3.1.
      - low
      - Power at TT is compared with release 1.2's by a script of our own.
@@ -360,3 +360,78 @@ case open, and the README lists it.
      - low
      - No swap is done by the metal stage, so no spare is freed.
      - Open for later changes.
+
+Review of the 1.6 GHz grade
+---------------------------
+
+A fresh reviewer with only the requirements, the specification and its
+section on the 1.6 GHz grade worked seven cases through the plan: an SRAM
+read at the far corner, a lane's accumulator at SS with OCV, hold from SRAM
+outputs at FF, the port paths at 625 ps, the IR drop at the scaled SRAM
+loads, the AXI clock's phase at the pins, and both grades read from one
+layout. Four held on the reviewer's own figures: the SRAM read keeps over
+300 ps on the far corner's wire, a lane's loop built from kit cells takes
+593 ps in LVT and 485 ps in SLVT against 605 ps, hold from an SRAM output
+keeps about 90 ps even with a faster FF access, and the IR drop scales to
+1.39%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 32 32
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The budget table gives an output 625 - budget - 20 ps less the
+       insertion, so ``dm_*`` keeps 19 ps for a 59 ps clock-to-output and
+       ``fft_ready`` reads -86 ps, against the +80.8 ps measured.
+     - high
+     - The formula was wrong, not the design. Port delays count from the
+       mean clock arrival at the port registers, which the constraints set
+       and the hand-off's reference pins carry, so the insertion cancels.
+       The table now says so, and the integration notes ask the chip to
+       clock its side of each interface from the same edge.
+     - Sign-off ``slack`` and ``clocks`` at both grades (port paths and
+       port skew, run 039).
+   * - The phase of ``axi_clk`` at the pins is bounded nowhere, and a
+       late edge comes off the AXI-to-core paths, already the tightest
+       class.
+     - high
+     - The constraints give ``axi_clk`` 20 ps either side of ``clk`` at the
+       pins, as inter-clock uncertainty on paths between the two. The
+       residue PCI mod 6 moved into the AXI write (run 038 left 2.48 ps on
+       that crossing). The integration notes state the window.
+     - Run 039: AXI-to-core setup +17.4 ps and hold +23.4 ps beyond the
+       window at 625 ps; sign-off ``slack`` at both grades.
+   * - SRAM address setup (+5.6 ps in run 036) rests on the view's
+       typical-only 50 ps setup. Scaled like the kit's flops to SS it
+       would fail by 19 ps.
+     - medium
+     - Not taken beyond the 10% derate that the constraints put on the
+       SRAM views. No SS view exists, so every SRAM figure stays an
+       estimate. Mirroring the northern banks was not tried, because the
+       outline and pin placement of release 1.1 are fixed.
+     - Open (README, typical-only SRAM views).
+   * - The spare groups add about 2,100 LVT cells, which dilutes the SLVT
+       and hold-buffer shares.
+     - medium
+     - The SLVT check also takes the share without the spares, and both
+       must be under 25%. The hold-buffer share is quoted with the spares
+       in the area; without them it is 0.02 points higher.
+     - ``make vt-share`` (19.52% without spares, run 039), seen to fail on
+       a DEF whose spares hide a 33% share.
+   * - Only the core period follows ``CORE_PERIOD``; an AXI period left at
+       1250 ps would put the two clocks 0.1 ps apart at 677.9 ps.
+     - low
+     - The AXI period is twice ``CORE_PERIOD`` in the constraints, so both
+       grades keep the divide-by-two.
+     - Sign-off ``sdc`` and ``slack`` of the 1.475 GHz configuration
+       (run 039).
+   * - Figures are given twice or for one grade only: the names table's
+       periods, hold buffers under 7% or 3%, the ready-input budget (341 ps
+       at 625 ps, not 365 ps), the scaled SRAM loads, and the throughput
+       bound in cycles.
+     - low
+     - The specification gives each once, per grade where it differs.
+     - Specification, section on the 1.6 GHz grade.

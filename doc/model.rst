@@ -127,22 +127,20 @@ case              what it covers
 A write carries its byte strobes in the mask field of its line, and
 ``registers.py`` merges the strobed bytes into the register.
 
-Release 1.2's model is a patch in ``eco/``. There an element that leaves
-with a weight of 0 in any layer counts in ``ERASED``, and operation 7 takes the
-time of a read but gets no expected value, because the bench checks it
-against its own count and the model's output times are only approximate.
-Every case ends with a read of ``ERASED`` that expects the model's count. The
-generator refuses a run of ``ERASED`` reads meant for traffic that meets no
-erasing element, and ``case.txt`` notes how many it meets. The patched model
-tests also check the count against the weights that leave, its wrap from
-0xFFFFFFFF to 0, and its clearing by a core reset.
+An element that leaves with a weight of 0 in any layer counts in
+``ERASED``, and operation 7 takes the time of a read but gets no expected
+value, because the bench checks it against its own count and the model's
+output times are only approximate. Every case ends with a read of ``ERASED``
+that expects the model's count. The generator refuses a run of ``ERASED``
+reads meant for traffic that meets no erasing element, and ``case.txt`` notes
+how many it meets. The model tests also check the count against the weights
+that leave, its wrap from 0xFFFFFFFF to 0, and its clearing by a core reset.
 
-Release 1.3.1's model is a further patch, in ``eco/metal/``, on top of
-release 1.2's. ``PARAM`` reads the layout revision 1 in bits 11:8 beside the
-lane count, and every bit of it is checked. ``ERRORS`` stops at 0xFFFFFFFF,
-while the other counters wrap. Operation 8 loads ``ERRORS`` or ``ERASED``
+``PARAM`` reads the release (2) in bits 15:12 and the layout revision (0) in
+bits 11:8 beside the lane count, and every bit of it is checked. ``ERRORS``
+stops at 0xFFFFFFFF, while the other counters wrap. Operation 8 loads ``ERRORS`` or ``ERASED``
 with the line's data at its cycle. No port can do that, so only the boundary
-bench carries it out (Verification, "Release 1.3.1: the boundary checks"),
+bench carries it out (the verification plan, "The boundary run"),
 and only the ``boundary`` case uses it:
 
 ============  ==============================================================
@@ -160,8 +158,6 @@ The generator checks that the boundary case erases exactly eight elements
 and that all of them leave inside the run of ``ERASED`` reads. The patched
 model tests also check the ``PARAM`` value, that ``ERRORS`` holds at the top
 and clears at a core reset, and that operation 8 refuses any other address.
-The axi case changes only in its ``PARAM`` reads, and the other cases are
-the same as release 1.2's.
 
 The model tests run with ``python3 -m pytest model -q``. They check ``c(n)``
 against values worked out separately from the recurrences of TS 36.211,

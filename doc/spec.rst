@@ -25,15 +25,15 @@ Names
 item                           name
 =============================  ==============================================
 level and top module           ``datca_cim``
-core clock                     ``clk``, 677.9 ps
-AXI clock                      ``axi_clk``, 1355.8 ps, ``clk`` divided by two
+core clock                     ``clk``, 625.0 ps (677.9 ps at 1.475 GHz)
+AXI clock                      ``axi_clk``, ``clk`` divided by two
 resets (active low)            ``rst_n`` (core), ``axi_rst_n`` (AXI)
 modes                          ``func`` (``scan_en`` low), ``shift``
 lane count parameter           ``LANES``, default 8, accepted 4 to 10
 =============================  ==============================================
 
-The period is 677.9 ps rather than 678 ps so that the clock is never slower than
-1.475 GHz.
+The layout is built for 625.0 ps (1.6 GHz) and also signed off at 677.9 ps,
+which is 1.475 GHz rounded so that the clock is never slower.
 
 Data flow
 ---------
@@ -347,20 +347,39 @@ a skipped record that is the previous symbol's estimate.
 Status
 ~~~~~~
 
-``ESTIMATED`` and ``SKIPPED`` are 32-bit counters that wrap, and so is
-``ERRORS`` up to release 1.3. From release 1.3.1 ``ERRORS`` holds at
-0xFFFFFFFF (see Release 1.3.1 below). ``EST_CYCLES`` holds the cycles of the
-last estimation from start to done.
+``ESTIMATED`` and ``SKIPPED`` are 32-bit counters that wrap, and ``ERRORS``
+holds at 0xFFFFFFFF. ``EST_CYCLES`` holds the cycles of the last estimation
+from start to done. The interface specification gives the value that each
+read returns.
 
-Release 1.2 adds ``ERASED``, a 32-bit counter that wraps, of the elements that
-leave on ``dm_*`` with a weight of 0 in at least one layer. It sits in its own
-unit, ``erased_counter``, beside weighting (see Release 1.2 below).
+``ERRORS`` is ``stat_errors``, 32 flops behind the clock gate
+``u_errors_gate`` with the enable ``(error_event & ~&stat_errors) | ~rst_n``.
+At all ones an error event leaves the gate shut, so the count stays there,
+and a core reset opens the gate whatever the count is and loads 0. A segment
+without a record is registered in ``error_event`` and counted at the next
+``clk`` edge.
+
+``ERASED`` is kept by a unit of its own, ``erased_counter``, which watches the
+demapper port. ``dm_valid`` and ``dm_data`` are registers of the output queue
+and ``dm_ready`` is the input pin, so the test for a transfer with a weight of
+0 in any layer is a few gates from register outputs. It is registered in
+``erased_event``, which the core reset clears. The counter, ``stat_erased``,
+is 32 flops behind its own clock gate with the enable
+``erased_event | ~rst_n``, so it steps at the edge after the transfer, loads
+0 in reset like the sequencer's counters, and wraps. Counting edges, a transfer at the edge
+``a`` of a read's address handshake is registered at ``a`` and counted at
+``a+1``, and the read data register takes the count at the ``axi_clk`` edge
+after ``a``, which is ``a+2``. Each of these paths takes one ``clk`` period:
+from the output queue's registers and ``dm_ready`` (240 ps outside) to
+``erased_event``, through the gate enable and the adder to the counter, and
+from the counter through the read multiplexer to ``s_axi_rdata``.
 
 Timing of a symbol
 ~~~~~~~~~~~~~~~~~~
 
 From the last FFT tone of a CRS symbol to its last element at ``dm_*`` takes
-at most one symbol time, 105,315 cycles (71.4 us), with the demapper ready and
+at most one symbol time, 71.4 us (105,315 cycles at 677.9 ps, 114,240 at
+625.0 ps; the testbench holds the smaller count), with the demapper ready and
 the equalizer keeping pace. At 8 lanes the estimation takes 25,600 cycles of
 that, and the release of 2 x 1272 elements one cycle each.
 
@@ -417,15 +436,18 @@ and the timer's on-chip variation on the rest takes the hop's margin.
 Timing budgets
 --------------
 
-At SS (0.63 V, 100 C) with 5% OCV, 20 ps setup uncertainty and a 10% late
-derate on the typical-only SRAM views, an SRAM read leaves
-677.9 - 20 - 1.1 x 218 = about 418 ps for the wire, a mux and the capture
-setup. Every SRAM output is captured in a flop in its own channel before any
+These are the budgets of the 1.475 GHz grade; the section on the 1.6 GHz
+grade gives them at 625 ps. At SS (0.63 V, 100 C) with 5% OCV, 20 ps setup
+uncertainty and a 10% late derate on the typical-only SRAM views, an SRAM
+read leaves 677.9 - 20 - 1.1 x 218 = about 418 ps for the wire, a mux and
+the capture setup. Every SRAM output is captured in a flop in its own channel before any
 mux wider than 4:1. Multipliers take two pipeline stages, and every
 accumulator loop holds a single carry-propagate adder of at most 24 bits.
 
 The external delays are 340 ps on ``fft_*``, 270 ps on ``eq_*``, 240 ps on
-``dm_*`` and 680 ps on ``s_axi_*``. Every input goes to a flop at the pin
+``dm_*`` and 680 ps on ``s_axi_*``. They count from the mean clock arrival at
+the block's port registers, so the chip clocks its side of each interface
+from that edge and the block's insertion does not come off the budget. Every input goes to a flop at the pin
 through at most an enable mux, and every output comes straight from a flop.
 The ready inputs (``dm_ready``, ``s_axi_bready``, ``s_axi_rready``) drive the
 load enables of their own output registers directly, which leaves about
@@ -570,17 +592,21 @@ built by the tree builder from the pins, with SLVT buffers of x8 to x24, and
 it stays within budget without a trunk.
 
 ============================  ==============  ========================
-budget at SS                  limit           run 023 (final layout)
+budget at SS                  limit           release 1.1 (run 023)
 ============================  ==============  ========================
 insertion, ``clk``            at most 380 ps  292 to 346 ps
 insertion, ``axi_clk``        at most 450 ps  336 to 343 ps
 skew in each domain           at most 60 ps   53.9 ps (``clk``), 6.9 ps
                                               (``axi_clk``), SRAM pins
                                               included
-hold buffers                  under 7%        1.80% of cell area (5.44%
-                                              in release 1.0.1, run
-                                              017)
+hold buffers                  under 3% of     1.80% of cell area (5.44%
+                              the standard-   in release 1.0.1, run
+                              cell area       017)
 ============================  ==============  ========================
+
+The statement of work allows hold buffers up to 7% of the cell area. Release
+2.0 is held to under 3% of the standard-cell area, as every release from 1.1
+on was.
 
 The figures are the clock report's (``make clock-report``) on the final
 layout, late arrivals at SS with the 5% derate. The SRAM views carry no
@@ -641,13 +667,18 @@ other core logic       605 ps                       -20.7 ps (buffer        synt
                                                     (pilot write data),
                                                     -14.9 ps (power map),
                                                     -5.9 ps (weighting)
-inputs                 625 - budget - 20: 265 ps    +3.5 ps (``dm_ready``   none, watched
-                       (``fft_*``), 335 ps          to an output-queue
-                       (``eq_*``), 365 ps           gate), +10.3 ps
-                       (``dm_*``), 550 ps of        (``fft_*``)
-                       1250 (``s_axi_*``)
-outputs                625 - budget - 20 less the   +80.8 ps                none
-                       insertion, from a flop       (``fft_ready``)
+inputs                 625 - budget - 20 from the   +3.5 ps (``dm_ready``   none, watched
+                       mean arrival: 265 ps         to an output-queue
+                       (``fft_*``), 335 ps          gate), +10.3 ps
+                       (``eq_*``), 365 ps           (``fft_*``)
+                       (``dm_*``), 550 ps of
+                       1250 (``s_axi_*``); ready
+                       inputs 341 ps after the
+                       enable's 24 ps setup
+outputs                625 - budget - 20 from the   +80.8 ps                none
+                       mean arrival, less the       (``fft_ready``)
+                       register's offset from the
+                       mean and clock-to-output
 clock insertion        independent of the period:   292 to 346 ps, spread   none
                        at most 380 ps, 450 ps on    54.1 ps; ``axi_clk``
                        ``axi_clk``, spread 60 ps    337 to 344 ps
@@ -664,7 +695,8 @@ if a placed run shows that the flow cannot close it, is to compute the residue
 in the AXI domain when ``NEIGHBOR0`` or ``NEIGHBOR1`` is written, in a register
 beside ``pci``, so that the crossing carries three bits from register to
 register. Nothing visible at the ports or registers changes, and no cycle
-count changes.
+count changes. The pilot extractor takes the same residue for its context
+registers, and the change serves both.
 
 The estimator's lanes hold most of the failing endpoints. Their loop is
 already one adder deep, so the first attempt leaves the RTL alone and builds
@@ -688,107 +720,46 @@ What changes
   period, but each picosecond of skew is now a larger part of the period.
 * Spare groups are placed into the routed layout ahead of the last timing
   repair, which then sees them. Each group gets a tie-high beside its tie-low.
+* The IR-drop check takes the SRAM loads scaled by 1.6/1.475, 1.085 mW per
+  256x64 and 1.953 mW per 256x128 macro.
 
-Release 1.2: the ERASED counter
--------------------------------
+How it closed
+~~~~~~~~~~~~~
 
-Release 1.2 adds one status register, ``ERASED`` at 0x030, as a functional ECO
-on release 1.1's final routed layout. The RTL, testbench, model and cases of
-release 1.1 stay as they are. The changes are patches in ``eco/`` that
-``make patched`` applies to a copy in ``build/patched``, and a layout script
-(``flow/functional_eco.tcl``) works on release 1.1's final database. No stage
-of release 1.1 reads ``eco/``.
+The first layout (run 037) met setup and hold at 625 ps, but nine SRAMs that
+the tree stage had moved one level up landed ahead of every flop, and the
+``clk`` spread read 64.9 ps. With only SRAMs more than 15 ps after the flop
+mean moved up, none was, and the spread fell to 56.6 ps (run 038). That
+layout's worst path was a crossing from ``axi_clk``, a PCI register through
+the residue into the pilot extractor, at +2.48 ps. ``axi_clk`` is divided
+outside the block, so its edge at the pins can stand a little before or
+after the ``clk`` edge, and 2.5 ps is no room for that. We therefore took the
+residue change, and the functional constraints now give ``axi_clk`` 20 ps
+either side of ``clk`` at the pins as extra uncertainty on paths between the
+two clocks (40 ps for setup, 28 ps for hold). The estimator's lanes closed
+without a pipeline change.
 
-The unit
-~~~~~~~~
+===========================  =========  =========  =========
+figure, flow's extraction    run 037    run 038    run 039
+===========================  =========  =========  =========
+setup at SS, 625 ps          +0.20 ps   +2.48 ps   +7.32 ps
+hold at FF                   +2.13 ps   +1.81 ps   +6.08 ps
+``clk`` spread               64.7 ps    56.6 ps    47.5 ps
+AXI-to-core setup            not read   +2.48 ps   +17.43 ps
+SLVT                         19.5%      20.1%      19.1%
+hold buffers                 1.45%      1.49%      1.48%
+===========================  =========  =========  =========
 
-``erased_counter`` watches the demapper port. ``dm_valid`` and ``dm_data`` are
-registers of the output queue and ``dm_ready`` is the input pin, so the test
-"a transfer, with a weight byte equal to 0" is a few gates from register
-outputs. It is registered in ``erased_event``, which the core reset clears.
-The counter is ``stat_erased``, 32 flops behind its own clock gate with the
-enable ``erased_event | ~rst_n``, so it steps at the edge after the transfer
-and loads 0 in reset, like the sequencer's counters. ``axi_regs`` reads it at
-0x030 as plain synchronous data. The interface specification gives the
-exact value that a read returns. Counting the edges, the transfer at the
-read's address handshake edge ``a`` is registered at ``a``, counted at
-``a+1``, and the read data register takes the count at the ``axi_clk`` edge
-after ``a``, which is ``a+2``.
+Run 039's AXI-to-core slack is beyond the 20 ps window, which the
+constraints already take off.
 
-Each path takes one ``clk`` period: from the output queue's registers and
-``dm_ready`` (240 ps outside) to ``erased_event``, from there through the
-gate enable and the adder to the counter, and from the counter through the
-read multiplexer to ``s_axi_rdata``, as for the other status counters.
+Spare cells
+-----------
 
-The ECO
-~~~~~~~
-
-The patched RTL is synthesized with release 1.1's script. Synthesis does not
-keep the gates of unchanged logic, so only registers are matched, by name: the
-33 new flops and the new clock gate, and the 32 ``s_axi_rdata`` flops, whose
-fan-in the patch changes (the ECO's list of changed registers). Their fan-in
-cones in the new netlist, down to register outputs and ports, are copied into
-the routed database by ``scripts/eco_patch.py``, which writes the edits as a
-plan:
-
-* A cone input joins the same register's output net in the layout, or the
-  copy of that net behind a buffer that is nearest to where the new cell will
-  go, but never a net that drives an output port. Every register must hold
-  its value in the same polarity in both synthesis records, or the plan stops.
-* A new gate whose function and inputs an existing cell already has reuses
-  that cell's output instead.
-* The old ``s_axi_rdata`` cones lose every cell that is left without a load.
-* Each new cell starts at the mean place of the cells it connects to.
-* The new clock gate joins the ``clk`` net of the nearest existing gate that
-  drives, as the tree built them, one leaf buffer with 16 flops or more
-  below it. It takes that gate's cell, and gets a leaf buffer of the same
-  cell, so its flops land where the sibling's do. ``erased_event`` joins the
-  leaf net of the nearest flop that hangs on the tree without a gate.
-* The new flops become scan flops. Those of one clock net follow each other
-  in a chain, in runs of at most 17, each after the nearest pair of ``clk``
-  flops in a chain that no other run uses.
-
-Before the first layout run the plan gave this estimate, which the ECO's own
-goals in ``signoff/datca_cim_eco.toml`` are held to:
-
-==============================================  ==========  ==============
-item                                            estimate    goal
-==============================================  ==========  ==============
-cells added                                     416         at most 624
-cells reused from the layout                    235
-cells removed (the swept read-data cones)       241         at most 241
-nets whose pins change                          1,055       rerouted at
-                                                            most 2,110
-start cells moved                               0           0
-==============================================  ==========  ==============
-
-Of the 616 cells of the new cones, 235 already exist in the layout and 416
-are added, with the gate's leaf buffer. The 1,055 nets are 639 nets of the
-layout and 416 new ones.
-
-The layout stage then removes the fill, applies the plan, and legalizes the
-new cells with every start cell locked. Start cells and untouched nets are
-held from timing repair, so setup and hold repair at global route only
-buffer or size on the nets that the patch touched. Every net whose pins
-changed, and every net on a new cell, loses its wires and is routed again.
-The other nets keep their wires. Fill, the GDS and the hand-off views
-follow as in release 1.1.
-
-The chains grow from 1,630 or 1,631 flops to 1,630 to 1,646: the two runs of
-16 counter flops go into two chains and ``erased_event`` into a third. That
-spread, 1.0% of the mean length, stays inside the 2% that the floorplan
-check allows.
-
-Release 1.3: spare cells
-------------------------
-
-The signed-off layouts of releases 1.1 and 1.2 hold no spare cells, so after
-tape-out a change would need new masks from the transistors up. Release 1.3
-is release 1.2's routed layout with groups of spare cells placed in its free
-sites. The RTL is release 1.2's. A scripted stage (``flow/spare.tcl``) starts
-from release 1.2's final database, places the groups with every start cell
-held in place, ties their inputs, routes what it added incrementally, fills,
-and writes the GDS and the hand-off views.
+The layout holds groups of spare cells, so that a change after tape-out can
+be made in metal and vias alone. The spare stage (``flow/spare.tcl``) places
+them into the routed layout, between routing and the last timing repair
+(``flow/eco.tcl``), which then sees them. No RTL describes them.
 
 The group
 ~~~~~~~~~
@@ -796,12 +767,13 @@ The group
 The mix follows what changes to this block are likely to need: counter and
 compare logic (the status counters), read-data terms and multiplexers (the
 AXI read path), buffers for hold and delay, a register and a clock gate.
-Release 1.2's ECO built its counter, gate and read-data cones mostly from
-AND, OR, AO/AOI and XOR cells and inverters, with hold delay cells and one
-clock gate, and the mix covers each of those functions. The cells are the
-LVT flavors that synthesis and repair already use, so a spare drives and
-loads like the logic around it. The ``xp`` sizes, which synthesis bars, are
-not used, apart from the hold delay cell that hold repair uses.
+When ``ERASED`` was added as an ECO (release 1.2), its counter, gate and
+read-data cones came mostly from AND, OR, AO/AOI and XOR cells and
+inverters, with hold delay cells and one clock gate, and the mix covers each
+of those functions. The cells are the LVT flavors that synthesis and repair
+already use, so a spare drives and loads like the logic around it. The
+``xp`` sizes, which synthesis bars, are not used, apart from the hold delay
+cell that hold repair uses.
 
 =====================  =====  ==============================================
 cell (LVT)             count  for
@@ -821,72 +793,76 @@ cell (LVT)             count  for
 ``OR4x1``              1      a wide compare or read-data OR
 ``BUFx2``              2      a buffer for slew or a long wire
 ``HB2xp67``            2      hold delay
-``TIELOx1``            1      the group's tie
+``TIELOx1``            1      the tie of every spare input
+``TIEHIx1``            1      a constant 1 for a change that needs one
 =====================  =====  ==============================================
 
-A group is 22 spare cells and its tie cell, 9.18 um of row, 2.48 um2.
+A group is 22 spare cells and its two tie cells, 9.34 um of row and
+2.52 um2. The mix is set in ``flow/spare.mk``.
 
 Every input of a spare cell, the register's clock and scan pins and the
-clock gate's clock and test enable included, is tied low to the group's tie
-cell, and outputs are left open. A spare register's clock is tied, not hung
-on the tree: it then has no clock power, the tree and its skew stay as
-built, and the clock tree of release 1.2 stays unchanged. Since no clock
-reaches a spare register and its data is constant, the constraints need no
-line for it, and it is no endpoint of a timed path. A change that uses the
-register joins its clock pin to the nearest leaf net of the right clock in
-metal, which then shows as a change of the clock tree, listed with its
-reason.
+clock gate's clock and test enable included, is tied low to the group's
+tie-low through the net ``spare_gNNN_low``, and outputs are left open. The
+tie-high is placed unconnected. A spare register's clock is tied, not hung
+on the tree, so it has no clock power and the tree and its skew stay as
+built. Since no clock reaches a spare register and its data is constant,
+the constraints need no line for it, and it is no endpoint of a timed path.
+A change that uses the register joins its clock pin to the nearest leaf net
+of the right clock in metal, which then shows as a change of the clock tree,
+listed with its reason.
 
 Number and places
 ~~~~~~~~~~~~~~~~~
 
 Every register of the design must lie within 30 um (Manhattan) of a complete
-group, that is within 30 um of each cell of one group. The stage chooses
-group centers greedily from a 5 um grid over the core, outside the macros,
-each time the point that brings the most registers not yet covered within
-24 um, which leaves 6 um for the spread of a group's cells after
-legalization. Where registers are dense, a point covers many and is chosen
-first. Once every register is covered, further groups go to the points with
-the most registers within 24 um, until the spare cells reach 1.5% of the
-standard-cell area, in the middle of the 1.0% to 2.0% target. At about
-14,400 um2 of standard cells that is about 87 groups, or 1,900 spare cells.
+group, that is within 30 um of each cell of one group. ``scripts/spare_plan.py``
+chooses group centers greedily from a 5 um grid over the core of the routed
+DEF, outside the macros, each time the point that brings the most registers
+not yet covered within 24 um, which leaves 6 um for the spread of a group's
+cells after legalization. Where registers are dense, a point covers many and
+is chosen first. Once every register is covered, further groups go to the
+points with the most registers within 24 um, until the spare cells reach
+1.5% of the standard-cell area, in the middle of the 1.0% to 2.0% target. At
+about 14,400 um2 of standard cells that is about 86 groups, or 1,900 spare
+cells.
 
-The cells of a group are put at their center and legalized into the nearest
-free sites with every start cell locked, after the fill has been taken out.
-The tie nets are the only new nets. They are routed incrementally, so that
-every other net keeps its wires, and fill goes back in the remaining gaps.
+The stage takes the fill out, puts the cells of each group in three rows at
+their center and legalizes them into the nearest free sites with every start
+cell locked. The tie nets are the only new nets. They are routed
+incrementally, so that every other net keeps its wires, and fill goes back
+in the remaining gaps. The last timing repair then runs on a layout that
+already holds the spares.
 
-Targets
-~~~~~~~
+==========================================  ==============================
+target                                      limit
+==========================================  ==============================
+spare cells, of the standard-cell area      1.0% to 2.0%
+register to a complete group                at most 30 um, every register
+==========================================  ==============================
 
-=======================================  ==================================
-target                                   limit
-=======================================  ==================================
-spare cells, of the standard-cell area   1.0% to 2.0%
-register to a complete group             at most 30 um, every register
-hold buffers, of the standard-cell area  under 3%
-power at TT, workload                    within 0.5 mW of release 1.2's
-every other target of this               as for release 1.2
-specification
-=======================================  ==================================
-
-The first two are measured by ``scripts/check_spares.py`` on the final DEF.
-The standard-cell area counts every placed cell but fill, spares included.
-Spare cells leak but never switch, so the power target holds them to about
-the leakage of 1,900 small LVT cells.
-
-The ``[frozen]`` table of the configuration of release 1.3 keeps ports, pins,
-pin order, outline, placement, clock tree and logic against release 1.2's
-final database, and lists only the spare and tie cells under ``except``.
+Both are measured by ``scripts/check_spares.py`` (``make spare-check``) on
+the final DEF. The standard-cell area counts every placed cell but fill,
+spares included. A group is complete while its tie-low drives its tie net,
+its tie-high is free and every spare of the mix still sits on the tie net.
+Spare cells leak but never switch.
 
 Metal-only changes
-~~~~~~~~~~~~~~~~~~
+------------------
 
-A change on release 1.3 is made in metal and vias only: no cell is added,
-removed, moved or resized, fill included, and M1 to M7 with their vias may
-change (M8 and M9 carry only the grid and stay). The patched RTL is
-synthesized with the same script, and a plan (``scripts/metal_patch.py``)
-finds what differs and maps it onto spare cells.
+A change to release 2.0 after tape-out is made in metal and vias only. No
+cell is added, removed, moved or resized, fill included, and M1 to M7 with
+their vias may change, while M8 and M9 carry only the grid and stay. Each
+such change steps the layout revision of ``PARAM`` by one (the interface
+specification, section Registers). In ``axi_regs`` the revision is a
+constant beside the lane count and the release in the read multiplexer's
+term for 0x004, so a step changes a few constant bits of that term.
+
+The change's RTL, model, testbench and case edits are patches in
+``eco/metal/``, which ``make metal-patched`` applies to a copy in
+``build/metal``. The copy is synthesized with the same script
+(``make metal-synth``), and a plan (``scripts/metal_patch.py``,
+``make metal-plan``) compares it with the final layout of release 2.0
+(``build/flow/eco``) and maps what differs onto spare cells:
 
 * The registers of the patched netlist are matched by name with the layout's.
   A register, clock gate enable or output port whose next-state function
@@ -902,70 +878,43 @@ finds what differs and maps it onto spare cells.
 * Each new gate is mapped, in order from the inputs, onto the nearest free
   spare of its kind, measured from the mean place of the pins it joins. If
   the nearest groups have run out of that kind, the next nearest group
-  with a free one serves. The plan stops when a gate finds no spare of its
-  kind within 60 um, so that a long reconnection never goes in unseen.
+  with a free one serves. When a gate finds no spare of its kind within
+  60 um, the logic is synthesized again without that kind, and the plan
+  stops once no kind is left, so that a long reconnection never goes in
+  unseen.
 * A used spare's inputs leave the tie net for the patch's nets and its
   output drives the changed point's pin, which leaves the old driver's
   output, or the next new gate. An old cone that is left without a load
   stays in place, driving nothing, since cells may not be removed.
-* A used spare register joins a chain in metal, between two flops of its
-  leaf's chain, or stays out of the chains and is listed as a non-scanned
-  register. Its clock pin joins the nearest leaf net of its clock.
 
-Every net whose pins change loses its wires and is routed again, with the
-router free on M1 to M7. Timing and hold are read on the rerouted layout.
-A setup or hold miss on a touched path is repaired with spares only: a
-spare ``HB2xp67`` or ``BUFx2`` put into the net for hold or a long wire, or a
-gate swapped onto a nearer spare of the same kind. No cell is resized,
-since that would change the base layers. Antenna rules are met by the
-router's layer choice alone, because no diode can be added. Reconnections
-stay short, because a used spare is at most 60 um from what it joins.
+The layout stage (``flow/metal.tcl``, ``make metal-layout``) starts from the
+final database, rewires the spares of the plan, and takes the wires off
+every net whose pins change and routes it again, with the router free on M1
+to M7. Antenna rules are met by the router's layer choice alone, because no
+diode can be added. Reconnections stay short, because a used spare is at
+most 60 um from what it joins. ``make metal-handoff`` writes the views of
+the changed layout into ``build/metal/flow/handoff``, and
+``make metal-spare-check`` holds the spares used to ``METAL_SPARES_MAX``,
+1.5 times the plan's estimate.
 
-Release 1.3.1: the first metal-only change
-------------------------------------------
+The plan gives its estimate (spares, groups, nets whose pins change,
+farthest spare) before the first layout run. The change then gets its own
+sign-off configuration with the limits of the grade, its own goals from that
+estimate, and a ``[frozen]`` table that starts from
+``build/flow/eco/datca_cim.def`` and keeps the base layers, ports, pins, pin
+order, outline and clock tree.
 
-Release 1.3.1 changes two register reads, and nothing else that the ports
-show. ``PARAM`` gets the layout revision in bits 11:8, and ``ERRORS`` stops
-at 0xFFFFFFFF instead of wrapping to 0. Both are made on release 1.3's layout
-in metal and vias only, so each is kept to a few gates. The RTL, model,
-testbench and case changes are patches in ``eco/metal/`` that
-``make metal-patched`` applies after release 1.2's, to a copy in
-``build/metal``.
+Three parts of the method are planned but not scripted. The plan stops on
+a change that needs either of the first two, and the layout stage reports
+slack but repairs nothing:
 
-The layout revision is 0 in every release up to 1.3 and 1 in release 1.3.1.
-In ``axi_regs`` it is a constant beside the lane count in the read
-multiplexer's term for 0x004, so only bit 8 of that term changes, from a
-constant 0 to a constant 1. At the planned 8 lanes ``PARAM`` reads
-0x00000108. Its timing is that of any other read.
-
-``stat_errors`` keeps its adder and its clock gate ``u_errors_gate``. Only the
-gate enable changes, from ``error_event | ~rst_n`` to
-``(error_event & ~&stat_errors) | ~rst_n``. At 0xFFFFFFFF an error event
-leaves the gate shut and the 32 flops keep all ones. A core reset opens the
-gate whatever the count is, so it still loads 0 into a full counter. A
-segment without a record is registered in ``error_event``, counted at the
-next ``clk`` edge, and read like the other status counters. For example,
-from 0xFFFFFFFD five errors give the reads 0xFFFFFFFE, 0xFFFFFFFF,
-0xFFFFFFFF, 0xFFFFFFFF and 0xFFFFFFFF, and after a core reset one more
-error gives 1.
-
-The plan of ``scripts/metal_patch.py`` on the patched netlist found two
-changed points, the data pin of ``s_axi_rdata[8]`` and the enable of the
-``ERRORS`` clock gate, and gave this estimate before the first layout run:
-
-=======================================  ==========  =====================
-item                                     estimate    goal
-=======================================  ==========  =====================
-spares used                              33          at most 49
-groups that give them                    7
-nets whose pins change                   87          rerouted at most 174
-layout nets that the patch reads         45
-farthest spare from its pins' mean       41.0 um     at most 60 um
-cells added, removed, moved or resized   0           0
-=======================================  ==========  =====================
-
-The spares are 12 ``NOR2x1``, 7 ``INVx1``, 6 ``AND4x1``, 3 ``AO21x1``, 2
-``OR2x2``, 1 ``AND2x2``, 1 ``AO22x1`` and 1 ``NAND2x1``. The all-ones detect of
-the 32 count bits takes most of them, as NOR2 cells on pairs of the flops'
-inverted outputs and AND4 cells above them. The nearest groups ran out of
-``OR4x1``, so the patch was synthesized again without that kind.
+* A change that needs a new register. A used spare register would join a
+  chain in metal, between two flops of its leaf's chain, or stay out of the
+  chains as a listed non-scanned register, and its clock pin would join the
+  nearest leaf net of its clock.
+* A constant 1. The group's tie-high is there for it, but the plan does not
+  yet connect it.
+* Timing repair with spares. A setup or hold miss on a touched path would be
+  repaired by putting a spare ``HB2xp67`` or ``BUFx2`` into the net, or by
+  swapping a gate onto a nearer spare of the same kind. No cell is resized,
+  since that would change the base layers.

@@ -9,10 +9,18 @@ the specification and the interface specification, not from the RTL. The same so
 Verilator (two-state) and in the project's four-state simulator, and the last
 line it prints is ``BENCH PASS`` or ``BENCH FAIL``.
 
+Every run names its case folder with ``+cases=tests/cases``. The testbench
+is locked as release 1.3.1's patched copy left it, and without the plusarg
+it reads ``build/metal/tests/cases``, where a metal-only change puts its
+patched cases.
+
 Timing of a run
 ---------------
 
-``clk`` runs at the period given by ``+period_ns`` (677.9 ps by default).
+``clk`` runs at the period given by ``+period_ns``. The make targets use
+0.625 ns, the 1.6 GHz grade, while the testbench's own default is
+0.6779 ns. The rules below count cycles, so the period changes no result.
+
 ``axi_clk`` is ``clk`` divided by two, and every one of its rising edges falls
 on a rising edge of ``clk``. Both reset pins are low from time 0 and are
 released together just after the 16th rising edge of ``clk``, at which
@@ -61,9 +69,14 @@ operation  action
 4          hold ``axi_rst_n`` low for ``data`` cycles of ``axi_clk``
 5          set the ``dm_ready`` pattern to ``data`` (below)
 6          read ``address`` and print ``FIGURE estimate_cycles`` with its value
+7          read ``address``, which must be 0x030 (``ERASED``), in mid-traffic,
+           and check it against the testbench's own count only
+8          load ``data`` into the counter at ``address`` (0x028 ``ERRORS`` or
+           0x030 ``ERASED``), to hold from the next ``clk`` edge, which only
+           the boundary top carries out (see The boundary run)
 =========  ==================================================================
 
-Operations 3 and 5 start on a ``clk`` edge, the others on an ``axi_clk``
+Operations 3, 5 and 8 start on a ``clk`` edge, the others on an ``axi_clk``
 edge. The status counters are checked by reads at the end of ``axi.hex``.
 
 ===========  ===============================================================
@@ -120,6 +133,8 @@ AXI responses              ``bresp`` and ``rresp`` OKAY; ``bvalid`` and ``rvalid
                            the completing handshake and high at the second, and held with
                            their payload until taken
 AXI reads                  operation 2 compares the masked data
+``ERASED`` reads           every read of 0x030 equals the testbench's own count in all 32
+                           bits (see below)
 unity latency              see below
 progress                   the run fails if no transfer, operation step or reset happens
                            for 200,000 cycles, or if it passes its cycle limit
@@ -157,6 +172,42 @@ last tone of a CRS carrier symbol on the FFT side, or of an equalizer segment
 whose tag is later than a CRS symbol that no earlier segment has passed. The
 worst latency seen is printed as ``FIGURE unity_latency_cycles``.
 
+The ERASED count
+~~~~~~~~~~~~~~~~
+
+The testbench keeps its own count of the transfers on ``dm_*`` that carry a
+weight of 0 in at least one layer, by the rule of the interface
+specification. It takes the core to be in reset at every ``clk`` edge at
+which ``rst_n`` was low two edges before, one edge ahead of the ports. At the
+address handshake of any read of 0x030 it takes the value that the count will
+have after the next edge, and all 32 bits of the read data must equal it. An
+AXI reset leaves the count alone. Every case ends with an operation-2 read of
+0x030, which is checked against the model's final count and against the
+testbench's own.
+
+==============  ===========================================================
+run             ``ERASED`` reads in mid-traffic
+==============  ===========================================================
+workload        120 through the release of symbol 0 with ``dm_ready`` high
+backpressure    120 with ``dm_ready`` toggling every cycle, 100 with it low
+                for 200 cycles in every 400
+resets          10 before and 10 right after an AXI reset while a symbol
+                leaves, one before and the first after each core reset, and
+                40 through the release of symbol 7
+==============  ===========================================================
+
+At the end of a run the testbench prints how many reads of ``ERASED`` it
+checked, at how many address handshakes an erasing transfer took place, and
+at how many edges just after one. The first count shows that a transfer at
+the handshake edge was counted, the second that one at the next edge was
+not. In the workload run 121 reads are checked, 14 with an erasing transfer
+at the handshake and 16 with one at the next edge. Backpressure has 221 (18
+and 10) and resets 64 (2 and 7).
+
+No erasing transfer meets the edges at which a core reset takes hold or
+ends, because the model refuses a core reset with elements in flight. The
+lag, config and sweep runs read ``ERASED`` only at their end.
+
 Figures
 -------
 
@@ -193,8 +244,84 @@ config         configuration writes, an AXI reset between the FFT and equalizer
                sides of a symbol, map clear, skipped and mistagged symbols, and a
                CRS symbol cut short by the next one
 sweep          a single path moved across the tap window and just outside it
-axi            register defaults, strobes, unmapped addresses and the handshakes
+axi            register defaults, ``PARAM`` in all 32 bits (0x00002008), strobes,
+               ``ERASED`` as a read-only register, unmapped addresses and the
+               handshakes
 =============  ===================================================================
+
+The boundary run
+----------------
+
+The ``ERRORS`` saturation and the ``ERASED`` wrap need 2\ :sup:`32` events,
+about 2.9 s of the block's time, so a run starts both counters just below
+the top. No port can load them, and the sign-off command's design check
+refuses a testbench that reaches inside the design, so the loading is left
+to a second top, ``tb/datca_cim_boundary_tb.sv``. It holds the top-level
+testbench as it is and carries out operation 8.
+
+The testbench takes operation 8 at a ``clk`` edge and sets its own
+``ERASED`` count to the value. The boundary top then forces the counter
+register (``stat_errors`` of the sequencer or ``stat_erased`` of
+``erased_counter``) at the falling edge that follows and releases it at
+once, so the register keeps the value until its own next edge, and an event
+at the edge of the request is still counted on top of it. Force and release
+behave the same in Verilator and in the four-state simulator. If nothing
+loads the counter by the next edge, the testbench fails, so the ``boundary``
+case cannot pass on the plain testbench, and it is not one of the runs in
+``design.json``.
+
+==========  =================================================================
+run         what it covers
+==========  =================================================================
+boundary    ``PARAM``; ``ERRORS`` from 0xFFFFFFFD through five segments
+            without a record, read 0xFFFFFFFE after the first and
+            0xFFFFFFFF after each of the others and before a core reset,
+            then 0 after that reset and 1 after one more segment;
+            ``ERASED`` from 0xFFFFFFFD through eight erasing transfers 25
+            elements apart, with 64 reads checked against the testbench's
+            own count at every edge, across the wrap to 0
+==========  =================================================================
+
+``make boundary-bench`` runs it in both simulators. It is one of the own
+checks and a step of CI. Each run takes 35,186 cycles, below a second, and
+prints::
+
+   ERASED reads 64, an erasing transfer at 0 of their address handshakes and at 1 edges after one
+   ERASED wrapped from 0xFFFFFFFF to 0 at 1 edges, and 3 reads returned 0xFFFFFFFF
+   BENCH PASS
+
+The boundary run stays outside the sign-off command. Its mutant check
+builds each mutant from a flattened copy of the RTL, in which the boundary
+top's hierarchical names do not exist, so a trial with it as an extra
+testbench did not build. A mutant that keeps ``ERRORS`` wrapping changes
+nothing below the top and would survive the sign-off runs, and the boundary
+run catches it.
+
+Unit benches
+------------
+
+The ``axi_regs`` unit bench expects 0x00002008 from ``PARAM``, reads 0x030
+and checks that a write there is ignored. The sequencer unit bench forces its
+counter to 0xFFFFFFFD and sends four segments without a record. It checks
+that the count reaches 0xFFFFFFFF and holds there, that a core reset clears
+it, and that one more segment gives 1.
+
+When the ``ERASED`` and ``ERRORS`` checks were added (releases 1.2 and
+1.3.1), each was seen to fail on a bad input:
+
+* RTL that counts a transfer one edge early or one edge late, is cleared by
+  the AXI reset instead of the core reset, is never cleared, or counts
+  weight 255.
+* An operation-7 line with another address, and the testbench's address
+  constant changed.
+* The model's final count off by one, and, in the model tests, a saturating
+  ``ERASED``, a count that a core reset keeps, and a test of weight 255 for 0.
+* An ``ERRORS`` that wraps to 0, 1 and 2, in the boundary run in both
+  simulators, in the sequencer unit bench and in the model tests.
+* A gate enable that a core reset cannot open at the top,
+  ``(error_event | ~rst_n) & ~&stat_errors``, in the boundary run.
+* The boundary top without its force lines, and the plain testbench on the
+  ``boundary`` case.
 
 Mutants that no test can catch
 ------------------------------
@@ -234,140 +361,14 @@ Bit 0 of ``update_pass`` inverted outside ``est_start`` (``rtl/delay_estimator.s
    symbol takes 1200 FFT cycles. The check proves this one equivalent when its
    proof finishes within its time limit.
 
-Release 1.2: the ERASED checks
-------------------------------
-
-Release 1.2's testbench, model and cases are patches in ``eco/``; the files
-above stay those of release 1.1. The patched bench adds operation 7, which
-reads ``address`` (it must be 0x030, ``ERASED``) in mid-traffic and checks
-the value against the bench's own count only.
-
-The bench keeps its own count of the transfers on ``dm_*`` that carry a
-weight of 0 in at least one layer, by the rule of the interface
-specification. It takes the core to be in reset at every ``clk`` edge at
-which ``rst_n`` was low two edges before, one edge ahead of the ports. At the
-address handshake of any read of 0x030 it takes the value that the count will
-have after the next edge, and all 32 bits of the read data must equal it. An
-AXI reset leaves the count alone. Every case ends with an operation-2 read of
-0x030, which is checked against the model's final count and against the
-bench's own.
-
-==============  ===========================================================
-run             ``ERASED`` reads in mid-traffic
-==============  ===========================================================
-workload        120 through the release of symbol 0 with ``dm_ready`` high
-backpressure    120 with ``dm_ready`` toggling every cycle, 100 with it low
-                for 200 cycles in every 400
-resets          10 before and 10 right after an AXI reset while a symbol
-                leaves, one before and the first after each core reset, and
-                40 through the release of symbol 7
-axi             0x030 as a read-only register (0x034 is now the unmapped
-                address)
-==============  ===========================================================
-
-At the end of a run the bench prints how many reads of ``ERASED`` it checked,
-at how many address handshakes an erasing transfer took place, and at how
-many edges just after one. The first count shows that a transfer at the
-handshake edge was counted, the second that one at the next edge was not.
-In the workload run 121 reads were checked, 14 with an erasing transfer at
-the handshake and 16 with one at the next edge; backpressure had 221 (18 and
-10), resets 64 (2 and 7). The ``axi_regs`` unit bench drives the new input,
-reads 0x030 and checks that a write there is ignored.
-
-Each new check was seen to fail on a bad input: the RTL counting a transfer
-one edge early or one edge late, cleared by the AXI reset instead of the core
-reset, never cleared, or counting weight 255; an operation-7 line with
-another address; the bench's address constant changed; the model's final
-count off by one; and, in the model tests, a saturating count, a count that
-a core reset keeps, and a test of weight 255 for 0.
-
-Two parts of the rule are not simulated. The wrap from 0xFFFFFFFF to 0 would
-take 2\ :sup:`32` erasing transfers, about 2.9 s of the block's time, and the
-count cannot be loaded from the ports, so only the model test covers it. No
-erasing transfer meets the edges at which a core reset takes hold or ends,
-because the model refuses a core reset with elements in flight. The lag,
-config and sweep runs read ``ERASED`` only at their end.
-
-Release 1.3.1: the boundary checks
-----------------------------------
-
-Release 1.3.1's bench, model and cases are a further patch, in
-``eco/metal/``, on top of release 1.2's, and the bench reads the cases of
-that release's copy. The ``axi`` run now checks all 32 bits of ``PARAM``,
-which must read 0x00000108. The other runs are release 1.2's.
-
-The ``ERRORS`` saturation and the ``ERASED`` wrap need 2\ :sup:`32` events,
-so a run starts both counters just below the top. No port can load them,
-and the sign-off command's design check refuses a bench that reaches inside
-the design (a trial showed it), so the loading is left to a second top, ``tb/datca_cim_boundary_tb.sv``. It holds the top-level
-testbench as it is and carries out the new operation 8:
-
-=========  ==================================================================
-operation  action
-=========  ==================================================================
-8          load ``data`` into the counter at ``address`` (0x028 ``ERRORS`` or
-           0x030 ``ERASED``), to hold from the next ``clk`` edge on
-=========  ==================================================================
-
-The bench takes operation 8 at a ``clk`` edge and sets its own ``ERASED``
-count to the value. The boundary top then forces the counter register
-(``stat_errors`` of the sequencer or ``stat_erased`` of ``erased_counter``)
-at the falling edge that follows and releases it at once, so the register
-keeps the value until its own next edge, and an event at the edge of the
-request is still counted on top of it. Force and release behave the same in
-Verilator and in the four-state simulator. If nothing loads the counter by
-the next edge, the bench fails, so the ``boundary`` case cannot pass on the
-plain bench, and it is not one of the runs in ``design.json``.
-
-==========  =================================================================
-run         what it covers
-==========  =================================================================
-boundary    ``PARAM``; ``ERRORS`` from 0xFFFFFFFD through five segments
-            without a record, read 0xFFFFFFFE after the first and
-            0xFFFFFFFF after each of the others and before a core reset,
-            then 0 after that reset and 1 after one more segment;
-            ``ERASED`` from 0xFFFFFFFD through eight erasing transfers 25
-            elements apart, with 64 reads checked against the bench's own
-            count at every edge, across the wrap to 0
-==========  =================================================================
-
-At the end of the run the bench prints how often its ``ERASED`` count wrapped
-and how many reads returned 0xFFFFFFFF. In both simulators the run takes
-35,186 cycles, below a second, and prints::
-
-   ERASED reads 64, an erasing transfer at 0 of their address handshakes and at 1 edges after one
-   ERASED wrapped from 0xFFFFFFFF to 0 at 1 edges, and 3 reads returned 0xFFFFFFFF
-   BENCH PASS
-
-The boundary run stays outside the sign-off command. Its mutant check
-builds each mutant from a flattened copy of the RTL, in which the boundary
-top's hierarchical names do not exist, so a trial with it as an extra bench
-did not build. A mutant that keeps ``ERRORS`` wrapping changes nothing below
-the top and would survive the sign-off runs. The boundary run catches it, as
-the run on release 1.2's RTL below shows.
-
-The ``axi_regs`` unit bench expects 0x00000108 from ``PARAM``. The
-sequencer unit bench forces its counter to 0xFFFFFFFD and sends four
-segments without a record. It checks that the count reaches 0xFFFFFFFF and
-holds there, that a core reset clears it, and that one more segment gives 1.
-
-Each new check was seen to fail on a bad input: release 1.2's RTL (``PARAM``
-0x00000008, ``ERRORS`` wrapping to 0, 1 and 2) in the boundary run in both
-simulators and in both unit benches; a gate enable that a core reset cannot
-open at the top, ``(error_event | ~rst_n) & ~&stat_errors``, in the boundary
-run; the boundary top without its force lines, and the plain bench on the
-``boundary`` case; and, in the model tests, an ``ERRORS`` that wraps and a
-layout revision of 0. With the boundary run, release 1.2's open item, that
-the wrap of ``ERASED`` and its upper bits were only tested on the model, is
-closed for release 1.3.1.
-
 Own checks on the layout
 ------------------------
 
 The sign-off command does not flush scan chains, look for unknown outputs
 after reset, split clock arrival into flops and SRAM pins, count the SLVT
-share, hold the floorplan to its targets or read the hand-off's physical
-netlist, so ``make own-checks`` does:
+share, hold the floorplan to its targets, read the hand-off's physical
+netlist, measure the spare cells or load the status counters, so
+``make own-checks`` does:
 
 ================  ============================================================
 check             what it holds
@@ -381,7 +382,8 @@ reset x-check     no control output unknown once each reset has acted, on the
                   RTL and on the final netlist, from an unknown start
 clock report      insertion and spread per domain at flops and SRAM clock
                   pins, and the hold-buffer share of cell area
-SLVT share        SLVT cells over all standard cells, taps and fill left out
+SLVT share        SLVT cells over all standard cells, taps and fill left out,
+                  and again with the spare cells left out, each at most 25%
 floorplan         outline, utilization, keep-outs, pin sides, macro
                   orientation and channels, chains and routing layers
 physical netlist  the hand-off's physical netlist against the final DEF and
@@ -389,15 +391,31 @@ physical netlist  the hand-off's physical netlist against the final DEF and
                   every supply pin on its rail, the same signal ports (a
                   comparison of two views, not an LVS: nothing is extracted
                   from the GDS)
+spare cells       the spare cells' share of the standard-cell area (1.0% to
+                  2.0%) and every register within 30 um of a complete group,
+                  on the final DEF
+boundary run      the boundary run above, in both simulators
 ================  ============================================================
 
-Each was seen to fail once on a copy of a final-layout file with one fault
-in it (run 015). That run also found that the scan shift check did not hold
+The first five were each seen to fail once on a copy of a final-layout
+file with one fault in it (run 015). That run also found that the scan shift check did not hold
 the flop order inside a chain, which it now does. The physical netlist
 check joined later and was seen to fail in run 023 on five damaged copies of
 the delivered netlist: a flop removed, a flop's VSS pin on VDD, a flop's VDD
 pin left out, another drive strength of one flop, and the ``scan_en`` port
-removed; and on a missing input.
+removed; and on a missing input. The spare check was seen to fail in run
+032 on a layout without groups, on a copy with 20 groups moved to one
+corner, and on copies with one cell of a group removed or one spare input
+off its tie.
+
+The make targets are ``scan-shift``, ``reset-check``, ``clock-report``,
+``vt-share``, ``floorplan-check``, ``physical-check``, ``spare-check`` and
+``boundary-bench``, in that order. ``make signoff`` runs the sign-off of
+both grades, then ``power-check`` and the own checks. ``power-check`` reads
+the 1.475 GHz sign-off report and fails when the standard cells draw more
+than 10% above release 1.3.1's 31.894 mW at TT with the workload (225.094 mW
+in all, less 193.199 mW in the SRAMs, run 035). CI runs the boundary run
+and the spare check as well.
 
 ``make handoff`` ends with a read-back of the hand-off views
 (``scripts/check_handoff.py``): each mode's delivered SDC with the delivered
@@ -421,16 +439,6 @@ tables beside the report hold each hop, each buffer and each scan flop with
 its leaf net, gate and clock arrival. Run 020 explains why the classes
 matter.
 
-The ECO of release 1.2 adds three checks of its own, each seen to fail once
-on a bad input (run 029): the plan stops when a register's polarity differs
-between the two synthesis records (a copy of the patched record with
-``s_axi_rdata[5]`` marked direct), ``make eco-except-check`` fails when the
-ECO configuration does not list exactly the cells that the plan sweeps (a
-copy with one of the 241 names taken out), and ``make patched`` fails on a
-patch that does not apply (a copy of the RTL patch with one context line
-changed). ``make eco-own-checks`` runs the checks of the table above on the
-ECO's layout and the patched RTL.
-
 Running by hand
 ---------------
 
@@ -442,13 +450,13 @@ simulation models in ``tb/models/`` and the testbench make one build:
    files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
    verilator --binary --timing -Wno-fatal -j 4 --top-module datca_cim_tb \
        -Mdir build/bench/verilator $files tb/models/*.sv tb/datca_cim_tb.sv
-   build/bench/verilator/Vdatca_cim_tb +test=workload +period_ns=0.6779
+   build/bench/verilator/Vdatca_cim_tb +test=workload +cases=tests/cases +period_ns=0.625
 
 Each run is one ``+test=NAME``. The four-state run takes the same files and
 plusargs, and its command is in ``tools/README.rst``. The sign-off bench runs
 every case listed in ``design.json`` with the kit's SRAM models.
 
-Release 1.3.1's boundary run is built in the same way from
-``build/metal/design.json``, with ``build/metal/tb/datca_cim_boundary_tb.sv``
-after the testbench and ``datca_cim_boundary_tb`` as the top in both
-simulators, and runs with ``+test=boundary``.
+The boundary run is built in the same way, with
+``tb/datca_cim_boundary_tb.sv`` after the testbench and
+``datca_cim_boundary_tb`` as the top in both simulators, and runs with
+``+test=boundary +cases=tests/cases +period_ns=0.625``.
