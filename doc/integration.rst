@@ -217,13 +217,13 @@ The block's own drop is measured from its supply pins with ideal sources at
 the M9 pin shapes, and the chip's drop down to those pins must stay within
 the rest:
 
-======  ===========================  ===================
-rail    block's drop (release 1.1,   left to the chip
-        run 023)
-======  ===========================  ===================
-VDD     1.28% (estimate)             0.72%
-VSS     1.08% (estimate)             0.92%
-======  ===========================  ===================
+======  ======================  ======================  =======================
+rail    block's drop at         block's drop at         left to the chip at
+        1.6 GHz (run 039)       1.475 GHz (run 039)     1.6 GHz
+======  ======================  ======================  =======================
+VDD     1.41% (estimate)        1.30% (estimate)        0.59%
+VSS     0.88% (estimate)        0.81% (estimate)        1.12%
+======  ======================  ======================  =======================
 
 The block's drop is an estimate, because SRAM power rests on the SRAMs' own
 figures and the activity comes from a simulation without cell delays. At

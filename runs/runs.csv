@@ -34,3 +34,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 033,2026-12-22,6784e70,metal signoff,21.0,0,4.0,0,0,14694,"release 1.3.1: PARAM revision and ERRORS saturation in metal only on release 1.3; 33 spares in 7 groups rewired (estimate 33), 87 nets rerouted by the stage, 98 by sign-off (goal 174), 0 cells added, removed, moved or resized; signoff --record on datca_cim_metal: SIGNOFF PASS, 29 passed, 29 min; own checks pass; power 225.094 mW"
 034,2026-12-22,440a33a,signoff,21.0,0,4.0,0,0,14694,"clean clone, empty build, make signoff THREADS=8 SIGNOFF_THREADS=12, 120 min, exit 0: all four final DEFs equal runs 023, 028, 032 and 033 byte for byte; datca_cim, datca_cim_eco, datca_cim_spare, datca_cim_metal SIGNOFF PASS (29, 30, 30, 30 passed); all own checks pass; CI beside it 20 of 20 in 26 min at 4 threads"
 035,2026-12-22,5ded3b7,release,21.0,0,4.0,0,0,14694,"signoff run --release on run 034's build: datca_cim_spare SIGNOFF PASS (30 passed, lock, frozen, goals, record), 22 min; datca_cim_metal SIGNOFF PASS (30 passed, lock, frozen, goals, record), 22 min"
+036,2026-12-22,47c80df,retime,-35.7,-6457,4.9,,,14694,"release 1.3.1's routed layout timed at 625 ps by flow/retime.tcl (no sign-off): 700 endpoints fail, sequencer residue from the AXI domain -35.7 ps, estimator lanes -33.0 ps on 601 endpoints; hold unchanged"
+037,2026-12-22,a822aa2,eco,0.2,0,2.13,0,0,14938,"first layout at 625 ps: synthesis at high effort with 30 ps extra margin (77,121 cells, 21.4% SLVT; 60 ps gave 25.9 to 28.8%); setup and hold met by the flow's extraction, but clk spread 64.9 ps against 60 (nine SRAMs lifted a level)"
+038,2026-12-22,180031f,eco,2.48,0,1.81,0,0,14996,"SRAMs lifted only when 15 ps after the flop mean: none lifted, clk spread 56.6 ps; worst path an axi_clk to clk crossing through pci % 6 at +2.48 ps (86 ps between launch and capture), no room for axi_clk's phase at the pins; sign-off stopped for run 039"
+039,2026-12-22,94c0504,signoff,3.7,0,3.8,0,0,14823,"residue in the AXI domain and a 20 ps phase window for axi_clk: flow +7.32 / +6.08 ps, clk spread 47.5 ps, SLVT 19.1%, hold buffers 1.48%, 89 spare groups; signoff --record at 1.6 GHz SIGNOFF PASS (28 passed, setup +3.7 ps, hold +3.8 ps, 244.66 mW); 1.475 GHz failed power, ir and sdc on its workload period and target, fixed in fd175db"
