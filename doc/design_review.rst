@@ -412,7 +412,8 @@ keeps about 90 ps even with a faster FF access, and the IR drop scales to
        SRAM views. No SS view exists, so every SRAM figure stays an
        estimate. Mirroring the northern banks was not tried, because the
        outline and pin placement of release 1.1 are fixed.
-     - Open (README, typical-only SRAM views).
+     - Run 039: the tightest SRAM input keeps +38.5 ps of setup at 625 ps,
+       which would cover that case; open while no SS view exists (README).
    * - The spare groups add about 2,100 LVT cells, which dilutes the SLVT
        and hold-buffer shares.
      - medium

@@ -55,11 +55,12 @@ is named by its commit.
      - 033 (decided), 034 (clean rebuild), 035 (signed off)
      - Release 1.3.1
    * - 2.0
-     - from 8aada7f
+     - fd4d619 (signed off), released by the commit after it
      - Releases 1.2 and 1.3.1 folded into the RTL, one new layout for
        1.6 GHz with spare groups that carry a tie-high, signed off at
        1.6 GHz and at 1.475 GHz.
-     - 036 (release 1.3.1 re-timed at 625 ps)
+     - 036 (release 1.3.1 re-timed at 625 ps), 037 to 039 (decided, 039
+       recorded), 040 (signed off)
      - see the README
 
 ``PARAM`` tells the layouts apart in software (the interface specification,
@@ -479,7 +480,8 @@ holds spare groups with a tie-high beside the tie-low, placed by a stage of
 the main flow between routing and the last timing repair. The same layout is
 signed off at 1.6 GHz and at 1.475 GHz. Run 036 re-timed release 1.3.1 at
 625 ps and set the plan for the grade (the specification, section The 1.6
-GHz grade). The figures of release 2.0 are in the README.
+GHz grade). Runs 037 to 039 closed it, and run 040 signed it off at both
+grades. The figures of release 2.0 are in the README.
 
 What the sign-off runs left out
 -------------------------------

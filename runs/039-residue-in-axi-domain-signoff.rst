@@ -61,3 +61,10 @@ configuration, and ``design.json`` targets the statement of work's 677.9 ps
 through 12 chains of 1,634 or 1,635 flops, four-state reset, clock report,
 SLVT, floorplan, physical netlist, spares 1.514% with the worst register
 27.11 um from a complete group, boundary bench in both simulators).
+
+The checks changed for this release were each seen to fail on a bad input:
+the clock report on run 037's layout (spread 64.9 ps), the SLVT check on a
+DEF whose spares hide a 33% share, the spare check on a copy of this
+layout's DEF with every tie-high swapped for a tie-low (none of 89 groups
+complete), and the power check with a bound of -1%. The clock report's new
+3% hold-buffer bound itself was not driven over its limit.
