@@ -525,4 +525,4 @@ In a clone at 480f1d0 today, ``signoff lock`` reads LOCK FAIL, with 3 of
 the 10 locked files missing or changed:
 ``signoff/datca_cim_fast.limits.toml``, ``tb/datca_cim_boundary_tb.sv`` and
 ``tb/datca_cim_tb.sv``. The locked limits and testbench now follow release
-2.0. The other checks of that commit's own configurations are unaffected.
+2.0. No other check was run in that clone.

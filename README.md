@@ -141,5 +141,13 @@ takes about 3 minutes on 8 threads and each sign-off run about 30.
 content of its inputs changes.
 
 Releases 1.1 to 1.3.1 are rebuilt from commit 480f1d0 (run 034), whose
-Makefile holds their four layouts; `doc/releases.rst` says how, and what its
-lock check now reads.
+Makefile holds their four layouts (`doc/releases.rst` says how). In a clone
+at that commit, `signoff lock` now reads LOCK FAIL, with 3 of the 10 locked
+files changed (`signoff/datca_cim_fast.limits.toml`,
+`tb/datca_cim_boundary_tb.sv` and `tb/datca_cim_tb.sv`), because the lock
+follows release 2.0. No other check was run in that clone.
+
+A metal-only change on release 2.0 brings its patches in `eco/metal/` and a
+configuration of its own, and `make metal-handoff` builds it from the final
+layout. With no patch in the tree, `make metal-patched` stops with
+`eco_copy: FAIL, no patches`.
