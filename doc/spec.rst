@@ -662,11 +662,13 @@ configuration          ``axi_clk`` reaches the      snapshot ``vshift``),   the 
 arithmetic             ``pci`` registers later      -20.4 ps, -15.0 ps      placed run still misses
                        than ``clk`` reaches the
                        snapshots
+weighting              605 ps a stage, ten stages   -5.9 ps (``s8_erase``,  synthesis at 625 ps; the
+                       from buffer read to output   ``s6_mean``)            stage count stays
+                       register, which stay fixed
 other core logic       605 ps                       -20.7 ps (buffer        synthesis at 625 ps
                                                     write head), -18.4 ps
                                                     (pilot write data),
-                                                    -14.9 ps (power map),
-                                                    -5.9 ps (weighting)
+                                                    -14.9 ps (power map)
 inputs                 625 - budget - 20 from the   +3.5 ps (``dm_ready``   none, watched
                        mean arrival: 265 ps         to an output-queue
                        (``fft_*``), 335 ps          gate), +10.3 ps

@@ -28,35 +28,36 @@ must provide, and `doc/releases.rst` every release with its tables and runs.
 
 ## Targets and results
 
-Figures come from commit fd4d619: the sign-off runs of run 040 at both
-grades (`signoff run --release`), the clock report and the own checks of run
-039, on one layout. Release 1.3.1's figures are from its runs 033 and 035
+Figures come from commit fd4d619 and one layout: the sign-off runs of run
+040 at both grades (`signoff run --release`), and the clock report, the own
+checks and a re-timing of the same layout in run 039; the last column names
+the run. Release 1.3.1's figures are from its runs 033 and 035
 at 1.475 GHz, and its SLVT share from run 036.
 
-| target | limit | 1.6 GHz | 1.475 GHz | release 1.3.1 |
-|---|---|---|---|---|
-| clock periods, `clk` / `axi_clk` | | 625.0 / 1250.0 ps | 677.9 / 1355.8 ps | 677.9 / 1355.8 ps |
-| setup at SS with 5% OCV, functional mode | at least 0 | +3.7 ps | +56.6 ps | +21.0 ps |
-| hold at FF, functional and shift | at least 0 | +3.8 ps | +3.8 ps | +3.97 ps |
-| setup at SS, shift mode (200 MHz) | at least 0 | +545 ps | +545 ps | +559 ps |
-| `clk` insertion from the pin, flops and SRAM pins (clock report) | at most 380 ps | 299.2 to 346.7 ps | the same | 292.1 to 346.0 ps |
-| `clk` spread, SRAM pins counted | at most 60 ps | 47.5 ps | the same | 53.9 ps |
-| `axi_clk` insertion and spread | at most 450 ps, 60 ps | 326.9 to 333.3 ps, 6.4 ps | the same | 337.3 to 344.3 ps, 7.0 ps |
-| `axi_clk` against `clk` at the pins (constraints) | 20 ps either side | met, tightest crossing +17.4 ps beyond it (run 039) | met, +23.4 ps beyond it | not bounded |
-| hold buffers, of the standard-cell area | under 3% | 3,189, 1.48% | the same | 1.77% |
-| SLVT, of the standard cells (without spares) | at most 25% | 19.05% (19.52%) | the same | 20.3% |
-| static IR drop, worst rail | under 2% | 1.41% (VDD) at 1.085 / 1.953 mW per SRAM | 1.30% (VDD) at 1.0 / 1.8 mW | 1.28% |
-| power at TT, workload | reported | 244.66 mW | 225.94 mW | 225.094 mW |
-| power of the standard cells | at most 10% over release 1.3.1 at 1.475 GHz | 35.49 mW | 32.74 mW (+2.7%) | 31.894 mW |
-| spare cells, of the standard-cell area | 1.0% to 2.0% | 2,136 cells, 1.514% | the same | 2,070, 1.518% |
-| register to a complete spare group | at most 30 um | 27.11 um worst | the same | 54.11 um after its change |
-| outline and pins | release 1.1's | 349.056 x 218.160 um, 1.6:1, pins unchanged | the same | the same |
-| routing layers | M1 to M7 signals, M8/M9 power | met (floorplan check) | the same | the same |
-| weighting, buffer read to output register | at most 10 cycles | 10 (unity latency 15 of 15 in the bench) | the same | the same |
-| CRS symbol released within one symbol time | 71.4 us | 28,183 cycles, 17.6 us | 19.1 us | 19.1 us |
-| synthesized standard cells | about 78,000 | 77,345 | the same | 77,199 |
-| routed wire | | 783,906 um | the same | 800,940 um |
-| DRC, LVS, antennas, grid, routing | sign-off | pass | pass | pass |
+| target | limit | 1.6 GHz | 1.475 GHz | release 1.3.1 | run |
+|---|---|---|---|---|---|
+| clock periods, `clk` / `axi_clk` | | 625.0 / 1250.0 ps | 677.9 / 1355.8 ps | 677.9 / 1355.8 ps | 040 |
+| setup at SS with 5% OCV, functional mode | at least 0 | +3.7 ps | +56.6 ps | +21.0 ps | 040 |
+| hold at FF, functional and shift | at least 0 | +3.8 ps | +3.8 ps | +3.97 ps | 040 |
+| setup at SS, shift mode (200 MHz) | at least 0 | +545 ps | +545 ps | +559 ps | 040 |
+| `clk` insertion from the pin, flops and SRAM pins (clock report) | at most 380 ps | 299.2 to 346.7 ps | the same | 292.1 to 346.0 ps | 039 (clock report) |
+| `clk` spread, SRAM pins counted | at most 60 ps | 47.5 ps | the same | 53.9 ps | 039 (clock report) |
+| `axi_clk` insertion and spread | at most 450 ps, 60 ps | 326.9 to 333.3 ps, 6.4 ps | the same | 337.3 to 344.3 ps, 7.0 ps | 039 (clock report) |
+| `axi_clk` against `clk` at the pins (constraints) | 20 ps either side | met, tightest crossing +17.4 ps beyond it (run 039) | met, +23.4 ps beyond it | not bounded | 039 (re-timing) |
+| hold buffers, of the standard-cell area | under 3% | 3,189, 1.48% | the same | 1.77% | 039 (clock report) |
+| SLVT, of the standard cells (without spares) | at most 25% | 19.05% (19.52%) | the same | 20.3% | 039 (`make vt-share`) |
+| static IR drop, worst rail | under 2% | 1.41% (VDD) at 1.085 / 1.953 mW per SRAM | 1.30% (VDD) at 1.0 / 1.8 mW | 1.28% | 040 |
+| power at TT, workload | reported | 244.66 mW | 225.94 mW | 225.094 mW | 040 |
+| power of the standard cells | at most 10% over release 1.3.1 at 1.475 GHz | 35.49 mW | 32.74 mW (+2.7%) | 31.894 mW | 040 (`make power-check`) |
+| spare cells, of the standard-cell area | 1.0% to 2.0% | 2,136 cells, 1.514% | the same | 2,070, 1.518% | 039 (`make spare-check`) |
+| register to a complete spare group | at most 30 um | 27.11 um worst | the same | 54.11 um after its change | 039 (`make spare-check`) |
+| outline and pins | release 1.1's | 349.056 x 218.160 um, 1.6:1, pins unchanged | the same | the same | 040 (placement, lock) |
+| routing layers | M1 to M7 signals, M8/M9 power | met (floorplan check) | the same | the same | 039 (`make floorplan-check`) |
+| weighting, buffer read to output register | at most 10 cycles | 10 (unity latency 15 of 15 in the bench) | the same | the same | 040 (bench) |
+| CRS symbol released within one symbol time | 71.4 us | 28,183 cycles, 17.6 us | 19.1 us | 19.1 us | 040 (bench) |
+| synthesized standard cells | about 78,000 | 77,345 | the same | 77,199 | 040 |
+| routed wire | | 783,906 um | the same | 800,940 um | 040 |
+| DRC, LVS, antennas, grid, routing | sign-off | pass | pass | pass | 040 |
 
 The limits are the specification's, the 1.6 GHz grade's in the locked
 `signoff/datca_cim_fast.limits.toml` and the 1.475 GHz grade's in
