@@ -906,16 +906,19 @@ estimate, and a ``[frozen]`` table that starts from
 ``build/flow/eco/datca_cim.def`` and keeps the base layers, ports, pins, pin
 order, outline and clock tree.
 
-Three parts of the method are planned but not scripted. The plan stops on
-a change that needs either of the first two, and the layout stage reports
-slack but repairs nothing:
+A constant 1 in the patch comes from the tie-high of the group that holds
+the spare reading it, or, where a changed point itself is driven by a
+constant 1, from the nearest free tie-high. Its output gets a new net,
+``spare_gNNN_high``.
+
+Two parts of the method are planned but not scripted. The plan stops on a
+change that needs a new register, and the layout stage reports slack but
+repairs nothing:
 
 * A change that needs a new register. A used spare register would join a
   chain in metal, between two flops of its leaf's chain, or stay out of the
   chains as a listed non-scanned register, and its clock pin would join the
   nearest leaf net of its clock.
-* A constant 1. The group's tie-high is there for it, but the plan does not
-  yet connect it.
 * Timing repair with spares. A setup or hold miss on a touched path would be
   repaired by putting a spare ``HB2xp67`` or ``BUFx2`` into the net, or by
   swapping a gate onto a nearer spare of the same kind. No cell is resized,

@@ -345,13 +345,40 @@ class MetalPlan:
         net_of = {}
         new_nets = 0
 
-        def layout_net(net):
+        high_nets = {}
+
+        # A constant 1 comes from the tie-high of the group that holds the
+        # spare, or for a changed point from the nearest free tie-high.
+        def tie_high(group):
+            if group not in high_nets:
+                tie = f"{group}_tiehi"
+                if tie not in self.start.instances or self.start.instances[tie][1].get("H"):
+                    raise SystemExit(f"a constant 1 in the patch: no free tie-high in {group}")
+                high_nets[group] = f"{group}_high"
+                lines.append(f"metal_connect {{{tie}}} H {{{high_nets[group]}}}")
+                touched.add(high_nets[group])
+            return high_nets[group]
+
+        def nearest_group(instance):
+            x, y = self.places[instance]
+            best = None
+            for name, place in self.places.items():
+                match = re.match(r"^(spare_g\d+)_tiehi$", name)
+                if match and not self.start.instances.get(name, (None, {}))[1].get("H"):
+                    distance = abs(place[0] - x) + abs(place[1] - y)
+                    if best is None or distance < best[0]:
+                        best = (distance, match.group(1))
+            if best is None:
+                raise SystemExit("a constant 1 in the patch: no free tie-high")
+            return best[1]
+
+        def layout_net(net, group=None, near=None):
             nonlocal new_nets
             net = patch.aliases.get(net, net)
             if net.startswith("constant 0"):
                 return None
             if net.startswith("constant"):
-                raise SystemExit("a constant 1 in the patch: no tie-high spare")
+                return tie_high(group or nearest_group(near))
             value = source.get(net)
             if value and value[0] == "start":
                 return value[1]
@@ -361,8 +388,9 @@ class MetalPlan:
             return net_of[net]
         for cell, spare in sorted(assignment.items(), key=lambda item: item[1]):
             master, connections = patch.instances[cell]
+            group = re.match(r"^(spare_g\d+)_", spare).group(1)
             for pin, net in sorted(connections.items()):
-                target = layout_net(net)
+                target = layout_net(net, group)
                 if target is None:
                     continue
                 lines.append(f"metal_connect {{{spare}}} {pin} {{{target}}}")
@@ -370,7 +398,7 @@ class MetalPlan:
             touched.add(re.match(r"^(spare_g\d+)_", spare).group(1) + "_low")
         for number, (instance, pin, _) in enumerate(points):
             port = f"point{number}"
-            driver = layout_net(port)
+            driver = layout_net(port, near=instance)
             old = self.start.instances[instance][1][pin]
             lines.append(f"metal_connect {{{instance}}} {pin} {{{driver}}}")
             touched.add(driver)

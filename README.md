@@ -88,10 +88,11 @@ Open items:
   at SS and FF are not known (design review of the 1.6 GHz grade).
 - Sign-off reads setup at 625 ps 3.6 ps below the flow's own extraction,
   and hold at FF keeps +3.8 ps at both grades, so the margins are thin.
-- The metal-only flow stays, started from release 2.0's layout, but has not
-  been run on it. Its plan still stops on a change that needs a new
-  register, and on a constant 1 although every group now has a tie-high;
-  no timing repair with spares is scripted.
+- The metal-only flow ran on release 2.0's layout only as a probe, with a
+  patch that was not kept (run 041). Its plan still stops on a change that
+  needs a new register, and no timing repair with spares is scripted. The
+  tie-high now serves a constant 1, but that path was tried only on a
+  hand-made plan, not in a layout.
 - The spare group's mix follows the kinds of release 1.2's ECO, not their
   counts, and the 30 um reach ignores macros in the way.
 - The sign-off command's DRC runs on 154 of the die's 770 windows, the kit
