@@ -55,12 +55,12 @@ is named by its commit.
      - 033 (decided), 034 (clean rebuild), 035 (signed off)
      - Release 1.3.1
    * - 2.0
-     - fd4d619 (signed off), released by the commit after it
+     - 55a7b97 (release commit; run 040 at fd4d619)
      - Releases 1.2 and 1.3.1 folded into the RTL, one new layout for
        1.6 GHz with spare groups that carry a tie-high, signed off at
        1.6 GHz and at 1.475 GHz.
      - 036 (release 1.3.1 re-timed at 625 ps), 037 to 039 (decided, 039
-       recorded), 040 (signed off)
+       recorded), 040 (signed off), 042 (clean rebuild)
      - see the README
 
 ``PARAM`` tells the layouts apart in software (the interface specification,

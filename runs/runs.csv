@@ -40,3 +40,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 039,2026-12-22,94c0504,signoff,3.7,0,3.8,0,0,14823,"residue in the AXI domain and a 20 ps phase window for axi_clk: flow +7.32 / +6.08 ps, clk spread 47.5 ps, SLVT 19.1%, hold buffers 1.48%, 89 spare groups; signoff --record at 1.6 GHz SIGNOFF PASS (28 passed, setup +3.7 ps, hold +3.8 ps, 244.66 mW); 1.475 GHz failed power, ir and sdc on its workload period and target, fixed in fd175db"
 040,2026-12-22,fd4d619,release,3.7,0,3.8,0,0,14823,"signoff run --release on run 039's layout: datca_cim_fast SIGNOFF PASS (29 passed, lock, record 20 of 20), 31 min; datca_cim SIGNOFF PASS (29 passed, lock, record 20 of 20; setup +56.6 ps), 32 min; power-check +2.7%; CI in a fresh clone 9 of 9 in 13 min at 4 threads, same final DEF"
 041,2026-12-22,ef30bc2,metal probe,7.32,0,6.08,0,0,14823,"scratch patch (LAYOUT_REVISION 1, not kept) through the metal-only flow on release 2.0's layout: 2 spares in 2 groups, 8 nets rerouted, 0 overflow and router DRC, slack unchanged; no sign-off"
+042,2026-12-22,55a7b97,signoff,3.7,0,3.8,0,0,14823,"clean clone of the release commit, empty build, make signoff THREADS=8 SIGNOFF_THREADS=12, 49 min, exit 0: final DEF equals run 039 byte for byte; datca_cim_fast and datca_cim SIGNOFF PASS (29 passed each); power-check +2.7%; all own checks pass"

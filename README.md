@@ -77,8 +77,10 @@ Release 2.0 is **signed off at both grades** on the layout of run 039:
 passed at both grades as well, and every own check passed on that layout
 (scan shift through all 12 chains, four-state reset, clock report, SLVT,
 floorplan and scan, physical netlist, spare share and reach, boundary bench,
-standard-cell power). A clone carries no tags, so the release is named by
-its commit in `doc/releases.rst`.
+standard-cell power). A clean clone of the release commit rebuilt the same
+layout and passed both sign-offs and every own check again (run 042). A
+clone carries no tags, so the release is named by its commit in
+`doc/releases.rst`.
 
 Open items:
 
@@ -137,8 +139,10 @@ sign-off of both configurations (`signoff/datca_cim_fast.toml` at 1.6 GHz and
 clock period), the standard-cell power check, and the own checks: scan shift
 through every chain, four-state reset, clock report, SLVT share, floorplan,
 physical netlist, spare share and reach, and the boundary bench. The layout
-takes about 3 minutes on 8 threads and each sign-off run about 30.
-`SIGNOFF_THREADS` sets the sign-off runs' threads. Every result goes to
+takes about 3 minutes on 8 threads and each sign-off run about 30. From a
+clean clone of the release commit 55a7b97 it took 49 minutes with the
+sign-off runs on 12 threads (`SIGNOFF_THREADS=12`), rebuilt the final DEF
+byte for byte and passed everything (run 042). Every result goes to
 `build/`, which is not part of the repository; a stage runs again when the
 content of its inputs changes.
 
