@@ -90,6 +90,37 @@ the symbol is estimated or skipped; hit elements then get the weights of
 the specification, and the others 255. Elements of a CRS symbol without a record
 leave at once with weight 255 and count in ``ERRORS``.
 
+Weighting bypass
+~~~~~~~~~~~~~~~~
+
+``BYPASS`` (``CONTROL`` bit 3, release 2.0.1) lets the demapper's results be
+compared with and without interference mitigation on the same part. While it
+is set, weighting takes every element as not hit: each element leaves with
+weight 255 in every layer, as an element of a non-CRS symbol does, and so
+never counts in ``ERASED``. Release, holding, estimation, the map, the other
+counters and the order and timing of the stream are the same with the bit set
+or clear.
+
+An element takes the bit as it stands at one ``clk`` edge of its way through
+weighting, the seventh edge after the edge at which its buffer read is
+issued. Numbering ``clk`` edges, a write of ``CONTROL`` takes effect at the
+edge ``w`` at which ``s_axi_bvalid`` rises for it, and an element whose
+deciding edge is ``w`` or earlier keeps the old value. Seen at the ports:
+
+* every element first offered on ``dm_*`` before edge ``w + 4`` carries the
+  old value;
+* the stream changes over once: from some element on, every element carries
+  the new value and none before it does;
+* at most 16 elements first offered at ``w + 4`` or later carry the old value,
+  because weighting holds at most 16 elements between buffer read and
+  transfer, so the change is at one of the first 17 elements offered from
+  ``w + 4`` on.
+
+A bypassed element of a map-reading symbol still waits for its symbol's
+estimation, since holding and release do not change. An element that carries
+the old value when the bit is cleared is weighted as usual, and may count in
+``ERASED``.
+
 Ordering rules
 ~~~~~~~~~~~~~~
 
@@ -104,6 +135,8 @@ new CRS symbol while the pilot store is in use     the new symbol is skipped (``
 ``fft_first`` of another tag while extracting      the symbol being extracted is skipped
 configuration write during a symbol                takes effect at the next ``fft_first`` or ``eq_first``;
                                                    a CRS symbol keeps the snapshot of its own first tones
+``BYPASS`` write while elements are in weighting   each element takes the bit at its own deciding edge, not
+                                                   at a symbol boundary (section Weighting bypass)
 map clear while an estimation is pending           applied by the next CRS symbol that starts extraction
                                                    after the request, not by one extracted earlier
 AXI read and write of one register in one cycle    the read returns the value before the write
@@ -142,7 +175,7 @@ address    name          type  reset         fields
 =========  ============  ====  ============  ============================================================
 0x000      ID            RO    0x4443494D    identification
 0x004      PARAM         RO    see below     3:0 lane count, 11:8 layout revision, 15:12 release
-0x010      CONTROL       RW    0x00000002    2:0 averaging shift ``k``
+0x010      CONTROL       RW    0x00000002    2:0 averaging shift ``k``, 3 ``BYPASS`` (from release 2.0.1)
 0x014      MAP_CLEAR     RW1S  0             0: write 1 to request a map clear; reads 1 while pending
 0x020      ESTIMATED     RO    0             CRS symbols estimated
 0x024      SKIPPED       RO    0             CRS symbols skipped
@@ -161,9 +194,13 @@ Bits of ``PARAM`` outside its three fields read 0. The release field holds
 the major release of the layout, 2 from release 2.0 on. It reads 0 in every
 1.x release, where the field was not yet defined. The layout revision counts
 the changes made on a released layout in metal only and starts from 0 on each
-new layout. At the planned 8 lanes, release 2.0 reads 0x00002008, release
-1.3.1 reads 0x00000108, and releases 1.0 to 1.3 read 0x00000008, so software
-tells every layout apart.
+new layout. At the planned 8 lanes, release 2.0.1 reads 0x00002108, release
+2.0 reads 0x00002008, release 1.3.1 reads 0x00000108, and releases 1.0 to 1.3
+read 0x00000008, so software tells every layout apart.
+
+Bits 31:4 of ``CONTROL`` read 0 and ignore writes. Bit 3, ``BYPASS``, exists
+from release 2.0.1 on and reads 0 in release 2.0 and earlier. Both fields
+are written with byte strobe 0.
 
 The status counters live in the core domain and are read as synchronous data.
 A core reset clears them; an AXI reset does not. A map-clear request survives a
@@ -214,9 +251,18 @@ reset                  effect
 ``axi_rst_n`` alone    configuration back to its defaults, pending map clear dropped,
                        every ``s_axi_*ready`` low; the core keeps running and takes
                        the defaults at its next carrier symbol; records keep their
-                       snapshots
+                       snapshots; ``BYPASS`` cleared, which elements see from the
+                       third ``axi_clk`` edge after the pin falls
 =====================  ================================================================
 
 The first beat after a reset ends is taken normally: an ``fft_first`` beat in
 the first cycle with ``fft_ready`` high opens its symbol, and an AXI request in
 the first cycle with its ready high is served.
+
+``BYPASS`` is kept through a core reset. An element that enters weighting
+after the core reset takes the bit as any other element does. A ``CONTROL``
+write offered while an AXI reset holds the readies low waits, and one offered
+in the first cycle with ``s_axi_awready`` and ``s_axi_wready`` high is taken,
+so ``BYPASS`` follows it at the edge at which ``s_axi_bvalid`` rises, three
+``axi_clk`` cycles later with ``s_axi_bready`` high. A ``CONTROL`` write in
+the first cycle after a core reset ends is served as at any other time.

@@ -911,15 +911,138 @@ the spare reading it, or, where a changed point itself is driven by a
 constant 1, from the nearest free tie-high. Its output gets a new net,
 ``spare_gNNN_high``.
 
-Two parts of the method are planned but not scripted. The plan stops on a
-change that needs a new register, and the layout stage reports slack but
-repairs nothing:
+A new register in the patched netlist takes a spare flop (``SDFHx1``). The
+plan follows the new flop's clock back to its driver in the patched netlist,
+which is a clock gate of the layout or the clock pin, and collects the nets
+of the built tree below that driver that clock registers. It then picks the
+free spare flop and leaf net with the least sum of two distances: from the
+spare to the center of the leaf's sinks, which must be within 60 um, and
+from the spare to the changed points that read the register. The spare's
+clock pin leaves the tie net for that leaf, its output gets a new net
+(``metal_register_N``), and the register's data pin becomes a changed point
+like any other. Scan enable and scan input stay on the tie-low, so the new
+register is in no chain. The plan reads the arrival of every sink of the
+start layout from the clock report and gives the leaf's arrivals as the
+estimate for the new clock pin, and the layout stage reports the pin's
+arrival after routing.
 
-* A change that needs a new register. A used spare register would join a
-  chain in metal, between two flops of its leaf's chain, or stay out of the
-  chains as a listed non-scanned register, and its clock pin would join the
-  nearest leaf net of its clock.
-* Timing repair with spares. A setup or hold miss on a touched path would be
-  repaired by putting a spare ``HB2xp67`` or ``BUFx2`` into the net, or by
-  swapping a gate onto a nearer spare of the same kind. No cell is resized,
-  since that would change the base layers.
+A changed point's new function is often the old one with a term added, such
+as a register bit ORed in or a decode ANDed in. For each point the plan also
+tries ``old | t``, ``old & t`` and ``old ^ t``, with ``t`` a net of the
+patched cone or the AND or OR of two such nets, and keeps the old input
+where that takes fewer cells than rebuilding the cone. Random values can't
+tell a rare term apart from a layout net that happens to agree with it, so a
+net that reads a new register never matches a layout net, and a term must
+read every new register that the point reads. The equivalence proof of the
+final netlist settles what the random values only suggest.
+
+Timing repair with spares is planned but not scripted, and the layout stage
+reports the paths of the change but repairs nothing. A setup or hold miss on
+a touched path would be repaired by putting a spare ``HB2xp67`` or ``BUFx2``
+into the net, or by swapping a gate onto a nearer spare of the same kind. No
+cell is resized, since that would change the base layers.
+
+Release 2.0.1: weighting bypass
+-------------------------------
+
+Release 2.0.1 adds ``BYPASS``, bit 3 of ``CONTROL``, in metal only on release
+2.0's layout. While it is set, every element leaves with weight 255 in every
+layer, so the demapper's results can be compared with and without
+mitigation on one part. The interface specification (sections Registers,
+Weighting bypass and Resets) gives what is seen at the ports. ``PARAM`` reads
+0x00002108, layout revision 1 on release 2.0.
+
+RTL
+~~~
+
+``cfg_bypass`` is a register in ``axi_regs`` beside ``cfg_avg_shift``, behind
+the same clock gate ``u_control_gate`` and written by the same strobe, and
+the synchronized AXI reset clears it. It reaches weighting as synchronous
+data, like the rest of the configuration, and is ORed into ``no_power``
+ahead of the stage 7 register ``s7_no_power``. An element with
+``no_power`` set takes unity weight in every layer and never an erasure, as
+an element that read no power does. That is the seventh ``clk`` edge after
+the element's buffer read is issued, so the bit is taken per element and not
+per symbol. Read data bit 3 of ``CONTROL`` gets the register, and the
+layout revision constant in the ``PARAM`` term steps to 1.
+
+The change in metal
+~~~~~~~~~~~~~~~~~~~
+
+The plan of the change on release 2.0's final layout (the first plan run,
+before any layout of it) finds four changed points and uses seven spares in
+three groups:
+
+==========================================  =========================================
+changed point                               new logic, on spares
+==========================================  =========================================
+new register ``cfg_bypass``                 ``spare_g029_sdfh_0``, clock pin on
+                                            ``u_axi_regs._0069_``, the output of
+                                            ``u_control_gate``; data from an
+                                            ``AO21x1`` (hold, write, reset) and an
+                                            ``INVx1`` for the flop's inverted output,
+                                            both in ``spare_g029``
+``s7_no_power`` data                        ``OR2x2`` of the old input and the bit
+                                            (``spare_g001``)
+``s_axi_rdata[3]`` data                     ``AO21x1`` of the old input and the bit
+                                            with the ``CONTROL`` decode
+                                            (``spare_g069``)
+``s_axi_rdata[8]`` data                     two ``OR2x2`` for the revision bit in the
+                                            ``PARAM`` term (``spare_g029``,
+                                            ``spare_g069``)
+==========================================  =========================================
+
+The three flops of ``cfg_avg_shift`` are the only sinks of
+``u_axi_regs._0069_``, which has no buffer below the clock gate, and the spare
+flop stands 11.3 um from their center. Their arrival at SS is 329.2 ps, so
+the new pin is expected a few ps later for the extra wire, against
+``axi_clk`` sinks at 326.9 to 333.3 ps and the 60 ps spread. The plan
+touches 20 nets, 6 of them new.
+
+The paths of the change and their budgets at 625 ps, with ``axi_clk`` 20 ps
+either side of ``clk`` at the pins (40 ps setup and 28 ps hold uncertainty
+between the clocks):
+
+======================================  =========================================
+path                                    budget
+======================================  =========================================
+``cfg_bypass`` to ``s7_no_power``       ``axi_clk`` to ``clk``, one ``clk`` period:
+                                        625 less 40 ps, the launch's clock to
+                                        output, an inverter, an OR and about 25 um
+                                        of wire; hold at FF needs the same cells
+                                        to outlast 28 ps and the clock difference
+``cfg_bypass`` to ``s_axi_rdata[3]``    ``axi_clk``, 1250 ps, about 100 um of
+                                        wire to the read-data flops at the south
+                                        edge
+write data and strobe to                ``axi_clk``, 1250 ps, as for
+``cfg_bypass``                          ``cfg_avg_shift``
+``PARAM`` term to ``s_axi_rdata[8]``    ``axi_clk``, 1250 ps
+======================================  =========================================
+
+A miss would be repaired in metal by a spare delay cell or buffer from the
+groups along the path, and otherwise the 1.6 GHz grade would be given up
+for 1.475 GHz, as the specification allows after three attempts.
+
+Resets and scan
+~~~~~~~~~~~~~~~
+
+The control gate is held open while the AXI reset is asserted, so the spare
+flop loads 0 at the third ``axi_clk`` edge after ``axi_rst_n`` falls, as
+``cfg_avg_shift`` loads its default. A core reset does not reach it. The
+spare flop is in no scan chain: its scan enable and scan input stay tied
+low, so in shift mode it keeps loading its functional data. Scan can't set
+it, and a test of the weighting cone can only see it at its reset value 0,
+so stuck-at faults on its output that hold 0, and those inside its own
+data logic, are not covered by scan. That is one flop of 19,615 and the
+few pins of its two gates.
+
+Targets
+~~~~~~~
+
+The targets are release 2.0's at both grades, with the new register
+counted: setup and hold in both modes at SS and FF, ``clk`` and
+``axi_clk`` insertion at most 380 and 450 ps with a spread within 60 ps,
+hold buffers under 3%, SLVT at most 25%, IR drop under 2%, and the spare
+share and reach reported against release 2.0's. No cell is added, removed,
+moved or resized, fill included, and the spares and rerouted nets are held
+to the plan's estimate.
