@@ -207,12 +207,18 @@ metal-synth: metal-patched
 
 CELL_LIB = $(foreach vt,LVT SLVT,$(foreach group,AO OA SIMPLE,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz)
-metal_plan_command = python3 scripts/metal_patch.py --start $(FLOW)/eco/datca_cim.v --start-def $(FLOW)/eco/datca_cim.def \
-	--patched $(METAL_FLOW)/synth/datca_cim.v --lef $(CELL_LEF) --lib $(CELL_LIB) --synthesize '$(PATCH_SYNTHESIZE)' --out $(METAL_FLOW)/plan
+# A new register takes a spare flop on a leaf of its clock, so the plan
+# reads the arrival of every sink of the start layout first.
+metal_plan_command = ( CLOCK_DEF=$(FLOW)/eco/datca_cim.def CLOCK_REPORT=$(METAL_FLOW)/plan/start_clock_report.txt \
+	CLOCK_SINKS=$(METAL_FLOW)/plan/clock_sinks.txt $(clock_report_command) && \
+	python3 scripts/metal_patch.py --start $(FLOW)/eco/datca_cim.v --start-def $(FLOW)/eco/datca_cim.def \
+	--patched $(METAL_FLOW)/synth/datca_cim.v --lef $(CELL_LEF) --lib $(CELL_LIB) --synthesize '$(PATCH_SYNTHESIZE)' \
+	--clock-sinks $(METAL_FLOW)/plan/clock_sinks.txt --out $(METAL_FLOW)/plan )
 
 metal-plan: metal-synth gds
-	$(call stage,plan,$(METAL_FLOW)/stamps/synth $(STAMPS)/eco scripts/metal_patch.py scripts/eco_patch.py tools/metal_synth.tcl,$(METAL_FLOW)/plan/patch.tcl,$(metal_plan_command),$(METAL_FLOW))
-	@cat $(METAL_FLOW)/plan/summary.json
+	$(call stage,plan,$(METAL_FLOW)/stamps/synth $(STAMPS)/eco scripts/metal_patch.py scripts/eco_patch.py scripts/clock_report.tcl \
+	  tools/metal_synth.tcl,$(METAL_FLOW)/plan/patch.tcl,$(metal_plan_command),$(METAL_FLOW))
+	@cat $(METAL_FLOW)/plan/report.txt
 
 metal_layout = NUM_CORES=$(THREADS) RESULTS=$(METAL_FLOW) NETLIST=$(METAL_FLOW)/synth/datca_cim.v $(LAYOUT) flow/$(1).tcl
 metal_layout_command = mkdir -p $(METAL_FLOW)/stitch && cp $(FLOW)/stitch/scan_chains.txt $(METAL_FLOW)/stitch/scan_chains.txt && \

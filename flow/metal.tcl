@@ -1,4 +1,4 @@
-# Metal-only change on release 1.3's routed layout: spares rewired, no cell moved
+# Metal-only change on release 2.0's routed layout: spares rewired, no cell moved
 
 source [file join [file dirname [info script]] eco_common.tcl]
 
@@ -32,7 +32,11 @@ proc metal_connect {inst_name pin net_name} {
   }
   $iterm connect $net
   dict set ::touched $net_name 1
+  if {$pin eq "CLK"} {
+    lappend ::new_clock_pins "$inst_name/$pin"
+  }
 }
+set new_clock_pins {}
 
 source $::env(METAL_PATCH)
 report_slack [file join $dir patched.txt]
@@ -52,3 +56,19 @@ puts $file "global route overflow $overflow"
 close $file
 report_routing_counts $report $dir
 report_tree_and_paths $report
+
+# paths of the change: through the nets that it creates, and the arrival of
+# each clock pin that it moved onto the tree
+set file [open [file join $dir change_paths.txt] w]
+foreach pin $new_clock_pins {
+  puts $file [format "clock pin %s on %s arrival at SS %.1f ps" $pin [get_full_name [get_nets -of_objects [get_pins $pin]]] \
+    [get_property [get_pins $pin] arrival_max_rise]]
+}
+close $file
+set new_nets [get_nets {metal_net_* metal_register_*}]
+foreach {side corner} {max ss min ff} {
+  report_checks -through $new_nets -path_delay $side -scenes $corner -group_path_count 20 -endpoint_path_count 1 \
+    -format end >> [file join $dir change_paths.txt]
+  report_checks -through $new_nets -path_delay $side -scenes $corner -group_path_count 3 -endpoint_path_count 1 \
+    -fields {slew cap fanout} >> [file join $dir change_paths.txt]
+}

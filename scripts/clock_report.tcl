@@ -79,6 +79,7 @@ if {[file exists $spef]} {
 # sink arrivals by domain and kind
 # Clock gates are part of the tree, so only their outputs' sinks count.
 set failures {}
+set sink_lines {}
 set unclocked 0
 set tied 0
 foreach pin [all_registers -clock_pins] {
@@ -105,6 +106,7 @@ foreach pin [all_registers -clock_pins] {
   }
   lappend arrivals($domain,$kind) $arrival
   lappend arrivals($domain,all) $arrival
+  lappend sink_lines "[get_full_name [get_cells -of_objects $pin]] $arrival"
 }
 if {$unclocked} {
   lappend failures "$unclocked sink pins have no single clock"
@@ -195,6 +197,14 @@ foreach failure $failures {
   lappend lines "miss: $failure"
 }
 lappend lines [expr {[llength $failures] ? "clock_report: FAIL" : "clock_report: pass"}]
+
+# each sink's arrival, for a metal-only plan
+if {[info exists ::env(CLOCK_SINKS)]} {
+  set sinks [open $::env(CLOCK_SINKS) w]
+  puts $sinks "# clock pin arrival at SS (ps) of each sink of $def"
+  puts $sinks [join $sink_lines "\n"]
+  close $sinks
+}
 
 set report [open $report_path w]
 puts $report [join $lines "\n"]

@@ -137,15 +137,24 @@ class MetalPlan:
         self.reach = args.reach * self.units
         self.start_sim = Simulation(self.start, self.functions)
         self.patched_sim = Simulation(self.patched, self.functions)
+        self.register_nets = {}
+        self.register_outputs = {}
+        self.registers = []
+        self.distances = {}
 
     # changed points: register and clock gate data pins and output ports
     def changed_points(self):
         points = []
+        self.new_registers = []
         for instance in sorted(self.patched.instances):
             if not self.patched.is_boundary(instance):
                 continue
             if instance not in self.start.instances:
-                raise SystemExit(f"{instance} is new in the patched netlist: a spare register would be needed")
+                master = self.patched.master(instance)
+                if not master.startswith("DFF"):
+                    raise SystemExit(f"{instance} ({master}) is new in the patched netlist: only a flop can come from a spare")
+                self.new_registers.append(instance)
+                continue
             start_pins = dict(self.start.inputs(instance))
             for pin, net in data_pins(self.patched, instance):
                 if pin not in start_pins:
@@ -176,6 +185,8 @@ class MetalPlan:
         self.index = index
 
     def place_of_driver(self, net):
+        if net in self.register_nets:
+            return self.places[self.register_nets[net]]
         driver = self.start.drivers.get(net)
         if driver is None or driver[0] == "PIN":
             return None
@@ -193,32 +204,258 @@ class MetalPlan:
             return abs(place[0] - near[0]) + abs(place[1] - near[1])
         return min(candidates, key=lambda net: (distance(net), net))
 
+    # new registers: a spare flop each, clocked from a leaf of the built tree
+    def clock_root(self, register):
+        """The layout net that carries the patched register's clock."""
+        net = self.patched.instances[register][1]["CLK"]
+        net = self.patched.aliases.get(net, net)
+        driver = self.patched.drivers.get(net)
+        if driver is None:
+            raise SystemExit(f"{register}: clock net {net} has no driver")
+        if driver[0] == "PIN":
+            return driver[1]
+        instance, pin = driver
+        if instance not in self.start.instances or not self.start.master(instance).startswith("ICG"):
+            raise SystemExit(f"{register}: clock from {instance}, which is no clock gate of the layout")
+        return self.start.instances[instance][1][pin]
+
+    def clock_leaves(self, root):
+        """Nets of the built tree below a root that clock registers, with their sinks."""
+        leaves = []
+        stack = [root]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            sinks = []
+            for instance, pin in self.start.loads.get(net, []):
+                if instance == "PIN":
+                    continue
+                master = self.start.master(instance)
+                if pin == "CLK" and SEQUENTIAL.match(master) and not master.startswith("ICG"):
+                    sinks.append(instance)
+                elif re.match(r"^(BUF|CLKBUF)", master) and instance.startswith("clkbuf"):
+                    stack.append(self.start.output(instance)[1])
+            if sinks:
+                leaves.append((net, sinks))
+        return leaves
+
+    def place_registers(self, points, arrivals):
+        spares = self.free_spares()
+        flops = sorted(name for master, names in spares.items() if master.startswith("SDFH") for name in names)
+        taken = set()
+        for register in self.new_registers:
+            output_pin, output_net = self.patched.output(register)
+            output_net = self.patched.aliases.get(output_net, output_net)
+            # changed points that read the register, where its output goes
+            loads = []
+            for instance, pin, net in points:
+                if output_net in self.patched_inputs_of(net):
+                    loads.append(self.places[instance])
+            root = self.clock_root(register)
+            best = None
+            for net, sinks in self.clock_leaves(root):
+                sink_places = [self.places[sink] for sink in sinks]
+                cx = sum(p[0] for p in sink_places) / len(sink_places)
+                cy = sum(p[1] for p in sink_places) / len(sink_places)
+                for spare in flops:
+                    if spare in taken:
+                        continue
+                    x, y = self.places[spare]
+                    to_clock = abs(x - cx) + abs(y - cy)
+                    if to_clock > self.reach:
+                        continue
+                    to_loads = sum(abs(x - lx) + abs(y - ly) for lx, ly in loads) / max(len(loads), 1)
+                    cost = to_clock + to_loads
+                    if best is None or (cost, spare) < best[0]:
+                        best = ((cost, spare), spare, net, sinks, to_clock, to_loads)
+            if best is None:
+                raise SystemExit(f"{register}: no free spare flop within {self.reach / self.units:.0f} um of a leaf of its clock")
+            _, spare, leaf, sinks, to_clock, to_loads = best
+            taken.add(spare)
+            layout_net = f"metal_register_{len(self.registers)}"
+            self.register_nets[layout_net] = spare
+            self.register_outputs[output_net] = layout_net
+            leaf_arrivals = [arrivals[sink] for sink in sinks if sink in arrivals]
+            self.registers.append({
+                "register": register,
+                "spare": spare,
+                "group": re.match(r"^(spare_g\d+)_", spare).group(1),
+                "output_pin": output_pin,
+                "output_net": layout_net,
+                "clock_root": root,
+                "clock_net": leaf,
+                "clock_sinks": len(sinks),
+                "to_clock_sinks_um": round(to_clock / self.units, 2),
+                "to_loads_um": round(to_loads / self.units, 2),
+                "sink_arrival_ps": [round(min(leaf_arrivals), 1), round(max(leaf_arrivals), 1)] if leaf_arrivals else None,
+            })
+        # the register's data pins become changed points of its spare
+        renamed = []
+        for instance, pin, net in points:
+            renamed.append((instance, pin, net))
+        for entry in self.registers:
+            for pin, net in data_pins(self.patched, entry["register"]):
+                renamed.append((entry["spare"], pin, net))
+        return renamed
+
+    def patched_inputs_of(self, net):
+        """Register, port and constant nets that a patched net's cone reads."""
+        found = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            current = self.patched.aliases.get(current, current)
+            if current in seen:
+                continue
+            seen.add(current)
+            driver = self.patched.drivers.get(current)
+            if driver is None or driver[0] == "PIN" or self.patched.is_boundary(driver[0]):
+                found.add(current)
+                continue
+            stack.extend(n for _, n in self.patched.inputs(driver[0]))
+        return found
+
     # the patch: patched cells between nets that the layout already has and the points
+    def region_of(self, net, near, seen):
+        """Cells and layout inputs that rebuild a patched net, past the nets
+        already taken, or None where a net has no equal in the layout."""
+        region = []
+        inputs = {}
+        seen = set(seen)
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            current = self.patched.aliases.get(current, current)
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in self.register_outputs:
+                inputs[current] = self.register_outputs[current]
+                continue
+            value = self.patched_sim.value(current)
+            match = None if self.reads_new_register(current) else self.nearest_start_net(value, near)
+            if match is not None:
+                inputs[current] = match
+                continue
+            driver = self.patched.drivers.get(current)
+            if driver is None or driver[0] == "PIN" or self.patched.is_boundary(driver[0]):
+                return None
+            cell = driver[0]
+            if cell not in region:
+                region.append(cell)
+            stack.extend(n for _, n in self.patched.inputs(cell))
+        return region, inputs, seen
+
+    # A point's new value is often its old one with one more term, as a
+    # register bit or a decode ORed in. The old input then stays and only the
+    # term is rebuilt, where that takes fewer cells than the whole cone.
+    def decompose(self, instance, pin, net, near, seen):
+        if instance not in self.start.instances or pin not in self.start.instances[instance][1]:
+            return None
+        old_net = self.start.instances[instance][1][pin]
+        if old_net.startswith("spare_") or old_net.startswith("constant"):
+            return None
+        old = self.start_sim.value(old_net)
+        new = self.patched_sim.value(net)
+        whole = self.region_of(net, near, seen)
+        best = None if whole is None else (len(whole[0]), None, (net,), whole)
+        candidates = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            current = self.patched.aliases.get(current, current)
+            if current in candidates:
+                continue
+            candidates.add(current)
+            driver = self.patched.drivers.get(current)
+            if driver is None or driver[0] == "PIN" or self.patched.is_boundary(driver[0]):
+                continue
+            stack.extend(n for _, n in self.patched.inputs(driver[0]))
+        operators = {"|": lambda a, b: a | b, "&": lambda a, b: a & b, "^": lambda a, b: a ^ b}
+        needed = self.new_register_support(net)
+
+        def covers(*terms):
+            found = set()
+            for term in terms:
+                found |= self.new_register_support(term)
+            return needed <= found
+        values = {candidate: self.patched_sim.value(candidate) for candidate in sorted(candidates)}
+        regions = {}
+
+        def region(candidate):
+            if candidate not in regions:
+                regions[candidate] = self.region_of(candidate, near, seen)
+            return regions[candidate]
+        for candidate, value in values.items():
+            for symbol, operator in operators.items():
+                if operator(old, value) != new or not covers(candidate) or region(candidate) is None:
+                    continue
+                cost = len(region(candidate)[0]) + 1
+                if best is None or cost < best[0]:
+                    best = (cost, (symbol, old_net), (candidate,), region(candidate))
+        # a term of two nets, as an AND ORed in or an OR ANDed in
+        names = sorted(values)
+        for first, a in enumerate(names):
+            for b in names[first + 1:]:
+                for symbol, term in (("|", values[a] & values[b]), ("&", values[a] | values[b])):
+                    if operators[symbol](old, term) != new or not covers(a, b):
+                        continue
+                    if region(a) is None or region(b) is None:
+                        continue
+                    joined = self.region_of_all((a, b), near, seen)
+                    cost = len(joined[0]) + 1
+                    if best is None or cost < best[0]:
+                        best = (cost, (symbol, old_net), (a, b), joined)
+        return best
+
+    # Random values can't tell a rare new term apart from a layout net that
+    # happens to agree, so a net that reads a new register matches nothing.
+    def new_register_support(self, net):
+        if not self.register_outputs:
+            return set()
+        if not hasattr(self, "_support"):
+            self._support = {}
+        net = self.patched.aliases.get(net, net)
+        if net not in self._support:
+            self._support[net] = self.patched_inputs_of(net) & set(self.register_outputs)
+        return self._support[net]
+
+    def reads_new_register(self, net):
+        return bool(self.new_register_support(net))
+
+    def region_of_all(self, nets, near, seen):
+        cells, inputs = [], {}
+        for net in nets:
+            region = self.region_of(net, near, seen)
+            cells += [cell for cell in region[0] if cell not in cells]
+            inputs.update(region[1])
+            seen = region[2]
+        return cells, inputs, seen
+
     def cut(self, points):
         self.inputs = {}
         self.region = []
+        self.point_terms = {}
         seen = set()
-        for instance, pin, net in points:
+        for number, (instance, pin, net) in enumerate(points):
             near = self.places.get(instance)
-            stack = [net]
-            while stack:
-                current = stack.pop()
-                current = self.patched.aliases.get(current, current)
-                if current in seen:
-                    continue
-                seen.add(current)
-                value = self.patched_sim.value(current)
-                match = self.nearest_start_net(value, near)
-                if match is not None:
-                    self.inputs[current] = match
-                    continue
-                driver = self.patched.drivers.get(current)
-                if driver is None or driver[0] == "PIN" or self.patched.is_boundary(driver[0]):
-                    raise SystemExit(f"patched net {current} has no equal in the layout")
-                cell = driver[0]
-                if cell not in self.region:
-                    self.region.append(cell)
-                stack.extend(n for _, n in self.patched.inputs(cell))
+            best = self.decompose(instance, pin, net, near, seen)
+            if best is None:
+                best = (None, None, (net,), self.region_of(net, near, seen))
+            _, term, roots, region = best
+            if region is None:
+                raise SystemExit(f"patched net {net} of {instance}/{pin} has no equal in the layout")
+            cells, inputs, seen = region
+            self.region += [cell for cell in cells if cell not in self.region]
+            self.inputs.update(inputs)
+            if term:
+                symbol, old_net = term
+                self.inputs[f"old {instance}/{pin}"] = old_net
+                self.point_terms[number] = (symbol, f"old {instance}/{pin}", roots)
 
     # the region as a module of plain expressions
     def write_module(self, points, path):
@@ -244,7 +481,13 @@ class MetalPlan:
         inputs = [name(net) for net in self.inputs]
         outputs = []
         for number, (_, _, net) in enumerate(points):
-            outputs.append((f"point{number}", name(net)))
+            if number in self.point_terms:
+                symbol, old, terms = self.point_terms[number]
+                inner = " | " if symbol == "&" else " & "
+                term = inner.join(name(net) for net in terms)
+                outputs.append((f"point{number}", f"{name(old)} {symbol} ({term})"))
+            else:
+                outputs.append((f"point{number}", name(net)))
         declared = set(inputs)
         wires = [n for n in names.values() if n not in declared]
         with open(path, "w") as module:
@@ -334,6 +577,7 @@ class MetalPlan:
             if best is None or best[0] > self.reach:
                 return None, master
             taken.add(best[1])
+            self.distances[best[1]] = round(best[0] / self.units, 2)
             farthest = max(farthest, best[0] / self.units)
             assignment[cell] = best[1]
             places[cell] = self.places[best[1]]
@@ -396,6 +640,11 @@ class MetalPlan:
                 lines.append(f"metal_connect {{{spare}}} {pin} {{{target}}}")
                 touched.add(target)
             touched.add(re.match(r"^(spare_g\d+)_", spare).group(1) + "_low")
+        # new registers: the clock from its leaf, the output onto a new net
+        for entry in self.registers:
+            lines.append(f"metal_connect {{{entry['spare']}}} CLK {{{entry['clock_net']}}}")
+            lines.append(f"metal_connect {{{entry['spare']}}} {entry['output_pin']} {{{entry['output_net']}}}")
+            touched.update({entry["clock_net"], entry["output_net"], entry["group"] + "_low"})
         for number, (instance, pin, _) in enumerate(points):
             port = f"point{number}"
             driver = layout_net(port, near=instance)
@@ -416,6 +665,7 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty files, for the cells' functions")
     parser.add_argument("--synthesize", required=True, help="command that maps PATCH_SOURCE onto PATCH_CELLS")
     parser.add_argument("--reach", type=float, default=60.0, help="um from a gate's pins to its spare")
+    parser.add_argument("--clock-sinks", type=pathlib.Path, help="arrival of each clock sink of the layout (ps)")
     parser.add_argument("--out", type=pathlib.Path, required=True, help="folder of the plan")
     args = parser.parse_args()
 
@@ -424,6 +674,22 @@ def main():
     if not points:
         print("metal_patch: FAIL, the patched netlist changes nothing")
         return 1
+    if plan.new_registers:
+        if not args.clock_sinks or not args.clock_sinks.exists():
+            print("metal_patch: FAIL, a new register needs the clock sinks' arrivals (--clock-sinks)")
+            return 1
+        arrivals = {}
+        for line in args.clock_sinks.read_text().splitlines():
+            words = line.split()
+            if len(words) == 2 and not line.startswith("#"):
+                name = words[0].replace("[", "\\[").replace("]", "\\]")
+                arrivals[name] = float(words[1])
+        if not arrivals:
+            print(f"metal_patch: FAIL, no arrivals in {args.clock_sinks}")
+            return 1
+        points = plan.place_registers(points, arrivals)
+        for entry in plan.registers:
+            print(f"new register {entry['register']} on {entry['spare']}, clock {entry['clock_net']}")
     for instance, pin, _ in points:
         print(f"changed point {instance}/{pin}")
     plan.index_start()
@@ -454,22 +720,46 @@ def main():
     patch, assignment, source, farthest = mapped
     lines, touched, new_nets = plan.edits(patch, assignment, source, points)
     (args.out / "patch.tcl").write_text("\n".join(lines))
-    (args.out / "used.txt").write_text("".join(f"{spare}\n" for spare in sorted(assignment.values())))
+    spares_used = sorted(list(assignment.values()) + [entry["spare"] for entry in plan.registers])
+    (args.out / "used.txt").write_text("".join(f"{spare}\n" for spare in spares_used))
     used = {}
-    for spare in assignment.values():
+    for spare in spares_used:
         used.setdefault(plan.start.master(spare), 0)
         used[plan.start.master(spare)] += 1
     summary = {
         "changed_points": [f"{instance}/{pin}" for instance, pin, _ in points],
-        "spares_used": len(assignment),
+        "spares_used": len(spares_used),
         "spares_by_kind": used,
-        "groups_used": len({re.match(r"^(spare_g\d+)_", s).group(1) for s in assignment.values()}),
+        "groups_used": len({re.match(r"^(spare_g\d+)_", s).group(1) for s in spares_used}),
+        "registers": plan.registers,
         "nets_touched": len(touched),
         "new_nets": new_nets,
         "layout_inputs": len(plan.inputs),
         "farthest_spare_um": round(farthest, 1),
     }
     (args.out / "summary.json").write_text(json.dumps(summary, indent=2) + "\n")
+
+    # plan report
+    report = ["Metal-only plan (generated by scripts/metal_patch.py)", ""]
+    report.append("changed points")
+    report += [f"  {point}" for point in summary["changed_points"]]
+    for entry in plan.registers:
+        report += ["", f"new register {entry['register']}",
+                   f"  spare flop {entry['spare']} (group {entry['group']})",
+                   f"  clock net {entry['clock_net']} below {entry['clock_root']}, {entry['clock_sinks']} sinks",
+                   f"  {entry['to_clock_sinks_um']} um from the sinks' center, {entry['to_loads_um']} um on average from the changed points it feeds"]
+        if entry["sink_arrival_ps"]:
+            low, high = entry["sink_arrival_ps"]
+            report.append(f"  arrival of the net's sinks at SS {low} to {high} ps, the new clock pin's estimate")
+        else:
+            report.append("  arrival of the net's sinks: not in the clock report")
+        report.append(f"  output onto {entry['output_net']}, scan pins left on the group's tie-low")
+    report += ["", "spare cells of the patch, distance from the center of their connections (um)"]
+    for cell, spare in sorted(assignment.items(), key=lambda item: item[1]):
+        report.append(f"  {spare:28s} {plan.start.master(spare):22s} {plan.distances.get(spare, 0.0):7.2f}")
+    report += ["", f"spares used {summary['spares_used']} in {summary['groups_used']} groups, "
+               f"nets touched {summary['nets_touched']}, new nets {summary['new_nets']}"]
+    (args.out / "report.txt").write_text("\n".join(report) + "\n")
     print(json.dumps(summary))
     return 0
 
