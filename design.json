@@ -41,6 +41,7 @@
       "+test=lag +cases=tests/cases",
       "+test=resets +cases=tests/cases",
       "+test=config +cases=tests/cases",
+      "+test=neighbors +cases=tests/cases",
       "+test=sweep +cases=tests/cases",
       "+test=axi +cases=tests/cases"
     ]

@@ -476,6 +476,34 @@ def config():
     return case
 
 
+def neighbors():
+    case = Case("neighbors", 9, "a neighbor of each carrier disabled for one CRS symbol, then enabled with a new PCI")
+    period = 10000
+    start = 1000
+    case.op(0, OP_READY, data=READY_HIGH)
+    t = standard_config(case, 10)
+    subframe_traffic(case, start, period, 0, [0])
+
+    # Neighbor 1 of carrier 0 and neighbor 0 of carrier 1 off for symbol 4: their lanes read no
+    # pilot, and the end of the estimation clears their maps' valid bits.
+    t = symbol_time(start, period, 0, 1)
+    t = case.configure(t, 0, [(6, True), (101, False)])
+    case.configure(t, 1, [(61, False), (2, True)])
+    subframe_traffic(case, start, period, 0, [4])
+
+    # Back on with other PCIs for symbol 7, whose maps of those neighbors start afresh.
+    t = symbol_time(start, period, 0, 5)
+    t = case.configure(t, 0, [(6, True), (104, True)])
+    case.configure(t, 1, [(64, True), (2, True)])
+    subframe_traffic(case, start, period, 0, [7])
+
+    case.notes.append("neighbor 1 of carrier 0 and neighbor 0 of carrier 1 disabled for symbol 4 only")
+    t = status_reads(case, release_time(start, period, 0, 7) + 1000)
+    block = case.run(t + 100)
+    expect(block, 3, 0, 0)
+    return case
+
+
 def sweep():
     case = Case("sweep", 6, "single paths at each delay bin of the window and one bin either side")
     period = 10000
@@ -631,7 +659,7 @@ def boundary():
     return case
 
 
-BUILDERS = [workload, backpressure, lag, resets, config, sweep, axi, boundary]
+BUILDERS = [workload, backpressure, lag, resets, config, neighbors, sweep, axi, boundary]
 
 
 def main(names):
