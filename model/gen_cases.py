@@ -477,7 +477,8 @@ def config():
 
 
 def neighbors():
-    case = Case("neighbors", 9, "a neighbor of each carrier disabled for one CRS symbol, then enabled with a new PCI")
+    case = Case("neighbors", 9, "a neighbor of each carrier disabled for one CRS symbol, enabled with a new PCI, "
+                                "and disabled in a skipped symbol")
     period = 10000
     start = 1000
     case.op(0, OP_READY, data=READY_HIGH)
@@ -497,10 +498,22 @@ def neighbors():
     case.configure(t, 1, [(64, True), (2, True)])
     subframe_traffic(case, start, period, 0, [7])
 
-    case.notes.append("neighbor 1 of carrier 0 and neighbor 0 of carrier 1 disabled for symbol 4 only")
-    t = status_reads(case, release_time(start, period, 0, 7) + 1000)
+    # Symbol 11 starts while symbol 7 holds the pilot store, so it is skipped and weighted from
+    # symbol 7's maps. Neighbor 1 of carrier 0 is off in its snapshot, so its CRS tones are not hit
+    # although that neighbor's maps are valid.
+    t0 = symbol_time(start, period, 0, 7) + 6000
+    hit_tones = case.crs_hit_tones(0, 11, count=150)
+    case.configure(symbol_time(start, period, 0, 7) + 4000, 0, [(6, True), (104, False)])
+    for c in range(2):
+        case.fft_symbol(t0 + c * CARRIER_GAP, c, 0, 11)
+    t = case.eq_symbol(t0 + EQ_DELAY, 0, 0, 11, case.subset(300, hit_tones))
+    case.eq_symbol(t, 1, 0, 11, case.subset(300, case.crs_hit_tones(1, 11, count=150)))
+
+    case.notes.append("neighbor 1 of carrier 0 and neighbor 0 of carrier 1 disabled for symbol 4")
+    case.notes.append("symbol 11 starts 6000 cycles after symbol 7, is skipped, and has neighbor 1 of carrier 0 disabled")
+    t = status_reads(case, release_time(start, period, 0, 7) + 3000)
     block = case.run(t + 100)
-    expect(block, 3, 0, 0)
+    expect(block, 3, 1, 0)
     return case
 
 
