@@ -101,8 +101,6 @@ Open items:
   has no LVS deck, one RC set serves both corners, and power holds no
   glitch power. The supply-fault count of the flow's own report does not see
   a missing strap that leaves the grid connected.
-- The locked limits give `cells = 156000`, twice the statement of work's
-  78,000 cells, and stay listed as `limit_cells` in `signoff/pending`.
 - Control-logic mutants 96, 104 and 105 survive the bench in run 040 (a
   pilot-store read flag stuck at 1, one bit of the estimator's update-pass
   select, and the core reset held inactive in the sequencer's settle
