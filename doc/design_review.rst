@@ -436,3 +436,162 @@ keeps about 90 ps even with a faster FF access, and the IR drop scales to
      - low
      - The specification gives each once, per grade where it differs.
      - Specification, section on the 1.6 GHz grade.
+
+Review of the weighting bypass (release 2.0.1)
+----------------------------------------------
+
+A fresh reviewer with only the requirements, the specification and the plan
+(the specification's sections on metal-only changes and on release 2.0.1, and
+the interface specification's sections Registers, Weighting bypass, Resets
+and AXI4-Lite) worked the bypass through the spare flop's clock, the
+AXI-to-core path at 625 ps with the ``axi_clk`` phase window, both resets in
+mid-traffic, a write of ``BYPASS`` with elements in flight and in the first
+cycle after each reset, scan, and the read-back of the registers. Cell delays
+come from the ASAP7 LVT Liberty views, and FF clock arrivals were scaled from
+SS by the cells' own ratio of about 0.55.
+
+Several cases held. Even if ``u_control_gate`` is an ``ICGx1``, the added
+clock pin and about 12 um of wire delay the leaf ``u_axi_regs._0069_`` by at
+most about 15 ps at SS, so the spare and the three ``cfg_avg_shift`` flops
+land near 345 ps against ``axi_clk`` sinks of 326.9 to 333.3 ps. That is a
+spread under 20 ps of the 60 ps, far inside the 450 ps insertion. Hold into
+the spare from the write registers keeps about 20 ps at FF. Setup from
+``cfg_bypass`` to ``s7_no_power`` keeps about 230 ps at SS even with the
+inverter driving the whole net of about 125 um, and the paths on ``axi_clk``
+keep over 900 ps of 1250 ps. An AXI reset clears the spare at the third
+``axi_clk`` edge through the held-open gate, the edge at which the readies
+fall, and a core reset leaves it. The deciding edge agrees with the ten-stage
+pipeline when the read is counted from the edge that starts the cycle of
+``rd_issue`` (``s7_no_power`` at the seventh edge, ``dm_data`` at the
+tenth). The port rules rest only on the three edges from ``s7_no_power`` to
+``dm_data``, so an element with the new value is first offered at ``w + 4``
+and they hold. The bound of 16 old elements after ``w + 4`` is safe, and it
+is 15 when the element being issued at ``w`` is counted as in flight, because the
+queue's head at ``w + 3`` has already been offered. A ``CONTROL`` write in
+the first cycle after either reset is served and takes effect at its
+``s_axi_bvalid`` edge. Shift is unaffected, because the spare is on no chain
+and drives only functional data pins. ``CONTROL`` bit 3 read 0 before, so the
+``AO21x1`` adds the bit without disturbing the other registers, ``PARAM``
+reads 0x00002108, and ``ERASED``, release and the order of the stream do not
+depend on the bit. The fixes below bring the spares to eight, which is still
+under 1.5 times the estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 32 32
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - In shift, ``scan_en`` opens ``u_control_gate`` through its test
+       enable, and the spare, with its scan enable tied low, loads its
+       functional data at every shift edge. That data comes from shifted
+       write strobe and data bits and, through the hold term, from its
+       unknown power-up state. At capture ``cfg_bypass`` is therefore not 0,
+       so ``s7_no_power`` and ``s_axi_rdata[3]`` capture a 1 where release
+       2.0's patterns expect the old cone. Good parts then fail, or the test
+       program must mask both flops and loses the stage 6 ``no_power`` cone.
+     - high
+     - Join the spare's scan enable to the ``scan_en`` net of the
+       ``cfg_avg_shift`` flops 11.3 um away and keep its scan input on the
+       tie-low, so every shift edge loads 0 and capture sees 0. The spare
+       stays out of every chain, and the plan's coverage note (the flop,
+       its data gate and the stuck-at-0 faults of the two bypass inputs)
+       then holds. The estimate gains one net.
+     - The scan shift simulation on the metal netlist, which must show
+       ``cfg_bypass`` at 0 after the last shift edge.
+   * - The plan gives no hold figure from ``cfg_bypass`` to
+       ``s7_no_power``. At FF the path is 36 ps of ``SDFHx1`` clock to
+       output, 11 ps of ``INVx1`` and 16 ps of ``OR2x2``, against 28 ps of
+       uncertainty, a 4 ps hold and about 19 ps of OCV on two trees that
+       share nothing inside the block. That leaves about 9 ps with both
+       clocks landing together, and it fails once ``s7_no_power``'s clock
+       lands about 15 ps after the spare's at SS, which the ``clk`` spread
+       allows. Timing repair is not scripted, and falling back to 1.475 GHz
+       does nothing for hold.
+     - medium
+     - Put a spare ``HB2xp67`` of ``spare_g001`` ahead of the OR's bypass
+       input. It adds about 26 ps at FF and 46 ps at SS and still leaves
+       about 180 ps of setup. The estimate gives ``s7_no_power``'s clock
+       arrival, and the plan drops the grade fallback, because the change
+       keeps the targets of both grades.
+     - Sign-off timing of the metal layout, hold at FF on the AXI-to-core
+       paths.
+   * - The path table budgets only the new input of each changed point. The
+       old inputs gain a cell and a detour to its group. Stage 6 reaches
+       ``s7_no_power`` through the ``OR2x2`` of ``spare_g001`` (about 27 to
+       57 ps at SS) on a 605 ps stage that the ten-cycle limit can't
+       deepen. The status counters reach ``s_axi_rdata[3]`` and ``[8]``
+       through the new ``AO21x1`` and ``OR2x2`` cells on a path of one
+       ``clk`` period less 40 ps, on which the ``ERASED`` read rule rests.
+       Release 2.0 closed with +7.32 ps of worst setup (run 039), so any of
+       these paths within about 50 ps of that fails.
+     - medium
+     - The plan reads release 2.0's slack on the old input of every changed
+       point and lists each one with less margin than the added cell and
+       wire, with a spare ``BUFx2`` or a nearer spare of the same kind
+       where it is short.
+     - Sign-off timing of the metal layout at both grades, with the
+       change's path report listing both inputs of every changed point.
+   * - The port rule for a write in flight is a window of 17 elements, but
+       the model is exact per element, not per cycle, and only an element
+       whose weight would differ from 255 shows which value it carried. The
+       plan says neither how the model learns where the stream changes over
+       nor that the bench writes the bit while hit elements are in flight.
+       A bench that compares element by element then fails a correct design
+       or never checks a write in flight. ``ERASED`` can also count up to
+       16 transfers after a set, which a check of ``ERASED`` against the
+       bit would flag.
+     - medium
+     - The model takes a bypass flag per element. The bench takes the
+       changeover as the first element whose weights fit only the new
+       value, checks that it lies in the window (none before ``w + 4``, at
+       most 16 old ones after) and then compares every element with the
+       model. The bench sets and clears the bit while elements of an
+       estimated symbol with hits are in flight, with ``dm_ready`` toggling
+       so that the output queue fills.
+     - ``test=bypass``.
+   * - The Resets table lets elements see ``BYPASS`` cleared "from the
+       third ``axi_clk`` edge", which by the write rule means from the next
+       ``clk`` edge, and it does not say what a ``CONTROL`` write does whose
+       handshake came one or two ``axi_clk`` edges before the readies fall.
+       Such a write can set ``BYPASS`` for one ``axi_clk`` cycle before the
+       clear, which shows at ``dm_*`` as up to two bypassed elements.
+     - low
+     - State the AXI reset as a change at ``w``, the third ``axi_clk`` edge
+       after the pin falls, with the port rules of a write, and say which
+       writes in flight at that edge take effect and which are dropped
+       without a response.
+     - The reset bench, with ``BYPASS`` set and hit elements in flight, and
+       with a ``CONTROL`` write one and two ``axi_clk`` edges before the
+       readies fall.
+   * - The ``[frozen]`` table keeps the clock tree, yet the change adds a
+       sink to ``u_axi_regs._0069_`` and routes that net again as a signal
+       net, which moves the three ``cfg_avg_shift`` flops with it. With an
+       ``ICGx1`` the leaf comes up to about 15 ps later at SS, not a few ps.
+     - low
+     - List ``u_axi_regs._0069_`` in the ``[frozen]`` table as the one
+       changed clock net with its reason, route it with the rule of the
+       other clock nets, and estimate the arrival of all four sinks from
+       the gate's size and load.
+     - The clock report of the metal layout and the frozen check of the
+       change's sign-off configuration.
+   * - The estimate gives no farthest spare, which the section on
+       metal-only changes asks for and from which the goals are set. The
+       60 um bound is taken from the mean place of a gate's pins, so
+       ``cfg_bypass`` alone runs about 25 um to ``spare_g001`` and 100 um to
+       the read-data flops, and reconnections are not as short as that
+       section says.
+     - low
+     - Give the farthest spare and the longest new net (about 125 um for
+       ``cfg_bypass``) in the estimate and set the goals from them.
+     - ``make metal-spare-check`` and the goals of the change's sign-off
+       configuration.
+   * - Twelve chains of 1,630 or 1,631 flops hold at most 19,572 flops, but
+       the coverage note counts one flop of 19,615.
+     - low
+     - Give release 2.0's chain lengths and flop count once, from the
+       final netlist.
+     - The scan shift simulation through every chain and the CI check of
+       the chains.

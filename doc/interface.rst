@@ -251,13 +251,19 @@ reset                  effect
 ``axi_rst_n`` alone    configuration back to its defaults, pending map clear dropped,
                        every ``s_axi_*ready`` low; the core keeps running and takes
                        the defaults at its next carrier symbol; records keep their
-                       snapshots; ``BYPASS`` cleared, which elements see from the
-                       third ``axi_clk`` edge after the pin falls
+                       snapshots; ``BYPASS`` cleared (see below)
 =====================  ================================================================
 
 The first beat after a reset ends is taken normally: an ``fft_first`` beat in
 the first cycle with ``fft_ready`` high opens its symbol, and an AXI request in
 the first cycle with its ready high is served.
+
+An AXI reset clears ``BYPASS`` at the third ``axi_clk`` edge after
+``axi_rst_n`` falls, the edge at which the readies fall, and elements see the
+clear as they see a write that takes effect at that edge (``w`` in the
+section Weighting bypass). A ``CONTROL`` write whose ``s_axi_bvalid`` would
+rise before that edge takes effect and holds until the clear. One whose
+response would come at that edge or later is dropped with its response.
 
 ``BYPASS`` is kept through a core reset. An element that enters weighting
 after the core reset takes the bit as any other element does. A ``CONTROL``
