@@ -20,7 +20,9 @@ export THREADS SOURCES
 .PHONY: all model-test unit bench boundary-bench signoff-bench synth floorplan pdn place cts route spare-plan spare eco gds \
 	handoff stitch repair hold-classes equivalence early slack-check floorplan-check scan-shift reset-check clock-report \
 	vt-share physical-check spare-check power-check own-checks signoff ci clean \
-	metal-patched metal-synth metal-plan metal-layout metal-gds metal-handoff metal-spare-check
+	metal-patched metal-synth metal-plan metal-layout metal-gds metal-handoff metal-spare-check \
+	metal-equivalence metal-slack-check metal-boundary-bench metal-scan-shift metal-reset-check metal-clock-report \
+	metal-vt-share metal-floorplan-check metal-physical-check metal-release-spare-check metal-power-check metal-own-checks
 
 all: gds
 
@@ -96,7 +98,9 @@ signoff-bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage
 
 # synthesis
-synth_inputs = design.json $(SOURCES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+# Synthesis reads the file list, not the rest of design.json, so a change of
+# the bench alone leaves the layout as it is.
+synth_inputs = <(echo $(SOURCES)) $(SOURCES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 synth_command = SYNTH_OUT=$(FLOW)/synth SYNTH_THREADS=$(THREADS) SYNTH_SOURCES="$(SOURCES)" \
 	SYNTH_SDC=constraints/func.sdc $(SYNTHESIZE)
 
@@ -221,11 +225,26 @@ metal-plan: metal-synth gds
 	@cat $(METAL_FLOW)/plan/report.txt
 
 metal_layout = NUM_CORES=$(THREADS) RESULTS=$(METAL_FLOW) NETLIST=$(METAL_FLOW)/synth/datca_cim.v $(LAYOUT) flow/$(1).tcl
-metal_layout_command = mkdir -p $(METAL_FLOW)/stitch && cp $(FLOW)/stitch/scan_chains.txt $(METAL_FLOW)/stitch/scan_chains.txt && \
-	METAL_START=$(FLOW)/eco/datca_cim.odb METAL_PATCH=$(METAL_FLOW)/plan/patch.tcl $(call metal_layout,metal)
+# Each round lays the change out from the start layout again, and a path of
+# the change that misses its margin gets a spare delay cell or buffer for the
+# next round. Four rounds at most.
+METAL_SETUP_MARGIN ?= 0
+METAL_HOLD_MARGIN ?= 0
+metal_layout_command = ( mkdir -p $(METAL_FLOW)/stitch && cp $(FLOW)/stitch/scan_chains.txt $(METAL_FLOW)/stitch/scan_chains.txt && \
+	rm -f $(METAL_FLOW)/plan/repair_*.tcl && patches=$(METAL_FLOW)/plan/patch.tcl && \
+	for round in 1 2 3 4; do \
+	  METAL_START=$(FLOW)/eco/datca_cim.odb METAL_PATCH="$$patches" $(call metal_layout,metal) || exit 1; \
+	  python3 scripts/metal_repair.py --paths $(METAL_FLOW)/eco/change_paths.txt --netlist $(METAL_FLOW)/eco/datca_cim.v \
+	    --def $(METAL_FLOW)/eco/datca_cim.def --lef $(CELL_LEF) --setup-margin $(METAL_SETUP_MARGIN) \
+	    --hold-margin $(METAL_HOLD_MARGIN) --round $$round --out $(METAL_FLOW)/plan/repair_$$round.tcl || exit 1; \
+	  test -s $(METAL_FLOW)/plan/repair_$$round.tcl || exit 0; \
+	  test $$round -lt 4 || { echo "metal: the change still misses after 3 repair rounds"; exit 1; }; \
+	  patches="$$patches $(METAL_FLOW)/plan/repair_$$round.tcl"; \
+	done )
 
 metal-layout: metal-plan
-	$(call stage,eco,$(METAL_FLOW)/stamps/plan flow/metal.tcl flow/eco_common.tcl flow/spare.mk $(LAYOUT_SETTINGS),$(METAL_FLOW)/eco/datca_cim.def,$(metal_layout_command),$(METAL_FLOW))
+	$(call stage,eco,$(METAL_FLOW)/stamps/plan flow/metal.tcl flow/eco_common.tcl flow/spare.mk scripts/metal_repair.py \
+	  <(echo $(METAL_SETUP_MARGIN) $(METAL_HOLD_MARGIN)) $(LAYOUT_SETTINGS),$(METAL_FLOW)/eco/datca_cim.def,$(metal_layout_command),$(METAL_FLOW))
 
 metal-gds: metal-layout
 	$(call stage,gds,$(METAL_FLOW)/stamps/eco scripts/stream_gds.py,$(METAL_FLOW)/eco/datca_cim.gds,python3 scripts/stream_gds.py --def $(METAL_FLOW)/eco/datca_cim.def --out $(METAL_FLOW)/eco/datca_cim.gds,$(METAL_FLOW))
@@ -237,11 +256,47 @@ metal_handoff_command = ( for view in ss ff func func_1475 shift abstract; do HA
 metal-handoff: metal-gds
 	$(call stage,handoff,$(METAL_FLOW)/stamps/gds flow/handoff.tcl scripts/clock_report.tcl scripts/check_handoff.py scripts/read_back_sdc.tcl $(LAYOUT_SETTINGS),$(METAL_FLOW)/handoff/datca_cim.lef,$(metal_handoff_command),$(METAL_FLOW))
 
+# Equivalence of the metal-only layout's netlist with the patched RTL. A
+# spare flop that became a new register takes the register's name in the
+# proof's copy of the netlist, so that the proof pairs the two by name.
+metal-equivalence:
+	python3 scripts/name_new_registers.py --summary $(METAL_FLOW)/plan/summary.json \
+	  --netlist $(METAL_FLOW)/eco/datca_cim.v --out $(METAL_FLOW)/equivalence/named/datca_cim.v
+	SOURCES="$(METAL_SOURCES)" SYNTH_OUT=$(METAL_FLOW)/synth \
+	  $(call PROVE,$(METAL_FLOW)/equivalence/named/datca_cim.v,$(METAL_FLOW)/equivalence)
+
 # Spares used by a metal change, against 1.5 times its plan's estimate,
 # which is given as METAL_SPARES_MAX
 metal-spare-check:
 	@test -n "$(METAL_SPARES_MAX)" || { echo "metal-spare-check: METAL_SPARES_MAX is not set"; exit 1; }
 	python3 scripts/check_spares.py --def $(METAL_FLOW)/eco/datca_cim.def --lef $(CELL_LEF) --settings flow/spare.mk --used-max $(METAL_SPARES_MAX)
+
+metal-slack-check:
+	python3 scripts/check_slack.py --routed $(METAL_FLOW)/eco/report.txt
+
+# The copy's boundary run, as for release 2.0
+METAL_BENCH = $(METAL_SOURCES) $(addprefix $(METAL)/,$(MODELS)) $(METAL)/tb/datca_cim_tb.sv $(METAL)/tb/datca_cim_boundary_tb.sv
+
+metal-boundary-bench: metal-patched
+	@mkdir -p build/metal-bench
+	verilator --binary --timing -Wno-fatal -j 4 --top-module datca_cim_boundary_tb \
+	  -Mdir build/metal-bench/two-state $(METAL_BENCH) > build/metal-bench/verilator.log 2>&1
+	@printf '%s\n' $(METAL_BENCH) > build/metal-bench/files.f
+	@failed=0; \
+	for simulator in two-state four-state; do \
+	  log=build/metal-bench/$$simulator-boundary.log; \
+	  if [ $$simulator = two-state ]; then \
+	    build/metal-bench/two-state/Vdatca_cim_boundary_tb +test=boundary +cases=$(METAL)/tests/cases +period_ns=0.625 > $$log 2>&1; \
+	  else \
+	    $(call SIMULATE,build/metal-bench/files.f,datca_cim_boundary_tb,+test=boundary +cases=$(METAL)/tests/cases +period_ns=0.625) > $$log 2>&1; \
+	  fi; \
+	  if [ $$? -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "bench boundary $$simulator: pass"; \
+	  else \
+	    echo "bench boundary $$simulator: FAIL ($$log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # Own checks: $(call run_checks,CHECKS,WHAT) runs every one and fails if any failed
 define run_checks
@@ -325,21 +380,76 @@ OWN_CHECKS = scan-shift reset-check clock-report vt-share floorplan-check physic
 own-checks:
 	$(call run_checks,$(OWN_CHECKS),own checks)
 
+# The same checks on the metal-only layout of release 2.0.1. The spare
+# check holds the spares used to 1.5 times the plan's estimate of 7.
+# A spare flop that became a register stays out of the chains, and shift
+# must leave it holding 0.
+METAL_REGISTERS = $(shell test -e $(METAL_FLOW)/plan/summary.json && python3 -c 'import json; \
+	print(" ".join(entry["spare"] for entry in json.load(open("$(METAL_FLOW)/plan/summary.json"))["registers"]))')
+
+metal-scan-shift:
+	@mkdir -p build/checks/metal-scan
+	python3 scripts/scan_shift.py --design $(METAL_FLOW)/eco/datca_cim.v --list build/checks/metal-scan/files.f \
+	  --held-low $(METAL_REGISTERS) -- $(call SIMULATE,build/checks/metal-scan/files.f,scan_shift_tb,)
+
+metal-reset-check:
+	@mkdir -p build/checks/metal-xcheck
+	python3 scripts/reset_xcheck.py --design-json $(METAL)/design.json --list build/checks/metal-xcheck/rtl.f \
+	  -- $(call SIMULATE,build/checks/metal-xcheck/rtl.f,reset_xcheck_tb,)
+	python3 scripts/reset_xcheck.py --netlist $(METAL_FLOW)/eco/datca_cim.def --design-json $(METAL)/design.json \
+	  --list build/checks/metal-xcheck/final.f -- $(call SIMULATE,build/checks/metal-xcheck/final.f,reset_xcheck_tb,)
+
+metal-clock-report:
+	RESULTS=$(METAL_FLOW) CLOCK_DEF=$(METAL_FLOW)/eco/datca_cim.def CLOCK_REPORT=$(METAL_FLOW)/eco/clock_report.txt \
+	  $(clock_report_command)
+
+metal-vt-share:
+	python3 scripts/vt_share.py $(METAL_FLOW)/eco/datca_cim.def
+
+metal-floorplan-check:
+	python3 scripts/check_floorplan.py --def $(METAL_FLOW)/eco/datca_cim.def --floorplan $(FLOW)/floorplan/floorplan.def
+
+metal-physical-check:
+	python3 scripts/check_physical.py --netlist $(METAL_FLOW)/handoff/datca_cim_physical.v --def $(METAL_FLOW)/eco/datca_cim.def \
+	  --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CELL_LEF)
+
+METAL_SPARE_ESTIMATE = 7
+metal-release-spare-check:
+	$(MAKE) --no-print-directory metal-spare-check METAL_SPARES_MAX=$$(( $(METAL_SPARE_ESTIMATE) * 3 / 2 ))
+
+metal-power-check:
+	python3 scripts/compare_power.py --report build/signoff/datca_cim_metal/report.json
+
+METAL_OWN_CHECKS = metal-scan-shift metal-reset-check metal-clock-report metal-vt-share metal-floorplan-check \
+	metal-physical-check metal-release-spare-check metal-boundary-bench
+
+metal-own-checks:
+	$(call run_checks,$(METAL_OWN_CHECKS),release 2.0.1 own checks)
+
 # One layout, signed off at both grades. The layout stages keep THREADS, at
 # which their results repeat; the sign-off runs may take more.
 SIGNOFF_THREADS ?= $(THREADS)
-signoff: gds handoff
+METAL_CONFIG = signoff/datca_cim_metal_fast.toml
+METAL_MISSION_CONFIG = signoff/datca_cim_metal.toml
+signoff: gds handoff metal-handoff
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
 	signoff run $(MISSION_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(METAL_MISSION_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory power-check || status=1; \
+	$(MAKE) --no-print-directory metal-power-check || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory metal-own-checks || status=1; \
+	$(MAKE) --no-print-directory metal-equivalence || status=1; \
 	exit $$status
 
 # CI: every step runs, and any failure fails the whole. The layout goes as
-# far as the last timing repair, or to the last stage that has a script.
+# far as the last timing repair, or to the last stage that has a script, and
+# release 2.0.1's metal-only layout follows through routing and its proof.
 CI_LAYOUT = $(firstword $(foreach stage,eco route cts place,$(if $(wildcard flow/$(stage).tcl),$(stage))))
-CI_STEPS = model-test signoff-bench boundary-bench $(CI_LAYOUT) slack-check early floorplan-check spare-check equivalence
+CI_STEPS = model-test signoff-bench boundary-bench $(CI_LAYOUT) slack-check early floorplan-check spare-check equivalence \
+	metal-layout metal-slack-check metal-equivalence
 
 ci:
 	@passed=0; failed=0; failures=""; \

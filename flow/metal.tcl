@@ -38,7 +38,10 @@ proc metal_connect {inst_name pin net_name} {
 }
 set new_clock_pins {}
 
-source $::env(METAL_PATCH)
+# the plan's edits, then those of each repair round so far
+foreach patch $::env(METAL_PATCH) {
+  source $patch
+}
 report_slack [file join $dir patched.txt]
 puts "metal: [dict size $touched] nets whose pins changed"
 
@@ -65,7 +68,7 @@ foreach pin $new_clock_pins {
     [get_property [get_pins $pin] arrival_max_rise]]
 }
 close $file
-set new_nets [get_nets {metal_net_* metal_register_*}]
+set new_nets [get_nets {metal_net_* metal_register_* metal_repair_*}]
 foreach {side corner} {max ss min ff} {
   report_checks -through $new_nets -path_delay $side -scenes $corner -group_path_count 20 -endpoint_path_count 1 \
     -format end >> [file join $dir change_paths.txt]

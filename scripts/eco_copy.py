@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import pathlib
 import shutil
 import subprocess
@@ -53,6 +54,8 @@ def main():
     design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
     design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]
     design["model"] = prefix + design["model"]
+    design["bench"]["plusargs"] = [re.sub(r"\+cases=(\S+)", lambda match: "+cases=" + prefix + match.group(1), line)
+                                   for line in design["bench"]["plusargs"]]
     design_path.write_text(json.dumps(design, indent=2) + "\n")
     print(f"eco_copy: {len(args.patches)} patches applied in {args.to}")
     return 0

@@ -279,6 +279,16 @@ class MetalPlan:
             self.register_nets[layout_net] = spare
             self.register_outputs[output_net] = layout_net
             leaf_arrivals = [arrivals[sink] for sink in sinks if sink in arrivals]
+            # In shift the leaf's clock runs, so the spare takes the scan
+            # enable of its neighbors and loads its tied-low scan input: it
+            # holds 0 at capture and stays in no chain.
+            # The scan enable tree has several branches, so the net of the
+            # nearest sink serves.
+            x, y = self.places[spare]
+            scan_enables = [self.start.instances[sink][1]["SE"]
+                            for _, sink in sorted((abs(self.places[sink][0] - x) + abs(self.places[sink][1] - y), sink)
+                                                  for sink in sinks)
+                            if "SE" in self.start.instances[sink][1]]
             self.registers.append({
                 "register": register,
                 "spare": spare,
@@ -291,6 +301,7 @@ class MetalPlan:
                 "to_clock_sinks_um": round(to_clock / self.units, 2),
                 "to_loads_um": round(to_loads / self.units, 2),
                 "sink_arrival_ps": [round(min(leaf_arrivals), 1), round(max(leaf_arrivals), 1)] if leaf_arrivals else None,
+                "scan_enable_net": scan_enables[0] if scan_enables else None,
             })
         # the register's data pins become changed points of its spare
         renamed = []
@@ -645,6 +656,9 @@ class MetalPlan:
             lines.append(f"metal_connect {{{entry['spare']}}} CLK {{{entry['clock_net']}}}")
             lines.append(f"metal_connect {{{entry['spare']}}} {entry['output_pin']} {{{entry['output_net']}}}")
             touched.update({entry["clock_net"], entry["output_net"], entry["group"] + "_low"})
+            if entry["scan_enable_net"]:
+                lines.append(f"metal_connect {{{entry['spare']}}} SE {{{entry['scan_enable_net']}}}")
+                touched.add(entry["scan_enable_net"])
         for number, (instance, pin, _) in enumerate(points):
             port = f"point{number}"
             driver = layout_net(port, near=instance)
@@ -737,6 +751,17 @@ def main():
         "layout_inputs": len(plan.inputs),
         "farthest_spare_um": round(farthest, 1),
     }
+    # span of each new net, from the places of the cells that it joins
+    spans = {}
+    for line in lines:
+        match = re.match(r"metal_connect \{(.+)\} \w+ \{(metal_\S+)\}$", line)
+        if match:
+            spans.setdefault(match.group(2), []).append(plan.places[match.group(1)])
+    lengths = {net: (max(p[0] for p in places) - min(p[0] for p in places)
+                     + max(p[1] for p in places) - min(p[1] for p in places)) / plan.units
+               for net, places in spans.items()}
+    longest = max(lengths, key=lambda net: (lengths[net], net)) if lengths else None
+    summary["longest_new_net"] = [longest, round(lengths[longest], 1)] if longest else None
     (args.out / "summary.json").write_text(json.dumps(summary, indent=2) + "\n")
 
     # plan report
@@ -753,12 +778,20 @@ def main():
             report.append(f"  arrival of the net's sinks at SS {low} to {high} ps, the new clock pin's estimate")
         else:
             report.append("  arrival of the net's sinks: not in the clock report")
-        report.append(f"  output onto {entry['output_net']}, scan pins left on the group's tie-low")
+        report.append(f"  output onto {entry['output_net']}")
+        if entry["scan_enable_net"]:
+            report.append(f"  scan enable on {entry['scan_enable_net']}, as its clock net's sinks, and scan input on the "
+                          "group's tie-low, so shift loads 0 and the register is in no chain")
+        else:
+            report.append("  scan enable and scan input on the group's tie-low, the clock net's sinks have none")
     report += ["", "spare cells of the patch, distance from the center of their connections (um)"]
     for cell, spare in sorted(assignment.items(), key=lambda item: item[1]):
         report.append(f"  {spare:28s} {plan.start.master(spare):22s} {plan.distances.get(spare, 0.0):7.2f}")
     report += ["", f"spares used {summary['spares_used']} in {summary['groups_used']} groups, "
-               f"nets touched {summary['nets_touched']}, new nets {summary['new_nets']}"]
+               f"nets touched {summary['nets_touched']}, new nets {summary['new_nets']}, "
+               f"farthest spare {summary['farthest_spare_um']} um"]
+    if longest:
+        report.append(f"longest new net {longest}, {lengths[longest]:.1f} um across its cells' places")
     (args.out / "report.txt").write_text("\n".join(report) + "\n")
     print(json.dumps(summary))
     return 0

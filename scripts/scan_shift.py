@@ -177,6 +177,8 @@ def main():
                         "up to the clock tree, then the chains that the stitch stage ordered on the tree")
     parser.add_argument("--list", type=pathlib.Path, required=True, help="file list to write for the simulator")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--held-low", nargs="*", default=[],
+                        help="flops outside the chains that shift must leave holding 0")
     parser.add_argument("simulator", nargs=argparse.REMAINDER)
     args = parser.parse_args()
 
@@ -236,8 +238,18 @@ def main():
             for cycle in range(cycles):
                 words.write("".join(str(streams[chain][cycle]) for chain in reversed(range(CHAINS))) + "\n")
 
+        # A flop that stays out of the chains but sees the shift clock is
+        # printed after the last shift edge, from a copy of the testbench.
+        bench = pathlib.Path("tb/scan_shift_tb.sv")
+        if args.held_low:
+            text = bench.read_text()
+            shows = "".join(f'      $display("HELD {name} %b", dut.\\{name} .QN);\n' for name in args.held_low)
+            if '    $display("SCAN DONE");' not in text:
+                raise CheckError(f"{bench} has no SCAN DONE line to print the held flops before")
+            bench = work / "scan_shift_tb.sv"
+            bench.write_text(text.replace('    $display("SCAN DONE");', shows + '    $display("SCAN DONE");'))
         sources = [netlist, models, "tb/models/fakeram_256x64.sv", "tb/models/fakeram_256x128.sv",
-                   "tb/models/icg_cell.sv", "tb/scan_shift_tb.sv"]
+                   "tb/models/icg_cell.sv", str(bench)]
         args.list.write_text("\n".join(str(source) for source in sources) + "\n")
         log = args.list.with_suffix(".log")
         run(command + [f"+pattern={pattern}", f"+cycles={cycles}"], log, 1200)
@@ -247,9 +259,14 @@ def main():
 
     # compare
     seen = {}
+    held = {}
     done = False
     for line in log.read_text().splitlines():
         found = re.match(r"SCAN (\d+) ([01xXzZ]{12})$", line)
+        shown = re.match(r"\s*HELD (\S+) ([01xXzZ])$", line)
+        if shown:
+            held[shown.group(1)] = shown.group(2)
+            continue
         if found:
             seen[int(found.group(1))] = found.group(2)
         elif line == "SCAN DONE":
@@ -277,6 +294,13 @@ def main():
         print(f"chain {chain:2d}: {length} flops, {chains[chain]['lockups']} lockup latches, "
               f"{'inverting' if inverted else 'not inverting'}, {cycles - length} bits checked, {status}")
         failed_chains += bool(mismatches)
+
+    # QN is 1 where the flop holds 0
+    for name in args.held_low:
+        value = held.get(name)
+        status = "holds 0" if value == "1" else f"FAIL, inverted output {value or 'not printed'}"
+        print(f"held outside the chains: {name} {status}")
+        failed_chains += value != "1"
 
     print(f"FIGURE scan_chains {CHAINS}")
     print(f"FIGURE scan_flops {scan_flops}")
