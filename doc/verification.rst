@@ -206,7 +206,7 @@ and 10) and resets 64 (2 and 7).
 
 No erasing transfer meets the edges at which a core reset takes hold or
 ends, because the model refuses a core reset with elements in flight. The
-lag, config and sweep runs read ``ERASED`` only at their end.
+lag, config, neighbors and sweep runs read ``ERASED`` only at their end.
 
 Figures
 -------
@@ -243,11 +243,26 @@ resets         each reset alone in mid-traffic, with an access in the first cycl
 config         configuration writes, an AXI reset between the FFT and equalizer
                sides of a symbol, map clear, skipped and mistagged symbols, and a
                CRS symbol cut short by the next one
+neighbors      a neighbor of each carrier disabled for one CRS symbol and enabled
+               again with a new PCI, and a skipped symbol with a neighbor disabled
+               while that neighbor's maps are valid
 sweep          a single path moved across the tap window and just outside it
 axi            register defaults, ``PARAM`` in all 32 bits (0x00002008), strobes,
                ``ERASED`` as a read-only register, unmapped addresses and the
                handshakes
 =============  ===================================================================
+
+The neighbors run joined in run 043, because no earlier run estimated with a
+neighbor disabled. It was seen to fail on two bad copies of the RTL, each of
+which passes the other seven runs:
+
+* Every map's valid bit set at the end of an estimation, a disabled
+  neighbor's too: 126 failed checks, the first at demapper beat 1219
+  (symbol 7, carrier 0, tone 98), whose weight came from a map averaged with
+  the words of symbol 0 instead of one started afresh.
+* The hit decode without the neighbor enable: 201 failed checks, the first
+  at beat 1809 (the skipped symbol 11, carrier 0, tone 59), which took
+  weights from the disabled neighbor's map.
 
 The boundary run
 ----------------
@@ -326,40 +341,85 @@ When the ``ERASED`` and ``ERRORS`` checks were added (releases 1.2 and
 Mutants that no test can catch
 ------------------------------
 
-Four mutants of the sign-off mutant check change nothing at the ports under
-any input, so they are answered here instead of with a case. The RTL is left as
-it is.
+The sign-off mutant check draws the same mutants as long as the RTL stays
+the same, and the bench catches all 30 of its general draw. Of the 20
+control mutants, three survived release 2.0's sign-off (run 040)
+and survive again with the neighbors run added (run 043): 96, 104 and 105.
+None of them changes a port or a register that AXI can read, under any input,
+so each is worked through below and stays a miss. The RTL is left as it is.
 
-``read_pending`` of pilot store bank 11 stuck at 1 (``rtl/pilot_store.sv``)
-   The capture flop behind that SRAM then loads in every cycle, not only after
-   a read. Only lanes 6 and 7 use the flop, in the forward half of pass 2, and
-   they take each pilot from it three cycles after the estimator's counters
-   named it. That is exactly the cycle after the flop loaded the read, so the
-   lanes see the same value in both designs. When neighbor 0 of carrier 1 is
-   disabled there are no reads, and the results of those lanes go to map
-   entries that receive no update.
+======  =======================================================  =======================
+mutant  change                                                   run 043
+======  =======================================================  =======================
+96      ``read_pending`` of pilot store bank 11 stuck at 1       survives at both grades
+104     bit 0 of ``update_pass`` inverted outside ``est_start``  survives at both grades
+105     the core reset held inactive in the ``settle`` counter   survives at both grades
+======  =======================================================  =======================
 
-Bit 0 of ``update_pass`` inverted outside ``est_start`` (``rtl/delay_estimator.sv``)
+Mutant 96 (``rtl/pilot_store.sv``)
+   The capture flop behind SRAM 11 then loads in every cycle, not only after
+   a read. Only lanes 6 and 7 use it, in the forward half of pass 2. While
+   neighbor 0 of carrier 1 is enabled, the forward half reads the SRAM in
+   every cycle, and the lanes take each word at the edge right after the flop
+   loaded it, so the extra loads are never seen. A scratch copy of the RTL
+   with a counter added saw this in every run that estimates (all but axi):
+   3,200 uses of the flop in each estimation with the neighbor enabled, every
+   one at the edge after a load. With the neighbor disabled there are no
+   reads, and the two designs do feed the lanes different words (in the
+   neighbors run's symbol 4, the two lanes' accumulators of pass 2 summed to
+   239,454 in the design and to 0 in the mutant). In pass 2 those results can
+   only go to antennas 2 and 3 of map 5, whose update mask is off for a
+   disabled neighbor. The end of the estimation clears the map's valid bit,
+   so weighting treats the map as unity until an estimation with the
+   neighbor enabled writes every entry afresh. The mutant passes the
+   neighbors run, which covers this case, and so does a copy of the RTL that
+   writes the disabled neighbor's maps as well (the update mask without the
+   enable). What these lanes compute for a disabled neighbor cannot reach a
+   port.
+
+Mutant 104 (``rtl/delay_estimator.sv``)
    The bit then toggles at every edge of the estimator's control clock, which
-   runs without a break from ``est_start`` to ``est_done``. It is read only
-   through the update mask, which the power map takes only with ``upd_valid``.
-   An update is issued nine cycles after the last tap of each pilot in a back
-   half, that is 6400q + 3224 + 16m edges after ``est_start`` (pass q, pilot m).
-   That count is always even, so at every update the bit has its true value.
+   runs without a break from ``est_start`` through ``est_done``, since its
+   enable holds ``est_busy``. The register is read only at the edges that
+   load a map update, into ``upd_mask`` and ``upd_valid``, and by its own
+   increment at the same edges. The updates are loaded at edges
+   6400q + 3225 + 16m after ``est_start`` (pass q, pilot m), from the value
+   after edge 6400q + 3224 + 16m, an even count. So at every update, and at
+   every carry into bit 1, the bit has its true value. The scratch copy saw
+   800 updates in each estimation, the first at edge 3,225 and the last at
+   25,609, all at odd edges. No input moves them: the pass count is 4 at
+   every configuration, a disabled neighbor changes only the reads and the
+   masks, and a core reset ends the estimation, after which ``est_start``
+   loads the register again.
+
+Mutant 105 (``rtl/sequencer.sv``)
+   Only the start of an estimation reads ``settle``, together with a flag that
+   needs the oldest record to be valid and extracted. A core reset clears the
+   valid bit of every record, and a record becomes extracted only at an edge
+   that also loads the counter with 7. So from a reset until the first
+   extraction the counter is never read, and from that edge on the two
+   designs hold the same count. In the four-state reset run the counter stays
+   unknown until that first extraction, but the start of an estimation is
+   known to be 0 there, so no output of the reset x-check is unknown. A
+   check of the counter itself would need its hierarchical name, and would
+   hold the RTL to its own choice of reset rather than to the
+   specification, so none was added. A scratch copy with the mutant passed
+   the reset x-check, with the counter still unknown 250 ns into the run.
+   The mutant check sets this mutant aside by rule when its analysis finishes
+   in time, as in a run on the same RTL just before run 043, and otherwise
+   counts it as a survivor.
 
 ``~rst_n`` stuck at 0 in a tap's clock-gate enable (``rtl/cmac_lane.sv``)
-   The tap registers are datapath registers without reset, and a reset only
+   This one is not in the present draw, but survived in earlier ones. The
+   tap registers are datapath registers without reset, and a reset only
    loads them with whatever the accumulator holds. Every pass writes all 16
    taps in its forward half before its back half reads any of them, and the
    taps feed nothing else, so the value a tap keeps through a reset is never
    used.
 
-``settle`` not reset (``rtl/sequencer.sv``)
-   The counter is loaded with 7 when a record becomes extracted and otherwise
-   counts down to 0, so from any value it reaches 0 within seven cycles. No
-   record can become extracted that soon after a core reset, because a carrier
-   symbol takes 1200 FFT cycles. The check proves this one equivalent when its
-   proof finishes within its time limit.
+The misses are therefore mutants 96, 104 and 105 of the draw, and the tap
+gate mutant of earlier draws. The control bar is 14 of 20, and run 043
+caught 17 of 20 at both grades, with 30 of 30 in the general draw.
 
 Own checks on the layout
 ------------------------
