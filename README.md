@@ -101,11 +101,16 @@ Open items:
   has no LVS deck, one RC set serves both corners, and power holds no
   glitch power. The supply-fault count of the flow's own report does not see
   a missing strap that leaves the grid connected.
-- Control-logic mutants 96, 104 and 105 survive the bench in run 040 (a
-  pilot-store read flag stuck at 1, one bit of the estimator's update-pass
-  select, and the core reset held inactive in the sequencer's settle
-  counter). The mutant check passes with them, and no better test was
-  written for them in this release.
+- Control-logic mutants 96, 104 and 105 (a pilot-store read flag stuck at
+  1, one bit of the estimator's update-pass select, and the core reset held
+  inactive in the sequencer's settle counter) survive the bench at both
+  grades, which catches 17 of 20 control mutants and 30 of 30 of the
+  general draw (run 043, as in run 040). None of the three changes a port
+  or an AXI register under any input, as the verification document works
+  through in "Mutants that no test can catch", so they stay there as
+  misses. The neighbors run, new in run 043, estimates with a neighbor
+  disabled, the only case in which mutant 96 feeds the lanes other words,
+  and the mutant passes it.
 
 ## Building
 
