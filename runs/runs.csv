@@ -41,3 +41,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 040,2026-12-22,fd4d619,release,3.7,0,3.8,0,0,14823,"signoff run --release on run 039's layout: datca_cim_fast SIGNOFF PASS (29 passed, lock, record 20 of 20), 31 min; datca_cim SIGNOFF PASS (29 passed, lock, record 20 of 20; setup +56.6 ps), 32 min; power-check +2.7%; CI in a fresh clone 9 of 9 in 13 min at 4 threads, same final DEF"
 041,2026-12-22,ef30bc2,metal probe,7.32,0,6.08,0,0,14823,"scratch patch (LAYOUT_REVISION 1, not kept) through the metal-only flow on release 2.0's layout: 2 spares in 2 groups, 8 nets rerouted, 0 overflow and router DRC, slack unchanged; no sign-off"
 042,2026-12-22,55a7b97,signoff,3.7,0,3.8,0,0,14823,"clean clone of the release commit, empty build, make signoff THREADS=8 SIGNOFF_THREADS=12, 49 min, exit 0: final DEF equals run 039 byte for byte; datca_cim_fast and datca_cim SIGNOFF PASS (29 passed each); power-check +2.7%; all own checks pass"
+043,2026-12-23,f8f0208,mutants,,,,,,,"signoff --only bench,mutants at both grades, release 2.0's RTL with the new neighbors run (8 runs, 11.2 s): bench 12 of 12, mutants 30/30 and 17/20 at both grades, survivors 96, 104 and 105 as in run 040, each worked through as unobservable at the ports; neighbors fails on RTL that keeps a disabled neighbor's maps valid (126 checks) or drops the enable from the hit decode (201)"
