@@ -264,6 +264,157 @@ which passes the other seven runs:
   at beat 1809 (the skipped symbol 11, carrier 0, tone 59), which took
   weights from the disabled neighbor's map.
 
+Weighting bypass (release 2.0.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0.1 adds ``BYPASS`` (``CONTROL`` bit 3) as a metal-only change, so
+its tests live in ``eco/metal/`` beside the RTL patch: the model and the case
+generator in ``02-model.patch``, the testbench, both unit benches and the two
+new runs of ``design.json`` in ``03-tb.patch``, and the generated cases in
+``04-cases.patch``. In the patched copy ``PARAM`` reads 0x00002108, and every
+check of it expects that value: the axi, boundary and bypass_resets cases and
+the ``axi_regs`` unit bench. ``CONTROL`` reads are checked in all 32 bits,
+since bits 31:4 read 0.
+
+=============  ===================================================================
+run            what it covers
+=============  ===================================================================
+bypass         ``BYPASS`` set and cleared while hit elements of an estimated CRS
+               symbol leave, about one in five of them erasing, with
+               ``dm_ready`` high, toggling, low for 200 cycles in every 400
+               (written once while it is low and the queue is full, once while
+               it is high) and random; an AXI reset with the bit set while a
+               symbol leaves, and ``CONTROL`` read in the first cycle after it
+bypass_resets  ``PARAM``; ``CONTROL`` after writes of all ones and with byte
+               strobes; a core reset with the bit set in mid-traffic, with
+               ``CONTROL`` read in the first cycle after it, and one with
+               ``CONTROL`` written in the first cycle after it; an AXI reset with
+               the bit set in mid-traffic and ``CONTROL`` written in the first
+               cycle after it; ``ERASED`` before, across and after bypassed CRS
+               symbols
+=============  ===================================================================
+
+The model decides the bit at each element's read issue, but its times are a
+few cycles off, so it cannot say which element in flight is the first to
+carry a new value. Each element issued within 150 cycles of a change (550
+cycles while ``dm_ready`` is not held high) gets bit 150 of its ``dm.hex``
+line set, and that line holds the weights the element gets with the bit
+clear. The testbench follows ``BYPASS`` itself and takes each change at edge
+``w``: the edge at which ``s_axi_bvalid`` rises for a ``CONTROL`` write whose
+byte 0 is strobed, or the third ``axi_clk`` edge after ``axi_rst_n`` falls.
+It counts an element as offered at the edge that loads it onto ``dm_*``, one
+edge before the testbench first sees it, the same way the interface
+specification counts the edges at which the ready outputs fall. A flagged
+element must then carry either the line's weights or 255 in every layer, and
+the rules of the interface specification (section Weighting bypass) apply
+exactly:
+
+* an element offered before ``w + 4`` carries the old value;
+* from ``w + 4`` on, no element carries the old value once one has carried
+  the new value;
+* no element later than the 16th offered from ``w + 4`` on carries the old
+  value.
+
+An element whose weights are 255 either way fits both values and moves
+nothing. The cases send only hit elements with gains of 48 to 160 around
+each change, so that none of the 3,075 flagged elements of the bypass run
+fits both. Every element outside a window is compared with its line as
+before. At the end of each window the testbench prints where the stream
+changed over. In run 044:
+
+==========================  ============  ==================  ====================
+change                      ``dm_ready``  old elements after  first new element
+                                          ``w + 4``           offered at
+==========================  ============  ==================  ====================
+set by a write              high          0                   ``w + 4``
+cleared by a write          high          0                   ``w + 4``
+set by a write              toggling      10                  ``w + 24``
+cleared by a write          low, queue    15                  ``w + 111``
+                            full
+set by a write              high phase    5                   ``w + 9``
+                            of 400
+cleared by a write          random        9                   ``w + 28``
+cleared by an AXI reset     high          0                   ``w + 4``
+==========================  ============  ==================  ====================
+
+The write made while the queue is full comes closest to the bound, because
+the element on ``dm_*`` at ``w`` was offered before it and the 15 behind it
+after ``w + 4``.
+
+An erasing element near a change may or may not count in ``ERASED``, so the
+model refuses an operation-2 read of ``ERASED`` after one, until the next core
+reset, and the bypass run reads ``ERASED`` only with operation 7. The
+bypass_resets run makes every change with no element in flight, so its reads
+of ``ERASED`` expect the model's count in all 32 bits: 76 after symbol 0, still
+76 after symbol 4 has left bypassed (with 40 operation-7 reads during its
+release), 0 after the core reset, 0 after symbol 11 has left bypassed, and
+96 after the bit has been cleared and symbol 4 of subframe 1 has left, which
+stays 96 to the end while symbol 11 of subframe 1 leaves bypassed.
+
+A write in the first cycle after a reset must offer address and data
+together, which the testbench does for every third write, so the generator
+checks the place of each such write in the list.
+
+The weighting unit bench toggles ``cfg_bypass`` at random while elements pass
+at full and half rate, and checks every element against the bit as it stood
+at the seventh edge after the edge that issued its read. It sees
+``rd_issue`` high one edge after that edge, so it looks six edges on from
+there. In run 044, 725 elements were bypassed, 119 of them next to a change of
+the bit. The ``axi_regs`` unit bench expects 0x00002108 from ``PARAM`` and
+checks ``cfg_bypass`` after every write and reset.
+
+In run 044 the patched copy passed every run of the sign-off bench (10 runs,
+21 s of simulation), every run in the four-state simulator, the boundary run
+in Verilator and all five unit benches. The mutant check on the copy caught
+30 of 30, and 18 of 20 control mutants: 96 and 104 survive, as in run 043,
+and 100 and 105 were set aside by the check's rule. No drawn mutant touches
+the bypass. Each new check was seen to fail on a bad copy of the patched
+RTL:
+
+==========================================  =========================================
+bad input                                   what failed
+==========================================  =========================================
+bit taken one stage late (stage 8)          bypass: an element offered at ``w + 3``
+                                            with the new value; weighting unit bench
+bit taken two stages late (stage 9)         bypass, the same at ``w + 2``; weighting
+                                            unit bench
+bit taken one stage early (stage 6)         weighting unit bench only
+bit taken at the start of each segment      bypass: the 17th element after
+                                            ``w + 4`` with the old value
+bit through 12 more flops                   bypass: the 17th element after
+                                            ``w + 4``, in the set made in the high
+                                            phase of the pattern of 400
+odd tones take the bit four edges later     bypass: the old value after the new
+                                            one; weighting unit bench
+bit kept by an AXI reset                    bypass: ``CONTROL`` read 0x0000000A after
+                                            the reset, 17th element with the old
+                                            value; ``axi_regs`` unit bench
+bit held clear for four ``axi_clk``         bypass_resets: the write in the first
+cycles after an AXI reset                   cycle lost, ``CONTROL`` read 0x00000002
+bit cleared by a core reset, as seen by     bypass_resets: symbol 11 weighted after
+weighting only                              the core reset
+bit cleared by a core reset in              bypass_resets: ``CONTROL`` read in the
+``axi_regs``                                first cycle after it, then symbol 11
+bypassed erasing elements counted in        bypass and bypass_resets: reads of
+``ERASED``                                  ``ERASED`` above the testbench's count
+``PARAM`` still 0x00002008                  axi, bypass_resets, boundary run,
+                                            ``axi_regs`` unit bench
+bit 3 of ``CONTROL`` reading 0              axi, bypass, bypass_resets, ``axi_regs``
+                                            unit bench
+bit 4 of ``CONTROL`` reading write data     axi, bypass_resets, ``axi_regs`` unit
+                                            bench
+bit 3 written without byte 0's strobe       axi, bypass_resets, ``axi_regs`` unit
+                                            bench
+==========================================  =========================================
+
+The port rules can't see a bit taken one stage early. That only moves the
+change-over one element later, and even with a full queue no more than 16
+elements after ``w + 4`` carry the old value, so only the unit bench, which
+knows the read issue, catches it. A ``CONTROL`` write whose response falls
+within two ``axi_clk`` edges of an AXI reset's clear (interface
+specification, section Resets) is not tested, because the testbench starts
+an AXI reset only after the previous operation has finished.
+
 The boundary run
 ----------------
 
