@@ -102,19 +102,27 @@ counters and the order and timing of the stream are the same with the bit set
 or clear.
 
 An element takes the bit as it stands at one ``clk`` edge of its way through
-weighting, the seventh edge after the edge at which its buffer read is
-issued. Numbering ``clk`` edges, a write of ``CONTROL`` takes effect at the
-edge ``w`` at which ``s_axi_bvalid`` rises for it, and an element whose
-deciding edge is ``w`` or earlier keeps the old value. Seen at the ports:
+weighting, the seventh edge after the edge that starts the cycle in which its
+buffer read is issued. Numbering ``clk`` edges, a write of ``CONTROL`` takes
+effect at the edge ``w`` at which ``s_axi_bvalid`` rises for it, and an
+element whose deciding edge is ``w`` or earlier keeps the old value. An
+element is offered at the edge that loads it into the ``dm_*`` registers,
+after which ``dm_valid`` is high with it. Seen at the ports:
 
-* every element first offered on ``dm_*`` before edge ``w + 4`` carries the
-  old value;
+* every element offered before edge ``w + 4`` carries the old value;
 * the stream changes over once: from some element on, every element carries
   the new value and none before it does;
-* at most 16 elements first offered at ``w + 4`` or later carry the old value,
+* at most 15 elements offered at ``w + 4`` or later carry the old value,
   because weighting holds at most 16 elements between buffer read and
-  transfer, so the change is at one of the first 17 elements offered from
-  ``w + 4`` on.
+  transfer and one of them is already on ``dm_*``;
+* if ``dm_ready`` has been high at every edge from the end of the last core
+  reset to ``w + 3``, the output queue holds nothing behind its head and the
+  change is exact: every element offered at ``w + 4`` or later carries the
+  new value.
+
+These rules are for one change at a time. Two changes less than 16 elements
+apart may overlap, and then only the internal rule of the deciding edge
+holds.
 
 A bypassed element of a map-reading symbol still waits for its symbol's
 estimation, since holding and release do not change. An element that carries

@@ -312,8 +312,12 @@ exactly:
 * an element offered before ``w + 4`` carries the old value;
 * from ``w + 4`` on, no element carries the old value once one has carried
   the new value;
-* no element later than the 16th offered from ``w + 4`` on carries the old
-  value.
+* no element later than the 15th offered from ``w + 4`` on carries the old
+  value;
+* with ``dm_ready`` high at every edge from the end of the last core reset to
+  ``w + 5``, no element offered from ``w + 4`` on carries the old value. The
+  rule needs ``dm_ready`` high only to ``w + 3``, and the testbench takes
+  two edges more to stay clear of its own sampling.
 
 An element whose weights are 255 either way fits both values and moves
 nothing. The cases send only hit elements with gains of 48 to 160 around
@@ -337,9 +341,11 @@ cleared by a write          random        9                   ``w + 28``
 cleared by an AXI reset     high          0                   ``w + 4``
 ==========================  ============  ==================  ====================
 
-The write made while the queue is full comes closest to the bound, because
-the element on ``dm_*`` at ``w`` was offered before it and the 15 behind it
-after ``w + 4``.
+The write made while the queue is full reaches the bound of 15, because the
+element on ``dm_*`` at ``w`` was offered before it and the 15 behind it after
+``w + 4``. The bound was 16 in the first version of the rules, and the exact
+rule for ``dm_ready`` held high was added after a bit taken one stage early
+passed them; the rows below are from the bench with both (run 045).
 
 An erasing element near a change may or may not count in ``ERASED``, so the
 model refuses an operation-2 read of ``ERASED`` after one, until the next core
@@ -378,16 +384,20 @@ bit taken one stage late (stage 8)          bypass: an element offered at ``w + 
                                             with the new value; weighting unit bench
 bit taken two stages late (stage 9)         bypass, the same at ``w + 2``; weighting
                                             unit bench
-bit taken one stage early (stage 6)         weighting unit bench only
-bit taken at the start of each segment      bypass: the 17th element after
-                                            ``w + 4`` with the old value
-bit through 12 more flops                   bypass: the 17th element after
-                                            ``w + 4``, in the set made in the high
-                                            phase of the pattern of 400
-odd tones take the bit four edges later     bypass: the old value after the new
-                                            one; weighting unit bench
+bit taken one stage early (stage 6)         bypass: an element offered at ``w + 4``
+                                            with the old value while ``dm_ready``
+                                            stayed high ; weighting unit bench
+bit taken at the start of each segment      bypass: an element offered at ``w + 4``
+                                            with the old value while ``dm_ready``
+                                            stayed high
+bit through 12 more flops                   bypass: an element offered at ``w + 4``
+                                            with the old value while ``dm_ready``
+                                            stayed high
+odd tones take the bit four edges later     bypass: an element offered at ``w + 4``
+                                            with the old value while ``dm_ready``
+                                            stayed high; weighting unit bench
 bit kept by an AXI reset                    bypass: ``CONTROL`` read 0x0000000A after
-                                            the reset, 17th element with the old
+                                            the reset, 16th element with the old
                                             value; ``axi_regs`` unit bench
 bit held clear for four ``axi_clk``         bypass_resets: the write in the first
 cycles after an AXI reset                   cycle lost, ``CONTROL`` read 0x00000002

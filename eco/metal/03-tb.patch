@@ -10,7 +10,7 @@ diff -ruN a/tb/datca_cim_tb.sv b/tb/datca_cim_tb.sv
      axi_in_reset = axi_edges > 3 && !axi_pin_history[2];
      axi_running = axi_edges > 3 && axi_pin_history[2];
      axi_pin_history = {axi_pin_history[1:0], axi_rst_n};
-@@ -561,6 +563,109 @@
+@@ -561,6 +563,116 @@
      end
    endtask
  
@@ -19,7 +19,7 @@ diff -ruN a/tb/datca_cim_tb.sv b/tb/datca_cim_tb.sv
 +  // holds the element's weights with the bit clear, and the element may leave with those or with 255
 +  // in every layer, by the change-over rules around edge w of the change.
 +  localparam logic [11:0] ControlAddress = 12'h010;
-+  localparam int          BypassHeld = 16;
++  localparam int          BypassHeld = 15;
 +
 +  bit     bypass_value = 1'b0;
 +  bit     bypass_old;
@@ -34,6 +34,8 @@ diff -ruN a/tb/datca_cim_tb.sv b/tb/datca_cim_tb.sv
 +  int     bypass_either;
 +  int     bypass_elements = 0;
 +  longint dm_offered = 0;
++  // first edge since the core reset with dm_ready low, 0 while there is none
++  longint ready_break = 0;
 +
 +  function automatic logic [127:0] bypassed(input logic [127:0] data);
 +    for (int y = 0; y < 4; y++)
@@ -73,7 +75,9 @@ diff -ruN a/tb/datca_cim_tb.sv b/tb/datca_cim_tb.sv
 +
 +  // An element is offered at the edge that loads it onto dm_*, one edge before the bench first sees it.
 +  // Before w+4 it carries the old value. From w+4 on the stream changes over once, and at most
-+  // 16 elements still carry the old value.
++  // 15 elements still carry the old value, or none while dm_ready has stayed high since the core
++  // reset, which keeps the output queue empty behind its head. The bench takes that case only
++  // when dm_ready stayed high two edges past the w+3 that the rule needs.
 +  task automatic check_bypass_element(input logic [151:0] line, input logic [148:0] seen);
 +    logic [148:0] clear;
 +    logic [148:0] set;
@@ -110,6 +114,9 @@ diff -ruN a/tb/datca_cim_tb.sv b/tb/datca_cim_tb.sv
 +      if (bypass_first_new > 0)
 +        fail($sformatf("demapper beat %0d carries the old BYPASS after element %0d from w+4 carried the new one",
 +                       dm_next, bypass_first_new));
++      else if (ready_break == 0 || ready_break > bypass_edge + 5)
++        fail($sformatf("demapper beat %0d, offered at w+%0d, carries the old BYPASS with dm_ready high since the core reset",
++                       dm_next, dm_offered - bypass_edge));
 +      else if (bypass_position > BypassHeld)
 +        fail($sformatf("demapper beat %0d is element %0d from edge w+4 = %0d and still carries the old BYPASS",
 +                       dm_next, bypass_position, bypass_edge + 4));
@@ -120,16 +127,20 @@ diff -ruN a/tb/datca_cim_tb.sv b/tb/datca_cim_tb.sv
    // demapper stream
    task automatic check_dm();
      logic [151:0] line;
-@@ -569,6 +674,8 @@
+@@ -569,6 +681,12 @@
      longint       latency;
  
      seen = {dm_first, dm_carrier, dm_subframe, dm_symbol, dm_tone, dm_data};
 +    if (dm_valid === 1'b1 && !dm_holding)
 +      dm_offered = cycle - 1;
++    if (!core_running)
++      ready_break = 0;
++    else if (dm_ready !== 1'b1 && ready_break == 0)
++      ready_break = cycle;
  
      // A core reset may drop a held beat, so the hold rule is off while the reset reaches the port.
      if (dm_holding && core_running && (dm_valid !== 1'b1 || seen !== dm_held))
-@@ -582,7 +689,9 @@
+@@ -582,7 +700,9 @@
  
      if (dm_valid === 1'b1 && dm_ready === 1'b1 && dm_next < dm_total) begin
        line = dm_lines[dm_next];
@@ -140,7 +151,7 @@ diff -ruN a/tb/datca_cim_tb.sv b/tb/datca_cim_tb.sv
          fail($sformatf("demapper beat %0d: expected first %b carrier %0d subframe %0d symbol %0d tone %0d data %h",
                         dm_next, line[149], line[148], line[147:144], line[143:140], line[138:128], line[127:0]));
          fail($sformatf("demapper beat %0d:      got first %b carrier %0d subframe %0d symbol %0d tone %0d data %h",
-@@ -744,6 +853,8 @@
+@@ -744,6 +864,8 @@
  
    task automatic step_write();
      if (s_axi_bvalid === 1'b1 && write_waiting) begin
@@ -149,7 +160,7 @@ diff -ruN a/tb/datca_cim_tb.sv b/tb/datca_cim_tb.sv
        if (s_axi_bready === 1'b1) begin
          write_waiting = 1'b0;
          write_busy = 1'b0;
-@@ -890,6 +1001,10 @@
+@@ -890,6 +1012,10 @@
      if (erased_wraps > 0 || erased_top_reads > 0)
        $display("ERASED wrapped from 0xFFFFFFFF to 0 at %0d edges, and %0d reads returned 0xFFFFFFFF",
                 erased_wraps, erased_top_reads);
