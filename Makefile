@@ -22,7 +22,7 @@ export THREADS SOURCES
 	vt-share physical-check spare-check power-check own-checks signoff ci clean \
 	metal-patched metal-synth metal-plan metal-layout metal-gds metal-handoff metal-spare-check \
 	metal-equivalence metal-slack-check metal-boundary-bench metal-scan-shift metal-reset-check metal-clock-report \
-	metal-vt-share metal-floorplan-check metal-physical-check metal-release-spare-check metal-power-check metal-own-checks
+	metal-vt-share metal-floorplan-check metal-physical-check metal-release-spare-check metal-power-check metal-own-checks metal-mask-diff
 
 all: gds
 
@@ -231,12 +231,14 @@ metal_layout = NUM_CORES=$(THREADS) RESULTS=$(METAL_FLOW) NETLIST=$(METAL_FLOW)/
 METAL_SETUP_MARGIN ?= 0
 METAL_HOLD_MARGIN ?= 0
 metal_layout_command = ( mkdir -p $(METAL_FLOW)/stitch && cp $(FLOW)/stitch/scan_chains.txt $(METAL_FLOW)/stitch/scan_chains.txt && \
-	rm -f $(METAL_FLOW)/plan/repair_*.tcl && patches=$(METAL_FLOW)/plan/patch.tcl && \
+	rm -f $(METAL_FLOW)/plan/repair_*.tcl $(METAL_FLOW)/plan/paths_*.txt && patches=$(METAL_FLOW)/plan/patch.tcl && \
 	for round in 1 2 3 4; do \
 	  METAL_START=$(FLOW)/eco/datca_cim.odb METAL_PATCH="$$patches" $(call metal_layout,metal) || exit 1; \
 	  python3 scripts/metal_repair.py --paths $(METAL_FLOW)/eco/change_paths.txt --netlist $(METAL_FLOW)/eco/datca_cim.v \
 	    --def $(METAL_FLOW)/eco/datca_cim.def --lef $(CELL_LEF) --setup-margin $(METAL_SETUP_MARGIN) \
-	    --hold-margin $(METAL_HOLD_MARGIN) --round $$round --out $(METAL_FLOW)/plan/repair_$$round.tcl || exit 1; \
+	    --hold-margin $(METAL_HOLD_MARGIN) --round $$round --out $(METAL_FLOW)/plan/repair_$$round.tcl \
+	    $$(test $$round -gt 1 && echo --previous $(METAL_FLOW)/plan/paths_$$((round - 1)).txt) || exit 1; \
+	  cp $(METAL_FLOW)/eco/change_paths.txt $(METAL_FLOW)/plan/paths_$$round.txt; \
 	  test -s $(METAL_FLOW)/plan/repair_$$round.tcl || exit 0; \
 	  test $$round -lt 4 || { echo "metal: the change still misses after 3 repair rounds"; exit 1; }; \
 	  patches="$$patches $(METAL_FLOW)/plan/repair_$$round.tcl"; \
@@ -264,6 +266,12 @@ metal-equivalence:
 	  --netlist $(METAL_FLOW)/eco/datca_cim.v --out $(METAL_FLOW)/equivalence/named/datca_cim.v
 	SOURCES="$(METAL_SOURCES)" SYNTH_OUT=$(METAL_FLOW)/synth \
 	  $(call PROVE,$(METAL_FLOW)/equivalence/named/datca_cim.v,$(METAL_FLOW)/equivalence)
+
+# The GDS layers that a metal-only change alters against release 2.0's, so
+# that the masks it needs are known (a report, not a check)
+metal-mask-diff:
+	python3 scripts/mask_diff.py $(FLOW)/eco/datca_cim.gds $(METAL_FLOW)/eco/datca_cim.gds \
+	  --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt | tee $(METAL_FLOW)/eco/mask_diff.txt
 
 # Spares used by a metal change, against 1.5 times its plan's estimate,
 # which is given as METAL_SPARES_MAX

@@ -44,6 +44,35 @@ These stay as they were:
 * A part run at the old grade is timed with ``func_1475.sdc`` on the same
   views, since the layout is signed off at 1.475 GHz as well.
 
+Release 2.0.1 for the chip
+--------------------------
+
+Release 2.0.1 is release 2.0's layout changed in metal and vias alone, to add
+the weighting bypass (``BYPASS``, ``CONTROL`` bit 3). ``make metal-handoff``
+writes its views into ``build/metal/flow/handoff``, with the same files and
+names as release 2.0's, and both grades' functional constraints.
+
+The change is made on M2 to M7 and the vias V1 to V6. Against release 2.0's
+GDS, these twelve layers differ and every other layer is the same, M1, V0 and
+the cell layers below them included, and the M8/M9 grid (``make
+metal-mask-diff``, run 045). So a part of release 2.0.1 needs new masks for
+those twelve layers only.
+
+Software sees two things. ``PARAM`` reads 0x00002108 (layout revision 1 on
+release 2.0), and ``CONTROL`` bit 3 is ``BYPASS``, read-write and 0 after an
+AXI reset. With it set, every element leaves with weight 255 in every layer
+and ``ERASED`` does not count, as the interface specification states
+(section Weighting bypass). Release 2.0 reads 0 in that bit and ignores a
+write to it.
+
+The chip keeps everything else of release 2.0: the outline, pins, pin order
+and supply pins, the clock periods at both grades, the ``axi_clk`` phase
+window, the port budgets, the resets and the scan chains. The new register
+is one of the spare flops, clocked by the ``CONTROL`` register's clock gate.
+It is in no scan chain, and shift leaves it at 0, so release 2.0's
+``scan_chains.txt`` still holds. The timing views, netlists, SPEF and clock
+report are new, since 21 nets were routed again.
+
 Hand-off views
 --------------
 

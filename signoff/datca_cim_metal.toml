@@ -21,6 +21,8 @@ gds = "build/metal/flow/eco/datca_cim.gds"
 [frozen]
 start = "build/flow/eco/datca_cim.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_g029_sdfh_0"]
+reason = "the spare flop that the plan took for the new BYPASS register: its clock pin left the group's tie net for the output of the CONTROL register's clock gate, a new sink on the tree; the tree's cells and places are unchanged"
 
 [[macro]]
 name = "fakeram_256x64"
