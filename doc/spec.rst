@@ -415,8 +415,9 @@ Every register bank with an enable is clock-gated through ``clock_gate``, an
 ICG cell with its test enable on ``scan_en``. Lanes are gated off outside
 estimation, the extractor outside CRS symbols, and weighting when it is idle.
 
-Twelve scan chains of 1,630 or 1,631 flops are ordered on the built clock
-tree, after the tree and before timing repair. Each chain walks the tree
+Twelve scan chains of 1,634 or 1,635 flops (19,609 in release 2.0) are
+ordered on the built clock tree, after the tree and before timing repair.
+Each chain walks the tree
 depth first: the flops of one leaf net follow each other, then the other
 leaves and branches below the same tree cell, each the nearest to where the
 chain stands, so that consecutive flops share their clock path down to the
@@ -920,8 +921,10 @@ spare to the center of the leaf's sinks, which must be within 60 um, and
 from the spare to the changed points that read the register. The spare's
 clock pin leaves the tie net for that leaf, its output gets a new net
 (``metal_register_N``), and the register's data pin becomes a changed point
-like any other. Scan enable and scan input stay on the tie-low, so the new
-register is in no chain. The plan reads the arrival of every sink of the
+like any other. Its scan enable joins the scan enable net of the nearest
+sink on the same leaf and its scan input stays on the tie-low. Shift then
+loads 0 into it at every edge, since the leaf's clock runs in shift, so
+capture sees a known 0 and the register is in no chain. The plan reads the arrival of every sink of the
 start layout from the clock report and gives the leaf's arrivals as the
 estimate for the new clock pin, and the layout stage reports the pin's
 arrival after routing.
@@ -936,11 +939,19 @@ net that reads a new register never matches a layout net, and a term must
 read every new register that the point reads. The equivalence proof of the
 final netlist settles what the random values only suggest.
 
-Timing repair with spares is planned but not scripted, and the layout stage
-reports the paths of the change but repairs nothing. A setup or hold miss on
-a touched path would be repaired by putting a spare ``HB2xp67`` or ``BUFx2``
-into the net, or by swapping a gate onto a nearer spare of the same kind. No
-cell is resized, since that would change the base layers.
+The layout stage reports every path through a net that the change creates,
+with its setup slack at SS and hold slack at FF, and repairs in rounds
+(``scripts/metal_repair.py``). Each round lays the change out again from the
+start layout with the repairs so far. A hold miss gets the nearest free
+spare ``HB2xp67`` in front of its endpoint. A setup miss gets a free spare
+``BUFx2`` halfway along the net into its endpoint, but only where that net
+runs 40 um or more from its driver, since on a shorter net the buffer's own
+delay and detour cost more than it saves. A miss with no such repair, a
+repair that lowered its endpoint's slack, or a miss left after three rounds
+stops the stage. The margins are ``METAL_SETUP_MARGIN`` and
+``METAL_HOLD_MARGIN`` (0 ps unless set). No cell is resized, since that would
+change the base layers, and a gate is not moved onto a nearer spare of its
+kind, which is left to the plan.
 
 Release 2.0.1: weighting bypass
 -------------------------------
@@ -994,10 +1005,15 @@ new register ``cfg_bypass``                 ``spare_g029_sdfh_0``, clock pin on
 
 The three flops of ``cfg_avg_shift`` are the only sinks of
 ``u_axi_regs._0069_``, which has no buffer below the clock gate, and the spare
-flop stands 11.3 um from their center. Their arrival at SS is 329.2 ps, so
-the new pin is expected a few ps later for the extra wire, against
-``axi_clk`` sinks at 326.9 to 333.3 ps and the 60 ps spread. The plan
-touches 20 nets, 6 of them new.
+flop stands 11.3 um from their center. Their arrival at SS is 329.2 ps, and
+the plan gives that as the estimate for the new pin, against ``axi_clk``
+sinks at 326.9 to 333.3 ps and the 60 ps spread. The ``ICGx1`` of the gate
+then drives about 12 um more wire, and the routed pin lands at 339.9 ps
+(run 046), so the estimate was 10.7 ps short. The spare flop's scan enable
+joins ``net463``, the scan enable of the nearest ``cfg_avg_shift`` flop, as
+the design review asked. The plan touches 21 nets, 6 of them new; the
+longest new net, the bypass bit from the inverter, spans 103 um from
+``spare_g029`` to the read-data flops at the south edge and to ``spare_g001``.
 
 The paths of the change and their budgets at 625 ps, with ``axi_clk`` 20 ps
 either side of ``clk`` at the pins (40 ps setup and 28 ps hold uncertainty
@@ -1020,8 +1036,10 @@ write data and strobe to                ``axi_clk``, 1250 ps, as for
 ======================================  =========================================
 
 A miss would be repaired in metal by a spare delay cell or buffer from the
-groups along the path, and otherwise the 1.6 GHz grade would be given up
-for 1.475 GHz, as the specification allows after three attempts.
+groups along the path. The first layout met every path of the change with
+room at both corners (run 046): ``cfg_bypass`` to ``s7_no_power`` +256 ps
+setup at SS and +27.8 ps hold at FF, and the read-data paths +111.5 ps and
++248.6 ps setup, +78.9 ps and +46.3 ps hold, by the flow's extraction.
 
 Resets and scan
 ~~~~~~~~~~~~~~~
@@ -1029,12 +1047,14 @@ Resets and scan
 The control gate is held open while the AXI reset is asserted, so the spare
 flop loads 0 at the third ``axi_clk`` edge after ``axi_rst_n`` falls, as
 ``cfg_avg_shift`` loads its default. A core reset does not reach it. The
-spare flop is in no scan chain: its scan enable and scan input stay tied
-low, so in shift mode it keeps loading its functional data. Scan can't set
-it, and a test of the weighting cone can only see it at its reset value 0,
-so stuck-at faults on its output that hold 0, and those inside its own
-data logic, are not covered by scan. That is one flop of 19,615 and the
-few pins of its two gates.
+spare flop is in no scan chain. Its scan enable is on ``scan_en`` and its
+scan input on the tie-low, so every shift edge loads 0 into it and capture
+starts from a known 0 (the first plan left the scan enable tied low, and
+the design review found that capture would then start from shifted data).
+Scan can't set it to 1, so a stuck-at-0 fault on its output or on the
+bypass inputs of the three gates that read it, and the faults of its own
+data logic, are not covered by scan. That is one flop beside the 19,609
+scanned ones and the few pins of its data gate and inverter.
 
 Targets
 ~~~~~~~

@@ -343,9 +343,11 @@ cleared by an AXI reset     high          0                   ``w + 4``
 
 The write made while the queue is full reaches the bound of 15, because the
 element on ``dm_*`` at ``w`` was offered before it and the 15 behind it after
-``w + 4``. The bound was 16 in the first version of the rules, and the exact
-rule for ``dm_ready`` held high was added after a bit taken one stage early
-passed them; the rows below are from the bench with both (run 045).
+``w + 4``. The bound was 16 in the first version of the rules (run 044), and
+the exact rule for ``dm_ready`` held high was added after a bit taken one
+stage early passed them (run 045). The design's change-overs in the table
+are the same under both versions, and the bad inputs below were run again
+under the second.
 
 An erasing element near a change may or may not count in ``ERASED``, so the
 model refuses an operation-2 read of ``ERASED`` after one, until the next core

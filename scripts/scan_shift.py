@@ -239,15 +239,17 @@ def main():
                 words.write("".join(str(streams[chain][cycle]) for chain in reversed(range(CHAINS))) + "\n")
 
         # A flop that stays out of the chains but sees the shift clock is
-        # printed after the last shift edge, from a copy of the testbench.
+        # printed with every cycle's chain outputs, from a copy of the
+        # testbench.
         bench = pathlib.Path("tb/scan_shift_tb.sv")
         if args.held_low:
             text = bench.read_text()
-            shows = "".join(f'      $display("HELD {name} %b", dut.\\{name} .QN);\n' for name in args.held_low)
-            if '    $display("SCAN DONE");' not in text:
-                raise CheckError(f"{bench} has no SCAN DONE line to print the held flops before")
+            line = '      $display("SCAN %0d %b", cycle, scan_out);\n'
+            shows = "".join(f'      $display("HELD %0d {name} %b", cycle, dut.\\{name} .QN);\n' for name in args.held_low)
+            if line not in text:
+                raise CheckError(f"{bench} has no SCAN line to print the held flops beside")
             bench = work / "scan_shift_tb.sv"
-            bench.write_text(text.replace('    $display("SCAN DONE");', shows + '    $display("SCAN DONE");'))
+            bench.write_text(text.replace(line, line + shows))
         sources = [netlist, models, "tb/models/fakeram_256x64.sv", "tb/models/fakeram_256x128.sv",
                    "tb/models/icg_cell.sv", str(bench)]
         args.list.write_text("\n".join(str(source) for source in sources) + "\n")
@@ -263,9 +265,9 @@ def main():
     done = False
     for line in log.read_text().splitlines():
         found = re.match(r"SCAN (\d+) ([01xXzZ]{12})$", line)
-        shown = re.match(r"\s*HELD (\S+) ([01xXzZ])$", line)
+        shown = re.match(r"\s*HELD (\d+) (\S+) ([01xXzZ])$", line)
         if shown:
-            held[shown.group(1)] = shown.group(2)
+            held.setdefault(shown.group(2), {})[int(shown.group(1))] = shown.group(3)
             continue
         if found:
             seen[int(found.group(1))] = found.group(2)
@@ -295,12 +297,18 @@ def main():
               f"{'inverting' if inverted else 'not inverting'}, {cycles - length} bits checked, {status}")
         failed_chains += bool(mismatches)
 
-    # QN is 1 where the flop holds 0
+    # QN is 1 where the flop holds 0, from the first shift edge on
     for name in args.held_low:
-        value = held.get(name)
-        status = "holds 0" if value == "1" else f"FAIL, inverted output {value or 'not printed'}"
+        values = held.get(name, {})
+        wrong = [cycle for cycle in range(1, cycles) if values.get(cycle) != "1"]
+        if len(values) != cycles:
+            status = f"FAIL, printed in {len(values)} of {cycles} cycles"
+        elif wrong:
+            status = f"FAIL, not 0 in {len(wrong)} cycles, first at cycle {wrong[0]} ({values.get(wrong[0])} on QN)"
+        else:
+            status = f"holds 0 in cycles 1 to {cycles - 1}"
         print(f"held outside the chains: {name} {status}")
-        failed_chains += value != "1"
+        failed_chains += bool(wrong) or len(values) != cycles
 
     print(f"FIGURE scan_chains {CHAINS}")
     print(f"FIGURE scan_flops {scan_flops}")
