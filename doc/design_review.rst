@@ -499,8 +499,10 @@ under 1.5 times the estimate.
        stays out of every chain, and the plan's coverage note (the flop,
        its data gate and the stuck-at-0 faults of the two bypass inputs)
        then holds. The estimate gains one net.
-     - The scan shift simulation on the metal netlist, which must show
-       ``cfg_bypass`` at 0 after the last shift edge.
+     - Taken: the spare's scan enable is on ``net463`` (run 046). The scan
+       shift check of the metal netlist holds the spare at 0 from the
+       first shift edge to the last (``make metal-scan-shift``, run 047),
+       and fails with the scan enable tied low (X in 1,614 cycles).
    * - The plan gives no hold figure from ``cfg_bypass`` to
        ``s7_no_power``. At FF the path is 36 ps of ``SDFHx1`` clock to
        output, 11 ps of ``INVx1`` and 16 ps of ``OR2x2``, against 28 ps of
@@ -516,8 +518,11 @@ under 1.5 times the estimate.
        about 180 ps of setup. The estimate gives ``s7_no_power``'s clock
        arrival, and the plan drops the grade fallback, because the change
        keeps the targets of both grades.
-     - Sign-off timing of the metal layout, hold at FF on the AXI-to-core
-       paths.
+     - Not taken, since the layout met it: the path keeps +27.8 ps of hold
+       at FF by the flow's extraction (run 046), and sign-off's worst hold
+       is +3.84 ps elsewhere at both grades (run 047). The plan keeps the
+       fallback to 1.475 GHz for a setup miss. A hold repair
+       with that spare delay cell was tried as a probe (+48.1 ps, run 046).
    * - The path table budgets only the new input of each changed point. The
        old inputs gain a cell and a detour to its group. Stage 6 reaches
        ``s7_no_power`` through the ``OR2x2`` of ``spare_g001`` (about 27 to
@@ -532,8 +537,11 @@ under 1.5 times the estimate.
        point and lists each one with less margin than the added cell and
        wire, with a spare ``BUFx2`` or a nearer spare of the same kind
        where it is short.
-     - Sign-off timing of the metal layout at both grades, with the
-       change's path report listing both inputs of every changed point.
+     - Taken: the layout stage reports every path through a net that the
+       change creates, which holds both inputs of every changed point
+       (``change_paths.txt``). The worst is the read of
+       ``s_axi_rdata[3]`` from the status counters, +111.5 ps (run 046),
+       and sign-off passed at both grades (run 047).
    * - The port rule for a write in flight is a window of 17 elements, but
        the model is exact per element, not per cycle, and only an element
        whose weight would differ from 255 shows which value it carried. The
@@ -551,7 +559,10 @@ under 1.5 times the estimate.
        model. The bench sets and clears the bit while elements of an
        estimated symbol with hits are in flight, with ``dm_ready`` toggling
        so that the output queue fills.
-     - ``test=bypass``.
+     - ``test=bypass`` and ``test=bypass_resets`` (runs 044 and 045). The
+       model flags elements near a change, the bench finds the change-over
+       and checks the rules, with ``dm_ready`` high, toggling, low with the
+       queue full and random.
    * - The Resets table lets elements see ``BYPASS`` cleared "from the
        third ``axi_clk`` edge", which by the write rule means from the next
        ``clk`` edge, and it does not say what a ``CONTROL`` write does whose
@@ -563,9 +574,10 @@ under 1.5 times the estimate.
        after the pin falls, with the port rules of a write, and say which
        writes in flight at that edge take effect and which are dropped
        without a response.
-     - The reset bench, with ``BYPASS`` set and hit elements in flight, and
-       with a ``CONTROL`` write one and two ``axi_clk`` edges before the
-       readies fall.
+     - The interface specification now states both (section Resets). The
+       bench covers an AXI reset with the bit set and elements in flight
+       (``test=bypass``), but has no ``CONTROL`` write that close to an AXI
+       reset: open, listed in the README.
    * - The ``[frozen]`` table keeps the clock tree, yet the change adds a
        sink to ``u_axi_regs._0069_`` and routes that net again as a signal
        net, which moves the three ``cfg_avg_shift`` flops with it. With an
@@ -575,8 +587,11 @@ under 1.5 times the estimate.
        changed clock net with its reason, route it with the rule of the
        other clock nets, and estimate the arrival of all four sinks from
        the gate's size and load.
-     - The clock report of the metal layout and the frozen check of the
-       change's sign-off configuration.
+     - The spare flop is listed under ``except`` of both metal
+       configurations with its reason, and the frozen check passed (run
+       047). The net keeps the plain routing it had, as the gated nets of
+       release 2.0 have no rule of their own. The clock report gives the new
+       pin 339.9 ps against the plan's 329.2 ps (run 046).
    * - The estimate gives no farthest spare, which the section on
        metal-only changes asks for and from which the goals are set. The
        60 um bound is taken from the mean place of a gate's pins, so
@@ -586,12 +601,14 @@ under 1.5 times the estimate.
      - low
      - Give the farthest spare and the longest new net (about 125 um for
        ``cfg_bypass``) in the estimate and set the goals from them.
-     - ``make metal-spare-check`` and the goals of the change's sign-off
-       configuration.
+     - The plan's report gives the farthest spare (29.5 um) and the longest
+       new net (103.4 um, run 046); the goals hold cells changed at 0 and
+       nets rerouted at twice the plan's 21, and ``make
+       metal-release-spare-check`` holds spares used at 1.5 times its 7.
    * - Twelve chains of 1,630 or 1,631 flops hold at most 19,572 flops, but
        the coverage note counts one flop of 19,615.
      - low
      - Give release 2.0's chain lengths and flop count once, from the
        final netlist.
-     - The scan shift simulation through every chain and the CI check of
-       the chains.
+     - The specification gives 19,609 scanned flops in chains of 1,634 or
+       1,635, from the scan shift check of the metal netlist (run 047).

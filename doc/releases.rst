@@ -63,6 +63,15 @@ is named by its commit.
        recorded), 040 (signed off), 042 (clean rebuild)
      - see the README
 
+   * - 2.0.1
+     - the commit of run 048 (see below)
+     - ``BYPASS`` (``CONTROL`` bit 3) and ``PARAM`` layout revision 1, made
+       on release 2.0's layout in metal and vias only, with a spare flop for
+       the new register.
+     - 043 (mutant tests), 044 and 045 (bypass tests), 046 (layout), 047
+       (recorded), 048 (signed off)
+     - see the README
+
 ``PARAM`` tells the layouts apart in software (the interface specification,
 section Registers).
 
@@ -482,6 +491,29 @@ signed off at 1.6 GHz and at 1.475 GHz. Run 036 re-timed release 1.3.1 at
 625 ps and set the plan for the grade (the specification, section The 1.6
 GHz grade). Runs 037 to 039 closed it, and run 040 signed it off at both
 grades. The figures of release 2.0 are in the README.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 adds the weighting bypass (``CONTROL`` bit 3) to release 2.0
+in metal and vias alone. The change is a set of patches in ``eco/metal/``
+(RTL, model, testbench and cases) on a copy of release 2.0's sources, and
+release 2.0's RTL, layout and layout scripts stay as they were. The
+metal-only plan now takes a new register from a spare flop on a leaf of its
+clock, keeps a changed point's old input where one added term suffices,
+and the layout stage repairs missed paths of the change with spare delay
+cells in rounds. The plan used 7 spares in 3 groups and 21 nets (run 046),
+and both grades were recorded in run 047 and signed off in run 048. The
+masks that change are M2 to M7 and V1 to V6 (the integration notes,
+section Release 2.0.1 for the chip).
+
+In the same release the three mutants that survive release 2.0's bench were
+worked through again (run 043). None of them can be seen at a port or
+register, the new ``neighbors`` run covers the one case in which mutant 96
+feeds other words, and the verification plan lists all three as misses.
+The locked ``cells`` figure is now read as a ceiling at twice the size
+estimate rather than a misstated size, so ``limit_cells`` left
+``signoff/pending``, which is now empty and gone.
 
 What the sign-off runs left out
 -------------------------------

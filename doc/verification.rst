@@ -9,10 +9,10 @@ the specification and the interface specification, not from the RTL. The same so
 Verilator (two-state) and in the project's four-state simulator, and the last
 line it prints is ``BENCH PASS`` or ``BENCH FAIL``.
 
-Every run names its case folder with ``+cases=tests/cases``. The testbench
-is locked as release 1.3.1's patched copy left it, and without the plusarg
-it reads ``build/metal/tests/cases``, where a metal-only change puts its
-patched cases.
+Every run names its case folder with ``+cases=``, ``tests/cases`` for the
+repository's own runs and the copy's folder for a metal-only change, whose
+copy of ``design.json`` points there. Without the plusarg the testbench
+reads ``build/metal/tests/cases``, a default left from release 1.3.1.
 
 Timing of a run
 ---------------

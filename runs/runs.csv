@@ -42,3 +42,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 041,2026-12-22,ef30bc2,metal probe,7.32,0,6.08,0,0,14823,"scratch patch (LAYOUT_REVISION 1, not kept) through the metal-only flow on release 2.0's layout: 2 spares in 2 groups, 8 nets rerouted, 0 overflow and router DRC, slack unchanged; no sign-off"
 042,2026-12-22,55a7b97,signoff,3.7,0,3.8,0,0,14823,"clean clone of the release commit, empty build, make signoff THREADS=8 SIGNOFF_THREADS=12, 49 min, exit 0: final DEF equals run 039 byte for byte; datca_cim_fast and datca_cim SIGNOFF PASS (29 passed each); power-check +2.7%; all own checks pass"
 043,2026-12-23,f8f0208,mutants,,,,,,,"signoff --only bench,mutants at both grades, release 2.0's RTL with the new neighbors run (8 runs, 11.2 s): bench 12 of 12, mutants 30/30 and 17/20 at both grades, survivors 96, 104 and 105 as in run 040, each worked through as unobservable at the ports; neighbors fails on RTL that keeps a disabled neighbor's maps valid (126 checks) or drops the enable from the hit decode (201)"
+044,2026-12-23,fc41af2,bench,,,,,,,"tests of BYPASS as patches on a copy: bench 14 of 14 (10 runs, 21 s), mutants 30/30 and 18/20 (96, 104 alive; 100, 105 set aside); 14 bad RTL copies each failed a check, the bit taken one stage early only the weighting unit bench"
+045,2026-12-23,06ed3d1,bench,,,,,,,"bypass rules at the ports tightened to 15 old elements and an exact change-over while dm_ready stayed high since the core reset; the bit taken one stage early now fails the top-level bypass run"
+046,2026-12-23,451d824,metal layout,7.30,0,6.08,0,0,14823,"BYPASS in metal on release 2.0's layout: 7 spares in 3 groups, 21 nets, spare flop spare_g029_sdfh_0 on u_axi_regs._0069_ at 339.9 ps (estimate 329.2), scan enable on net463 after the design review; change paths +111.5 ps setup and +27.8 ps hold at worst; proof EQUIVALENT with the register named, INCONCLUSIVE without; M2-M7 and V1-V6 changed; hold repair probe +27.8 to +48.1 ps, setup buffer probe lost 23.6 ps and stopped"
+047,2026-12-23,451d824,signoff,3.1,0,3.84,0,0,14823,"signoff --record on run 046's layout: datca_cim_metal_fast SIGNOFF PASS (29 passed, setup +3.10 ps, 0.6 ps below release 2.0 from another port reference register) and datca_cim_metal SIGNOFF PASS (29 passed, setup +56.0 ps); 22 nets rerouted, 0 cells changed; power-check +2.7%; all metal own checks pass"

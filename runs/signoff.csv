@@ -35,3 +35,39 @@ datca_cim_fast,setup_slack_ns,0.0037
 datca_cim_fast,synth_cells,77345
 datca_cim_fast,timed_endpoints,86176
 datca_cim_fast,wire_length_um,783906
+datca_cim_metal,bench_estimate_cycles,25618
+datca_cim_metal,bench_release_cycles,28183
+datca_cim_metal,bench_release_gap_cycles,0
+datca_cim_metal,bench_unity_latency_cycles,15
+datca_cim_metal,cell_area_um2,14822.8
+datca_cim_metal,core_area_um2,73164.1
+datca_cim_metal,die_area_um2,76150.1
+datca_cim_metal,excepted_endpoints,8
+datca_cim_metal,exceptions,6
+datca_cim_metal,hold_slack_ns,0.003843
+datca_cim_metal,max_delays_ns,0.6779
+datca_cim_metal,outline_aspect,1.6
+datca_cim_metal,period_ns,0.6779
+datca_cim_metal,power_mw,225.938
+datca_cim_metal,setup_slack_ns,0.055997
+datca_cim_metal,synth_cells,77565
+datca_cim_metal,timed_endpoints,86178
+datca_cim_metal,wire_length_um,784389
+datca_cim_metal_fast,bench_estimate_cycles,25618
+datca_cim_metal_fast,bench_release_cycles,28183
+datca_cim_metal_fast,bench_release_gap_cycles,0
+datca_cim_metal_fast,bench_unity_latency_cycles,15
+datca_cim_metal_fast,cell_area_um2,14822.8
+datca_cim_metal_fast,core_area_um2,73164.1
+datca_cim_metal_fast,die_area_um2,76150.1
+datca_cim_metal_fast,excepted_endpoints,8
+datca_cim_metal_fast,exceptions,6
+datca_cim_metal_fast,hold_slack_ns,0.003843
+datca_cim_metal_fast,max_delays_ns,1.3029
+datca_cim_metal_fast,outline_aspect,1.6
+datca_cim_metal_fast,period_ns,0.625
+datca_cim_metal_fast,power_mw,244.659
+datca_cim_metal_fast,setup_slack_ns,0.003097
+datca_cim_metal_fast,synth_cells,77565
+datca_cim_metal_fast,timed_endpoints,86178
+datca_cim_metal_fast,wire_length_um,784389

@@ -85,7 +85,7 @@ names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "the slave answers every access with OKAY, as the interface specification states"
 
 # Metal-only goals, against the plan's estimate made before the layout:
-# 7 spares used (held by make metal-spare-check) and 20 nets whose pins change
+# 7 spares used (held by make metal-spare-check) and 21 nets whose pins change
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -104,4 +104,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 42
