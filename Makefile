@@ -169,18 +169,19 @@ handoff: gds
 # here, in both simulators.
 BOUNDARY_BENCH = $(SOURCES) $(MODELS) tb/datca_cim_tb.sv tb/datca_cim_boundary_tb.sv
 
-boundary-bench:
-	@mkdir -p build/boundary-bench
+# $(call boundary_run,FOLDER,FILES,CASES): the boundary run in both simulators
+define boundary_run
+	@mkdir -p $(1)
 	verilator --binary --timing -Wno-fatal -j 4 --top-module datca_cim_boundary_tb \
-	  -Mdir build/boundary-bench/two-state $(BOUNDARY_BENCH) > build/boundary-bench/verilator.log 2>&1
-	@printf '%s\n' $(BOUNDARY_BENCH) > build/boundary-bench/files.f
+	  -Mdir $(1)/two-state $(2) > $(1)/verilator.log 2>&1
+	@printf '%s\n' $(2) > $(1)/files.f
 	@failed=0; \
 	for simulator in two-state four-state; do \
-	  log=build/boundary-bench/$$simulator-boundary.log; \
+	  log=$(1)/$$simulator-boundary.log; \
 	  if [ $$simulator = two-state ]; then \
-	    build/boundary-bench/two-state/Vdatca_cim_boundary_tb +test=boundary +cases=tests/cases +period_ns=0.625 > $$log 2>&1; \
+	    $(1)/two-state/Vdatca_cim_boundary_tb +test=boundary +cases=$(3) +period_ns=0.625 > $$log 2>&1; \
 	  else \
-	    $(call SIMULATE,build/boundary-bench/files.f,datca_cim_boundary_tb,+test=boundary +cases=tests/cases +period_ns=0.625) > $$log 2>&1; \
+	    $(call SIMULATE,$(1)/files.f,datca_cim_boundary_tb,+test=boundary +cases=$(3) +period_ns=0.625) > $$log 2>&1; \
 	  fi; \
 	  if [ $$? -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
 	    echo "bench boundary $$simulator: pass"; \
@@ -189,6 +190,10 @@ boundary-bench:
 	  fi; \
 	done; \
 	exit $$failed
+endef
+
+boundary-bench:
+	$(call boundary_run,build/boundary-bench,$(BOUNDARY_BENCH),tests/cases)
 
 # A metal-only change after tape-out: patches in eco/metal/ apply to a copy
 # of the RTL, testbench, model and cases under build/metal, and the change is
@@ -286,25 +291,7 @@ metal-slack-check:
 METAL_BENCH = $(METAL_SOURCES) $(addprefix $(METAL)/,$(MODELS)) $(METAL)/tb/datca_cim_tb.sv $(METAL)/tb/datca_cim_boundary_tb.sv
 
 metal-boundary-bench: metal-patched
-	@mkdir -p build/metal-bench
-	verilator --binary --timing -Wno-fatal -j 4 --top-module datca_cim_boundary_tb \
-	  -Mdir build/metal-bench/two-state $(METAL_BENCH) > build/metal-bench/verilator.log 2>&1
-	@printf '%s\n' $(METAL_BENCH) > build/metal-bench/files.f
-	@failed=0; \
-	for simulator in two-state four-state; do \
-	  log=build/metal-bench/$$simulator-boundary.log; \
-	  if [ $$simulator = two-state ]; then \
-	    build/metal-bench/two-state/Vdatca_cim_boundary_tb +test=boundary +cases=$(METAL)/tests/cases +period_ns=0.625 > $$log 2>&1; \
-	  else \
-	    $(call SIMULATE,build/metal-bench/files.f,datca_cim_boundary_tb,+test=boundary +cases=$(METAL)/tests/cases +period_ns=0.625) > $$log 2>&1; \
-	  fi; \
-	  if [ $$? -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
-	    echo "bench boundary $$simulator: pass"; \
-	  else \
-	    echo "bench boundary $$simulator: FAIL ($$log)"; failed=1; \
-	  fi; \
-	done; \
-	exit $$failed
+	$(call boundary_run,build/metal-bench,$(METAL_BENCH),$(METAL)/tests/cases)
 
 # Own checks: $(call run_checks,CHECKS,WHAT) runs every one and fails if any failed
 define run_checks

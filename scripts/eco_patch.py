@@ -157,11 +157,13 @@ class Netlist:
             raise SystemExit(f"{instance} ({master}) has {len(outputs)} connected outputs")
         return outputs[0]
 
-    def cone(self, net):
-        """Combinational cells that drive a net, down to registers, macros,
-        clock gates, ports and constants."""
+    def walk(self, net):
+        """The combinational cells that drive a net, down to registers,
+        macros, clock gates, ports and constants, with every net on the way
+        and the nets where the walk stopped."""
         cells = set()
         seen = set()
+        leaves = set()
         stack = [net]
         while stack:
             current = stack.pop()
@@ -171,10 +173,14 @@ class Netlist:
             seen.add(current)
             driver = self.drivers.get(current)
             if driver is None or driver[0] == "PIN" or self.is_boundary(driver[0]):
+                leaves.add(current)
                 continue
             cells.add(driver[0])
             stack.extend(net for _, net in self.inputs(driver[0]))
-        return cells
+        return cells, seen, leaves
+
+    def cone(self, net):
+        return self.walk(net)[0]
 
 
 def register_polarity(path):

@@ -312,23 +312,14 @@ class MetalPlan:
                 renamed.append((entry["spare"], pin, net))
         return renamed
 
+    def patched_cone(self, net):
+        """Every net of a patched net's cone, and those of them that come
+        from registers, ports and constants."""
+        return self.patched.walk(net)[1:]
+
     def patched_inputs_of(self, net):
         """Register, port and constant nets that a patched net's cone reads."""
-        found = set()
-        seen = set()
-        stack = [net]
-        while stack:
-            current = stack.pop()
-            current = self.patched.aliases.get(current, current)
-            if current in seen:
-                continue
-            seen.add(current)
-            driver = self.patched.drivers.get(current)
-            if driver is None or driver[0] == "PIN" or self.patched.is_boundary(driver[0]):
-                found.add(current)
-                continue
-            stack.extend(n for _, n in self.patched.inputs(driver[0]))
-        return found
+        return self.patched_cone(net)[1]
 
     # the patch: patched cells between nets that the layout already has and the points
     def region_of(self, net, near, seen):
@@ -374,18 +365,7 @@ class MetalPlan:
         new = self.patched_sim.value(net)
         whole = self.region_of(net, near, seen)
         best = None if whole is None else (len(whole[0]), None, (net,), whole)
-        candidates = set()
-        stack = [net]
-        while stack:
-            current = stack.pop()
-            current = self.patched.aliases.get(current, current)
-            if current in candidates:
-                continue
-            candidates.add(current)
-            driver = self.patched.drivers.get(current)
-            if driver is None or driver[0] == "PIN" or self.patched.is_boundary(driver[0]):
-                continue
-            stack.extend(n for _, n in self.patched.inputs(driver[0]))
+        candidates = self.patched_cone(net)[0]
         operators = {"|": lambda a, b: a | b, "&": lambda a, b: a & b, "^": lambda a, b: a ^ b}
         needed = self.new_register_support(net)
 
