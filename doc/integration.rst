@@ -30,7 +30,7 @@ Against release 1.3.1, the chip must change the following:
   generated from release 2.0's ``scan_chains.txt``.
 * ``func.sdc`` now times the 1.6 GHz grade, and ``func_1475.sdc`` holds the
   functional constraints at 1.475 GHz.
-* The netlists and the GDS hold 90 groups of spare cells for a later change
+* The netlists and the GDS hold 89 groups of spare cells for a later change
   in metal alone. Their inputs are tied low and their outputs left open, and
   their registers' clocks are tied, so they draw leakage only.
 

@@ -64,7 +64,7 @@ is named by its commit.
      - see the README
 
    * - 2.0.1
-     - the commit of run 048 (see below)
+     - f759ad2 (release commit, run 048)
      - ``BYPASS`` (``CONTROL`` bit 3) and ``PARAM`` layout revision 1, made
        on release 2.0's layout in metal and vias only, with a spare flop for
        the new register.

@@ -81,8 +81,8 @@ views and are estimates.
 Release 2.0.1 is **signed off at both grades** on run 046's metal-only
 layout: `signoff run --release` gave **SIGNOFF PASS** for
 `signoff/datca_cim_metal_fast.toml` (1.6 GHz) and
-`signoff/datca_cim_metal.toml` (1.475 GHz) in run 048, after the `--record`
-runs of run 047 passed at both grades. Their `[frozen]` table holds release
+`signoff/datca_cim_metal.toml` (1.475 GHz) in run 048 at the release commit
+f759ad2, after the `--record` runs of run 047 passed at both grades. Their `[frozen]` table holds release
 2.0's base layers, ports, pins, pin order, outline and clock tree, with the
 spare flop's clock pin as the one listed exception. Every own check passed
 on the metal layout (`make metal-own-checks`), and the metal netlist is
@@ -149,7 +149,9 @@ overflow, router markers, unrouted nets and supply faults, the early
 sign-off run on the placed design, the floorplan and scan check, the spare
 check and the equivalence proof of the last netlist. Then it builds release
 2.0.1's patched copy and its metal-only layout through routing, checks that
-layout's report the same way and proves its netlist.
+layout's report the same way and proves its netlist. In a fresh clone of
+f759ad2 with an empty home folder it took 15 minutes on 4 threads (12 steps
+passed), and both final DEFs equalled the 8-thread build's (run 048).
 
 `make signoff` builds release 2.0 and release 2.0.1 to GDS and their
 hand-off views, runs the sign-off of all four configurations
