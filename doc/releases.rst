@@ -69,7 +69,7 @@ is named by its commit.
        on release 2.0's layout in metal and vias only, with a spare flop for
        the new register.
      - 043 (mutant tests), 044 and 045 (bypass tests), 046 (layout), 047
-       (recorded), 048 (signed off)
+       (recorded), 048 (signed off), 049 (clean rebuild)
      - see the README
 
 ``PARAM`` tells the layouts apart in software (the interface specification,
@@ -503,7 +503,9 @@ metal-only plan now takes a new register from a spare flop on a leaf of its
 clock, keeps a changed point's old input where one added term suffices,
 and the layout stage repairs missed paths of the change with spare delay
 cells in rounds. The plan used 7 spares in 3 groups and 21 nets (run 046),
-and both grades were recorded in run 047 and signed off in run 048. The
+and both grades were recorded in run 047 and signed off in run 048. Run 049
+rebuilt both releases from a clean clone and signed off all four
+configurations. The
 masks that change are M2 to M7 and V1 to V6 (the integration notes,
 section Release 2.0.1 for the chip).
 

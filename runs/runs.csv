@@ -47,3 +47,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 046,2026-12-23,451d824,metal layout,7.30,0,6.08,0,0,14823,"BYPASS in metal on release 2.0's layout: 7 spares in 3 groups, 21 nets, spare flop spare_g029_sdfh_0 on u_axi_regs._0069_ at 339.9 ps (estimate 329.2), scan enable on net463 after the design review; change paths +111.5 ps setup and +27.8 ps hold at worst; proof EQUIVALENT with the register named, INCONCLUSIVE without; M2-M7 and V1-V6 changed; hold repair probe +27.8 to +48.1 ps, setup buffer probe lost 23.6 ps and stopped"
 047,2026-12-23,451d824,signoff,3.1,0,3.84,0,0,14823,"signoff --record on run 046's layout: datca_cim_metal_fast SIGNOFF PASS (29 passed, setup +3.10 ps, 0.6 ps below release 2.0 from another port reference register) and datca_cim_metal SIGNOFF PASS (29 passed, setup +56.0 ps); 22 nets rerouted, 0 cells changed; power-check +2.7%; all metal own checks pass"
 048,2026-12-23,f759ad2,release,3.1,0,3.84,0,0,14823,"signoff run --release on run 046's layout: datca_cim_metal_fast SIGNOFF PASS (30 passed, lock, record 20 of 20), 23 min; datca_cim_metal SIGNOFF PASS (30 passed), 25 min; CI in a fresh clone with an empty home, 4 threads: 12 of 12 in 15 min, both final DEFs equal the 8-thread build's"
+049,2026-12-23,bff2ac0,signoff,3.1,0,3.84,0,0,14823,"clean clone, empty build and home, make signoff THREADS=8 SIGNOFF_THREADS=12, 119 min, exit 0: release 2.0 and 2.0.1 final DEFs equal the signed-off ones; all four configurations SIGNOFF PASS (lock N/A outside the project folder); both power checks, every own check of both layouts and the metal proof pass"

@@ -87,8 +87,9 @@ f759ad2, after the `--record` runs of run 047 passed at both grades. Their `[fro
 spare flop's clock pin as the one listed exception. Every own check passed
 on the metal layout (`make metal-own-checks`), and the metal netlist is
 proved equal to the patched RTL with the new register named in both
-(`make metal-equivalence`). Release 2.0 stays signed off on its own layout
-(runs 040 and 042). A clone carries no tags, so each release is named by its
+(`make metal-equivalence`). A clean clone rebuilt both releases and passed
+all four sign-offs and every own check (run 049). Release 2.0 stays signed
+off on its own layout (runs 040 and 042). A clone carries no tags, so each release is named by its
 commit in `doc/releases.rst`.
 
 Open items:
@@ -161,7 +162,9 @@ release 2.0.1, each pair differing only in limits and clock period), both
 standard-cell power checks, the own checks of both layouts (scan shift
 through every chain, four-state reset, clock report, SLVT share, floorplan,
 physical netlist, spare share and reach, and the boundary bench) and the
-proof of the metal netlist. Every result goes to
+proof of the metal netlist. From a clean clone it took 119 minutes with the
+sign-off runs on 12 threads (`SIGNOFF_THREADS=12`), rebuilt both final DEFs
+byte for byte and passed everything (run 049). Every result goes to
 `build/`, which is not part of the repository; a stage runs again when the
 content of its inputs changes.
 
