@@ -24,8 +24,8 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.625, "target_ns": 0.6779},
-    {"port": "axi_clk", "period_ns": 1.25, "target_ns": 1.3558}
+    {"port": "clk", "period_ns": 0.6779, "target_ns": 0.6779},
+    {"port": "axi_clk", "period_ns": 1.3558, "target_ns": 1.3558}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
@@ -43,7 +43,9 @@
       "+test=config +cases=tests/cases",
       "+test=neighbors +cases=tests/cases",
       "+test=sweep +cases=tests/cases",
-      "+test=axi +cases=tests/cases"
+      "+test=axi +cases=tests/cases",
+      "+test=bypass +cases=tests/cases",
+      "+test=bypass_resets +cases=tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

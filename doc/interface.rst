@@ -93,13 +93,16 @@ leave at once with weight 255 and count in ``ERRORS``.
 Weighting bypass
 ~~~~~~~~~~~~~~~~
 
-``BYPASS`` (``CONTROL`` bit 3, release 2.0.1) lets the demapper's results be
-compared with and without interference mitigation on the same part. While it
-is set, weighting takes every element as not hit: each element leaves with
-weight 255 in every layer, as an element of a non-CRS symbol does, and so
-never counts in ``ERASED``. Release, holding, estimation, the map, the other
-counters and the order and timing of the stream are the same with the bit set
-or clear.
+``BYPASS`` (``CONTROL`` bit 3) lets the demapper's results be compared with
+and without interference mitigation on the same part. While it is set,
+weighting takes every element as not hit: each element leaves with weight 255
+in every layer, as an element of a non-CRS symbol does, and so never counts in
+``ERASED``. Release, holding, estimation, the map, the other counters and the
+order and timing of the stream are the same with the bit set or clear.
+
+Release 2.0.1 added the bit in metal only, on a spare flop that is in no scan
+chain. From release 3.0 on it is an ordinary register in a scan chain like
+every other. The rules below hold for both releases.
 
 An element takes the bit as it stands at one ``clk`` edge of its way through
 weighting, the seventh edge after the edge that starts the cycle in which its
@@ -199,12 +202,13 @@ address    name          type  reset         fields
 =========  ============  ====  ============  ============================================================
 
 Bits of ``PARAM`` outside its three fields read 0. The release field holds
-the major release of the layout, 2 from release 2.0 on. It reads 0 in every
-1.x release, where the field was not yet defined. The layout revision counts
-the changes made on a released layout in metal only and starts from 0 on each
-new layout. At the planned 8 lanes, release 2.0.1 reads 0x00002108, release
-2.0 reads 0x00002008, release 1.3.1 reads 0x00000108, and releases 1.0 to 1.3
-read 0x00000008, so software tells every layout apart.
+the major release of the layout, 3 in release 3.0 and 2 in releases 2.0 and
+2.0.1. It reads 0 in every 1.x release, where the field was not yet defined.
+The layout revision counts the changes made on a released layout in metal
+only and starts from 0 on each new layout. At the planned 8 lanes, release
+3.0 reads 0x00003008, release 2.0.1 reads 0x00002108, release 2.0 reads
+0x00002008, release 1.3.1 reads 0x00000108, and releases 1.0 to 1.3 read
+0x00000008, so software tells every layout apart.
 
 Bits 31:4 of ``CONTROL`` read 0 and ignore writes. Bit 3, ``BYPASS``, exists
 from release 2.0.1 on and reads 0 in release 2.0 and earlier. Both fields

@@ -50,13 +50,17 @@ class Case:
         self.noise = 60
         self.notes = []
         self.erased_windows = []
+        self.whole_writes = []
 
     # operations
     def op(self, t, code, address=0, data=0, mask=0):
         self.ops.append(Op(t, code, address, data, mask))
 
-    def write(self, t, address, value, strobes=0):
+    def write(self, t, address, value, strobes=0, whole=False):
+        """whole: the bench must offer address and data in one cycle, which it does for every third write."""
         self.op(t, OP_WRITE, address, value, strobes)
+        if whole:
+            self.whole_writes.append(self.ops[-1])
 
     def read(self, t, address, mask=None):
         self.op(t, OP_READ, address, 0, reg.readable_mask(address) if mask is None else mask)
@@ -175,6 +179,11 @@ class Case:
         self.fft.sort(key=lambda beat: beat.cycle)
         self.eq.sort(key=lambda beat: beat.cycle)
         self.ops.sort(key=lambda op: op.cycle)
+        writes = [op for op in self.ops if op.op == OP_WRITE]
+        for op in self.whole_writes:
+            if writes.index(op) % 3 != 0:
+                raise ModelError("the write at cycle %d is write %d, so the bench offers its address and data apart"
+                                 % (op.cycle, writes.index(op)))
         block = Block(LANES)
         self.dm = block.run(self.fft, self.eq, self.ops)
         self.margins = block.check_margins()
@@ -672,7 +681,177 @@ def boundary():
     return case
 
 
-BUILDERS = [workload, backpressure, lag, resets, config, neighbors, sweep, axi, boundary]
+def bypass_symbol(case, start, period, subframe, symbol, count=600, long=False):
+    """One symbol on both sides. A CRS symbol sends count hit elements a carrier, with gains that weight
+    nearly all of them and erase some; other symbols are short and unity, unless long gives carrier 0 all
+    its tones on the FFT side."""
+    t0 = symbol_time(start, period, subframe, symbol)
+    for c in range(2):
+        case.fft_symbol(t0 + c * CARRIER_GAP, c, subframe, symbol, 1200 if is_crs(symbol) or long and c == 0 else 16)
+    t = t0 + EQ_DELAY
+    for c in range(2):
+        if not is_crs(symbol):
+            t = case.eq_symbol(t, c, subframe, symbol, case.subset(40))
+            continue
+        for i, tone in enumerate(sorted(case.crs_hit_tones(c, symbol, count=count))):
+            data = case.element(case.rng.randint(48, 160))
+            case.eq.append(EqBeat(t, int(i == 0), 0, c, subframe, symbol, tone, data))
+            t += 1
+
+
+def bypass_config(case, t):
+    """Thresholds low enough that about one hit element in five erases."""
+    t = case.configure(t, 0, [(6, True), (101, True)], invns=(-100, -96, -92, -104), erase=0x10)
+    return case.configure(t, 1, [(61, True), (2, True)], invns=(-98, -94, -90, -102), erase=0x14)
+
+
+def control_write(case, t, bypass, strobes=0, whole=False):
+    case.write(t, reg.CONTROL, 2 | (reg.BYPASS if bypass else 0), strobes, whole)
+
+
+def bypass():
+    case = Case("bypass", 10, "BYPASS set and cleared while hit and erasing elements leave, under each dm_ready "
+                              "pattern, and cleared by an AXI reset in mid-release")
+    period = 10000
+    start = 1000
+    case.op(0, OP_READY, data=READY_HIGH)
+    bypass_config(case, 10)
+    plan = [(0, 0), (0, 1), (0, 4), (0, 5), (0, 7), (0, 8), (0, 11), (0, 12), (1, 0), (1, 1), (1, 4), (1, 5)]
+    for subframe, symbol in plan:
+        bypass_symbol(case, start, period, subframe, symbol)
+
+    # set and cleared inside one release, each change with the elements of one carrier around it
+    release = release_time(start, period, 0, 0)
+    case.erased_reads(release + 150, 18)
+    control_write(case, release + 300, True)
+    case.erased_reads(release + 300, 10, traffic=False)
+    case.erased_reads(release + 820, 10, traffic=False)
+    control_write(case, release + 900, False)
+    case.erased_reads(release + 900, 20)
+
+    # dm_ready toggling: set halfway through the release
+    release = release_time(start, period, 0, 4)
+    case.op(release - 2000, OP_READY, data=READY_TOGGLE)
+    control_write(case, release + 1200, True)
+
+    # Low for 200 of every 400 cycles: cleared while dm_ready is low and weighting holds a full queue,
+    # so the first elements offered after the change all carry the old value.
+    release = release_time(start, period, 0, 7)
+    case.op(release - 2000, OP_READY, data=READY_STRETCH)
+    t = release + 1200
+    control_write(case, t - t % 400 + 300, False)
+
+    # the same pattern, set while dm_ready is high
+    release = release_time(start, period, 0, 11)
+    t = release + 1200
+    control_write(case, t - t % 400 + 60, True)
+
+    # random dm_ready, cleared
+    release = release_time(start, period, 1, 0)
+    case.op(release - 2000, OP_READY, data=READY_RANDOM)
+    control_write(case, release + 1200, False)
+
+    # AXI reset with the bit set while a symbol leaves, CONTROL read in the first cycle after it
+    release = release_time(start, period, 1, 4)
+    case.op(release - 2000, OP_READY, data=READY_HIGH)
+    control_write(case, release - 1000, True)
+    case.read(release - 900, reg.CONTROL)
+    case.op(release + 600, OP_AXI_RESET, data=8)
+    case.read(release + 600, reg.CONTROL)
+    case.erased_reads(release + 620, 10)
+    bypass_config(case, release + 800)
+
+    case.notes.append("BYPASS changes in the releases of CRS symbols 0, 4, 7, 11 of subframe 0 and 0, 4 of subframe 1")
+    t = symbol_time(start, period, 1, 5) + 32000
+    case.read(t, reg.ESTIMATED)
+    case.read(t + 20, reg.SKIPPED)
+    case.read(t + 40, reg.ERRORS)
+    case.read(t + 60, reg.CONTROL)
+    case.erased_reads(t + 80, traffic=False)
+    block = case.run(t + 200)
+    expect(block, 6, 0, 0)
+    case.notes.append("%d erasing elements near a change may leave either way, so ERASED is read against the "
+                      "bench's own count" % len(block.uncertain_erased))
+    return case
+
+
+def bypass_resets():
+    case = Case("bypass_resets", 11, "BYPASS through a core reset and an AXI reset, accesses in the first cycle "
+                                     "after each, ERASED across a bypassed stretch, and the bits of CONTROL")
+    period = 10000
+    start = 1000
+    case.op(0, OP_READY, data=READY_HIGH)
+    t = bypass_config(case, 10)
+
+    # bits 31:4 read 0, and byte 0 alone writes both fields
+    case.read(t, reg.PARAM)
+    case.read(t + 16, reg.CONTROL)
+    t += 32
+    for value, strobes in ((0xFFFFFFFF, 0), (0x00000000, 0b1110), (0xFFFFFFF2, 0b0001), (0xFFFFFF0A, 0b1110),
+                           (0x0000000A, 0b0001), (0x00000002, 0)):
+        case.write(t, reg.CONTROL, value, strobes)
+        case.read(t + 16, reg.CONTROL)
+        t += 32
+
+    plan = [(0, 0), (0, 1), (0, 4), (0, 5), (0, 8), (0, 11), (0, 12), (1, 1), (1, 4), (1, 5), (1, 8), (1, 11)]
+    for subframe, symbol in plan:
+        bypass_symbol(case, start, period, subframe, symbol, 300, long=symbol == 8 or (subframe, symbol) == (1, 1))
+
+    # symbol 0 counts, symbol 4 leaves bypassed and does not
+    release = release_time(start, period, 0, 0)
+    case.read(release + 2000, reg.ERASED)
+    control_write(case, release + 3000, True)
+    release = release_time(start, period, 0, 4)
+    case.erased_reads(release + 100, 40, traffic=False)
+    case.read(release + 2000, reg.ERASED)
+
+    # core reset in carrier 0 of symbol 8 with the bit set, CONTROL read in the first cycle after it
+    t = symbol_time(start, period, 0, 8) + 600
+    case.op(t, OP_CORE_RESET, data=20)
+    case.read(t, reg.CONTROL)
+    case.read(t + 300, reg.ERASED)
+
+    # Symbol 11 is the first CRS symbol after the reset, and it leaves bypassed.
+    release = release_time(start, period, 0, 11)
+    case.erased_reads(release + 100, 40, traffic=False)
+    case.read(release + 2000, reg.ERASED)
+
+    # core reset in carrier 0 of symbol 1 of subframe 1, CONTROL written in the first cycle after it
+    t = symbol_time(start, period, 1, 1) + 600
+    case.op(t, OP_CORE_RESET, data=20)
+    control_write(case, t, False, whole=True)
+    case.read(t + 40, reg.CONTROL)
+
+    # symbol 4 of subframe 1 counts again
+    release = release_time(start, period, 1, 4)
+    case.erased_reads(release + 100, 40)
+    case.read(release + 2000, reg.ERASED)
+
+    # set, and kept by a write without byte 0
+    control_write(case, release + 2500, True)
+    case.write(release + 2520, reg.CONTROL, 0, 0b1110)
+    case.read(release + 2540, reg.CONTROL)
+
+    # AXI reset in carrier 0 of symbol 8 with the bit set, CONTROL written in the first cycle after it
+    t = symbol_time(start, period, 1, 8) + 600
+    case.op(t, OP_AXI_RESET, data=8)
+    control_write(case, t, True, whole=True)
+    case.read(t, reg.CONTROL)
+    bypass_config(case, t + CARRIER_GAP + 300)
+
+    # symbol 11 of subframe 1 leaves bypassed, so ERASED keeps its count
+    release = release_time(start, period, 1, 11)
+    case.erased_reads(release + 100, 40, traffic=False)
+    case.notes.append("core resets at cycles %d and %d, AXI reset at cycle %d"
+                      % (symbol_time(start, period, 0, 8) + 600, symbol_time(start, period, 1, 1) + 600, t))
+    t = status_reads(case, release + 3000)
+    case.read(t, reg.CONTROL)
+    block = case.run(t + 100)
+    expect(block, 2, 0, 0)
+    return case
+
+
+BUILDERS = [workload, backpressure, lag, resets, config, neighbors, sweep, axi, boundary, bypass, bypass_resets]
 
 
 def main(names):

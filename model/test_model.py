@@ -2,11 +2,12 @@ import cmath
 import math
 
 from datca.block import Block, ModelError, est_cycles
-from datca.casefile import FftBeat, EqBeat, Op, OP_END, OP_WRITE, OP_READ, OP_CORE_RESET, OP_LOAD, eq_data
+from datca.casefile import FftBeat, EqBeat, Op, OP_END, OP_WRITE, OP_READ, OP_CORE_RESET, OP_AXI_RESET, OP_LOAD
+from datca.casefile import eq_data, unity
 from datca.estimate import project, forward, TAPS
 from datca.gold import gold, register_start, reference, crs_c_init
 from datca.powermap import PowerMap
-from datca.registers import Registers, CONTROL, MAP_CLEAR, ERASED, ERRORS, PARAM
+from datca.registers import Registers, CONTROL, MAP_CLEAR, ERASED, ERRORS, PARAM, readable_mask
 from datca.tones import lte_index, decode, port_offset, is_later
 from datca.weights import log8, layer_weight
 from gen_cases import Case
@@ -223,8 +224,8 @@ def test_erased_wraps_and_clears_at_core_reset():
 
 
 def test_param_reads_lanes_release_and_layout_revision():
-    assert Registers(8).read(PARAM, {}) == 0x2008
-    assert Registers(4).read(PARAM, {}) == 0x2004
+    assert Registers(8).read(PARAM, {}) == 0x3008
+    assert Registers(4).read(PARAM, {}) == 0x3004
 
 
 def error_segments(t, tags):
@@ -253,3 +254,60 @@ def test_load_takes_only_the_boundary_counters():
     block = Block(8)
     with pytest.raises(ModelError):
         block.run([], [], [Op(100, OP_LOAD, CONTROL, 1), Op(200, OP_END)])
+
+
+def test_control_holds_bypass_in_bit_3():
+    regs = Registers(8)
+    regs.write(CONTROL, 0xFFFFFFFF)
+    assert regs.read(CONTROL, {}) == 0xF
+    assert regs.bypass
+    regs.write(CONTROL, 0, 0b1110)
+    assert regs.read(CONTROL, {}) == 0xF
+    regs.write(CONTROL, 0xFFFFFFF2, 0b0001)
+    assert regs.read(CONTROL, {}) == 2
+    assert not regs.bypass
+    regs.write(CONTROL, 0xA)
+    regs.reset()
+    assert regs.read(CONTROL, {}) == 2
+    assert readable_mask(CONTROL) == 0xFFFFFFFF
+
+
+def run_erasing(ops):
+    case = erasing_symbol()
+    case.ops += ops
+    case.ops.sort(key=lambda op: op.cycle)
+    block = Block(8)
+    dm = block.run(case.fft, case.eq, case.ops)
+    block.check_margins()
+    return block, dm
+
+
+def test_bypass_gives_unity_and_no_erased_count():
+    plain, plain_dm = run_erasing([Op(40000, OP_READ, ERASED), Op(40100, OP_END)])
+    block, dm = run_erasing([Op(1000, OP_WRITE, CONTROL, 0xA), Op(40000, OP_READ, ERASED), Op(40100, OP_END)])
+    assert any(beat.erased for beat in plain_dm)
+    assert [beat.data for beat in dm] == [unity(beat.data) for beat in plain_dm]
+    assert not any(beat.bypass_window for beat in dm)
+    assert [value for op, value in block.reads] == [0]
+    # the averaging shift is bits 2:0 alone
+    assert block.map.words == plain.map.words
+
+
+def test_core_reset_keeps_bypass_and_axi_reset_clears_it():
+    ops = [Op(100, OP_WRITE, CONTROL, 0xA), Op(200, OP_CORE_RESET, data=20), Op(500, OP_READ, CONTROL),
+           Op(600, OP_AXI_RESET, data=8), Op(800, OP_READ, CONTROL), Op(900, OP_END)]
+    block = Block(8)
+    block.run([], [], ops)
+    assert [value for op, value in block.reads] == [0xA, 0x2]
+
+
+def test_change_in_flight_marks_the_elements_near_it():
+    plain, plain_dm = run_erasing([Op(40100, OP_END)])
+    change = plain.events["output"][0] + 20
+    block, dm = run_erasing([Op(change, OP_WRITE, CONTROL, 0xA), Op(40100, OP_END)])
+    assert all(beat.bypass_window for beat in dm)
+    assert [beat.data for beat in dm] == [beat.data for beat in plain_dm]
+
+    # ERASED is not known after erasing elements near the change
+    with pytest.raises(ModelError):
+        run_erasing([Op(change, OP_WRITE, CONTROL, 0xA), Op(40000, OP_READ, ERASED), Op(40100, OP_END)])

@@ -36,6 +36,7 @@ module axi_regs #(
   output logic [1:0][3:0][7:0] cfg_invn,
   output logic [1:0][7:0]      cfg_erase,
   output logic [2:0]           cfg_avg_shift,
+  output logic                 cfg_bypass,
   output logic                 clear_req,
   input  logic                 clear_ack,
   input  logic [31:0]          stat_estimated,
@@ -59,7 +60,7 @@ module axi_regs #(
   localparam logic [11:0] CARRIER_STRIDE  = 12'h040;
 
   localparam logic [31:0] ID_VALUE = 32'h4443494D;
-  localparam logic [3:0]  MAJOR_RELEASE = 4'd2;
+  localparam logic [3:0]  MAJOR_RELEASE = 4'd3;
   localparam logic [3:0]  LAYOUT_REVISION = 4'd0;
 
   function automatic logic [31:0] merge_bytes(
@@ -171,13 +172,15 @@ module axi_regs #(
   always_ff @(posedge ar_gclk)
     read_addr <= s_axi_araddr;
 
-  // control and averaging shift
+  // control: averaging shift and weighting bypass
   logic       control_write;
   logic       control_gclk;
   logic [2:0] control_merged;
+  logic       bypass_merged;
 
   assign control_write  = write_now & (write_addr == CONTROL_ADDR);
   assign control_merged = write_strobe[0] ? write_data[2:0] : cfg_avg_shift;
+  assign bypass_merged  = write_strobe[0] ? write_data[3] : cfg_bypass;
 
   clock_gate u_control_gate (
     .clk         (axi_clk),
@@ -187,10 +190,13 @@ module axi_regs #(
   );
 
   always_ff @(posedge control_gclk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       cfg_avg_shift <= 3'd2;
-    else
+      cfg_bypass    <= 1'b0;
+    end else begin
       cfg_avg_shift <= control_merged;
+      cfg_bypass    <= bypass_merged;
+    end
   end
 
   // map clear request
@@ -376,7 +382,7 @@ module axi_regs #(
     case (read_addr)
       ID_ADDR:         read_value = ID_VALUE;
       PARAM_ADDR:      read_value = {16'd0, MAJOR_RELEASE, LAYOUT_REVISION, 4'd0, 4'(LANES)};
-      CONTROL_ADDR:    read_value = {29'd0, cfg_avg_shift};
+      CONTROL_ADDR:    read_value = {28'd0, cfg_bypass, cfg_avg_shift};
       MAP_CLEAR_ADDR:  read_value = {31'd0, clear_pending};
       ESTIMATED_ADDR:  read_value = stat_estimated;
       SKIPPED_ADDR:    read_value = stat_skipped;

@@ -86,6 +86,7 @@ module datca_cim #(
   logic [1:0][3:0][7:0] cfg_invn;
   logic [1:0][7:0]      cfg_erase;
   logic [2:0]           cfg_avg_shift;
+  logic                 cfg_bypass;
   logic                 clear_req;
   logic                 clear_ack;
   logic [31:0]          stat_estimated;
@@ -123,6 +124,7 @@ module datca_cim #(
     .cfg_invn         (cfg_invn),
     .cfg_erase        (cfg_erase),
     .cfg_avg_shift    (cfg_avg_shift),
+    .cfg_bypass       (cfg_bypass),
     .clear_req (clear_req),
     .clear_ack (clear_ack),
     .stat_estimated   (stat_estimated),
@@ -378,6 +380,7 @@ module datca_cim #(
     .pm_rd_addr      (pm_rd_addr),
     .pm_rd_data      (pm_rd_data),
     .map_valid       (map_valid),
+    .cfg_bypass      (cfg_bypass),
     .dm_valid        (dm_valid),
     .dm_ready        (dm_ready),
     .dm_data         (dm_data),

@@ -28,6 +28,7 @@ module weighting (
   output logic [7:0]           pm_rd_addr,
   input  logic [7:0][63:0]     pm_rd_data,
   input  logic [7:0]           map_valid,
+  input  logic                 cfg_bypass,
 
   output logic                 dm_valid,
   input  logic                 dm_ready,
@@ -312,7 +313,10 @@ module weighting (
   assign gain = s6_element[103:96];
   assign log_interference = log_eighths(interference);
   assign log_gain = 6'(log_eighths({9'd0, gain}));
-  assign no_power = (gain == 8'd0) | (s6_mean == '0);
+  // The bypass is taken as the element enters stage 7. It comes from the
+  // AXI domain as synchronous data and makes the element unity-weighted, as
+  // an element that read no power.
+  assign no_power = (gain == 8'd0) | (s6_mean == '0) | cfg_bypass;
 
   logic         s7_valid;
   tag_t         s7_tag;

@@ -12,7 +12,7 @@ import bisect
 from collections import defaultdict
 
 from . import registers as reg
-from .casefile import DmBeat, dm_data, OP_WRITE, OP_READ, OP_CORE_RESET, OP_AXI_RESET
+from .casefile import DmBeat, dm_data, unity, OP_WRITE, OP_READ, OP_CORE_RESET, OP_AXI_RESET
 from .casefile import OP_READY, OP_FIGURE, OP_ERASED_READ, OP_LOAD, OP_END, READY_HIGH, READY_TOGGLE, READY_STRETCH
 from .estimate import estimate, passes, PASS_CYCLES
 from .extract import extract, unpack_tone
@@ -29,6 +29,8 @@ BUFFER_LIMIT = BUFFER - 100
 RESET_SYNC = 2
 WRITE_CYCLES = 8
 READ_CYCLES = 8
+# Elements issued this close to a change of BYPASS may leave with either value.
+BYPASS_WINDOW = 150
 
 EXTRACTING = "extracting"
 EXTRACTED = "extracted"
@@ -75,7 +77,8 @@ class Segment:
 
 
 class Entry:
-    __slots__ = ("segment", "tone", "data", "hit", "port", "m", "first", "write_t", "issue_t", "dm")
+    __slots__ = ("segment", "tone", "data", "hit", "port", "m", "first", "write_t", "issue_t", "dm", "weighted",
+                 "output_t")
 
     def __init__(self, segment, tone, data, first, t):
         self.segment = segment
@@ -88,6 +91,8 @@ class Entry:
         self.m = 0
         self.issue_t = None
         self.dm = None
+        self.weighted = None
+        self.output_t = None
 
 
 class Ready:
@@ -125,6 +130,8 @@ class Block:
         self.events = defaultdict(list)
         self.dm = []
         self.reads = []
+        self.emitted = []
+        self.bypass_changes = []
         self.core_reset(0)
 
     # core reset
@@ -314,7 +321,7 @@ class Block:
             "record": record,
             "start": t,
             "done": t + self.est_length,
-            "shift": self.regs.control,
+            "shift": self.regs.control & reg.SHIFT_MASK,
             "uncertainty": uncertainty,
         }
         self.events["est_start"].append(t)
@@ -377,7 +384,9 @@ class Block:
             gain = entry.data >> 96 & 0xFF
             weights = element_weights(gain, total, snap["invn"], snap["erase"])
         subframe, symbol = tag_fields(segment.tag)
-        entry.dm = DmBeat(entry.first, segment.carrier, subframe, symbol, entry.tone, dm_data(entry.data, weights))
+        entry.weighted = dm_data(entry.data, weights)
+        data = unity(entry.weighted) if self.regs.bypass else entry.weighted
+        entry.dm = DmBeat(entry.first, segment.carrier, subframe, symbol, entry.tone, data)
 
     def emit(self, t):
         if self.output == self.issued:
@@ -385,6 +394,8 @@ class Block:
         entry = self.stream[self.output]
         if entry.issue_t + PIPE <= t and self.ready(t):
             self.dm.append(entry.dm)
+            self.emitted.append(entry)
+            entry.output_t = t
             self.output += 1
             self.events["output"].append(t)
             if entry.dm.erased:
@@ -395,7 +406,10 @@ class Block:
     def run_op(self, op, t):
         """Carry out an operation at cycle t; returns the cycle from which the next may start."""
         if op.op == OP_WRITE:
+            bypass = self.regs.bypass
             self.regs.write(op.address, op.data, op.mask & 0xF or 0xF)
+            if self.regs.bypass != bypass:
+                self.bypass_changes.append((t, self.ready.uncertainty))
             if op.address == reg.MAP_CLEAR:
                 self.events["clear_request"].append(t)
             elif op.address == reg.CONTROL:
@@ -426,6 +440,8 @@ class Block:
                 self.events["counter %03x" % address].append(t)
             return t + op.data
         if op.op == OP_AXI_RESET:
+            if self.regs.bypass:
+                self.bypass_changes.append((t, self.ready.uncertainty))
             self.regs.reset()
             self.events["config"].append(t)
             self.events["control"].append(t)
@@ -477,7 +493,31 @@ class Block:
         if last is not None and last.released < len(last.entries):
             raise ModelError("case ends at cycle %d with elements still held" % end)
         self.end = end
+        self.mark_bypass_windows()
         return self.dm
+
+    def mark_bypass_windows(self):
+        """Elements near a change of BYPASS carry their weights with the bit clear and a flag."""
+        spans = [(t - BYPASS_WINDOW - slack, t + BYPASS_WINDOW + slack) for t, slack in self.bypass_changes]
+        inside = [[entry for entry in self.emitted if low <= entry.issue_t <= high] for low, high in spans]
+        for k in range(len(spans) - 1):
+            if (inside[k] or inside[k + 1]) and spans[k + 1][0] - spans[k][1] < MARGIN:
+                raise ModelError("BYPASS changes at cycles %d and %d are too close with elements in flight"
+                                 % (self.bypass_changes[k][0], self.bypass_changes[k + 1][0]))
+
+        self.uncertain_erased = []
+        for entry in set().union(*inside):
+            entry.dm.bypass_window = 1
+            entry.dm.data = entry.weighted
+            if entry.dm.erased:
+                self.uncertain_erased.append(entry.output_t)
+
+        # An erasing element in a window may or may not count, so ERASED is not known after it.
+        resets = [start for start, _ in self.events["core_reset"]]
+        for t in self.events["read %03x" % reg.ERASED]:
+            cleared = max([start for start in resets if start <= t], default=-1)
+            if any(cleared < erased <= t + MARGIN for erased in self.uncertain_erased):
+                raise ModelError("ERASED read at cycle %d after erasing elements near a change of BYPASS" % t)
 
     # timing margins
     def margins(self):

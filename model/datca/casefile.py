@@ -71,6 +71,9 @@ class DmBeat:
     symbol: int
     tone: int
     data: int
+    # Near a change of BYPASS the element may leave either way, so data holds
+    # its weights with the bit clear and the bench takes 255 as the other value.
+    bypass_window: int = 0
 
     @property
     def erased(self):
@@ -78,7 +81,8 @@ class DmBeat:
         return any(self.data >> (32 * y + 24) & 0xFF == 0 for y in range(4))
 
     def hex(self):
-        word = (self.first << 1 | self.carrier) << 148 | self.subframe << 144 | self.symbol << 140
+        word = (self.bypass_window << 2 | self.first << 1 | self.carrier) << 148
+        word |= self.subframe << 144 | self.symbol << 140
         word |= self.tone << 128 | self.data
         return "%038x" % word
 
@@ -108,3 +112,8 @@ def dm_data(eq, weights):
     for y in range(4):
         data |= ((eq >> (24 * y)) & 0xFFFFFF | weights[y] << 24) << (32 * y)
     return data
+
+
+def unity(data):
+    """dm_data with weight 255 in every layer."""
+    return data | sum(0xFF << (32 * y + 24) for y in range(4))

@@ -3,7 +3,7 @@
 from .extract import signed
 
 ID_VALUE = 0x4443494D
-MAJOR_RELEASE = 2
+MAJOR_RELEASE = 3
 LAYOUT_REVISION = 0
 COUNTER_MAX = 0xFFFFFFFF
 ID = 0x000
@@ -32,8 +32,10 @@ CARRIER_FIELDS = {
     INVN: (0xFFFFFFFF, 0),
     ERASE: (0xFF, 0x40),
 }
-CONTROL_MASK = 0x7
+CONTROL_MASK = 0xF
 CONTROL_RESET = 2
+SHIFT_MASK = 0x7
+BYPASS = 0x8
 COUNTERS = (ESTIMATED, SKIPPED, ERRORS, EST_CYCLES, ERASED)
 # ERRORS holds at all ones from release 1.3.1, and the others wrap.
 SATURATING = (ERRORS,)
@@ -41,10 +43,8 @@ SATURATING = (ERRORS,)
 
 def readable_mask(address):
     """Bits of a register that the map defines; other bits are not checked."""
-    if address in (ID, PARAM, ESTIMATED, SKIPPED, ERRORS, EST_CYCLES, ERASED):
+    if address in (ID, PARAM, CONTROL, ESTIMATED, SKIPPED, ERRORS, EST_CYCLES, ERASED):
         return 0xFFFFFFFF
-    if address == CONTROL:
-        return CONTROL_MASK
     if address == MAP_CLEAR:
         return 1
     for base in CARRIER_BASE:
@@ -66,6 +66,10 @@ class Registers:
         self.control = CONTROL_RESET
         self.clear_pending = False
         self.carrier = [{offset: value for offset, (_, value) in CARRIER_FIELDS.items()} for _ in range(2)]
+
+    @property
+    def bypass(self):
+        return bool(self.control & BYPASS)
 
     def write(self, address, value, strobes=0xF):
         """strobes holds one bit per byte lane, as s_axi_wstrb."""

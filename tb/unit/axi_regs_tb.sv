@@ -2,7 +2,7 @@
 module axi_regs_tb;
 
   localparam int LANES = 8;
-  localparam int MajorRelease = 2;
+  localparam int MajorRelease = 3;
   localparam int LayoutRevision = 0;
 
   logic clk = 1'b0;
@@ -47,6 +47,7 @@ module axi_regs_tb;
   logic [1:0][3:0][7:0] cfg_invn;
   logic [1:0][7:0]      cfg_erase;
   logic [2:0]           cfg_avg_shift;
+  logic                 cfg_bypass;
   logic                 clear_req;
   logic                 clear_ack = 1'b0;
   logic [31:0]          stat_estimated = '0;
@@ -90,6 +91,7 @@ module axi_regs_tb;
     .cfg_invn         (cfg_invn),
     .cfg_erase        (cfg_erase),
     .cfg_avg_shift    (cfg_avg_shift),
+    .cfg_bypass       (cfg_bypass),
     .clear_req (clear_req),
     .clear_ack (clear_ack),
     .stat_estimated   (stat_estimated),
@@ -190,6 +192,8 @@ module axi_regs_tb;
     end
     if (cfg_avg_shift !== expected[12'h010][2:0])
       fail($sformatf("cfg_avg_shift = %0d", cfg_avg_shift));
+    if (cfg_bypass !== expected[12'h010][3])
+      fail($sformatf("cfg_bypass = %b", cfg_bypass));
   endtask
 
   // map clear as the core answers it
@@ -375,7 +379,7 @@ module axi_regs_tb;
   logic [31:0] data;
 
   initial begin
-    writable[12'h010] = 32'h7;
+    writable[12'h010] = 32'hF;
     for (int c = 0; c < 2; c++) begin
       logic [11:0] base;
       base = 12'h100 + 12'(c) * 12'h040;

@@ -84,6 +84,7 @@ module weighting_tb;
   logic [7:0]       pm_rd_addr;
   logic [7:0][63:0] pm_rd_data;
   logic [7:0]       map_valid;
+  logic             cfg_bypass = 1'b0;
   logic             dm_valid;
   logic             dm_ready;
   logic [127:0]     dm_data;
@@ -146,6 +147,7 @@ module weighting_tb;
     .pm_rd_addr      (pm_rd_addr),
     .pm_rd_data      (pm_rd_data),
     .map_valid       (map_valid),
+    .cfg_bypass      (cfg_bypass),
     .dm_valid        (dm_valid),
     .dm_ready        (dm_ready),
     .dm_data         (dm_data),
@@ -185,6 +187,7 @@ module weighting_tb;
   int  valid_percent = 100;
   int  release_mode = 0;
   int  phase_cycle = 0;
+  int  bypass_toggle = 0;
 
   // coverage counters
   int conflicts = 0;
@@ -200,6 +203,14 @@ module weighting_tb;
   int unity_low_seen = 0;
   int dc_edge_seen = 0;
   int no_power_seen = 0;
+  int bypassed_seen = 0;
+  int bypass_edges_seen = 0;
+
+  // cfg_bypass as each edge took it
+  // An element takes the bit at the seventh edge after the edge that issues its read. The bench
+  // sees rd_issue high one edge after that, so it looks six edges on from there.
+  localparam int BypassStage = 6;
+  bit bypass_history [int];
 
   task automatic fail(input string message);
     errors++;
@@ -632,6 +643,13 @@ module weighting_tb;
           end
           expected = expected_data(element);
           note_cases(element);
+          if (bypass_history[issue_cycles[0] + BypassStage]) begin
+            for (int y = 0; y < 4; y++)
+              expected[32 * y + 24 +: 8] = 8'hFF;
+            bypassed_seen++;
+            if (!bypass_history[issue_cycles[0] + BypassStage - 1] || !bypass_history[issue_cycles[0] + BypassStage + 1])
+              bypass_edges_seen++;
+          end
           if (dm_data != expected) begin
             fail($sformatf("element %0d tone %0d: dm_data %h, expected %h", delivered, element.tone, dm_data, expected));
           end
@@ -683,6 +701,11 @@ module weighting_tb;
       rd_seg_start <= 13'($urandom);
       rd_seg_carrier <= 1'($urandom);
     end
+
+    // bypass, taken by the weighting at this edge
+    bypass_history[cycle] = cfg_bypass;
+    if (bypass_toggle > 0 && $urandom_range(1, bypass_toggle) == 1)
+      cfg_bypass <= !cfg_bypass;
 
     // demapper
     case (ready_mode)
@@ -833,6 +856,17 @@ module weighting_tb;
     release_mode = 1;
     drain();
 
+    // bypass changing every few cycles while elements pass at full and half rate
+    start_phase("bypass", 0, 100, 1);
+    bypass_toggle = 12;
+    add_random_segments(30, 60);
+    drain();
+    start_phase("bypass toggle", 1, 100, 1);
+    add_random_segments(20, 60);
+    drain();
+    bypass_toggle = 0;
+    cfg_bypass <= 1'b0;
+
     // core reset in mid-traffic, then traffic from the first cycle after it
     start_phase("reset", 0, 100, 1);
     add_random_segments(20, 40);
@@ -857,6 +891,10 @@ module weighting_tb;
     $display("fastest write %0d cycles, fastest transfer to transfer %0d cycles", write_delay_least, through_least);
     if (write_delay_least != 4) begin
       fail($sformatf("fastest write took %0d cycles after the transfer", write_delay_least));
+    end
+    $display("bypassed %0d, of them %0d beside a change of the bit", bypassed_seen, bypass_edges_seen);
+    if (bypassed_seen == 0 || bypass_edges_seen == 0) begin
+      fail("no element was bypassed beside a change of the bit");
     end
     if (hits_seen == 0 || dc_edge_seen == 0 || no_power_seen == 0 || erase_seen == 0 || erase_edge_seen == 0 || table_seen == 0 || table_top_seen == 0 || low_edge_seen == 0 || unity_low_seen == 0) begin
       fail("a weight case was never reached");
