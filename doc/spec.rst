@@ -1066,3 +1066,148 @@ hold buffers under 3%, SLVT at most 25%, IR drop under 2%, and the spare
 share and reach reported against release 2.0's. No cell is added, removed,
 moved or resized, fill included, and the spares and rerouted nets are held
 to the plan's estimate.
+
+Release 3.0: compact derivative
+-------------------------------
+
+Release 3.0 is the same function, eight lanes and throughput in a smaller
+slot of the chip's floorplan: a die of at most 64,727 um2, 85% of release
+2.0's 76,150 um2, still 1.6:1 with the clock pins at the southwest corner and
+every port group on its old side. It is built and signed off at the
+statement of work's 677.9 ps alone, with the weighting bypass of release
+2.0.1 in the RTL, so ``BYPASS`` is a scan flop in a chain like every other
+register and ``PARAM`` reads 0x00003008. The targets are release 2.0's at
+1.475 GHz, with standard-cell power at most release 2.0's 32.74 mW with the
+workload and total power at most 226.0 mW.
+
+Release 2.0's layout holds its standard cells at about 38% of the core area
+outside the macros, and most of the rest is channels of 14.04 um and a field
+gap of 12.96 um. The area is found by a new floorplan with narrower
+channels, not by settings. Release 2.0's outline comes from the same
+scripts (``OUTLINE = release-2.0``), and each outline's settings stand in a
+file of their own under ``flow/outline``.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+At 1.6:1 a die of 64,727 um2 is 321.8 x 201.1 um at most. The core height is
+a multiple of 2.16 um (8 rows and 45 M4 tracks) so that macros flush with
+the north edge keep their pins on track, and the core width a multiple of the
+0.054 um site. With release 2.0's margins of 3.456 and 2.16 um:
+
+==========  ============  ============  ==========
+outline     width (um)    height (um)   area (um2)
+==========  ============  ============  ==========
+core        314.496       196.560       61,817
+die         321.408       200.880       64,564
+==========  ============  ============  ==========
+
+That is 84.8% of release 2.0's die, 11,586 um2 less. One row step taller
+(198.72 um core) would give a die of 65,960 um2, over the limit. The
+rolled-in netlist synthesized at 677.9 ps has 73,295 cells with 11,752 um2
+of standard cells and 33,708 um2 of macros, so the starting utilization is
+73.5% (62.1% in release 2.0's outline). Outside the macros 28,110 um2 are
+left. The standard cells start at 42% of that and, with release 2.0's growth
+through scan, the tree, repair and spares (22%), end near 51%.
+
+Macro fields
+~~~~~~~~~~~~
+
+The fields keep release 2.0's data-flow order, west to east: pilot store,
+lanes, power map, buffer. Every column is as tall as before, 169.4 um for
+four 256x64 macros and 168.0 um for the buffer's north and south 256x128
+macros, so the core height leaves 27.1 um under the pilot store and the
+power map and 28.6 um between the buffer's groups for weighting, the
+output queue and the ``dm_*`` pins. The twelve columns take 200.6 um of the
+314.5 um width. Six channels, four back-to-back gaps and the field gap take
+57.3 um, which leaves 56.6 um for the lanes (43.6 um in release 2.0).
+
+=======================  ============  ===========  ===================
+field                    columns       x (um)       orientation
+=======================  ============  ===========  ===================
+pilot store, 16 macros   4 of 4        3.5 to 88.1  MY R0 MY R0
+lanes, ``basis_gen``     cells         88.1 to 144.7
+power map, 8 macros      2 of 4        144.7 to     MY R0
+                                       186.8
+field gap                              4.32 um
+buffer, 12 macros        6 of 2        191.2 to     MY R0 MY R0 MY R0
+                                       318.0
+=======================  ============  ===========  ===================
+
+Channels
+~~~~~~~~
+
+A facing pair puts both pin edges on one channel. The SRAMs block M1 to M4
+only, so each M4 pin steps up to M5 in the channel and the wire leaves over
+the macros on M5 to M7. The channel then has to hold the pins' escapes and
+the cells that must sit at the pins:
+
+=====================  ==================  ======================  ================
+pair                   signal pins per um  capture flops per um    hold buffers per
+                       of channel height   of channel height       um, one an input
+=====================  ==================  ======================  ================
+pilot store, 256x64    2 x 139 / 42 = 6.6  2 x 64 / 42 = 3.0       2 x 74 / 42 = 3.5
+buffer, 256x128        2 x 267 / 84 = 6.4  2 x 127 / 84 = 3.0      2 x 138 / 84 = 3.3
+=====================  ==================  ======================  ================
+
+Three scan flops (0.365 um2 each) and four hold buffers (0.058 um2 each) a
+micron of height are 1.33 um2, which fills 2.2 um of row width at 60%. The
+channel is two halos of 1.08 um and 6.48 um of rows, three times that, so
+the capture gates, the SRAM control logic and the 135 M5 tracks for the
+escapes fit beside them. That is a channel of 8.64 um, against 14.04 um in
+release 2.0. The field gap between the power map and the buffer faces no
+pins and shrinks from 12.96 to 4.32 um (two halos and two rows of 1.08 um).
+
+Pins
+~~~~
+
+The port groups keep their sides. The north edge is 27.6 um shorter:
+``fft_*`` (139 pins) on its west half and ``eq_*`` (128 pins) on its east
+half stand 1.16 and 1.26 um apart on M5, whose pitch is 0.048 um. The
+``dm_*`` pins (152) stay on the east edge between the buffer's groups, now
+28.56 um, so they stand 0.19 um apart, four M4 tracks, against 0.30 um in
+release 2.0. That is the densest pin field and the first place to look for
+congestion. ``s_axi_*`` (105 pins) take the south edge's west half from the
+clock pins on, and the 27 reset and scan pins the west edge under the pilot
+store (29.3 um).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in release 2.0 from the pins at the southwest corner.
+The farthest sinks, the clock pins of the buffer's northeast macros, are
+about 310 + 190 = 500 um of Manhattan wire from the pins, against about
+550 um in release 2.0, whose routed tree gave 299 to 347 ps. Scaled by the
+wire, the compact tree should give about 275 to 320 ps for ``clk``, under
+the 380 ps limit, and the same 60 ps spread target with the SRAM pins
+counted. ``axi_clk`` is delayed at its root to the mean ``clk`` arrival as
+before.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 2.0's (M1/M2 rails, M5 straps every 5.4 um, M8 every
+8.64 um and M9 pins every 21.6 um). The same power in 15% less area draws
+18% more current per square micron, so the static drop should rise from
+release 2.0's 1.30% to about 1.53% on VDD at 1.475 GHz, under the 2% limit.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups are planned as in release 2.0 from the routed layout, 1.5% of
+the standard-cell area with every register within 24 um of a group center,
+so that the group's cells stay within 30 um once legalized. The candidate
+centers lie on a 2.5 um grid, finer than the 4.64 um of free width in a
+channel once the 2 um margin around each macro is taken off, so registers
+deep in the long pilot store channels are reached by groups placed in the
+channel. About 89 groups are expected, as in release 2.0.
+
+Risks for the review
+~~~~~~~~~~~~~~~~~~~~
+
+The plan leaves these for the review to work through: the ``dm_*`` pins and
+the weighting band between the buffer's groups (28.6 um, where release 2.0
+had 45.8 um), routing at the mouths of the 8.64 um channels, hold into the
+SRAM inputs with less room for hold buffers at the pins, the spread of the
+tree with SRAMs that now sit closer to the pins, the drop, and spare reach
+in the channels.
