@@ -7,22 +7,23 @@ include tools/tools.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 
-# The layout is built for the 1.6 GHz grade and signed off at both grades.
-CONFIG = signoff/datca_cim_fast.toml
-MISSION_CONFIG = signoff/datca_cim.toml
+# Release 3.0, the compact derivative, is built and signed off at 1.475 GHz.
+CONFIG = signoff/datca_cim_compact.toml
 FLOW = build/flow
 STAMPS = $(FLOW)/stamps
 SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/icg_cell.sv
-LAYOUT_SETTINGS = flow/settings.tcl flow/config.mk constraints/func.sdc constraints/shift.sdc
-export THREADS SOURCES
+OUTLINE ?= compact
+LAYOUT_SETTINGS = flow/settings.tcl flow/config.mk flow/outline/$(OUTLINE).mk constraints/func.sdc constraints/shift.sdc
+export THREADS SOURCES OUTLINE
 
 .PHONY: all model-test unit bench boundary-bench signoff-bench synth floorplan pdn place cts route spare-plan spare eco gds \
 	handoff stitch repair hold-classes equivalence early slack-check floorplan-check scan-shift reset-check clock-report \
 	vt-share physical-check spare-check power-check own-checks signoff ci clean \
 	metal-patched metal-synth metal-plan metal-layout metal-gds metal-handoff metal-spare-check \
 	metal-equivalence metal-slack-check metal-boundary-bench metal-scan-shift metal-reset-check metal-clock-report \
-	metal-vt-share metal-floorplan-check metal-physical-check metal-release-spare-check metal-power-check metal-own-checks metal-mask-diff
+	metal-vt-share metal-floorplan-check metal-physical-check metal-own-checks metal-mask-diff \
+	wide-place wide-floorplan-check
 
 all: gds
 
@@ -75,13 +76,13 @@ bench:
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > build/bench/runs.txt
 	@failed=0; \
 	while read -r run; do \
-	  name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
+	  name=$$(echo $$run | tr -d '+' | tr ' /' ',_'); \
 	  for simulator in two-state four-state; do \
 	    log=build/bench/$$simulator-$$name.log; \
 	    if [ $$simulator = two-state ]; then \
-	      build/bench/two-state/Vdatca_cim_tb $$run +period_ns=0.625 > $$log 2>&1; \
+	      build/bench/two-state/Vdatca_cim_tb $$run +period_ns=0.6779 > $$log 2>&1; \
 	    else \
-	      $(call SIMULATE,build/bench/files.f,datca_cim_tb,$$run +period_ns=0.625) > $$log 2>&1; \
+	      $(call SIMULATE,build/bench/files.f,datca_cim_tb,$$run +period_ns=0.6779) > $$log 2>&1; \
 	    fi; \
 	    if [ $$? -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
 	      echo "bench $$name $$simulator: pass"; \
@@ -157,7 +158,7 @@ gds: eco
 # report. The views are then read back in fresh timer sessions.
 handoff_inputs = $(STAMPS)/gds flow/handoff.tcl scripts/clock_report.tcl scripts/check_handoff.py \
 	scripts/read_back_sdc.tcl $(LAYOUT_SETTINGS)
-handoff_command = ( for view in ss ff func func_1475 shift abstract; do HANDOFF_VIEW=$$view $(call layout,handoff) || exit 1; done \
+handoff_command = ( for view in ss ff func shift abstract; do HANDOFF_VIEW=$$view $(call layout,handoff) || exit 1; done \
 	&& CLOCK_DEF=$(FLOW)/eco/datca_cim.def CLOCK_REPORT=$(FLOW)/handoff/clock_report.txt $(clock_report_command) \
 	&& python3 scripts/check_handoff.py $(FLOW)/handoff )
 
@@ -179,9 +180,9 @@ define boundary_run
 	for simulator in two-state four-state; do \
 	  log=$(1)/$$simulator-boundary.log; \
 	  if [ $$simulator = two-state ]; then \
-	    $(1)/two-state/Vdatca_cim_boundary_tb +test=boundary +cases=$(3) +period_ns=0.625 > $$log 2>&1; \
+	    $(1)/two-state/Vdatca_cim_boundary_tb +test=boundary +cases=$(3) +period_ns=0.6779 > $$log 2>&1; \
 	  else \
-	    $(call SIMULATE,$(1)/files.f,datca_cim_boundary_tb,+test=boundary +cases=$(3) +period_ns=0.625) > $$log 2>&1; \
+	    $(call SIMULATE,$(1)/files.f,datca_cim_boundary_tb,+test=boundary +cases=$(3) +period_ns=0.6779) > $$log 2>&1; \
 	  fi; \
 	  if [ $$? -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
 	    echo "bench boundary $$simulator: pass"; \
@@ -199,6 +200,7 @@ boundary-bench:
 # of the RTL, testbench, model and cases under build/metal, and the change is
 # mapped onto the spare cells of the final layout. The change's own sign-off
 # configuration names the copy and the layout under build/metal/flow.
+# Release 3.0 has no change yet, so eco/metal/ holds no patch.
 METAL = build/metal
 METAL_FLOW = $(METAL)/flow
 METAL_PATCHES = $(sort $(wildcard eco/metal/*.patch))
@@ -256,7 +258,7 @@ metal-layout: metal-plan
 metal-gds: metal-layout
 	$(call stage,gds,$(METAL_FLOW)/stamps/eco scripts/stream_gds.py,$(METAL_FLOW)/eco/datca_cim.gds,python3 scripts/stream_gds.py --def $(METAL_FLOW)/eco/datca_cim.def --out $(METAL_FLOW)/eco/datca_cim.gds,$(METAL_FLOW))
 
-metal_handoff_command = ( for view in ss ff func func_1475 shift abstract; do HANDOFF_VIEW=$$view $(call metal_layout,handoff) || exit 1; done \
+metal_handoff_command = ( for view in ss ff func shift abstract; do HANDOFF_VIEW=$$view $(call metal_layout,handoff) || exit 1; done \
 	&& RESULTS=$(METAL_FLOW) CLOCK_DEF=$(METAL_FLOW)/eco/datca_cim.def CLOCK_REPORT=$(METAL_FLOW)/handoff/clock_report.txt $(clock_report_command) \
 	&& python3 scripts/check_handoff.py $(METAL_FLOW)/handoff )
 
@@ -329,7 +331,23 @@ slack-check:
 	python3 scripts/check_slack.py $(if $(filter route eco,$(CI_LAYOUT)),--routed) $(FLOW)/$(CI_LAYOUT)/report.txt
 
 floorplan-check:
-	python3 scripts/check_floorplan.py --def $(FLOW)/place/place.def --floorplan $(FLOW)/floorplan/floorplan.def
+	python3 scripts/check_floorplan.py --def $(FLOW)/place/place.def --floorplan $(FLOW)/floorplan/floorplan.def \
+	  --outline $(OUTLINE)
+
+# Release 2.0's outline from the same scripts and the same netlist, placed
+# and checked against its own targets, so that both outlines stay buildable
+WIDE = build/outline-2.0
+wide_layout = OUTLINE=release-2.0 NUM_CORES=$(THREADS) RESULTS=$(WIDE) NETLIST=$(FLOW)/synth/datca_cim.v $(LAYOUT) flow/$(1).tcl
+wide_settings = flow/settings.tcl flow/config.mk flow/outline/release-2.0.mk constraints/func.sdc constraints/shift.sdc
+
+wide-place: synth
+	$(call stage,floorplan,$(STAMPS)/synth flow/floorplan.tcl $(wide_settings),$(WIDE)/floorplan/floorplan.def,$(call wide_layout,floorplan),$(WIDE))
+	$(call stage,pdn,$(WIDE)/stamps/floorplan flow/pdn.tcl $(wide_settings),$(WIDE)/pdn/pdn.def,$(call wide_layout,pdn),$(WIDE))
+	$(call stage,place,$(WIDE)/stamps/pdn flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(wide_settings),$(WIDE)/place/place.def,$(call wide_layout,place),$(WIDE))
+
+wide-floorplan-check: wide-place
+	python3 scripts/check_floorplan.py --def $(WIDE)/place/place.def --floorplan $(WIDE)/floorplan/floorplan.def \
+	  --outline release-2.0
 
 # own checks, for the targets that the sign-off command does not measure
 LAST_DEF = $(firstword $(wildcard $(FLOW)/eco/datca_cim.def $(FLOW)/spare/datca_cim.def $(FLOW)/route/datca_cim.def $(FLOW)/repair/repair.def $(FLOW)/stitch/stitch.def $(FLOW)/cts/cts.def $(FLOW)/place/place.def))
@@ -361,9 +379,9 @@ physical-check:
 spare-check:
 	python3 scripts/check_spares.py --def $(FLOW)/eco/datca_cim.def --lef $(CELL_LEF) --settings flow/spare.mk
 
-# Standard-cell power at 1.475 GHz against release 1.3.1's
+# Standard-cell power at 1.475 GHz against release 2.0's
 power-check:
-	python3 scripts/compare_power.py --report build/signoff/datca_cim/report.json
+	python3 scripts/compare_power.py --report build/signoff/datca_cim_compact/report.json
 
 # hold buffers of the final layout by the path that each repairs, with the
 # scan hops' clock arrivals (not a check: it fails only on missing inputs)
@@ -375,10 +393,9 @@ OWN_CHECKS = scan-shift reset-check clock-report vt-share floorplan-check physic
 own-checks:
 	$(call run_checks,$(OWN_CHECKS),own checks)
 
-# The same checks on the metal-only layout of release 2.0.1. The spare
-# check holds the spares used to 1.5 times the plan's estimate of 7.
-# A spare flop that became a register stays out of the chains, and shift
-# must leave it holding 0.
+# The same checks on a metal-only layout. The spare check holds the spares
+# used to METAL_SPARES_MAX, 1.5 times the plan's estimate. A spare flop that
+# became a register stays out of the chains, and shift must leave it holding 0.
 METAL_REGISTERS = $(shell test -e $(METAL_FLOW)/plan/summary.json && python3 -c 'import json; \
 	print(" ".join(entry["spare"] for entry in json.load(open("$(METAL_FLOW)/plan/summary.json"))["registers"]))')
 
@@ -402,49 +419,35 @@ metal-vt-share:
 	python3 scripts/vt_share.py $(METAL_FLOW)/eco/datca_cim.def
 
 metal-floorplan-check:
-	python3 scripts/check_floorplan.py --def $(METAL_FLOW)/eco/datca_cim.def --floorplan $(FLOW)/floorplan/floorplan.def
+	python3 scripts/check_floorplan.py --def $(METAL_FLOW)/eco/datca_cim.def --floorplan $(FLOW)/floorplan/floorplan.def \
+	  --outline $(OUTLINE)
 
 metal-physical-check:
 	python3 scripts/check_physical.py --netlist $(METAL_FLOW)/handoff/datca_cim_physical.v --def $(METAL_FLOW)/eco/datca_cim.def \
 	  --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CELL_LEF)
 
-METAL_SPARE_ESTIMATE = 7
-metal-release-spare-check:
-	$(MAKE) --no-print-directory metal-spare-check METAL_SPARES_MAX=$$(( $(METAL_SPARE_ESTIMATE) * 3 / 2 ))
-
-metal-power-check:
-	python3 scripts/compare_power.py --report build/signoff/datca_cim_metal/report.json
-
 METAL_OWN_CHECKS = metal-scan-shift metal-reset-check metal-clock-report metal-vt-share metal-floorplan-check \
-	metal-physical-check metal-release-spare-check metal-boundary-bench
+	metal-physical-check metal-spare-check metal-boundary-bench
 
 metal-own-checks:
-	$(call run_checks,$(METAL_OWN_CHECKS),release 2.0.1 own checks)
+	$(call run_checks,$(METAL_OWN_CHECKS),metal-only own checks)
 
-# One layout, signed off at both grades. The layout stages keep THREADS, at
-# which their results repeat; the sign-off runs may take more.
+# The layout stages keep THREADS, at which their results repeat; the
+# sign-off run may take more.
 SIGNOFF_THREADS ?= $(THREADS)
-METAL_CONFIG = signoff/datca_cim_metal_fast.toml
-METAL_MISSION_CONFIG = signoff/datca_cim_metal.toml
-signoff: gds handoff metal-handoff
+signoff: gds handoff
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
-	signoff run $(MISSION_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
-	signoff run $(METAL_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
-	signoff run $(METAL_MISSION_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory power-check || status=1; \
-	$(MAKE) --no-print-directory metal-power-check || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory metal-own-checks || status=1; \
-	$(MAKE) --no-print-directory metal-equivalence || status=1; \
 	exit $$status
 
 # CI: every step runs, and any failure fails the whole. The layout goes as
-# far as the last timing repair, or to the last stage that has a script, and
-# release 2.0.1's metal-only layout follows through routing and its proof.
+# far as the last timing repair, or to the last stage that has a script.
+# Release 2.0's outline is placed from the same netlist and checked too.
 CI_LAYOUT = $(firstword $(foreach stage,eco route cts place,$(if $(wildcard flow/$(stage).tcl),$(stage))))
-CI_STEPS = model-test signoff-bench boundary-bench $(CI_LAYOUT) slack-check early floorplan-check spare-check equivalence \
-	metal-layout metal-slack-check metal-equivalence
+CI_STEPS = model-test signoff-bench boundary-bench $(CI_LAYOUT) slack-check early floorplan-check wide-floorplan-check \
+	scan-shift spare-check equivalence
 
 ci:
 	@passed=0; failed=0; failures=""; \

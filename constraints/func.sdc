@@ -1,9 +1,9 @@
 # Datca-CIM functional mode (times in ps, loads in fF)
 
 # core clock
-# The layout is built for the 1.6 GHz grade. The 1.475 GHz grade reads the
-# same layout with CORE_PERIOD set to 677.9.
-set core_period 625.0
+# Release 3.0 is built and signed off at 1.475 GHz alone. CORE_PERIOD
+# still sets another period, such as the 1.6 GHz grade's 625.0 ps.
+set core_period 677.9
 if {[info exists ::env(CORE_PERIOD)]} {
   set core_period $::env(CORE_PERIOD)
 }

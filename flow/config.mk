@@ -9,18 +9,15 @@ RESULTS = build/flow
 NUM_CORES = 8
 
 # floorplan
-CORE_UTILIZATION = 63
+# The outline, the macro channels and the placement density are each
+# outline's own, in flow/outline/OUTLINE.mk. Release 3.0 is laid out in the
+# compact outline, and release 2.0's outline stays for its floorplan check.
+OUTLINE = compact
 CORE_ASPECT_RATIO = 1.6
-# The outline fixed at RTL freeze: 63% of the frozen netlist (12,059 um2 of
-# cells and 33,708 um2 of macros) at 1.6:1, rounded to the row and track grid.
-CORE_WIDTH = 342.144
-CORE_HEIGHT = 213.840
 # The margins keep the die at the core's ratio; 2.16 um is 8 rows and 45 M4
 # tracks, so rows and the SRAM pins stay on grid.
 CORE_MARGIN_Y = 2.16
 CORE_MARGIN_X = 3.456
-MACRO_CHANNEL = 14.04
-MACRO_FIELD_GAP = 12.96
 MACRO_STACK_GAP = 0.48
 # Pairs stand back to back with this gap. Rounded to the site alone they
 # came 0.02 um apart, under the M4 spacing of their obstructions.
@@ -39,13 +36,11 @@ MAX_ROUTING_LAYER = M7
 POWER_LAYERS = M8 M9
 
 # placement
-PLACE_DENSITY = 0.60
 SCAN_CHAINS = 12
 LOCKUP_CELL = DLLx1_ASAP7_75t_L
 SCAN_OUT_GATE_CELL = AND2x2_ASAP7_75t_L
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 PLACE_SETUP_MARGIN = 10
-PLACE_MAX_UTILIZATION = 72
 PORT_BUFFER = BUFx4_ASAP7_75t_L
 # Scan chains are ordered on the clock tree (stitch.tcl). A hop between two
 # leaf nets may go to a leaf at most this much later (ps, SS); one leaf's
@@ -77,4 +72,7 @@ MIN_CLOCK_ROUTING_LAYER = M4
 ROUTING_LAYER_ADJUSTMENT = 0
 FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 ECO_SETUP_MARGIN = 0
-ECO_HOLD_MARGIN = 0
+# Sign-off read hold 2.2 ps below the flow's extraction on release 2.0's
+# layout, and the compact outline's SRAM inputs came out of detailed routing
+# under 1 ps, so the last repair keeps 5 ps.
+ECO_HOLD_MARGIN = 5

@@ -92,13 +92,19 @@ proc place_column {names x y_top orientation} {
   }
 }
 
-set ram_width 16.72
+proc master_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
 set channel $::flow(MACRO_CHANNEL)
 
 # Pilot store on the west: two facing pairs of columns, four macros each,
 # flush with the west and north edges. The outer column of each pair is
 # mirrored, so that its pins face the channel.
 set pilot_store [unit_macros u_pilot_store fakeram_256x64 16]
+lassign [master_size [lindex $pilot_store 0]] ram_width store_height
 set x $core_lx
 foreach column {0 1 2 3} orientation {MY R0 MY R0} {
   place_column [lrange $pilot_store [expr {4 * $column}] [expr {4 * $column + 3}]] $x $core_uy $orientation
@@ -109,6 +115,10 @@ set pilot_store_east $x
 # Buffer on the east: two groups of three facing pairs, one flush with the
 # north edge and one with the south edge, weighting between them.
 set eq_buffer [unit_macros u_eq_buffer fakeram_256x128 12]
+lassign [master_size [lindex $eq_buffer 0]] buffer_width buffer_height
+if {$buffer_width != $ram_width} {
+  error "floorplan: the buffer's SRAMs are $buffer_width um wide, the pilot store's $ram_width um"
+}
 set x [site_down [expr {$core_ux - $ram_width}]]
 foreach column {5 4 3 2 1 0} orientation {R0 MY R0 MY R0 MY} {
   place_column [list [lindex $eq_buffer $column]] $x $core_uy $orientation
@@ -150,9 +160,9 @@ set clock_x $::flow(CLOCK_PIN_X)
 place_pin -pin_name clk -layer $pin_ver -location [list $clock_x 0] -force_to_die_boundary
 place_pin -pin_name axi_clk -layer $pin_ver -location [list [expr {$clock_x + 1.0}] 0] -force_to_die_boundary
 
-set store_south [expr {$core_uy - 4 * 42.0 - 3 * $::flow(MACRO_STACK_GAP)}]
-set buffer_south_top [expr {$core_ly + 84.0}]
-set buffer_north_bottom [expr {$core_uy - 84.0}]
+set store_south [expr {$core_uy - 4 * $store_height - 3 * $::flow(MACRO_STACK_GAP)}]
+set buffer_south_top [expr {$core_ly + $buffer_height}]
+set buffer_north_bottom [expr {$core_uy - $buffer_height}]
 set half [expr {$die_width / 2}]
 
 set_io_pin_constraint -pin_names [get_ports {fft_*}] -region top:0-$half

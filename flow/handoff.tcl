@@ -118,7 +118,6 @@ switch -- $view {
     write_pin_order [file join $dir pin_order.csv]
   }
   func -
-  func_1475 -
   shift {
     # The project's constraints place the port delays against the register
     # nearest the mean clock arrival, which a helper finds once the tree is
@@ -130,11 +129,7 @@ switch -- $view {
       read_spef -corner $corner [file join $final datca_cim.spef]
     }
     set ::clock_tree_built 1
-    # func_1475 is the functional mode read at the 1.475 GHz grade.
-    if {$view eq "func_1475"} {
-      set ::env(CORE_PERIOD) 677.9
-    }
-    read_sdc [file join constraints [string map {_1475 {}} $view].sdc]
+    read_sdc [file join constraints $view.sdc]
     set written [file join $dir $view.written.sdc]
     write_sdc -no_timestamp $written
     write_handoff_sdc $written [file join $dir $view.sdc] $view
@@ -149,6 +144,6 @@ switch -- $view {
     write_timing_model -library_name datca_cim_$view [file join $dir datca_cim_$view.lib]
   }
   default {
-    error "handoff: HANDOFF_VIEW is '$view', not abstract, ss, ff, func, func_1475 or shift"
+    error "handoff: HANDOFF_VIEW is '$view', not abstract, ss, ff, func or shift"
   }
 }

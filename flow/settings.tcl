@@ -2,17 +2,22 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 
-set config [open [file join $flow_dir config.mk]]
-while {[gets $config line] >= 0} {
-  if {[regexp {^\s*([A-Z_0-9]+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-    if {[info exists ::env($name)]} {
-      set value $::env($name)
+proc read_settings {path} {
+  set settings [open $path]
+  while {[gets $settings line] >= 0} {
+    if {[regexp {^\s*([A-Z_0-9]+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+      if {[info exists ::env($name)]} {
+        set value $::env($name)
+      }
+      regsub -all {\$\(([A-Z_0-9]+)\)} $value {$::env(\1)} value
+      set ::flow($name) [subst -nocommands -nobackslashes $value]
     }
-    regsub -all {\$\(([A-Z_0-9]+)\)} $value {$::env(\1)} value
-    set ::flow($name) [subst -nocommands -nobackslashes $value]
   }
+  close $settings
 }
-close $config
+
+read_settings [file join $flow_dir config.mk]
+read_settings [file join $flow_dir outline $::flow(OUTLINE).mk]
 
 set_thread_count $::flow(NUM_CORES)
 

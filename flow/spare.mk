@@ -6,5 +6,8 @@ SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
 # Groups are centered this close to the registers that they cover (um), so
 # that the group's cells, spread by legalization, stay within the 30 um rule.
 SPARE_REACH = 24
-SPARE_GRID = 5
+# Candidate centers lie on this grid, which must be finer than the free width
+# of the narrowest macro channel (8.64 um less 2 um each side in the compact
+# outline), or registers deep in a channel are out of reach.
+SPARE_GRID = 2.5
 SPARE_AREA_SHARE = 1.5

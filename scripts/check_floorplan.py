@@ -7,12 +7,15 @@ import os
 import re
 import sys
 
-# targets of the specification (Floorplan, Power grid, Clocking and test)
-UTILIZATION_PCT = 63.0
+# targets of the specification (Floorplan, Compact floorplan, Power grid,
+# Clocking and test), each outline its own
+OUTLINES = {
+    "release-2.0": {"utilization": 63.0, "channel": 12.0, "die_area": 76151.0},
+    "compact": {"utilization": 73.5, "channel": 8.64, "die_area": 64727.0},
+}
 UTILIZATION_TOLERANCE_PCT = 1.0
 ASPECT_RATIO = 1.6
 ASPECT_TOLERANCE = 0.01
-CHANNEL_MIN_UM = 12.0
 FLUSH_REACH_UM = 14.0
 SCAN_CHAINS = 12
 CHAIN_SPREAD = 0.02
@@ -174,9 +177,13 @@ def macro_box(design, cells, name):
     return (x, y, x + round(width * dbu), y + round(height * dbu))
 
 
-def check_outline(design, floorplan, settings, cells, failures):
+def check_outline(design, floorplan, settings, cells, targets, failures):
     dbu = design["dbu"]
     die = design["die"]
+    die_area = (die[2] - die[0]) * (die[3] - die[1]) / dbu / dbu
+    failures.check(die_area <= targets["die_area"], "outline",
+                   f"die of {die_area:.0f} um2, over {targets['die_area']:.0f} um2")
+    print(f"outline: die area {die_area:.1f} um2")
     core = core_box(design)
     for label, box in (("die", die), ("core", core)):
         ratio = (box[2] - box[0]) / (box[3] - box[1])
@@ -195,16 +202,17 @@ def check_outline(design, floorplan, settings, cells, failures):
         if cell is not None and "WELLTAP" not in cell["class"]:
             start_area += cell["size"][0] * cell["size"][1]
     start = 100.0 * start_area / core_area
-    failures.check(abs(start - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT, "utilization",
-                   f"starting utilization {start:.1f}%, not {UTILIZATION_PCT}%")
-    failures.check(float(settings["CORE_UTILIZATION"]) == UTILIZATION_PCT, "settings",
+    target = targets["utilization"]
+    failures.check(abs(start - target) <= UTILIZATION_TOLERANCE_PCT, "utilization",
+                   f"starting utilization {start:.1f}%, not {target}%")
+    failures.check(float(settings["CORE_UTILIZATION"]) == target, "settings",
                    f"CORE_UTILIZATION is {settings['CORE_UTILIZATION']}")
     placed_area = sum(cells[c["cell"]]["size"][0] * cells[c["cell"]]["size"][1]
                       for c in design["components"].values() if c["cell"] in cells)
     print(f"utilization: {start:.1f}% at the floorplan, {100.0 * placed_area / core_area:.1f}% placed (taps included)")
 
 
-def check_macros(design, cells, failures):
+def check_macros(design, cells, targets, failures):
     dbu = design["dbu"]
     core = core_box(design)
     macros = {name: component for name, component in design["components"].items()
@@ -264,7 +272,7 @@ def check_macros(design, cells, failures):
             failures.check(nearest_orient == ("FN" if facing_west else "N"), "channels",
                            f"{name} faces the back of {nearest}")
         channel = abs(pin_x - wall) / dbu
-        failures.check(channel >= CHANNEL_MIN_UM, "channels", f"{name} pin edge has a channel of {channel:.2f} um")
+        failures.check(channel >= targets["channel"] - 0.01, "channels", f"{name} pin edge has a channel of {channel:.2f} um")
     print(f"macros: {len(macros)} checked for orientation, grid, overlap, flush edges and pin channels")
 
 
@@ -462,9 +470,17 @@ def main():
     parser.add_argument("--def", dest="placed", default="build/flow/place/place.def")
     parser.add_argument("--floorplan", default="build/flow/floorplan/floorplan.def")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="compact")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
+    outline = os.path.join(os.path.dirname(args.config), "outline", args.outline + ".mk")
+    if not os.path.isfile(outline):
+        print(f"FAIL: {outline} is missing")
+        return 1
+    settings.update(read_settings(outline))
+    targets = OUTLINES[args.outline]
+    print(f"outline {args.outline}")
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     failures = Failures()
     for path in (args.placed, args.floorplan):
@@ -475,8 +491,8 @@ def main():
     design = read_def(args.placed)
     floorplan = read_def(args.floorplan)
 
-    check_outline(design, floorplan, settings, cells, failures)
-    check_macros(design, cells, failures)
+    check_outline(design, floorplan, settings, cells, targets, failures)
+    check_macros(design, cells, targets, failures)
     check_halos(design, cells, settings, failures)
     check_pins(design, failures)
     check_layers(design, settings, failures)

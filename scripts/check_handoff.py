@@ -11,7 +11,7 @@ import re
 import subprocess
 import sys
 
-MODES = ("func", "func_1475", "shift")
+MODES = ("func", "shift")
 CORNERS = ("ss", "ff")
 SUPPLIES = {"VDD", "VSS"}
 READ_BACK = pathlib.Path(__file__).with_name("read_back_sdc.tcl")

@@ -1,14 +1,13 @@
 #!/usr/bin/env python3
-"""Checks the standard-cell power of a sign-off report against release 1.3.1's."""
+"""Checks the standard-cell power of a sign-off report against release 2.0's."""
 
 import argparse
 import json
 import sys
 
-# Release 1.3.1 at 1.475 GHz with the workload, TT: 225.0936 mW in all, of
-# which 193.1994 mW in the SRAM macros (sign-off report of run 035, which read
-# the final DEF of run 033 byte for byte).
-RELEASE_1_3_1_CELLS_MW = 225.0936 - 193.1994
+# Release 2.0 at 1.475 GHz with the workload, TT: 225.94 mW in all, of which
+# 193.20 mW in the SRAM macros, so 32.74 mW in the standard cells (run 040).
+RELEASE_2_0_CELLS_MW = 32.74
 
 
 def read_cell_power(path):
@@ -30,7 +29,7 @@ def read_cell_power(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, help="report.json of the 1.475 GHz sign-off")
-    parser.add_argument("--max-increase", type=float, default=10.0, help="percent over release 1.3.1")
+    parser.add_argument("--max-increase", type=float, default=0.0, help="percent over release 2.0")
     args = parser.parse_args()
 
     try:
@@ -40,10 +39,10 @@ def main():
         return 1
 
     cells = total - macros
-    bound = RELEASE_1_3_1_CELLS_MW * (1 + args.max_increase / 100)
-    change = 100 * (cells / RELEASE_1_3_1_CELLS_MW - 1)
+    bound = RELEASE_2_0_CELLS_MW * (1 + args.max_increase / 100)
+    change = 100 * (cells / RELEASE_2_0_CELLS_MW - 1)
     print(f"power         {total:.3f} mW, macros {macros:.3f} mW  {args.report}")
-    print(f"cells         {cells:.3f} mW against release 1.3.1's {RELEASE_1_3_1_CELLS_MW:.3f} mW ({change:+.1f}%)")
+    print(f"cells         {cells:.3f} mW against release 2.0's {RELEASE_2_0_CELLS_MW:.3f} mW ({change:+.1f}%)")
     print(f"bound         {bound:.3f} mW ({args.max_increase:g}% more)")
     if cells > bound:
         print(f"compare_power: FAIL, standard cells take {change:+.1f}%, more than {args.max_increase:g}%")

@@ -1,7 +1,6 @@
-# The 1.475 GHz grade of the statement of work, read from the layout built
-# for 1.6 GHz. Only the limits, CORE_PERIOD and the workload's clock period
-# differ from the 1.6 GHz configuration.
-include = "signoff/datca_cim.limits.toml"
+# Release 3.0, the compact derivative, built and signed off at the statement
+# of work's 1.475 GHz alone.
+include = "signoff/datca_cim_compact.limits.toml"
 design = "design.json"
 
 # axi_clk is clk divided by two outside the block, rising with clk, and the
