@@ -1119,8 +1119,10 @@ four 256x64 macros and 168.0 um for the buffer's north and south 256x128
 macros, so the core height leaves 27.1 um under the pilot store and the
 power map and 28.6 um between the buffer's groups for weighting, the
 output queue and the ``dm_*`` pins. The twelve columns take 200.6 um of the
-314.5 um width. Six channels, four back-to-back gaps and the field gap take
-57.3 um, which leaves 56.6 um for the lanes (43.6 um in release 2.0).
+314.5 um width. Six channels, three back-to-back gaps, the gap behind the
+pilot store's east column and the field gap take 57.3 um, which leaves
+56.6 um for the lanes (43.6 um in release 2.0). Stacked macros stand
+0.48 um apart, ten M4 tracks, so every pin of a column stays on track.
 
 =======================  ============  ===========  ===================
 field                    columns       x (um)       orientation
@@ -1157,17 +1159,21 @@ the capture gates, the SRAM control logic and the 135 M5 tracks for the
 escapes fit beside them. That is a channel of 8.64 um, against 14.04 um in
 release 2.0. The field gap between the power map and the buffer faces no
 pins and shrinks from 12.96 to 4.32 um (two halos and two rows of 1.08 um).
+Every row piece in a channel gets a tap at both ends, as in release 2.0,
+because rows shorter than 14 um beside a macro get none from the tap
+spacing alone.
 
 Pins
 ~~~~
 
 The port groups keep their sides. The north edge is 27.6 um shorter:
-``fft_*`` (139 pins) on its west half and ``eq_*`` (128 pins) on its east
-half stand 1.16 and 1.26 um apart on M5, whose pitch is 0.048 um. The
-``dm_*`` pins (152) stay on the east edge between the buffer's groups, now
-28.56 um, so they stand 0.19 um apart, four M4 tracks, against 0.30 um in
-release 2.0. That is the densest pin field and the first place to look for
-congestion. ``s_axi_*`` (105 pins) take the south edge's west half from the
+``fft_*`` (140 pins) on its west half and ``eq_*`` (128 pins) on its east
+half stand 1.15 and 1.26 um apart on M5, whose pitch is 0.048 um. The
+``dm_*`` pins (151) stay on the east edge between the buffer's groups, now
+28.56 um, so they stand 0.19 um apart on average, 3.9 M4 tracks, against
+0.30 um in release 2.0. The pin placer mixes steps of two and four tracks
+to fit them. That is the densest pin field and the first place to look for
+congestion. ``s_axi_*`` (106 pins) take the south edge's west half from the
 clock pins on, and the 27 reset and scan pins the west edge under the pilot
 store (29.3 um).
 
@@ -1201,6 +1207,15 @@ centers lie on a 2.5 um grid, finer than the 4.64 um of free width in a
 channel once the 2 um margin around each macro is taken off, so registers
 deep in the long pilot store channels are reached by groups placed in the
 channel. About 89 groups are expected, as in release 2.0.
+
+Power
+~~~~~
+
+The SRAMs draw the same with the same workload (193.2 mW in release 2.0 at
+1.475 GHz). The standard cells are synthesized at 677.9 ps instead of 625.0
+ps, with fewer and smaller cells (73,295 against 77,345) and fewer SLVT
+cells, and the clock tree spans a smaller die, so their 32.74 mW of release
+2.0 should drop by a few percent, and the total stay under 226.0 mW.
 
 Risks for the review
 ~~~~~~~~~~~~~~~~~~~~

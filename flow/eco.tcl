@@ -25,6 +25,12 @@ if {$setup < $::flow(ECO_SETUP_MARGIN) || $hold < $::flow(ECO_HOLD_MARGIN)} {
   global_route -start_incremental
   repair_setup_and_hold $::flow(ECO_SETUP_MARGIN) $::flow(ECO_HOLD_MARGIN)
 
+  # A hold buffer ahead of write data shared by two pilot store columns
+  # drove both SRAM pins and broke the slew limit at sign-off, so loads are
+  # mended again before the nets are routed.
+  repair_design
+  detailed_placement
+
   # Nets of new, resized or moved cells lose their wires and are routed
   # again; the rest keep theirs.
   set touched {}
