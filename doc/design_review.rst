@@ -612,3 +612,111 @@ under 1.5 times the estimate.
        final netlist.
      - The specification gives 19,609 scanned flops in chains of 1,634 or
        1,635, from the scan shift check of the metal netlist (run 047).
+
+Review of the compact floorplan (release 3.0)
+---------------------------------------------
+
+A fresh reviewer with only the requirements, the specification (with the
+plan in its section on release 3.0) and the kit's LEF and Liberty views
+worked the plan through before its layout counted: area and pin counts
+against the outline, channel congestion between facing pairs, the SRAM read
+paths and hold into the SRAMs, insertion and spread from the corner, IR drop
+and spare reach. No layout result was shown to the reviewer.
+
+Several cases held. The largest die at 1.6:1 is 321.8 x 201.1 um, and the
+plan's die of 321.408 x 200.880 um (64,564 um2, 84.8% of release 2.0's) is the
+largest on the row and site grid; one row step taller is over the limit even
+at 1.59:1. Utilization (73.5%), the free area (28,109 um2), the column
+widths (12 x 16.72 um and a lanes field of 56.6 um) and the heights (27.16
+um under the pilot store and 28.56 um for the band) add up. Macros flush with
+the core edge keep their pins on M4 tracks, the north pins stand 1.15 and
+1.26 um apart on M5, and the SRAMs block only M1 to M4. The SRAM read budget
+of 677.9 ps less 20 ps and 1.1 times the 218 ps access leaves 418 ps, ample
+for a capture flop in the channel. The channel arithmetic per micron of
+height and the pin counts per macro are right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 32 32
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The ``dm_*`` field is 28.56 um, 595 M4 tracks, and holds 151 pins,
+       not 152. At four tracks each they need 28.85 um, and only 138 fit
+       clear of the halos. The plan's 0.19 um is off the four-track grid.
+     - high
+     - Three tracks a pin, or some pins on M6 over the buffer.
+     - Not taken. The pin placer put the 151 pins between 86.22 and
+       113.39 um at steps of two to four M4 tracks (0.096 to 0.192 um), and
+       the floorplan check holds every pin on its edge and layer. Global
+       routing had no overflow and the router left no violation (runs 051
+       to 053). The plan now counts 151 pins.
+   * - The weighting band has 40% less row area than release 2.0's, and
+       the output queue, the 12:1 mux and weighting's stages must fit with
+       the 1,524 captured bits of six channel mouths crossing it. The strip
+       under the pilot store loses 39% of its rows.
+     - high
+     - Slice the 12:1 mux by bit or pre-mux at each channel mouth.
+     - Not taken. The placed cells fill 38% to 55% of the band's 20 um
+       bins and 40% to 60% of the south strip's. After routing the band's
+       bins use at most 25% of the horizontal tracks (release 2.0: 24%),
+       with no overflow (run 053, ``scripts/wire_density.py``).
+   * - Capture flops sit at the ``rd_out`` pins, which cover 18.4 of 42 um
+       and 36.9 of 84 um, so locally 6.9 flops a micron fill 66% of the
+       channel's rows, and 92% with the spare plan's 2 um margin. About
+       390 vertical nets run along a south buffer channel.
+     - medium
+     - Check the channels at global route and the capture flops'
+       displacement.
+     - No overflow at global route and none after the last repair, and
+       the vertical tracks of the busiest 20 um bin, in the power map's
+       channel, are 40% used (release 2.0: 44%) (run 053). The count of
+       180 M5 tracks in a channel took the M3 pitch. M5's pitch is 0.048
+       um, so the plan's 135 stands.
+   * - The channel rows have no tap plan, and rows under 14 um beside a
+       macro get no tap from the spacing alone.
+     - medium
+     - Tap each row piece in a channel.
+     - The tap stage puts a tap at both ends of every row piece, as since
+       release 1.0, and the plan now says so. The sign-off placement check
+       holds taps where the kit needs them (run 053).
+   * - The SRAMs' 50 ps hold is the same at FF, and an ``SDFHx1`` launches
+       in 29 to 36 ps there, so each of 3,432 SRAM inputs may need two
+       hold buffers, 2.8% of the cell area, near the 3% limit.
+     - medium
+     - Count hold buffers and SRAM input hold at FF on the routed layout.
+     - The flow's routed layout left the tightest SRAM input at +0.9 ps
+       (run 051), and the last repair now keeps 5 ps: the worst hold is
+       +8.95 ps at FF and hold buffers are 5,167 cells, 2.41% of the
+       standard-cell area (run 053).
+   * - The drop was scaled by average area, but the cells outside the
+       macros are 34% denser, and up to 65% in the band and the south
+       strip, which gives 1.74% to 2.15%. VSS is not estimated.
+     - medium
+     - Read the sign-off drop on both rails.
+     - Sign-off's static drop is 1.33% on the worst rail at the workload's
+       power (run 052, the same grid and cells as run 053).
+   * - Insertion was scaled by wire alone, and there is no spread estimate
+       with the SRAM pins counted.
+     - low
+     - Read the clock report.
+     - ``clk`` 288.6 to 332.1 ps with a spread of 43.5 ps, SRAM pins
+       included, and ``axi_clk`` 303.9 to 312.5 ps (run 053).
+   * - A group reaches about 20 um along a channel, so the three long
+       pilot store and power map channels need 15 groups in rows that are
+       well filled, and legalization may spread a group.
+     - low
+     - Check reach per register on the final layout.
+     - The spare check passes: 2,136 spare cells in 89 groups, 1.52% of
+       the standard-cell area, the worst register 28.19 um from a complete
+       group and none beyond 30 um (run 053).
+   * - Smaller faults: three back-to-back gaps, not four; the stack gap
+       should be a whole number of M4 tracks; 140 ``fft_*`` and 106
+       ``s_axi_*`` pins; no power estimate.
+     - low
+     - Correct the plan.
+     - The plan now gives three gaps, the 0.48 um stack gap (ten tracks),
+       the pin counts and a power estimate. Sign-off reads 224.56 mW with
+       the workload, 31.37 mW of it in the standard cells (run 052).

@@ -1,20 +1,63 @@
 Integration notes
 =================
 
-Datca-CIM is delivered as one hard block, ``datca_cim``, 349.056 x 218.160 um,
-with its GDS, LEF, Liberty at the slow and fast corners, the scan-inserted
-netlist, SPEF, stand-alone constraints by mode, the pin order, the scan chains
-and the clock report. This page lists the views and what the chip has to
-provide around the block. Port behaviour is in the interface specification.
+Datca-CIM is delivered as one hard block, ``datca_cim``, 321.408 x 200.880 um
+in release 3.0, with its GDS, LEF, Liberty at the slow and fast corners, the
+scan-inserted netlist, SPEF, stand-alone constraints by mode, the pin order,
+the scan chains and the clock report. This page lists the views and what the
+chip has to provide around the block. Port behaviour is in the interface
+specification.
 
-Release 2.0 is a new layout of every layer, built for a 1.6 GHz grade
-(``clk`` at 625.0 ps) and signed off both at that grade and at the statement
-of work's 1.475 GHz (677.9 ps). One set of views serves both grades, and
-only the functional constraints come in two files. Where a figure below
-comes from an earlier release, it names that release and its run.
+Release 3.0 is a new layout of every layer in a smaller outline, for the
+statement of work's 1.475 GHz (``clk`` at 677.9 ps) alone. Where a figure
+below comes from an earlier release, it names that release and its run.
+
+Release 3.0 for the chip
+------------------------
+
+Against release 2.0.1, the chip must change the following:
+
+* The outline is 321.408 x 200.880 um (64,564 um2), 84.8% of release 2.0's
+  349.056 x 218.160 um, still 1.6:1. The slot in the chip's floorplan can
+  shrink by 27.648 um in width and 17.280 um in height.
+* Every pin keeps its edge, layer and order along the edge, but the pins
+  stand at new positions, because the edges are shorter. The clock pins stay
+  at the southwest corner (4.0 and 5.0 um from the west edge on the south
+  edge), ``fft_*`` on the north edge's west half, ``eq_*`` on its east half,
+  ``dm_*`` on the east edge between the buffer's groups (86.2 to 113.4 um),
+  ``s_axi_*`` on the south edge's west half, and resets and scan on the west
+  edge under the pilot store. ``pin_order.csv`` gives every position.
+* The supply pins are the M9 straps, now 14 of VDD and 15 of VSS.
+* Only the 1.475 GHz grade is offered: ``clk`` at 677.9 ps and ``axi_clk`` at
+  1355.8 ps. ``func.sdc`` times that grade, and there is no
+  ``func_1475.sdc``. The 1.6 GHz grade of releases 2.0 and 2.0.1 is not
+  signed off on this layout.
+* ``PARAM`` reads 0x00003008 (release 3, layout revision 0). ``BYPASS``
+  (``CONTROL`` bit 3) behaves as in release 2.0.1, and its register is now in
+  a scan chain like every other, so test patterns must be generated from
+  release 3.0's ``scan_chains.txt``.
+* Power at TT with the workload is 224.56 mW, against 225.94 mW for release
+  2.0 and 2.0.1 at 1.475 GHz, and the block's static drop is 1.33% on VDD and
+  1.18% on VSS (see Power).
+* Every view is new: GDS, LEF, timing views, netlists, SPEF, scan chains and
+  clock report. The netlists and the GDS hold 89 groups of spare cells for a
+  later change in metal alone, with inputs tied low, outputs open and the
+  spare registers' clocks tied.
+
+These stay as they were: the function and the registers, the clock
+relation and ``axi_clk`` phase window, the port budgets in picoseconds, the
+input driver and the output load, and the reset behaviour.
+
+Earlier releases
+----------------
+
+Release 2.0 and its change in metal, release 2.0.1, are the 1.6 GHz layout
+of 349.056 x 218.160 um, signed off at both grades. They are built from their
+release commit (the release history, section Rebuilding a release). What
+those parts need from the chip is kept below.
 
 Release 2.0 for the chip
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Against release 1.3.1, the chip must change the following:
 
@@ -25,27 +68,12 @@ Against release 1.3.1, the chip must change the following:
 * ``PARAM`` reads 0x00002008 at 8 lanes, with the release (2) in bits 15:12
   and the layout revision back at 0. ``ERASED`` and the saturating
   ``ERRORS`` behave as in release 1.3.1 (interface specification).
-* Every view of the layout is new: GDS, LEF blockages, timing views,
-  netlists, SPEF, scan chains and clock report. Test patterns must be
-  generated from release 2.0's ``scan_chains.txt``.
-* ``func.sdc`` now times the 1.6 GHz grade, and ``func_1475.sdc`` holds the
-  functional constraints at 1.475 GHz.
-* The netlists and the GDS hold 89 groups of spare cells for a later change
-  in metal alone. Their inputs are tied low and their outputs left open, and
-  their registers' clocks are tied, so they draw leakage only.
-
-These stay as they were:
-
-* The outline, the pins and their edges, and the supply pins on the M9
-  straps.
-* The port budgets in picoseconds, the input driver and the output load
-  (see Boundary timing).
-* The reset behaviour (see Resets).
-* A part run at the old grade is timed with ``func_1475.sdc`` on the same
-  views, since the layout is signed off at 1.475 GHz as well.
+* Every view of the layout is new. ``func.sdc`` times the 1.6 GHz grade, and
+  ``func_1475.sdc`` holds the functional constraints at 1.475 GHz.
+* The netlists and the GDS hold 89 groups of spare cells.
 
 Release 2.0.1 for the chip
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0.1 is release 2.0's layout changed in metal and vias alone, to add
 the weighting bypass (``BYPASS``, ``CONTROL`` bit 3). ``make metal-handoff``
@@ -86,15 +114,14 @@ file                          content
 ============================  ====================================================
 ``datca_cim.gds``             the layout, cells and SRAMs merged
 ``datca_cim.lef``             abstract: signal pins on M4/M5, VDD and VSS on the
-                              16 M9 straps of each rail, M1 to M9 blocked over the
+                              M9 straps (14 and 15), M1 to M9 blocked over the
                               die
 ``datca_cim_ss.lib``          timing view at SS (0.63 V, 100 C), setup side
 ``datca_cim_ff.lib``          timing view at FF, hold side
 ``datca_cim.v``               scan-inserted netlist without fill cells
 ``datca_cim_physical.v``      the same with supply pins, for LVS
 ``datca_cim.spef``            extracted parasitics of the final layout
-``func.sdc``                  functional mode at 1.6 GHz (625.0 ps)
-``func_1475.sdc``             functional mode at 1.475 GHz (677.9 ps)
+``func.sdc``                  functional mode at 1.475 GHz (677.9 ps)
 ``shift.sdc``                 scan shift mode
 ``pin_order.csv``             each signal pin's edge, layer and centre, in order
                               along each edge
@@ -116,19 +143,18 @@ Constraints
 -----------
 
 The delivered SDC files are written by the timer from the final layout with
-its SPEF, after the clock tree, so they need no other file. The two
-functional files differ only in the clock periods. Both clocks are
+its SPEF, after the clock tree, so they need no other file. Both clocks are
 propagated. Port delays count from the clock's arrival at a reference pin,
 the clock pin of the register whose arrival lies nearest the mean of its
-domain's flops. In release 2.0 these means are 330.2 ps for ``clk`` and
-330.5 ps for ``axi_clk`` at SS (clock report of run 039), and the reference
+domain's flops. In release 3.0 these means are 311.7 ps for ``clk`` and
+308.1 ps for ``axi_clk`` at SS (clock report of run 053), and the reference
 pins are:
 
 ============  ======================================================================
-clock         reference pin (release 2.0, run 039)
+clock         reference pin (release 3.0, run 053)
 ============  ======================================================================
-``clk``       ``u_pilot_extractor.stage1_data[20]$_DFF_P_/CLK``
-``axi_clk``   ``u_axi_regs.g_carrier[0].g_neighbor[1].enable$_DFF_P_/CLK``
+``clk``       ``u_weighting.u_output_queue.g_entry[10].entry[65]$_DFF_P_/CLK``
+``axi_clk``   ``u_axi_regs.g_carrier[1].dc[6]$_DFFE_PP_/CLK``
 ============  ======================================================================
 
 Each file names its own references in its header, since every layout
@@ -140,7 +166,7 @@ Timing views
 ------------
 
 Each Liberty view is written in a session with only its own corner loaded,
-from the 1.6 GHz functional constraints without their ``set_driving_cell``
+from the functional constraints without their ``set_driving_cell``
 line, so the input arcs hold no driver of ours. The clock-to-output arcs
 include the block's clock insertion. The views have these limits:
 
@@ -163,23 +189,16 @@ the clock report gives these arrivals at SS from the pins:
 
 ============  ===============  ==================  =======  ======
 clock         insertion limit  flops and SRAMs     spread   limit
-                               (release 2.0, run
-                               039)
+                               (release 3.0, run
+                               053)
 ============  ===============  ==================  =======  ======
-``clk``       380 ps           299.2 to 346.7 ps   47.5 ps  60 ps
-``axi_clk``   450 ps           326.9 to 333.3 ps   6.4 ps   60 ps
+``clk``       380 ps           288.7 to 332.2 ps   43.5 ps  60 ps
+``axi_clk``   450 ps           304.0 to 312.6 ps   8.6 ps   60 ps
 ============  ===============  ==================  =======  ======
 
-The insertion does not depend on the period, so the limits are the same at
-both grades. The chip's clock controller must deliver the two pins as
-follows:
-
-=================  ==================  ==================
-clock              1.6 GHz grade       1.475 GHz grade
-=================  ==================  ==================
-``clk``            625.0 ps            677.9 ps
-``axi_clk``        1250.0 ps           1355.8 ps
-=================  ==================  ==================
+Release 2.0's were 299.2 to 346.7 ps and 326.9 to 333.3 ps (run 039). The
+chip's clock controller must deliver ``clk`` at 677.9 ps and ``axi_clk`` at
+1355.8 ps, as follows:
 
 * ``axi_clk`` is ``clk`` divided by two, with its rising edges on every other
   rising edge of ``clk``. The phase at the block's boundary is the one that
@@ -191,8 +210,8 @@ clock              1.6 GHz grade       1.475 GHz grade
 * The transition at each pin must be no slower than a BUFx4 cell driving the
   pin, which is the driver that the block was signed off with.
 * Chip registers that exchange data with the block must be clocked near the
-  pin arrival plus the block's insertion above (about 330 ps for each clock
-  at SS in release 2.0, run 039), or the
+  pin arrival plus the block's insertion above (about 310 ps for each clock
+  at SS in release 3.0, run 053), or the
   difference must be taken from the external delays below.
 
 Resets
@@ -202,24 +221,23 @@ Resets
 through a two-flop synchronizer inside, so the block leaves reset two cycles
 of its domain after the pin rises. Either reset may be used alone. A reset
 pin is bounded at one core period from the pin to its synchronizer without
-clock latency (625.0 ps, or 677.9 ps in ``func_1475.sdc``), and has no hold
-check.
+clock latency (677.9 ps), and has no hold check.
 
 Boundary timing
 ---------------
 
 The block's budgets assume these external delays against the reference pins
-above. They are the same in picoseconds at both grades:
+above, the same in picoseconds as in every earlier release:
 
-==============  ==============  ===================  ===================
-interface       external delay  period at 1.6 GHz    period at 1.475 GHz
+==============  ==============  ===================
+interface       external delay  period
                 (in and out)
-==============  ==============  ===================  ===================
-``fft_*``       340 ps          625.0 ps             677.9 ps
-``eq_*``        270 ps          625.0 ps             677.9 ps
-``dm_*``        240 ps          625.0 ps             677.9 ps
-``s_axi_*``     680 ps          1250.0 ps            1355.8 ps
-==============  ==============  ===================  ===================
+==============  ==============  ===================
+``fft_*``       340 ps          677.9 ps
+``eq_*``        270 ps          677.9 ps
+``dm_*``        240 ps          677.9 ps
+``s_axi_*``     680 ps          1355.8 ps
+==============  ==============  ===================
 
 Inputs are driven by a BUFx4 cell and outputs carry 4 fF. ``dm_ready``,
 ``s_axi_bready`` and ``s_axi_rready`` are used inside the same cycle, so the
@@ -247,24 +265,26 @@ the M9 pin shapes, and the chip's drop down to those pins must stay within
 the rest:
 
 ======  ======================  ======================  =======================
-rail    block's drop at         block's drop at         left to the chip at
-        1.6 GHz (run 039)       1.475 GHz (run 039)     1.6 GHz
+rail    block's drop, release   release 2.0 at 1.475    left to the chip,
+        3.0 (run 052)           GHz (run 039)           release 3.0
 ======  ======================  ======================  =======================
-VDD     1.41% (estimate)        1.30% (estimate)        0.59%
-VSS     0.88% (estimate)        0.81% (estimate)        1.12%
+VDD     1.33% (estimate)        1.30% (estimate)        0.67%
+VSS     1.18% (estimate)        0.81% (estimate)        0.82%
 ======  ======================  ======================  =======================
 
 The block's drop is an estimate, because SRAM power rests on the SRAMs' own
 figures and the activity comes from a simulation without cell delays. At
 full load those figures are 1.0 mW per 256x64 and 1.8 mW per 256x128 macro
-at 1.475 GHz, and 1.085 and 1.953 mW at 1.6 GHz, scaled with the clock.
+at 1.475 GHz. The same power in 15% less area leaves the chip less of the
+2% on VSS than before.
 
 Test
 ----
 
 Scan shift runs at 200 MHz on twelve chains (``scan_in[11:0]`` to
 ``scan_out[11:0]``), with ``scan_en`` high and both clock pins toggling in
-phase. Release 2.0's chains hold 1,634 or 1,635 flops (run 039). The kit's
+phase. Release 3.0's chains hold 1,634 or 1,635 flops, ``BYPASS`` among them
+(run 053). The kit's
 scan flop has only an inverted output, so a chain of odd length delivers its
 bits inverted and one of even length as they went in. The last chain passes
 from ``clk`` to ``axi_clk`` flops through a lockup latch. The order is in the

@@ -247,7 +247,7 @@ neighbors      a neighbor of each carrier disabled for one CRS symbol and enable
                again with a new PCI, and a skipped symbol with a neighbor disabled
                while that neighbor's maps are valid
 sweep          a single path moved across the tap window and just outside it
-axi            register defaults, ``PARAM`` in all 32 bits (0x00002008), strobes,
+axi            register defaults, ``PARAM`` in all 32 bits (0x00003008), strobes,
                ``ERASED`` as a read-only register, unmapped addresses and the
                handshakes
 =============  ===================================================================
@@ -264,17 +264,19 @@ which passes the other seven runs:
   at beat 1809 (the skipped symbol 11, carrier 0, tone 59), which took
   weights from the disabled neighbor's map.
 
-Weighting bypass (release 2.0.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Weighting bypass
+~~~~~~~~~~~~~~~~
 
-Release 2.0.1 adds ``BYPASS`` (``CONTROL`` bit 3) as a metal-only change, so
-its tests live in ``eco/metal/`` beside the RTL patch: the model and the case
-generator in ``02-model.patch``, the testbench, both unit benches and the two
-new runs of ``design.json`` in ``03-tb.patch``, and the generated cases in
-``04-cases.patch``. In the patched copy ``PARAM`` reads 0x00002108, and every
-check of it expects that value: the axi, boundary and bypass_resets cases and
-the ``axi_regs`` unit bench. ``CONTROL`` reads are checked in all 32 bits,
-since bits 31:4 read 0.
+Release 2.0.1 added ``BYPASS`` (``CONTROL`` bit 3) as a metal-only change,
+with its model, testbench, unit bench and case changes kept as patches beside
+the RTL patch. Release 3.0 carries all of them in the tree: the model and the
+case generator, the testbench (which is the patched one, byte for byte), both
+unit benches, the two runs of ``design.json`` and the generated cases.
+``PARAM`` reads 0x00003008, and every check of it expects that value: the
+axi, boundary and bypass_resets cases and the ``axi_regs`` unit bench.
+``CONTROL`` reads are checked in all 32 bits, since bits 31:4 read 0. The
+cases were generated again with the model for the new ``PARAM``; only the
+axi, boundary and resets cases changed, in their ``PARAM`` reads.
 
 =============  ===================================================================
 run            what it covers
@@ -368,8 +370,8 @@ at full and half rate, and checks every element against the bit as it stood
 at the seventh edge after the edge that issued its read. It sees
 ``rd_issue`` high one edge after that edge, so it looks six edges on from
 there. In run 044, 725 elements were bypassed, 119 of them next to a change of
-the bit. The ``axi_regs`` unit bench expects 0x00002108 from ``PARAM`` and
-checks ``cfg_bypass`` after every write and reset.
+the bit. The ``axi_regs`` unit bench expects 0x00003008 from ``PARAM`` (0x00002108
+in release 2.0.1's copy) and checks ``cfg_bypass`` after every write and reset.
 
 In run 044 the patched copy passed every run of the sign-off bench (10 runs,
 21 s of simulation), every run in the four-state simulator, the boundary run
@@ -478,7 +480,7 @@ run catches it.
 Unit benches
 ------------
 
-The ``axi_regs`` unit bench expects 0x00002008 from ``PARAM``, reads 0x030
+The ``axi_regs`` unit bench expects 0x00003008 from ``PARAM``, reads 0x030
 and checks that a write there is ignored. The sequencer unit bench forces its
 counter to 0xFFFFFFFD and sends four segments without a record. It checks
 that the count reaches 0xFFFFFFFF and holds there, that a core reset clears
