@@ -1,12 +1,13 @@
 Release history
 ===============
 
-Every release of Datca-CIM is the flat block ``datca_cim`` with the outline,
-pins and pin order fixed at RTL freeze (the specification, section RTL
-freeze). Releases 1.0 to 1.3.1 were laid out for 677.9 ps (1.475 GHz) and
-each later one was made on the routed layout of the one before. Release 2.0
-is a new layout of every layer, built for 625.0 ps (1.6 GHz) and signed off
-at both grades. A clone of the repository carries no tags, so each release
+Every release of Datca-CIM is the flat block ``datca_cim``. Releases 1.0 to
+2.0.1 keep the outline, pins and pin order fixed at RTL freeze (the
+specification, section RTL freeze). Releases 1.0 to 1.3.1 were laid out for
+677.9 ps (1.475 GHz) and each later one was made on the routed layout of the
+one before. Release 2.0 is a new layout of every layer, built for 625.0 ps
+(1.6 GHz) and signed off at both grades. Release 3.0 is a compact derivative
+in a new, 15% smaller outline at 677.9 ps. A clone of the repository carries no tags, so each release
 is named by its commit.
 
 .. list-table::
@@ -517,6 +518,37 @@ The locked ``cells`` figure is now read as a ceiling at twice the size
 estimate rather than a misstated size, so ``limit_cells`` left
 ``signoff/pending``, which is now empty and gone.
 
+Release 3.0
+-----------
+
+Release 3.0 is the same function in a die of 321.408 x 200.880 um, 84.8% of
+release 2.0's, for a smaller slot in the chip's floorplan, at 1.475 GHz
+alone. Release 2.0.1's bypass patches are folded into the RTL, model,
+testbench and cases, so ``BYPASS`` is a scan flop in a chain, and ``PARAM``
+reads 0x00003008. The floorplan was planned from the rolled-in netlist
+first (the specification, section Release 3.0: compact derivative) and
+reviewed before its layout counted (the design review, section Review of
+the compact floorplan). The area came from narrower channels (8.64 um for
+14.04 um) and field gap (4.32 um for 12.96 um) and from a shorter die; the
+first floorplan closed, so no second or third was needed. Run 050 tried it on
+release 2.0's netlist, run 051 laid out the rolled-in netlist, run 052 gave
+the last repair a hold margin of 5 ps, and run 053 mended a slew that the
+hold repair left and was recorded. The figures of release 3.0 are in the
+README.
+
+=============================  ====================  ====================
+figure                         release 3.0 (053)     release 2.0 at
+                                                     1.475 GHz (040)
+=============================  ====================  ====================
+die                            64,564 um2            76,150 um2
+starting utilization           73.5%                 62.6%
+setup at SS / hold at FF       +23.7 / +8.8 ps       +56.6 / +3.8 ps
+power at TT, workload          224.56 mW             225.94 mW
+standard-cell power            31.37 mW              32.74 mW
+IR drop, VDD / VSS             1.33% / 1.18%         1.30% / 0.81%
+hold buffers                   2.41%                 1.48%
+=============================  ====================  ====================
+
 What the sign-off runs left out
 -------------------------------
 
@@ -555,8 +587,21 @@ equalled the signed-off one byte for byte, all four configurations gave
 SIGNOFF PASS and every own check passed. Releases 1.1 and 1.2 can also be
 rebuilt from 41a2c0c (run 031).
 
-In a clone at 480f1d0 today, ``signoff lock`` reads LOCK FAIL, with 3 of
-the 10 locked files missing or changed:
+In a clone at 480f1d0, ``signoff lock`` read LOCK FAIL when release 2.0
+was current, with 3 of the 10 locked files missing or changed:
 ``signoff/datca_cim_fast.limits.toml``, ``tb/datca_cim_boundary_tb.sv`` and
-``tb/datca_cim_tb.sv``. The locked limits and testbench now follow release
-2.0. No other check was run in that clone.
+``tb/datca_cim_tb.sv``. The locked limits and testbench follow the current
+release. No other check was run in that clone.
+
+Releases 2.0 and 2.0.1 are rebuilt from f759ad2, release 2.0.1's release
+commit. Its Makefile builds release 2.0's layout and release 2.0.1's
+metal-only layout, and ``make signoff`` in a clean clone runs their four
+configurations and the own checks of both (run 049, 119 minutes). Release
+2.0's final DEF was rebuilt there byte for byte again in run 054. Main no
+longer builds either layout, because its RTL carries the bypass and its
+flow lays out the compact outline, though ``OUTLINE=release-2.0`` still
+gives release 2.0's floorplan from main's netlist. In a clone of f759ad2
+inside the project folder, ``signoff lock`` reads LOCK FAIL with 2 of the 5
+locked files missing or changed (``signoff/datca_cim_compact.limits.toml``
+and ``tb/datca_cim_tb.sv``), because the lock follows release 3.0. A clone
+outside the project folder reads the lock as not applicable.

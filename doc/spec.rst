@@ -9,9 +9,11 @@ antenna, turns it into an interference power per pilot tone, and scales down or
 erases the LLR weights of the NR elements that those tones hit. Elements of
 other symbols pass with unity weight.
 
-The block is one flat level, ``datca_cim``, in ASAP7 with 36 SRAM macros. It
-is built for 625.0 ps (1.6 GHz) and also signed off at the statement of
-work's 677.9 ps (1.475 GHz). One instance serves two 20 MHz carriers, four receive
+The block is one flat level, ``datca_cim``, in ASAP7 with 36 SRAM macros.
+Release 3.0 is built and signed off at the statement of work's 677.9 ps
+(1.475 GHz) in a compact outline (section Release 3.0: compact derivative).
+Releases 2.0 and 2.0.1 were built for 625.0 ps (1.6 GHz) and also signed off
+at 677.9 ps. One instance serves two 20 MHz carriers, four receive
 antennas, four layers and up to two neighbor cells with two CRS ports each.
 Ports and registers are specified in the interface specification. This document is the
 plan: function, arithmetic, units, floorplan and clocking. The Python model in
@@ -25,15 +27,16 @@ Names
 item                           name
 =============================  ==============================================
 level and top module           ``datca_cim``
-core clock                     ``clk``, 625.0 ps (677.9 ps at 1.475 GHz)
+core clock                     ``clk``, 677.9 ps (625.0 ps in releases 2.0 and 2.0.1)
 AXI clock                      ``axi_clk``, ``clk`` divided by two
 resets (active low)            ``rst_n`` (core), ``axi_rst_n`` (AXI)
 modes                          ``func`` (``scan_en`` low), ``shift``
 lane count parameter           ``LANES``, default 8, accepted 4 to 10
 =============================  ==============================================
 
-The layout is built for 625.0 ps (1.6 GHz) and also signed off at 677.9 ps,
-which is 1.475 GHz rounded so that the clock is never slower.
+Release 3.0's layout is built for 677.9 ps, which is 1.475 GHz rounded so
+that the clock is never slower. Releases 2.0 and 2.0.1 were built for
+625.0 ps (1.6 GHz) and also signed off at 677.9 ps.
 
 Data flow
 ---------
@@ -624,14 +627,15 @@ paths cross between the two.
 The 1.6 GHz grade
 -----------------
 
-From release 2.0 the layout is built for a 1.6 GHz grade: ``clk`` at 625.0 ps
+Releases 2.0 and 2.0.1 are built for a 1.6 GHz grade: ``clk`` at 625.0 ps
 and ``axi_clk`` at 1250.0 ps, still divided by two outside the block and
 synchronous. Outline, pins, layers, port budgets, uncertainty, insertion,
 skew, hold buffers, SLVT, IR drop, the weighting latency and the throughput
 stay as at 1.475 GHz. One layout is signed off at both grades. The
-functional constraints take the core period from ``CORE_PERIOD`` (625.0 ps
-unless it is set), and the 1.475 GHz configuration reads the same layout with
-677.9 ps.
+functional constraints took the core period from ``CORE_PERIOD`` (625.0 ps
+unless it was set), and the 1.475 GHz configuration read the same layout with
+677.9 ps. From release 3.0 the default is 677.9 ps, and the grade is not
+offered.
 
 Budgets at 625 ps
 ~~~~~~~~~~~~~~~~~

@@ -48,3 +48,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 047,2026-12-23,451d824,signoff,3.1,0,3.84,0,0,14823,"signoff --record on run 046's layout: datca_cim_metal_fast SIGNOFF PASS (29 passed, setup +3.10 ps, 0.6 ps below release 2.0 from another port reference register) and datca_cim_metal SIGNOFF PASS (29 passed, setup +56.0 ps); 22 nets rerouted, 0 cells changed; power-check +2.7%; all metal own checks pass"
 048,2026-12-23,f759ad2,release,3.1,0,3.84,0,0,14823,"signoff run --release on run 046's layout: datca_cim_metal_fast SIGNOFF PASS (30 passed, lock, record 20 of 20), 23 min; datca_cim_metal SIGNOFF PASS (30 passed), 25 min; CI in a fresh clone with an empty home, 4 threads: 12 of 12 in 15 min, both final DEFs equal the 8-thread build's"
 049,2026-12-23,bff2ac0,signoff,3.1,0,3.84,0,0,14823,"clean clone, empty build and home, make signoff THREADS=8 SIGNOFF_THREADS=12, 119 min, exit 0: release 2.0 and 2.0.1 final DEFs equal the signed-off ones; all four configurations SIGNOFF PASS (lock N/A outside the project folder); both power checks, every own check of both layouts and the metal proof pass"
+050,2026-12-23,b416010,route,22.41,0,6.86,0,0,,"compact floorplan (321.408 x 200.880 um, 8.64 um channels, 4.32 um field gap) tried on release 2.0's RTL synthesized at 677.9 ps, outside the build: routes with no overflow or router violation; clk spread 58.1 ps with SRAM leaves 16 ps ahead of the flops; placement ceiling made an outline setting"
+051,2026-12-23,b416010,route,17.79,0,0.90,0,0,,"first layout of release 3.0's rolled-in netlist (73,295 cells, 73.5% starting utilization): spare plan grid 5 to 2.5 um for registers deep in the channels; routed hold +0.9 ps on pilot store wd_in pins, left by the last repair at margin 0; congestion worst 25.1% horizontal, 39.7% vertical of tracks (release 2.0: 23.9%, 44.4%)"
+052,2026-12-23,b416010,eco,17.79,0,8.95,0,0,14779,"last repair with a 5 ps hold margin: 410 nets rerouted, hold buffers 2.41%; preview sign-off failed electrical on one HB1xp67 driving two SRAM write-data pins (0.336 ns slew); power 224.56 mW, IR 1.33% / 1.18%"
+053,2026-12-23,7027e66,signoff,23.7,0,8.77,0,0,14778.8,"repair_design after hold repair in the last repair (412 nets); signoff --record SIGNOFF PASS (28 passed); standard cells 31.37 mW (-4.2% against release 2.0); clk 288.7-332.2 ps, spread 43.5 ps; every own check and both outlines' floorplan checks pass"
+054,2026-12-23,f759ad2,gds,,,,,,,"release 2.0 rebuilt from its release commit with an empty build: final DEF equal to the signed-off one (a9cf5fdd...); lock check there LOCK FAIL on the compact limits and the locked testbench"

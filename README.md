@@ -5,128 +5,115 @@ receiver. On carriers shared with LTE, it estimates the interference that
 neighbor LTE cells' CRS tones put on NR data elements, from the raw FFT output
 of four antennas, and scales down or erases the LLR weights of the elements
 they hit before the demapper. It is one flat ASAP7 block, `datca_cim`, with
-36 SRAM macros and about 77,500 synthesized standard cells at eight
-estimator lanes. Release 2.0 is laid out for a 1.6 GHz grade (625.0 ps) and
-the same layout is also signed off at the statement of work's 1.475 GHz
-(677.9 ps). Release 2.0.1 is that layout changed in metal and vias alone: it
-adds `BYPASS` (`CONTROL` bit 3), which sends every element out with unity
-weight so that the demapper can be compared with and without mitigation on
-one part. It uses 7 of the 2,136 spare cells, one of them a spare flop for
-the new register.
+36 SRAM macros and about 73,300 synthesized standard cells at eight
+estimator lanes. Release 3.0 is a compact derivative for a smaller slot in
+the chip: the same function and throughput at the statement of work's
+1.475 GHz (677.9 ps) in a die of 321.408 x 200.880 um, 15.2% smaller than
+release 2.0's, with the weighting bypass of release 2.0.1 (`BYPASS`,
+`CONTROL` bit 3) in the RTL.
 
 ![Routed layout of datca_cim](doc/layout.png)
 
-Release 2.0.1's routed layout, 349 x 218 um, drawn from its GDS of run 046
-by `scripts/layout_picture.py`: pilot-store SRAMs in blue in the west, the
+Release 3.0's routed layout, 321 x 201 um, drawn from its GDS of run 053 by
+`scripts/layout_picture.py`: pilot-store SRAMs in blue in the west, the
 power map in green in the middle, the equalizer buffer in orange in the
 east, standard cells in grey by density, and signal routing faint. The
-purple marks are the 89 spare groups, and the red ones the 7 spares that
-the change used, in groups 1, 29 and 69. The M8/M9 grid is not drawn.
+purple marks are the 89 spare groups. The channels between facing SRAMs are
+8.64 um (14.04 um in release 2.0) and the lanes field between the pilot
+store and the power map is 56.6 um wide. The M8/M9 grid is not drawn.
 
 The specification is `doc/spec.rst` (function, arithmetic, floorplan, clock
-tree and the 1.6 GHz grade), the ports and registers are in
-`doc/interface.rst`, and `doc/design_review.rst` holds the design reviews.
-`doc/verification.rst` and `doc/model.rst` describe the testbench and the
-reference model, `doc/integration.rst` the hand-off views and what the chip
-must provide, and `doc/releases.rst` every release with its tables and runs.
+tree, and the compact floorplan of release 3.0 in its last section), the
+ports and registers are in `doc/interface.rst`, and `doc/design_review.rst`
+holds the design reviews. `doc/verification.rst` and `doc/model.rst`
+describe the testbench and the reference model, `doc/integration.rst` the
+hand-off views and what the chip must provide, and `doc/releases.rst` every
+release with its tables and runs.
 
 ## Targets and results
 
-Each figure names its run. Release 2.0.1's sign-off figures come from run
-047 (`signoff run --record` at both grades) and its layout figures from the
-own checks of run 047 on run 046's layout; release 2.0's from runs 039 and
-040 (commit fd4d619). Where release 2.0.1 equals release 2.0, the layout
-did not change there.
+Each figure names its run. Release 3.0's figures come from run 053 (its
+layout, `signoff run --record`, the power check and the own checks), and
+release 2.0.1's from run 047 at 1.475 GHz on release 2.0's layout, which was
+built for 1.6 GHz.
 
-| target | limit | release 2.0.1, 1.6 / 1.475 GHz | release 2.0, 1.6 / 1.475 GHz |
+| target | limit | release 3.0 at 1.475 GHz | release 2.0.1 at 1.475 GHz |
 |---|---|---|---|
-| clock periods, `clk` / `axi_clk` | | 625.0 / 1250.0, 677.9 / 1355.8 ps | the same |
-| setup at SS with 5% OCV, functional mode | at least 0 | +3.1 / +56.0 ps (047) | +3.7 / +56.6 ps (040) |
-| hold at FF, functional and shift | at least 0 | +3.84 ps at both (047) | +3.8 ps at both (040) |
-| setup at SS, shift mode (200 MHz) | at least 0 | +545 ps (047) | +545 ps (040) |
-| `clk` insertion from the pin, flops and SRAM pins (clock report) | at most 380 ps | 299.2 to 346.7 ps (047) | 299.2 to 346.7 ps (039) |
-| `clk` spread, SRAM pins counted | at most 60 ps | 47.5 ps (047) | 47.5 ps (039) |
-| `axi_clk` insertion and spread, new register counted | at most 450 ps, 60 ps | 326.9 to 339.9 ps, 13.0 ps (047) | 326.9 to 333.3 ps, 6.4 ps (039) |
-| new register's clock pin (`spare_g029_sdfh_0` on `u_axi_regs._0069_`) | | 339.9 ps, plan's estimate 329.2 ps (046) | |
-| `axi_clk` against `clk` at the pins (constraints) | 20 ps either side | met in sign-off (047) | met, tightest crossing +17.4 / +23.4 ps beyond it (039) |
-| paths of the change, setup at SS / hold at FF (flow's extraction) | at least 0 | +111.5 ps / +27.8 ps at worst (046) | |
-| hold buffers, of the standard-cell area | under 3% | 3,189, 1.48% (047) | 3,189, 1.48% (039) |
-| SLVT, of the standard cells (without spares) | at most 25% | 19.05% (19.52%) (047) | 19.05% (19.52%) (039) |
-| static IR drop, worst rail | under 2% | 1.41% / 1.30% (VDD) (047) | 1.41% / 1.30% (VDD) (040) |
-| power at TT, workload | reported | 244.66 / 225.94 mW (047) | 244.66 / 225.94 mW (040) |
-| power of the standard cells | at most 10% over release 1.3.1 at 1.475 GHz | 32.74 mW at 1.475 GHz, +2.7% (047) | 32.74 mW, +2.7% (040) |
-| spare cells, of the standard-cell area | 1.0% to 2.0% | 2,136 cells, 1.514%, 7 used (047) | 2,136 cells, 1.514% (039) |
-| register to a complete spare group | at most 30 um | 40.37 um worst, 179 registers beyond 30 um after the change (047) | 27.11 um worst (039) |
-| spares used, nets rerouted (metal only) | plan's estimate of 7 and 21 | 7 spares, 22 nets, 0 cells changed (047) | |
-| masks changed against release 2.0 | metal and vias | M2 to M7, V1 to V6 (046) | |
-| outline and pins | release 1.1's | unchanged (047, frozen) | 349.056 x 218.160 um, 1.6:1 (040) |
-| routing layers | M1 to M7 signals, M8/M9 power | met (047, floorplan check) | met (039) |
-| weighting, buffer read to output register | at most 10 cycles | 10 (047, bench) | 10 (040) |
-| CRS symbol released within one symbol time | 71.4 us | 28,183 cycles, 17.6 / 19.1 us (047) | the same (040) |
-| synthesized standard cells | about 78,000 | 77,565 (047, patched RTL) | 77,345 (040) |
-| routed wire | | 784,389 um (047) | 783,906 um (040) |
-| DRC, LVS, grid, routing, frozen layers | sign-off | pass (047) | pass (040) |
+| die | at most 64,727 um2, 1.59 to 1.61:1 | 321.408 x 200.880 um, 64,564 um2, 1.600:1 (053) | 349.056 x 218.160 um, 76,150 um2 (047) |
+| area saved against release 2.0 | 15% | 11,586 um2, 15.2% (053) | |
+| starting utilization | | 73.5% (053) | 62.6% at RTL freeze |
+| clock periods, `clk` / `axi_clk` | | 677.9 / 1355.8 ps | 677.9 / 1355.8 ps (layout for 625.0 / 1250.0) |
+| setup at SS with 5% OCV, functional mode | at least 0 | +23.7 ps (053) | +56.0 ps (047) |
+| hold at FF, functional and shift | at least 0 | +8.8 ps at both (053) | +3.84 ps at both (047) |
+| setup at SS, shift mode (200 MHz) | at least 0 | +556 ps (053) | +545 ps (047) |
+| `clk` insertion from the pin, flops and SRAM pins (clock report) | at most 380 ps | 288.7 to 332.2 ps (053) | 299.2 to 346.7 ps (047) |
+| `clk` spread, SRAM pins counted | at most 60 ps | 43.5 ps (053) | 47.5 ps (047) |
+| `axi_clk` insertion and spread | at most 450 ps, 60 ps | 304.0 to 312.6 ps, 8.6 ps (053) | 326.9 to 339.9 ps, 13.0 ps (047) |
+| hold buffers, of the standard-cell area | under 3% | 5,167, 2.41% (053) | 3,189, 1.48% (047) |
+| SLVT, of the standard cells (without spares) | at most 25% | 13.08% (13.41%) (053) | 19.05% (19.52%) (047) |
+| static IR drop, VDD / VSS | under 2% | 1.33% / 1.18% (053) | 1.30% / 0.81% (040) |
+| power at TT, workload | at most 226.0 mW | 224.56 mW (053) | 225.94 mW (047) |
+| power of the standard cells | at most release 2.0's 32.74 mW | 31.37 mW, -4.2% (053) | 32.74 mW (047) |
+| spare cells, of the standard-cell area | 1.0% to 2.0% | 2,136 cells in 89 groups, 1.519% (053) | 2,136 cells, 1.514%, 7 used (047) |
+| register to a complete spare group | at most 30 um | 28.19 um worst, none beyond 30 um (053) | 40.37 um worst, 179 beyond 30 um (047) |
+| scan chains | 12, shifted at 200 MHz | 12 of 1,634 or 1,635 flops, `BYPASS` among them (053) | the same, `BYPASS` in no chain (047) |
+| routing layers | M1 to M7 signals, M8/M9 power | met (053, floorplan check) | met (047) |
+| weighting, buffer read to output register | at most 10 cycles | 10 (053, bench) | 10 (047) |
+| CRS symbol released within one symbol time | 71.4 us | 28,183 cycles, 19.1 us (053) | the same (047) |
+| synthesized standard cells | about 78,000 | 73,295 at 677.9 ps (053) | 77,565 at 625.0 ps (047) |
+| routed wire | | 769,234 um (053) | 784,389 um (047) |
+| mutants caught, all / control logic | 85% / 70% | 30 of 30 / 18 of 20 (053) | 30 of 30 / 18 of 20 (047) |
+| DRC, LVS, grid, routing | sign-off | pass (053) | pass (047) |
 
-The limits are the specification's, the 1.6 GHz grade's in the locked
-`signoff/datca_cim_fast.limits.toml` and the 1.475 GHz grade's in
-`signoff/datca_cim.limits.toml`; hold buffers under 3% and the power bound
-are release 2.0's own targets. Clock, hold-buffer, SLVT, spare, floorplan
-and power figures are the project's own checks (`make own-checks`, `make
-metal-own-checks` and the power checks), each seen to fail on a bad input;
-the rest are the sign-off command's. SRAM timing, power and IR drop rest on the SRAMs' typical-only
-views and are estimates.
+The limits are the specification's, release 3.0's in the locked
+`signoff/datca_cim_compact.limits.toml`. Hold buffers under 3% and the
+standard-cell power bound are the project's own targets. Clock, hold-buffer,
+SLVT, spare, floorplan and standard-cell power figures are the project's own
+checks (`make own-checks` and `make power-check`), each seen to fail on a bad
+input; the rest are the sign-off command's. SRAM timing, power and IR drop
+rest on the SRAMs' typical-only views and are estimates.
 
 ## Sign-off
 
-Release 2.0.1 is **signed off at both grades** on run 046's metal-only
-layout: `signoff run --release` gave **SIGNOFF PASS** for
-`signoff/datca_cim_metal_fast.toml` (1.6 GHz) and
-`signoff/datca_cim_metal.toml` (1.475 GHz) in run 048 at the release commit
-f759ad2, after the `--record` runs of run 047 passed at both grades. Their `[frozen]` table holds release
-2.0's base layers, ports, pins, pin order, outline and clock tree, with the
-spare flop's clock pin as the one listed exception. Every own check passed
-on the metal layout (`make metal-own-checks`), and the metal netlist is
-proved equal to the patched RTL with the new register named in both
-(`make metal-equivalence`). A clean clone rebuilt both releases and passed
-all four sign-offs and every own check (run 049). Release 2.0 stays signed
-off on its own layout (runs 040 and 042). A clone carries no tags, so each release is named by its
-commit in `doc/releases.rst`.
+Release 3.0 is **signed off** at 1.475 GHz on run 053's layout:
+`signoff run --record` gave **SIGNOFF PASS** (28 passed; frozen, antenna,
+rebuilt, levels, faults and record not applicable) for
+`signoff/datca_cim_compact.toml`, the standard-cell power check passed, and
+every own check passed. The release run is recorded in `doc/releases.rst`.
+Releases 2.0 and 2.0.1 stay signed off on their own layout and are rebuilt
+from their release commit (see Building).
 
 Open items:
 
-- The SRAM views are typical only. Timing derates them by 10%, and the
-  tightest SRAM input keeps +38.5 ps of setup at 625 ps and +6.1 ps of hold
-  at FF (run 039, the flow's extraction), but an SRAM's own setup and hold
-  at SS and FF are not known (design review of the 1.6 GHz grade).
-- The margins are thin: setup at 625 ps +3.1 ps in release 2.0.1 (0.6 ps
-  below release 2.0, from the choice of port reference register) and hold
-  at FF +3.8 ps at both grades.
-- The new register is in no scan chain. Shift holds it at 0, so stuck-at-0
-  faults on its output and the faults of its data logic are not covered by
-  scan (the specification, section Release 2.0.1).
-- Metal-only timing repair: a spare delay cell mends a hold miss (probe in
-  run 046), but a spare buffer lost 23.6 ps on the one setup path it was
-  tried on, and the stage stops there. No setup repair in metal is known to
-  work on this layout. The plan's clock pin estimate was 10.7 ps early.
-- After the change, 179 registers lie more than 30 um from a complete spare
-  group (40.37 um worst). The spare group's mix follows the kinds of
-  release 1.2's ECO, not their counts, and the 30 um reach ignores macros.
+- The SRAM views are typical only. Timing derates them by 10% each way, but
+  an SRAM's own setup and hold at SS and FF are not known (design review of
+  the 1.6 GHz grade). The tightest hold in release 3.0 is into SRAM write
+  data pins, kept at +5 ps by the last repair's margin.
+- The `clk` spread, 43.5 ps, depends on where the tree builder puts the
+  SRAM leaves: the same tree settings on release 2.0's netlist in the
+  compact outline gave 58.1 ps (run 050). Every layout's clock report is
+  read against the 60 ps limit.
+- The static drop on VSS rose from 0.81% to 1.18% with the same power in
+  15% less area, which leaves the chip 0.82% of the 2% for its own feed.
+- The 1.6 GHz grade is not signed off on this layout.
 - The bypass rules at the ports leave 15 elements after a change either
   way unless `dm_ready` stayed high, and two changes within 16 elements are
   not covered. The bench has no `CONTROL` write whose response falls within
   two `axi_clk` edges of an AXI reset, and its bypass run checks `ERASED`
-  only against its own count.
-- The sign-off command's DRC runs on 154 of the die's 770 windows, the kit
+  only against its own count. The top-level benches are locked for this
+  release, so these gaps stay.
+- The sign-off command's DRC runs on 139 of the die's 693 windows, the kit
   has no LVS deck, one RC set serves both corners, and power holds no
   glitch power. The supply-fault count of the flow's own report does not see
   a missing strap that leaves the grid connected.
 - Control-logic mutants 96 and 104 (a pilot-store read flag stuck at 1, one
-  bit of the estimator's update-pass select) survive the bench, and 105
-  (the core reset held inactive in the sequencer's settle counter) survives
-  or is set aside by the mutant check depending on the run (runs 043 and
-  047). None of the three changes a port or an AXI register under any
-  input, as the verification document works through in "Mutants that no
-  test can catch", so they stay there as misses.
+  bit of the estimator's update-pass select) survive the bench, and 100 and
+  105 are set aside by the mutant check's rule (run 053, as in runs 043 and
+  047). None of them changes a port or an AXI register under any input, as
+  the verification document works through in "Mutants that no test can
+  catch", so they stay there as misses.
+- The metal-only flow has no change to carry yet, so it has not been run
+  on release 3.0's layout.
 
 ## Building
 
@@ -143,41 +130,42 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model tests, the sign-off command's lock, design, bench, mutant
-and coverage checks on the 1.6 GHz configuration, the boundary bench in both
-simulators, release 2.0's layout at full size and 625 ps through detailed
-routing and the last timing repair, a check of the final report's slack,
-overflow, router markers, unrouted nets and supply faults, the early
-sign-off run on the placed design, the floorplan and scan check, the spare
-check and the equivalence proof of the last netlist. Then it builds release
-2.0.1's patched copy and its metal-only layout through routing, checks that
-layout's report the same way and proves its netlist. In a fresh clone of
-f759ad2 with an empty home folder it took 15 minutes on 4 threads (12 steps
-passed), and both final DEFs equalled the 8-thread build's (run 048).
+and coverage checks, the boundary bench in both simulators, release 3.0's
+layout at full size through detailed routing and the last timing repair, a
+check of the final report's slack, overflow, router markers, unrouted nets
+and supply faults, the early sign-off run on the placed design, the
+floorplan and scan-order check of the compact outline and of release 2.0's
+outline (placed from the same netlist), the scan shift through every chain,
+the spare check and the equivalence proof of the last netlist.
 
-`make signoff` builds release 2.0 and release 2.0.1 to GDS and their
-hand-off views, runs the sign-off of all four configurations
-(`signoff/datca_cim_fast.toml` and `signoff/datca_cim.toml` for release 2.0,
-`signoff/datca_cim_metal_fast.toml` and `signoff/datca_cim_metal.toml` for
-release 2.0.1, each pair differing only in limits and clock period), both
-standard-cell power checks, the own checks of both layouts (scan shift
-through every chain, four-state reset, clock report, SLVT share, floorplan,
-physical netlist, spare share and reach, and the boundary bench) and the
-proof of the metal netlist. From a clean clone it took 119 minutes with the
-sign-off runs on 12 threads (`SIGNOFF_THREADS=12`), rebuilt both final DEFs
-byte for byte and passed everything (run 049). Every result goes to
-`build/`, which is not part of the repository; a stage runs again when the
-content of its inputs changes.
+`make signoff` builds release 3.0 to GDS and its hand-off views, runs the
+sign-off of `signoff/datca_cim_compact.toml`, the standard-cell power check
+and the own checks (scan shift through every chain, four-state reset, clock
+report, SLVT share, floorplan, physical netlist, spare share and reach, and
+the boundary bench). Every result goes to `build/`, which is not part of the
+repository; a stage runs again when the content of its inputs changes. The
+layout stages repeat byte for byte at a fixed `THREADS` (8 for the signed-off
+layout), and `SIGNOFF_THREADS` sets the sign-off run's threads.
 
-A metal-only change on release 2.0 is a set of patches in `eco/metal/`
-applied to a copy under `build/metal`. `make metal-plan` maps it onto spare
-cells of release 2.0's final layout, spare flops for new registers included
-(`build/metal/flow/plan/report.txt`), `make metal-layout` rewires and routes
-it in up to four repair rounds, and `make metal-handoff` writes its views.
-`make metal-mask-diff` lists the GDS layers that differ from release 2.0's.
+Each outline has its own settings in `flow/outline/` (`OUTLINE=compact` by
+default, `OUTLINE=release-2.0` for release 2.0's), read by the same stage
+scripts. `make wide-floorplan-check` places release 2.0's outline from the
+current netlist and checks it against that outline's targets.
 
-Releases 1.1 to 1.3.1 are rebuilt from commit 480f1d0 (run 034), whose
-Makefile holds their four layouts (`doc/releases.rst` says how). In a clone
-at that commit, `signoff lock` now reads LOCK FAIL, with 3 of the 10 locked
-files changed (`signoff/datca_cim_fast.limits.toml`,
-`tb/datca_cim_boundary_tb.sv` and `tb/datca_cim_tb.sv`), because the lock
-follows release 2.0. No other check was run in that clone.
+A metal-only change on release 3.0 goes as patches into `eco/metal/`, which
+is empty now, and is applied to a copy under `build/metal`. `make
+metal-plan` maps it onto spare cells of the final layout, spare flops for new
+registers included, `make metal-layout` rewires and routes it in up to four
+repair rounds, `make metal-handoff` writes its views, and `make
+metal-mask-diff` lists the GDS layers that differ.
+
+Releases 2.0 and 2.0.1 are rebuilt from their release commit f759ad2, whose
+Makefile builds both layouts and runs all four of their configurations
+(`make signoff` in a clean clone, run 049), and release 2.0's final DEF
+was rebuilt from that commit byte for byte again in run 054. In a clone at
+f759ad2 inside the project folder, `signoff lock` now reads LOCK FAIL, with
+2 of the 5 locked files missing or changed
+(`signoff/datca_cim_compact.limits.toml` and `tb/datca_cim_tb.sv`), because
+the lock follows release 3.0. Releases 1.1 to 1.3.1 are rebuilt from commit
+480f1d0 (run 034), where the lock check fails the same way
+(`doc/releases.rst` says how).
