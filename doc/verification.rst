@@ -586,6 +586,12 @@ The misses are therefore mutants 96, 104 and 105 of the draw, and the tap
 gate mutant of earlier draws. The control bar is 14 of 20, and run 043
 caught 17 of 20 at both grades, with 30 of 30 in the general draw.
 
+Release 3.0's rolled-in RTL changes only ``axi_regs``, ``weighting`` and the
+top, none of the lines above. Its sign-off (run 053) caught 30 of 30 and
+18 of 20 control mutants: 96 and 104 survive, and 100 and 105 were set aside
+by the check's rule, as on release 2.0.1's patched copy (run 047). The
+reasoning above holds unchanged for the three, so they stay misses.
+
 Own checks on the layout
 ------------------------
 
