@@ -16,17 +16,23 @@ CLASSES = ("clock", "hold buffer", "scan hop", "other")
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 
 
+def path_segments(path):
+    """Yields the end points of each straight piece of one routed path."""
+    last = None
+    for x, y in POINT.findall(path):
+        if last is None:
+            last = (int(x), int(y))
+            continue
+        point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+        yield last, point
+        last = point
+
+
 def net_length(routing, scale):
     total = 0
     for path in re.split(r"\bNEW\b", routing):
-        last = None
-        for x, y in POINT.findall(path):
-            if last is None:
-                last = (int(x), int(y))
-                continue
-            point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
-            total += abs(point[0] - last[0]) + abs(point[1] - last[1])
-            last = point
+        for start, end in path_segments(path):
+            total += abs(end[0] - start[0]) + abs(end[1] - start[1])
     return total / scale
 
 

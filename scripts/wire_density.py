@@ -11,7 +11,8 @@ import os
 import re
 import sys
 
-POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+from wire_by_class import path_segments
+
 HORIZONTAL = ("M2", "M4", "M6")
 VERTICAL = ("M3", "M5", "M7")
 
@@ -69,16 +70,9 @@ def segments(statement):
         words = path.split()
         if not words:
             continue
-        layer = words[0]
-        last = None
-        for x, y in POINT.findall(path):
-            if last is None:
-                last = (int(x), int(y))
-                continue
-            point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
-            if point != last:
-                yield layer, last[0], last[1], point[0], point[1]
-            last = point
+        for start, end in path_segments(path):
+            if start != end:
+                yield words[0], start[0], start[1], end[0], end[1]
 
 
 def main():
