@@ -76,12 +76,14 @@ rest on the SRAMs' typical-only views and are estimates.
 ## Sign-off
 
 Release 3.0 is **signed off** at 1.475 GHz on run 053's layout:
-`signoff run --record` gave **SIGNOFF PASS** (28 passed; frozen, antenna,
-rebuilt, levels, faults and record not applicable) for
-`signoff/datca_cim_compact.toml`, the standard-cell power check passed, and
-every own check passed. The release run is recorded in `doc/releases.rst`.
-Releases 2.0 and 2.0.1 stay signed off on their own layout and are rebuilt
-from their release commit (see Building).
+`signoff run --release` gave **SIGNOFF PASS** for
+`signoff/datca_cim_compact.toml` in run 056 at the release commit ce94ec7
+(29 passed, lock and record 20 of 20 among them; frozen, antenna, rebuilt,
+levels and faults not applicable), after the `--record` run of run 053
+passed. The standard-cell power check and every own check passed (run 053),
+and CI passed from a fresh clone in 15 minutes on 4 threads with the same
+final DEF (run 055). Releases 2.0 and 2.0.1 stay signed off on their own
+layout and are rebuilt from their release commit (see Building).
 
 Open items:
 
