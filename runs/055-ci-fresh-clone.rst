@@ -1,7 +1,7 @@
 Run 055: CI from a fresh clone
 ==============================
 
-A fresh clone of f9ec2ad, with an empty build folder and an empty home
+A fresh clone of 47493db, with an empty build folder and an empty home
 folder, ran ``THREADS=4 .ci/run`` beside the release run of run 056 (11
 threads), on the 15-core build machine:
 
@@ -29,6 +29,8 @@ spare-check                   worst register 28.19 um, none beyond 30 um
 equivalence                   EQUIVALENT, final netlist against the RTL
 ============================  ==================================================
 
-The layout built on 4 threads ended in the same final DEF as the 8-thread
+The commits from 47493db to the release commit ce94ec7 changed documents,
+run records and two diagnosis scripts that CI does not run. The layout built
+on 4 threads ended in the same final DEF as the 8-thread
 build of run 053 (SHA-256 f70aaca2...). The 15 minutes are within the 30
 that CI allows, with the machine shared with the release run.

@@ -53,5 +53,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 052,2026-12-23,b416010,eco,17.79,0,8.95,0,0,14779,"last repair with a 5 ps hold margin: 410 nets rerouted, hold buffers 2.41%; preview sign-off failed electrical on one HB1xp67 driving two SRAM write-data pins (0.336 ns slew); power 224.56 mW, IR 1.33% / 1.18%"
 053,2026-12-23,7027e66,signoff,23.7,0,8.77,0,0,14778.8,"repair_design after hold repair in the last repair (412 nets); signoff --record SIGNOFF PASS (28 passed); standard cells 31.37 mW (-4.2% against release 2.0); clk 288.7-332.2 ps, spread 43.5 ps; every own check and both outlines' floorplan checks pass"
 054,2026-12-23,f759ad2,gds,,,,,,,"release 2.0 rebuilt from its release commit with an empty build: final DEF equal to the signed-off one (a9cf5fdd...); lock check there LOCK FAIL on the compact limits and the locked testbench"
-055,2026-12-23,f9ec2ad,ci,17.79,0,8.95,0,0,,"fresh clone, empty home, THREADS=4 .ci/run beside the release run: 11 of 11 steps in 898 s; final DEF equal to the 8-thread build's (f70aaca2...); both outlines' floorplan checks, scan shift, spare check and the proof pass"
+055,2026-12-23,47493db,ci,17.79,0,8.95,0,0,,"fresh clone, empty home, THREADS=4 .ci/run beside the release run: 11 of 11 steps in 898 s; final DEF equal to the 8-thread build's (f70aaca2...); both outlines' floorplan checks, scan shift, spare check and the proof pass"
 056,2026-12-23,ce94ec7,release,23.7,0,8.77,0,0,14778.8,"signoff run --release at ce94ec7 on run 053's layout: SIGNOFF PASS (29 passed, lock, record 20 of 20), 25 min"
