@@ -696,8 +696,9 @@ height and the pin counts per macro are right.
        strip, which gives 1.74% to 2.15%. VSS is not estimated.
      - medium
      - Read the sign-off drop on both rails.
-     - Sign-off's static drop is 1.33% on the worst rail at the workload's
-       power (run 052, the same grid and cells as run 053).
+     - Sign-off's static drop at the workload's power is 1.33% on VDD,
+       below the plan's 1.53%, and 1.18% on VSS, which rose most against
+       release 2.0's 0.81%, as the finding expected (run 053).
    * - Insertion was scaled by wire alone, and there is no spread estimate
        with the SRAM pins counted.
      - low

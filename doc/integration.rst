@@ -266,7 +266,7 @@ the rest:
 
 ======  ======================  ======================  =======================
 rail    block's drop, release   release 2.0 at 1.475    left to the chip,
-        3.0 (run 052)           GHz (run 039)           release 3.0
+        3.0 (run 053)           GHz (run 039)           release 3.0
 ======  ======================  ======================  =======================
 VDD     1.33% (estimate)        1.30% (estimate)        0.67%
 VSS     1.18% (estimate)        0.81% (estimate)        0.82%
