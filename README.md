@@ -138,7 +138,9 @@ check of the final report's slack, overflow, router markers, unrouted nets
 and supply faults, the early sign-off run on the placed design, the
 floorplan and scan-order check of the compact outline and of release 2.0's
 outline (placed from the same netlist), the scan shift through every chain,
-the spare check and the equivalence proof of the last netlist.
+the spare check and the equivalence proof of the last netlist. In a fresh
+clone of 47493db with an empty home folder it took 15 minutes on 4 threads
+(11 steps passed), and its final DEF equalled the 8-thread build's (run 055).
 
 `make signoff` builds release 3.0 to GDS and its hand-off views, runs the
 sign-off of `signoff/datca_cim_compact.toml`, the standard-cell power check
