@@ -78,7 +78,8 @@ is named by its commit.
        0x00003008, a new layout in a die of 64,564 um2 (84.8% of release
        2.0's) at 1.475 GHz.
      - 050 (floorplan trial), 051 to 053 (decided, 053 recorded), 054
-       (release 2.0 rebuilt from f759ad2), 055 (CI), 056 (signed off)
+       (release 2.0 rebuilt from f759ad2), 055 (CI), 056 (signed off), 057
+       (clean rebuild)
      - see the README
 
 ``PARAM`` tells the layouts apart in software (the interface specification,
@@ -541,8 +542,10 @@ the compact floorplan). The area came from narrower channels (8.64 um for
 first floorplan closed, so no second or third was needed. Run 050 tried it on
 release 2.0's netlist, run 051 laid out the rolled-in netlist, run 052 gave
 the last repair a hold margin of 5 ps, and run 053 mended a slew that the
-hold repair left and was recorded. Run 056 signed it off at ce94ec7. The
-figures of release 3.0 are in the README.
+hold repair left and was recorded. Run 056 signed it off at ce94ec7, and
+run 057 rebuilt it from a clean clone of that commit byte for byte and
+passed the sign-off and every own check in 27 minutes. The figures of
+release 3.0 are in the README.
 
 =============================  ====================  ====================
 figure                         release 3.0 (053)     release 2.0 at

@@ -81,8 +81,9 @@ Release 3.0 is **signed off** at 1.475 GHz on run 053's layout:
 (29 passed, lock and record 20 of 20 among them; frozen, antenna, rebuilt,
 levels and faults not applicable), after the `--record` run of run 053
 passed. The standard-cell power check and every own check passed (run 053),
-and CI passed from a fresh clone in 15 minutes on 4 threads with the same
-final DEF (run 055). Releases 2.0 and 2.0.1 stay signed off on their own
+CI passed from a fresh clone in 15 minutes on 4 threads with the same
+final DEF (run 055), and a clean clone's `make signoff` rebuilt that DEF byte
+for byte and passed the sign-off and every own check (run 057). Releases 2.0 and 2.0.1 stay signed off on their own
 layout and are rebuilt from their release commit (see Building).
 
 Open items:
@@ -146,8 +147,10 @@ clone of 47493db with an empty home folder it took 15 minutes on 4 threads
 sign-off of `signoff/datca_cim_compact.toml`, the standard-cell power check
 and the own checks (scan shift through every chain, four-state reset, clock
 report, SLVT share, floorplan, physical netlist, spare share and reach, and
-the boundary bench). Every result goes to `build/`, which is not part of the
-repository; a stage runs again when the content of its inputs changes. The
+the boundary bench). From a clean clone of the release commit it took 27
+minutes with the sign-off run on 12 threads, rebuilt the final DEF byte for
+byte and passed everything (run 057). Every result goes to `build/`, which
+is not part of the repository; a stage runs again when the content of its inputs changes. The
 layout stages repeat byte for byte at a fixed `THREADS` (8 for the signed-off
 layout), and `SIGNOFF_THREADS` sets the sign-off run's threads.
 
