@@ -56,3 +56,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 055,2026-12-23,47493db,ci,17.79,0,8.95,0,0,,"fresh clone, empty home, THREADS=4 .ci/run beside the release run: 11 of 11 steps in 898 s; final DEF equal to the 8-thread build's (f70aaca2...); both outlines' floorplan checks, scan shift, spare check and the proof pass"
 056,2026-12-23,ce94ec7,release,23.7,0,8.77,0,0,14778.8,"signoff run --release at ce94ec7 on run 053's layout: SIGNOFF PASS (29 passed, lock, record 20 of 20), 25 min"
 057,2026-12-23,ce94ec7,signoff,23.7,0,8.77,0,0,14778.8,"clean clone of ce94ec7, empty build and home, make signoff THREADS=8 SIGNOFF_THREADS=12: exit 0 in 27 min; SIGNOFF PASS (28 passed, lock N/A outside the project folder), power check and every own check pass; final DEF equal to run 053's (f70aaca2...)"
+058,2026-12-23,48cbff8,metal probe,17.79,0,8.95,0,0,,"metal-only flow on release 3.0's layout with a throwaway patch (PARAM layout revision 1), in a clone outside the repository: 1 spare (OR2 of spare_g008), 4 nets rerouted, no cell changed, proof EQUIVALENT; no sign-off"

@@ -115,8 +115,10 @@ Open items:
   047). None of them changes a port or an AXI register under any input, as
   the verification document works through in "Mutants that no test can
   catch", so they stay there as misses.
-- The metal-only flow has no change to carry yet, so it has not been run
-  on release 3.0's layout.
+- The metal-only flow has no change to carry yet. A throwaway patch
+  (`PARAM` layout revision 1) ran through it on release 3.0's layout as a
+  probe, with one spare, four nets rerouted and the proof EQUIVALENT (run
+  058), but no metal-only change of release 3.0 has been signed off.
 
 ## Building
 
