@@ -2,7 +2,8 @@
 # at most 85% of release 2.0's 76,150 um2, at no more power than release 2.0.
 kind = "block"
 kit = "asap7"
-cells = 156000
+# about 78,000 cells at the planned 8 lanes (statement of work)
+cells = 78000
 
 [limits]
 ir_drop_pct = 2
