@@ -248,6 +248,7 @@ module datca_cim #(
   logic [3:0]      seg_subframe;
   logic [3:0]      seg_symbol;
   logic [12:0]     seg_ptr;
+  logic            seg_hold;
   logic            decode_map;
   logic [1:0]      decode_enable;
   logic [1:0][2:0] decode_vshift;
@@ -278,6 +279,7 @@ module datca_cim #(
     .seg_subframe  (seg_subframe),
     .seg_symbol    (seg_symbol),
     .seg_ptr       (seg_ptr),
+    .seg_hold      (seg_hold),
     .decode_map    (decode_map),
     .decode_enable (decode_enable),
     .decode_vshift (decode_vshift),
@@ -334,6 +336,7 @@ module datca_cim #(
     .seg_subframe     (seg_subframe),
     .seg_symbol       (seg_symbol),
     .seg_ptr          (seg_ptr),
+    .seg_hold         (seg_hold),
     .decode_map       (decode_map),
     .decode_enable    (decode_enable),
     .decode_vshift    (decode_vshift),

@@ -2,8 +2,10 @@
 // entry e in bank e mod 12 at address e div 12. Elements from the equalizer
 // pass an input stage with one skid entry, are decoded into LTE pilot index
 // and CRS hits with their segment's snapshot, and are written at tail_ptr.
-// Weighting reads at head_ptr. On a bank shared by a read and a write in one
-// cycle the read goes first and the write waits in a two-entry write stage.
+// Only beats of an open carrier symbol are written, and a first beat waits
+// while the sequencer has no free segment. Weighting reads at head_ptr. On a
+// bank shared by a read and a write in one cycle the read goes first and the
+// write waits in a two-entry write stage.
 module eq_buffer (
   input  logic             clk,
   input  logic             rst_n,
@@ -25,6 +27,7 @@ module eq_buffer (
   output logic [3:0]       seg_subframe,
   output logic [3:0]       seg_symbol,
   output logic [12:0]      seg_ptr,
+  input  logic             seg_hold,
   input  logic             decode_map,
   input  logic [1:0]       decode_enable,
   input  logic [1:0][2:0]  decode_vshift,
@@ -86,8 +89,10 @@ module eq_buffer (
 
   // Stage A and the input stage move together whenever advance is
   // high. It is a register, so the read issue of the same cycle never
-  // reaches them or seg_start.
+  // reaches them or seg_start. The head beat moves on with it unless it
+  // starts a segment while the segment queue is full.
   logic advance;
+  logic move;
 
   // input stage
   // The pin registers load whenever eq_ready is high. A beat that cannot
@@ -102,8 +107,8 @@ module eq_buffer (
   logic  input_clk;
   logic  skid_clk;
 
-  assign skid_load = eq_ready & input_valid & ~advance;
-  assign skid_valid_next = skid_valid ? ~advance : skid_load;
+  assign skid_load = eq_ready & input_valid & ~move;
+  assign skid_valid_next = skid_valid ? ~move : skid_load;
 
   clock_gate u_input_gate (
     .clk         (clk),
@@ -141,7 +146,7 @@ module eq_buffer (
     end else begin
       if (eq_ready) begin
         input_valid <= eq_valid;
-      end else if (advance & ~skid_valid) begin
+      end else if (move & ~skid_valid) begin
         input_valid <= 1'b0;
       end
       skid_valid <= skid_valid_next;
@@ -155,15 +160,23 @@ module eq_buffer (
   beat_t       head_beat;
   logic        head_valid;
   logic        head_marker;
+  logic        head_writes;
+  logic        in_segment;
   logic        a_load;
   logic [12:0] alloc_ptr;
 
   assign head_beat = skid_valid ? skid_beat : input_beat;
   assign head_valid = skid_valid | input_valid;
   assign head_marker = head_beat.first & head_beat.empty;
-  assign a_load = advance & head_valid & ~head_marker;
+  assign move = advance & ~(head_valid & head_beat.first & ~head_beat.empty & seg_hold);
 
-  assign seg_start = advance & head_valid & head_beat.first;
+  // Beats after a core reset or an empty marker belong to no segment until
+  // the next first beat, so they are dropped rather than written under the
+  // previous segment's tag.
+  assign head_writes = head_valid & ~head_marker & (head_beat.first | in_segment);
+  assign a_load = move & head_writes;
+
+  assign seg_start = move & head_valid & head_beat.first;
   assign seg_empty = head_beat.empty;
   assign seg_carrier = head_beat.carrier;
   assign seg_subframe = head_beat.subframe;
@@ -175,6 +188,14 @@ module eq_buffer (
       alloc_ptr <= '0;
     end else if (a_load) begin
       alloc_ptr <= next_entry(alloc_ptr);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_segment <= 1'b0;
+    end else if (seg_start) begin
+      in_segment <= ~head_beat.empty;
     end
   end
 
@@ -321,7 +342,7 @@ module eq_buffer (
     end else begin
       advance <= w_count_next != 2'd2;
       if (advance) begin
-        a_valid <= head_valid & ~head_marker;
+        a_valid <= a_load;
       end
       w_count <= w_count_next;
       if (write_go) begin

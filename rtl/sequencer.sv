@@ -1,9 +1,10 @@
 // Symbol sequencer. The FFT side keeps a table of four CRS symbol records,
 // each with its state and a configuration snapshot per carrier, and starts
-// the estimation of the oldest extracted record once every earlier one is
-// retired. The equalizer side keeps a queue of 16 buffer segments, decodes
-// each against its record, and moves the release pointer through them in
-// order, holding map segments until their record is estimated or skipped.
+// the estimation of the extracted record once every record opened before it
+// is retired. Records retire in any order. The equalizer side keeps a queue
+// of 16 buffer segments, decodes each against its record, and moves the
+// release pointer through them in order, holding map segments until their
+// record is estimated or skipped. A new segment waits while the queue is full.
 module sequencer (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -40,6 +41,7 @@ module sequencer (
   input  logic [3:0]           seg_subframe,
   input  logic [3:0]           seg_symbol,
   input  logic [12:0]          seg_ptr,
+  output logic                 seg_hold,
   output logic                 decode_map,
   output logic [1:0]           decode_enable,
   output logic [1:0][2:0]      decode_vshift,
@@ -102,8 +104,7 @@ module sequencer (
   record_state_t   record_state [4];
   logic [3:0]      record_passed;
   logic [7:0]      record_tag [4];
-  logic [1:0]      record_head;
-  logic [1:0]      record_tail;
+  logic [3:0]      record_earlier [4];
 
   logic [1:0]      snap_enable [4][2];
   logic [1:0][2:0] snap_vshift [4][2];
@@ -116,18 +117,22 @@ module sequencer (
   logic            fft_carrier;
   logic [1:0]      open_slot;
   logic [1:0]      complete;
+  logic [7:0]      fft_tag;
+  logic            fft_denied;
 
   // segment queue
   logic [4:0]      seg_wr;
   logic [4:0]      seg_rel;
   logic [4:0]      seg_rd;
-  logic [15:0]     seg_live;
+  logic [15:0]     seg_unreleased;
   logic [12:0]     seg_begin [16];
   logic            seg_tag_carrier [16];
   logic [3:0]      seg_tag_subframe [16];
   logic [3:0]      seg_tag_symbol [16];
   logic [15:0]     seg_map;
   logic [1:0]      seg_slot [16];
+  logic [3:0][7:0] seg_invn [16];
+  logic [7:0]      seg_erase [16];
 
   logic            clear_armed;
 
@@ -141,8 +146,9 @@ module sequencer (
   // record lookups
   logic [3:0]  estimated_or_skipped;
   logic [3:0]  holds_store;
-  logic        head_referenced;
-  logic        retire;
+  logic [3:0]  referenced;
+  logic [3:0]  retire;
+  logic [3:0]  kept;
   logic        due;
   logic        est_begin;
   logic        est_finish;
@@ -154,16 +160,25 @@ module sequencer (
     end
   end
 
+  // A record is held by a map segment only until that segment's entries are
+  // released. Weighting keeps the segment's scale, so a record whose entries
+  // wait for the demapper can still be retired.
   always_comb begin
-    head_referenced = 1'b0;
-    for (int i = 0; i < 16; i++)
-      head_referenced = head_referenced | (seg_live[i] & seg_map[i] & (seg_slot[i] == record_head));
+    for (int r = 0; r < 4; r++) begin
+      referenced[r] = 1'b0;
+      for (int i = 0; i < 16; i++)
+        referenced[r] = referenced[r] | (seg_unreleased[i] & seg_map[i] & (seg_slot[i] == 2'(r)));
+      retire[r] = estimated_or_skipped[r] & record_passed[r] & ~referenced[r];
+    end
   end
 
-  assign retire     = estimated_or_skipped[record_head] & record_passed[record_head] & ~head_referenced;
-  assign due        = record_valid[record_head] & (record_state[record_head] == EXTRACTED);
+  assign kept = record_valid & ~retire;
+
+  // Only one record holds the pilot store, and it sits at open_slot.
+  assign due        = record_valid[open_slot] & (record_state[open_slot] == EXTRACTED)
+                    & ~|(record_earlier[open_slot] & record_valid);
   assign est_begin  = due & (settle == 3'd0) & (head_ptr == rel_ptr);
-  assign est_finish = est_done & record_valid[record_head] & (record_state[record_head] == ESTIMATING);
+  assign est_finish = est_done & record_valid[open_slot] & (record_state[open_slot] == ESTIMATING);
 
   // FFT side
   logic [7:0] sym_tag;
@@ -177,6 +192,8 @@ module sequencer (
   logic       still_extracting;
   logic       store_busy;
   logic       table_full;
+  logic [1:0] free_slot;
+  logic       denied_again;
   logic       skip_open;
   logic       match_extracting;
   logic       match_skipped;
@@ -210,16 +227,27 @@ module sequencer (
   assign still_extracting  = open_extracting & ~becomes_extracted;
 
   assign store_busy = ((|holds_store) & ~est_finish) | becomes_extracted;
-  assign table_full = record_valid[record_tail] & ~(retire & (record_head == record_tail));
+  assign table_full = &kept;
+
+  always_comb begin
+    free_slot = 2'd0;
+    for (int r = 3; r >= 0; r--)
+      if (!kept[r])
+        free_slot = 2'(r);
+  end
+
+  // A tag that found the table full is not counted or opened again at its
+  // other carrier, even when a slot has freed since.
+  assign denied_again = fft_denied & (fft_tag == sym_tag);
 
   assign skip_open        = sym_start & still_extracting & ~sym_match[open_slot];
   assign match_extracting = still_extracting & sym_match[open_slot];
   assign match_skipped    = sym_hit & (record_state[sym_slot] == SKIPPED);
-  assign opens            = sym_start & sym_crs & ~sym_hit & ~table_full;
+  assign opens            = sym_start & sym_crs & ~sym_hit & ~table_full & ~denied_again;
   assign opens_extracting = opens & ~store_busy;
-  assign full_skip        = sym_start & sym_crs & ~sym_hit & table_full;
+  assign full_skip        = sym_start & sym_crs & ~sym_hit & table_full & ~denied_again;
   assign snapshot_take    = opens | (sym_start & (match_extracting | match_skipped));
-  assign snapshot_slot    = opens ? record_tail : sym_slot;
+  assign snapshot_slot    = opens ? free_slot : sym_slot;
   assign clear_move       = opens_extracting & clear_req & ~clear_ack;
 
   assign skip_add = 2'(skip_open) + 2'(opens & store_busy) + 2'(full_skip);
@@ -243,8 +271,7 @@ module sequencer (
   always_comb begin
     seg_hit_slot = 2'd0;
     for (int r = 0; r < 4; r++) begin
-      seg_match[r] = seg_crs & record_valid[r] & (record_tag[r] == seg_tag)
-                   & ~(retire & (record_head == 2'(r)));
+      seg_match[r] = seg_crs & kept[r] & (record_tag[r] == seg_tag);
       if (seg_match[r])
         seg_hit_slot = 2'(r);
     end
@@ -256,7 +283,8 @@ module sequencer (
   // side. The read side is never more than one segment ahead of release.
   assign seg_free  = (seg_rd == seg_rel + 5'd1) ? seg_rel : seg_rd;
   assign seg_full  = (seg_wr[3:0] == seg_free[3:0]) & (seg_wr[4] != seg_free[4]);
-  assign seg_alloc = seg_start & ~seg_empty & ~seg_full;
+  assign seg_hold  = seg_full;
+  assign seg_alloc = seg_start & ~seg_empty;
   assign error_add = seg_start & ~seg_empty & seg_crs & ~seg_hit;
 
   // record state
@@ -270,22 +298,22 @@ module sequencer (
       valid_next[r]  = record_valid[r];
       passed_next[r] = record_passed[r];
 
-      if (est_finish && (record_head == 2'(r)))
+      if (est_finish && (open_slot == 2'(r)))
         state_next[r] = ESTIMATED;
       if (becomes_extracted && (open_slot == 2'(r)))
         state_next[r] = EXTRACTED;
       if (skip_open && (open_slot == 2'(r)))
         state_next[r] = SKIPPED;
-      if (est_begin && (record_head == 2'(r)))
+      if (est_begin && (open_slot == 2'(r)))
         state_next[r] = ESTIMATING;
 
       if (seg_start && record_valid[r] && is_later(seg_tag, record_tag[r]))
         passed_next[r] = 1'b1;
 
-      if (retire && (record_head == 2'(r)))
+      if (retire[r])
         valid_next[r] = 1'b0;
 
-      if (opens && (record_tail == 2'(r))) begin
+      if (opens && (free_slot == 2'(r))) begin
         valid_next[r]  = 1'b1;
         passed_next[r] = 1'b0;
         state_next[r]  = store_busy ? SKIPPED : EXTRACTING;
@@ -297,13 +325,21 @@ module sequencer (
     if (!rst_n) begin
       record_valid  <= 4'd0;
       record_passed <= 4'd0;
-      record_head   <= 2'd0;
-      record_tail   <= 2'd0;
     end else begin
       record_valid  <= valid_next;
       record_passed <= passed_next;
-      record_head   <= record_head + 2'(retire);
-      record_tail   <= record_tail + 2'(opens);
+    end
+  end
+
+  // age order
+  // A record opening takes every record still kept as earlier, and is taken
+  // as earlier by none, so a reused slot carries no stale order.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      if (opens && (free_slot == 2'(r)))
+        record_earlier[r] <= kept & ~(4'd1 << r);
+      else if (opens)
+        record_earlier[r][free_slot] <= 1'b0;
     end
   end
 
@@ -341,11 +377,25 @@ module sequencer (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      fft_denied <= 1'b0;
+    else if (sym_start)
+      fft_denied <= sym_crs & ~sym_hit & (table_full | denied_again);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      open_slot <= 2'd0;
+    else if (opens_extracting)
+      open_slot <= free_slot;
+  end
+
+  always_ff @(posedge clk) begin
     complete <= complete_next;
-    if (sym_start)
+    if (sym_start) begin
       fft_carrier <= sym_carrier;
-    if (opens_extracting)
-      open_slot <= record_tail;
+      fft_tag     <= sym_tag;
+    end
   end
 
   // record tag
@@ -354,7 +404,7 @@ module sequencer (
 
     clock_gate u_header_gate (
       .clk         (clk),
-      .enable      ((opens & (record_tail == 2'(r))) | ~rst_n),
+      .enable      ((opens & (free_slot == 2'(r))) | ~rst_n),
       .test_enable (scan_en),
       .gclk        (header_gclk)
     );
@@ -442,10 +492,10 @@ module sequencer (
   );
 
   always_ff @(posedge est_gclk) begin
-    est_enable[0] <= snap_enable[record_head][0];
-    est_enable[1] <= snap_enable[record_head][1];
-    est_window[0] <= snap_window[record_head][0];
-    est_window[1] <= snap_window[record_head][1];
+    est_enable[0] <= snap_enable[open_slot][0];
+    est_enable[1] <= snap_enable[open_slot][1];
+    est_window[0] <= snap_window[open_slot][0];
+    est_window[1] <= snap_window[open_slot][1];
     est_clear     <= clear_armed;
     est_shift     <= cfg_avg_shift;
   end
@@ -467,6 +517,8 @@ module sequencer (
     logic [3:0]  symbol;
     logic        map;
     logic [1:0]  slot;
+    logic [3:0][7:0] invn;
+    logic [7:0]  erase;
 
     always_ff @(posedge segment_gclk) begin
       begin_entry <= seg_ptr;
@@ -475,6 +527,8 @@ module sequencer (
       symbol      <= seg_symbol;
       map         <= seg_hit;
       slot        <= seg_hit_slot;
+      invn        <= snap_invn[seg_hit_slot][seg_carrier];
+      erase       <= snap_erase[seg_hit_slot][seg_carrier];
     end
 
     assign seg_begin[i]        = begin_entry;
@@ -483,6 +537,8 @@ module sequencer (
     assign seg_tag_symbol[i]   = symbol;
     assign seg_map[i]          = map;
     assign seg_slot[i]         = slot;
+    assign seg_invn[i]         = invn;
+    assign seg_erase[i]        = erase;
   end
 
   // decode for the buffer write side
@@ -578,25 +634,23 @@ module sequencer (
   assign rd_seg_subframe = seg_tag_subframe[rd_index];
   assign rd_seg_symbol   = seg_tag_symbol[rd_index];
   assign rd_seg_map      = seg_map[rd_index];
-  assign rd_seg_invn     = snap_invn[seg_slot[rd_index]][seg_tag_carrier[rd_index]];
-  assign rd_seg_erase    = snap_erase[seg_slot[rd_index]][seg_tag_carrier[rd_index]];
+  assign rd_seg_invn     = seg_invn[rd_index];
+  assign rd_seg_erase    = seg_erase[rd_index];
 
   // queue pointers
   logic [4:0]  seg_rel_next;
   logic [4:0]  seg_rd_next;
-  logic [4:0]  seg_free_next;
-  logic [15:0] seg_live_next;
+  logic [15:0] seg_unreleased_next;
 
   assign seg_rel_next  = seg_rel + 5'(at_boundary);
   assign seg_rd_next   = seg_rd + 5'(rd_taken);
-  assign seg_free_next = (seg_rd_next == seg_rel_next + 5'd1) ? seg_rel_next : seg_rd_next;
 
   always_comb begin
-    seg_live_next = seg_live;
+    seg_unreleased_next = seg_unreleased;
     if (seg_alloc)
-      seg_live_next[seg_wr[3:0]] = 1'b1;
-    if (seg_free_next != seg_free)
-      seg_live_next[seg_free[3:0]] = 1'b0;
+      seg_unreleased_next[seg_wr[3:0]] = 1'b1;
+    if (at_boundary)
+      seg_unreleased_next[rel_index] = 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -604,13 +658,13 @@ module sequencer (
       seg_wr   <= 5'd0;
       seg_rel  <= 5'd0;
       seg_rd   <= 5'd0;
-      seg_live <= 16'd0;
+      seg_unreleased <= 16'd0;
       rel_ptr  <= 13'd0;
     end else begin
       seg_wr   <= seg_wr + 5'(seg_alloc);
       seg_rel  <= seg_rel_next;
       seg_rd   <= seg_rd_next;
-      seg_live <= seg_live_next;
+      seg_unreleased <= seg_unreleased_next;
       if (rel_step)
         rel_ptr <= next_entry(rel_ptr);
     end

@@ -49,6 +49,7 @@ module sequencer_tb;
   logic [3:0]      seg_subframe = '0;
   logic [3:0]      seg_symbol = '0;
   logic [12:0]     seg_ptr = '0;
+  logic            seg_hold;
   logic            decode_map;
   logic [1:0]      decode_enable;
   logic [1:0][2:0] decode_vshift;
@@ -104,6 +105,7 @@ module sequencer_tb;
     .seg_subframe     (seg_subframe),
     .seg_symbol       (seg_symbol),
     .seg_ptr          (seg_ptr),
+    .seg_hold         (seg_hold),
     .decode_map       (decode_map),
     .decode_enable    (decode_enable),
     .decode_vshift    (decode_vshift),

@@ -113,6 +113,7 @@ module weighting_tb;
     .seg_subframe  (seg_subframe),
     .seg_symbol    (seg_symbol),
     .seg_ptr       (seg_ptr),
+    .seg_hold      (1'b0),
     .decode_map    (decode_map),
     .decode_enable (decode_enable),
     .decode_vshift (decode_vshift),
