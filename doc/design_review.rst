@@ -721,3 +721,78 @@ height and the pin counts per macro are right.
      - The plan now gives three gaps, the 0.48 um stack gap (ten tracks),
        the pin counts and a power estimate. Sign-off reads 224.56 mW with
        the workload, 31.37 mW of it in the standard cells (run 052).
+
+Review of the sequencer repairs (release 3.1)
+---------------------------------------------
+
+The repairs of release 3.1 change four rules of the sequencer and the buffer:
+beats outside a carrier symbol are dropped, a first beat waits while all 16
+segments are in use, records retire in any order once their entries are
+released, and a symbol that finds the table full counts once. A fresh
+reviewer with only the requirements and the specification (the interface
+included) worked cases through these rules, cycle by cycle where it
+mattered. The reviewer found the dropped beats sound (a marker followed by
+stray beats, a reset in mid-symbol, a dropped beat while 16 segments are in
+use), the segment count and its skid entry sound, slot reuse safe because
+each segment carries its own ``invN`` and threshold, and the table-full rule
+sound apart from its wording. Rows marked "not taken" stay open in the
+README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 32 32
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A mistagged FFT symbol with a far tag (28 in place of 3) opens a
+       record, is cut short and skipped, and the next CRS record waits for
+       it to retire. No equalizer tag passes it, the held record fills the
+       buffer or the 16 segments, and the block stalls until a core reset.
+       The same held before the repairs, with retirement in table order.
+     - high
+     - Also pass a record when a segment of a record opened after it
+       starts.
+     - Not taken: the repairs add no other change. Open in the README.
+   * - Each CRS symbol's estimation waits until the equalizer passes the
+       CRS symbol before it, so at a lag of more than about 5.7 symbol
+       times half the CRS symbols are skipped. No document gave the bound.
+     - medium
+     - State the bound.
+     - The interface (Demapper stream) now gives it. It is derived from
+       the rules and not run.
+   * - The specification said a segment's last entry is released only once
+       a later segment starts, while unity entries are released as they
+       are written. Ten elements of a non-CRS symbol followed by an idle
+       equalizer would wait.
+     - medium
+     - The rule is about freeing a segment, not releasing its entries.
+     - Wording corrected (Segments and release). ``test=seg_queue``
+       releases one-element symbols as they come.
+   * - "A first tone of the record's own tag starts that carrier afresh"
+       had no state limit: during estimation it would restart extraction
+       into the pilot store that the lanes read.
+     - medium
+     - Only a record still extracting restarts; others ignore the tone.
+     - Wording corrected (Records, FFT stream); the design restarts only
+       a record still extracting.
+   * - A record opened skipped and then cut short would read as skipped
+       twice, and "later first tones of the same tag" had no end.
+     - low
+     - "A record still extracting" and "before a first tone of another
+       tag".
+     - Wording corrected. ``test=table_full`` counts one skip for a
+       refused symbol.
+   * - A record's slot freed at the edge that takes a CRS first tone had
+       no stated outcome.
+     - low
+     - An ordering rule.
+     - The interface's Ordering rules now say the tone finds the slot free.
+   * - "3077 beats of one carrier symbol" cannot happen, since a carrier
+       symbol has at most 1272 elements, and the interface's retirement
+       sentence read as three alternatives.
+     - low
+     - Count over several symbols with the oldest held; copy the
+       specification's retirement wording.
+     - Wording corrected (Equalizer stream, Demapper stream).

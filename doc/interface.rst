@@ -24,7 +24,7 @@ port               dir    width  clock     meaning
 ``fft_subframe``   in     4      clk       subframe 0 to 9, read with ``fft_first``
 ``fft_symbol``     in     4      clk       NR symbol 0 to 13, read with ``fft_first``
 ``eq_valid``       in     1      clk       an element or an empty marker is offered
-``eq_ready``       out    1      clk       registered; one more beat may be taken as it falls
+``eq_ready``       out    1      clk       registered
 ``eq_data``        in     104    clk       layer ``y`` in bits ``24y+23:24y`` (I low, Q high, 12-bit signed), gain in 103:96
 ``eq_first``       in     1      clk       first beat of a carrier symbol
 ``eq_empty``       in     1      clk       with ``eq_first``: the carrier symbol has no elements
@@ -53,9 +53,11 @@ A transfer happens in each cycle with ``fft_valid`` and ``fft_ready`` high.
 Each carrier symbol is 1200 tones in LTE index order, opened by a beat with
 ``fft_first``. Carrier 0 of a symbol comes before carrier 1. The block never
 lowers ``fft_ready`` outside reset, so the FFT never waits. A carrier symbol
-cut short by a new ``fft_first`` is incomplete: if it is a CRS symbol its record
-becomes skipped. Tones after a core reset, before the next ``fft_first``, are
-ignored.
+cut short by a new ``fft_first`` is incomplete. A first tone of the tag of a
+CRS record still extracting starts that carrier afresh. A record still
+extracting whose two carriers have not both completed is skipped at the next
+first tone of another tag. Tones after a core
+reset, before the next ``fft_first``, are ignored.
 
 Equalizer stream
 ~~~~~~~~~~~~~~~~
@@ -68,10 +70,22 @@ carrier symbols in the order of the FFT stream and should send an empty
 marker for every carrier symbol it skips, because a CRS symbol's record is
 only retired once a later tag is seen.
 
-``eq_ready`` is a register. After it falls, the beat of that same cycle is
-still taken if ``eq_valid`` was high, so a source that sees ``eq_ready`` one
-cycle late loses nothing. ``eq_ready`` is low while the buffer is full, for
-one cycle when a read and a write meet on one bank, and during a core reset.
+A beat offered while ``eq_ready`` is low is not taken; the source holds it
+until a cycle with ``eq_ready`` high. ``eq_ready`` is a register, and it is low
+while the buffer is full, for one cycle when a read and a write meet on one
+bank, during a core reset, and while a first beat with elements waits because
+16 carrier symbols with elements are already in the block. A carrier symbol
+stays in that count until all its elements are released and weighting has
+read its first one. With the oldest carrier symbol held and nothing read, the
+block takes 3077 beats with elements before ``eq_ready`` stays low: 3072
+entries, two in the write stage, one in the decode stage, the input register
+and the skid entry. These span at least three carrier symbols, since one has
+at most 1272 elements. The first beat of a 17th carrier symbol with elements
+waits in the input stages.
+
+Beats that belong to no carrier symbol are taken and dropped. These are the
+beats without ``eq_first`` after a core reset or after an empty marker, up to
+the next ``eq_first``.
 
 Demapper stream
 ~~~~~~~~~~~~~~~
@@ -89,6 +103,19 @@ weight 255 in every layer. Elements of a CRS symbol with a record wait until
 the symbol is estimated or skipped; hit elements then get the weights of
 the specification, and the others 255. Elements of a CRS symbol without a record
 leave at once with weight 255 and count in ``ERRORS``.
+
+A CRS symbol whose first tone finds all four records in use gets no record and
+counts once in ``SKIPPED``, and its other carrier's first tone neither counts
+nor opens a record. A record is retired, in any order, once it is passed, is
+estimated or skipped, and has no unreleased elements, so elements that wait
+for the demapper hold no record.
+
+A CRS symbol is estimated only after the equalizer has passed the CRS symbol
+before it, so the equalizer's lag decides whether the pilot store is free for
+the next one. At 8 lanes, with the lag counted from the FFT's first tone of a
+tag to the equalizer's first beat of the same tag, every CRS symbol is
+estimated while the lag stays under about 5.7 symbol times (600,000 cycles).
+At a longer lag some CRS symbols find the pilot store busy and are skipped.
 
 Weighting bypass
 ~~~~~~~~~~~~~~~~
@@ -142,10 +169,20 @@ buffer read and write on one bank                  the read goes first; the writ
 power map: estimation and weighting                never in one cycle; weighting of map-reading symbols waits
                                                    for the estimation, and an estimation waits until every
                                                    released element has been read
-new CRS symbol while the pilot store is in use     the new symbol is skipped (``SKIPPED`` counts)
+new CRS symbol while the pilot store is in use     the new symbol is skipped (``SKIPPED`` counts). With
+                                                   nothing to wait for, an estimation uses ``k`` as written at
+                                                   or before the 8th ``clk`` edge after the edge that takes its
+                                                   symbol's last tone, and a CRS first tone taken at least
+                                                   ``EST_CYCLES`` + 9 edges after that edge finds the pilot
+                                                   store free
 ``fft_first`` of another tag while extracting      the symbol being extracted is skipped
+record retirement and a CRS first tone             a first tone taken at the edge at which a record's slot is
+                                                   freed finds that slot free
 configuration write during a symbol                takes effect at the next ``fft_first`` or ``eq_first``;
-                                                   a CRS symbol keeps the snapshot of its own first tones
+                                                   a CRS symbol keeps the snapshot of its own first tones;
+                                                   a write whose ``s_axi_bvalid`` rises at or before the
+                                                   ``clk`` edge that takes a carrier's ``fft_first`` beat is in
+                                                   that carrier's snapshot, and a later one is not
 ``BYPASS`` write while elements are in weighting   each element takes the bit at its own deciding edge, not
                                                    at a symbol boundary (section Weighting bypass)
 map clear while an estimation is pending           applied by the next CRS symbol that starts extraction
@@ -170,7 +207,8 @@ answered; the read data comes with ``s_axi_rvalid`` two cycles after the
 address handshake, ``s_axi_rresp`` OKAY. A write therefore takes three
 ``axi_clk`` cycles with the response ready held high. ``s_axi_bready``
 and ``s_axi_rready`` may be held high. Byte strobes apply to every writable
-register. An address that is not in the table reads 0 and ignores writes.
+register. An address that is not in the table, or whose bits 1:0 are not 0,
+reads 0 and ignores writes.
 The reset pins go through synchronous two-flop synchronizers, so every ready
 output is low from the third ``axi_clk`` edge after ``axi_rst_n`` falls to the
 third edge after it rises.
@@ -187,7 +225,7 @@ address    name          type  reset         fields
 0x000      ID            RO    0x4443494D    identification
 0x004      PARAM         RO    see below     3:0 lane count, 11:8 layout revision, 15:12 release
 0x010      CONTROL       RW    0x00000002    2:0 averaging shift ``k``, 3 ``BYPASS`` (from release 2.0.1)
-0x014      MAP_CLEAR     RW1S  0             0: write 1 to request a map clear; reads 1 while pending
+0x014      MAP_CLEAR     RW1S  0             0: write 1 to request a map clear; reads 1 until a CRS symbol takes the request at its first tone
 0x020      ESTIMATED     RO    0             CRS symbols estimated
 0x024      SKIPPED       RO    0             CRS symbols skipped
 0x028      ERRORS        RO    0             CRS segments that found no record
@@ -215,11 +253,14 @@ from release 2.0.1 on and reads 0 in release 2.0 and earlier. Both fields
 are written with byte strobe 0.
 
 The status counters live in the core domain and are read as synchronous data.
-A core reset clears them; an AXI reset does not. A map-clear request survives a
-core reset and is dropped by an AXI reset.
+A core reset clears them and ``EST_CYCLES``; an AXI reset does not. A map-clear
+request survives a core reset and is dropped by an AXI reset unless a CRS
+symbol has already taken it.
 
-``ESTIMATED`` and ``SKIPPED`` wrap from 0xFFFFFFFF to 0. ``ERRORS`` holds at
-0xFFFFFFFF instead (releases up to 1.3 let it wrap). A segment that finds no record at that value is not
+A segment without a record counts in ``ERRORS`` before its first element
+leaves on ``dm_*``; while the input is held that can be many cycles after its
+first beat. ``ESTIMATED`` and ``SKIPPED`` wrap from 0xFFFFFFFF to 0.
+``ERRORS`` holds at 0xFFFFFFFF instead (releases up to 1.3 let it wrap). A segment that finds no record at that value is not
 counted, reads return 0xFFFFFFFF until the next core reset, and that reset
 clears it to 0 as usual. For example, with ``ERRORS`` at 0xFFFFFFFE, three
 such segments leave it at 0xFFFFFFFF, and after a core reset one more gives 1.
@@ -261,7 +302,9 @@ reset                  effect
                        falls to the third edge after it rises;
                        configuration and AXI traffic unaffected
 ``axi_rst_n`` alone    configuration back to its defaults, pending map clear dropped,
-                       every ``s_axi_*ready`` low; the core keeps running and takes
+                       every ``s_axi_*ready`` low; ``s_axi_bvalid`` and
+                       ``s_axi_rvalid`` low over the same edges as the readies, and a
+                       request not yet answered dropped; the core keeps running and takes
                        the defaults at its next carrier symbol; records keep their
                        snapshots; ``BYPASS`` cleared (see below)
 =====================  ================================================================

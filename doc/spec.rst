@@ -119,8 +119,9 @@ and ``rQ = 1 - 2 c(2m'+1)``, the least-squares estimate is ``Y * conj(r) / 2``:
 * ``hI = (rI * yI + rQ * yQ) >>> 1``
 * ``hQ = (rI * yQ - rQ * yI) >>> 1``
 
-with ``>>>`` an arithmetic shift (rounding toward minus infinity), giving 16-bit
-signed results. The estimate is written to the pilot store at address ``m``.
+with ``>>>`` an arithmetic shift (rounding toward minus infinity), giving the
+low 16 bits of each shifted sum, so only ``yI = yQ = -32768`` overflows, to
+-32768. The estimate is written to the pilot store at address ``m``.
 
 The pilot store has 16 SRAMs of 256x64, one for each carrier ``c``, neighbor
 ``j``, port ``p`` and antenna pair ``q``, numbered ``s = 8c + 4j + 2p + q``. A
@@ -220,7 +221,9 @@ The write side decodes each element with the snapshot of its symbol's record
 symbol without a record, or of a non-CRS symbol, get ``hit = 0``.
 
 ``eq_ready`` is a registered output. The input stage has one skid entry for
-the beat accepted while ``eq_ready`` falls, so no beat is lost.
+the beat taken at the edge at which ``eq_ready`` falls. A first beat with
+elements also waits there while the segment queue is full (see Segments and
+release).
 
 Weighting
 ---------
@@ -288,14 +291,19 @@ skipped    no estimate for this symbol
 ========== ==========================================================
 
 * A carrier is complete when 1200 tones follow its ``fft_first`` with no other
-  ``fft_first`` between.
+  ``fft_first`` between. A first tone of the tag of a record still extracting
+  starts that carrier afresh. A record in any other state ignores it, except
+  that a skipped record takes the new snapshot.
 * A CRS tag whose first tone arrives while the pilot store holds a symbol that
   is not yet estimated opens a record in state skipped, and counts in
   ``SKIPPED``. When the table is full the symbol gets no record at all and
-  counts in ``SKIPPED``; its elements then find no record.
-* A record still extracting when an ``fft_first`` of another tag arrives
-  becomes skipped, counts in ``SKIPPED``, and the pilot store is free. This
-  covers a core reset or a lost tone in the middle of a carrier.
+  counts once in ``SKIPPED``, at its first ``fft_first``. Later first tones of
+  the same tag, before a first tone of another tag, neither count nor open a
+  record, even if a slot has freed in between, and its elements find no
+  record.
+* A record still extracting whose two carriers have not both completed is
+  skipped at the next first tone of another tag. It counts in ``SKIPPED``, and the pilot store is
+  free. This covers a core reset or a lost tone in the middle of a carrier.
 * A record that never saw one carrier's ``fft_first`` has no snapshot for that
   carrier, and that carrier's elements are not hit.
 * A skipped record still keeps its snapshot, so its elements are decoded for
@@ -331,7 +339,16 @@ writes no entry. The segment's mode is
 * unity, for any other tag. A non-empty segment of a CRS tag without a record
   counts in ``ERRORS``; an empty marker never counts.
 
-Equalizer beats after a core reset are ignored until the next ``eq_first``.
+Equalizer beats after a core reset, or after an empty marker, are ignored
+until the next ``eq_first``. They belong to no segment and are not written.
+
+The sequencer keeps up to 16 segments with elements. A segment holds its tag,
+its mode, its record's slot, and the ``invN`` and erasure threshold of its
+record's snapshot, so weighting needs no record. It is freed once all its
+entries are released and weighting has read its first one. A first beat with
+elements waits in the input stage, with ``eq_ready`` low, while all 16 are in
+use. A segment can be freed only once a later segment or an empty marker has
+started, and with 16 in use the oldest always has one behind it.
 
 Entries of a unity segment are released as they are written. Entries of a map
 segment are released once the record is estimated or skipped and no
@@ -339,9 +356,12 @@ estimation runs. Release is in order: a later segment never overtakes a
 held one.
 
 A record is *passed* once the equalizer side starts a segment (or an empty
-marker) whose tag is later than the record's. It is *retired*, and its slot
-freed, when it is passed, estimated or skipped, and none of its segments has
-unreleased entries.
+marker) whose tag is later than the record's. It is retired, and its slot
+freed, once it is passed, is estimated or skipped, and has no segment with
+unreleased entries. Released entries that weighting has not yet read do not
+hold a record. Records retire in any order, and a new record takes any free
+slot. The table keeps the order in which records opened, for the estimation
+rule above.
 
 An estimated or skipped record's elements are weighted from the map as it is
 at release: the latest averaged map, and unity where a map is not valid. For
@@ -502,7 +522,9 @@ Buffer write side (``eq_buffer`` to ``sequencer``)
    ``decode_map``, ``decode_enable``, ``decode_vshift``, ``decode_dc`` and
    ``decode_l4`` (the symbol's ``l`` is 4) hold that segment's snapshot, until
    the cycle after the next ``seg_start``. ``tail_ptr`` is the next entry to be
-   written; every entry before it is in its SRAM.
+   written; every entry before it is in its SRAM. ``seg_hold`` is high while
+   all 16 segments are in use, and a first beat with elements then stays in
+   the input stage, without ``seg_start``.
 
 Release (``sequencer`` to ``weighting`` and ``eq_buffer``)
    Entries from ``head_ptr`` up to ``rel_ptr`` are released. ``rd_issue``
@@ -618,9 +640,11 @@ internal clock latency (no clock-tree path inside the macro), so an SRAM's
 clock latency is its pin's arrival, and that is what the skew counts.
 
 Each SRAM clock pin hangs on a leaf buffer of its own inside the tree. An SRAM
-whose pin lands later than 10 ps before the mean of the flops has its leaf
-buffer fed from one level higher, so the macros come slightly early, which
-relaxes their 50 ps input hold. ``axi_clk`` gets a few buffers at its root so
+whose pin lands, by the placement estimate after the tree is built, more than
+15 ps after the mean of the flops has its leaf buffer fed from one level
+higher, which brings it back toward the flops and keeps the spread within
+budget. SRAM input hold is not relaxed by this, and hold repair covers it.
+``axi_clk`` gets a few buffers at its root so
 that it lands near the mean ``clk`` arrival, because configuration and status
 paths cross between the two.
 
@@ -1128,17 +1152,15 @@ pilot store's east column and the field gap take 57.3 um, which leaves
 56.6 um for the lanes (43.6 um in release 2.0). Stacked macros stand
 0.48 um apart, ten M4 tracks, so every pin of a column stays on track.
 
-=======================  ============  ===========  ===================
-field                    columns       x (um)       orientation
-=======================  ============  ===========  ===================
-pilot store, 16 macros   4 of 4        3.5 to 88.1  MY R0 MY R0
+=======================  ============  ==============  ===================
+field                    columns       x (um)          orientation
+=======================  ============  ==============  ===================
+pilot store, 16 macros   4 of 4        3.5 to 88.1     MY R0 MY R0
 lanes, ``basis_gen``     cells         88.1 to 144.7
-power map, 8 macros      2 of 4        144.7 to     MY R0
-                                       186.8
+power map, 8 macros      2 of 4        144.7 to 186.8  MY R0
 field gap                              4.32 um
-buffer, 12 macros        6 of 2        191.2 to     MY R0 MY R0 MY R0
-                                       318.0
-=======================  ============  ===========  ===================
+buffer, 12 macros        6 of 2        191.2 to 318.0  MY R0 MY R0 MY R0
+=======================  ============  ==============  ===================
 
 Channels
 ~~~~~~~~
