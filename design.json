@@ -45,7 +45,11 @@
       "+test=sweep +cases=tests/cases",
       "+test=axi +cases=tests/cases",
       "+test=bypass +cases=tests/cases",
-      "+test=bypass_resets +cases=tests/cases"
+      "+test=bypass_resets +cases=tests/cases",
+      "+test=seg_reset +cases=tests/cases",
+      "+test=seg_queue +cases=tests/cases",
+      "+test=retire +cases=tests/cases",
+      "+test=table_full +cases=tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

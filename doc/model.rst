@@ -31,17 +31,36 @@ The block model
 ---------------
 
 ``Block.run`` steps one ``clk`` cycle at a time. The FFT never waits, so every
-tone lands at its cycle. An equalizer beat is taken when it is offered, and the
-model raises if the buffer comes within 100 entries of full, because no case is
-meant to fill it. Weighting is modelled by its issue rule (one entry a cycle
-while the 16-entry queue has room) and a nine-cycle pipeline, with ``dm_ready``
-as the bench drives it. Records, skips, passed and retired records, estimation
-order and start, release, map clear capture, snapshots and both resets follow
-the Sequencer and Resets sections of the specification. An estimation takes
-``6400 * ceil(32 / LANES) + TAIL`` cycles, with ``TAIL = 40`` until the RTL's
-tail is known. The power map is updated at the end of an estimation, which is
-the same as updating it during one, because no map segment is released while
-an estimation runs.
+tone lands at its cycle. Weighting is modelled by its issue rule (one entry a
+cycle while the 16-entry queue has room) and a nine-cycle pipeline, with
+``dm_ready`` as the bench drives it. Records, skips, passed and retired
+records, estimation order and start, release, map clear capture, snapshots and
+both resets follow the Sequencer and Resets sections of the specification. An
+estimation takes ``6400 * ceil(32 / LANES) + TAIL`` cycles, with ``TAIL = 18``,
+the pipeline tail and last map write of the specification. The power map is
+updated at the end of an estimation, which is the same as updating it during
+one, because no map segment is released while an estimation runs.
+
+An equalizer beat is taken when it is offered, except in two cases:
+
+* A first beat with elements waits while 16 segments with elements are in
+  flight. A segment counts from its first beat until the next first beat or
+  empty marker has closed it, all its entries are released and weighting has
+  issued its first one.
+* A beat that writes an entry waits one cycle when weighting issues a read in
+  the same cycle and the fill is a multiple of 12, since both then want one
+  bank. Once the fill sits on a multiple of 12, every read holds a write, so
+  with ``dm_ready`` toggling the equalizer side runs at the read rate. Unread
+  entries only pile up while reads stop altogether.
+
+Beats without ``eq_first`` after a core reset or an empty marker are taken and
+dropped. The model raises if the buffer comes within 100 entries of full,
+because no case is meant to fill it.
+
+A CRS tag whose first tone finds four records in use counts once in
+``SKIPPED`` and gets no record. Its other first tones open nothing until a
+first tone of another tag arrives, and its non-empty segments count in
+``ERRORS`` and leave with unity weights.
 
 Timing margins
 ~~~~~~~~~~~~~~
@@ -55,7 +74,10 @@ which any distance is below 200 cycles. The decisions are:
 * a configuration write or AXI reset against any first tone on either side,
 * a ``CONTROL`` write against the start of an estimation,
 * a map clear request against a new CRS tag,
-* a skipped record's release against a later record's estimation becoming due,
+* a skipped record's release, and the first element of each of its segments,
+  against an earlier record's estimation becoming due,
+* a new CRS tag that finds three or four records in use against the retiring
+  of a record, which decides whether the table is full,
 * a core reset against first tones, equalizer beats, ``dm`` beats, completed
   carriers and finished estimations,
 * an AXI read against a change of the counter or flag that it reads,
@@ -66,13 +88,15 @@ wait for weighting is taken as 400 cycles uncertain, and that is added to the
 margin. The random ``dm_ready`` pattern is approximated, so no case relies on
 it.
 
+A first beat that waited for a segment is taken when weighting frees one,
+which the model times only roughly. The model therefore refuses a case in
+which such a beat passes a record or starts a CRS segment.
+
 Rules chosen where the specification is silent
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * A record that is cut short while extracting counts in ``SKIPPED``, as one
   that opens skipped does.
-* The sum in the least-squares estimate is cut to 16 bits. Only an input of
-  -32768 on both components can overflow it, and the cases never use -32768.
 * ``LOG`` fills the missing mantissa bits with zeros below the existing ones,
   so ``LOG(3) = 12``.
 * A gain or interference of 0 gives 255 before the erasure compare, since
@@ -80,10 +104,11 @@ Rules chosen where the specification is silent
 * The estimation uses ``CONTROL`` as it stands when the estimation starts.
 * Bits of a register that the map does not define are not checked.
 
-The model raises, and no case contains, a full record table, an empty marker
-of a CRS tag without a record, a segment of a carrier whose first tone was
-lost, a record carrying a map clear that is then skipped, and equalizer beats
-after a core reset without an ``eq_first``.
+* A CRS tag turned away by a full table stays without a record until a first
+  tone of another tag arrives.
+
+The model raises, and no case contains, a segment of a carrier whose first
+tone was lost and a record carrying a map clear that is then skipped.
 
 Test cases
 ----------
@@ -99,30 +124,66 @@ carry zeros, and outside the workload they are cut to 16 tones. Equalizer
 symbols carry a random subset of tones that always includes CRS hits, except
 in the workload, where CRS symbols are full.
 
-================  ==============================================================
-case              what it covers
-================  ==============================================================
-``workload``      two subframes at 8 lanes, both carriers, two neighbors with
-                  different vshifts, full CRS symbols, ``dm_ready`` high, and the
-                  ``EST_CYCLES`` figure
-``backpressure``  ``dm_ready`` toggling every cycle, then low for 200 cycles in
-                  every 400
-``lag``           the equalizer 45,000 cycles behind the FFT, records held, two
-                  symbols skipped, empty markers
-``resets``        a core reset inside carrier 0 of a CRS symbol, a core reset
-                  that ends with a first tone offered, and an AXI reset with the
-                  configuration read back and written again
-``config``        a PCI write and an AXI reset between the two sides of a symbol,
-                  two map clears, a skipped symbol, a mistagged segment, hits at
-                  LTE 599 and 600 and the DC tone, ``DC`` of 640 on carrier 1,
-                  and the fifth CRS record cut short by the next CRS symbol,
-                  which then opens and is estimated
-``sweep``         single paths at every bin of each window and one bin either
-                  side, with ``CONTROL`` at 0, and PCI 101 at slot 1
-``axi``           register defaults, writes and read back, two partial writes to
-                  every writable register, read-only and unmapped addresses, map
-                  clear with and without byte 0, and an AXI reset
-================  ==============================================================
+===================  ==============================================================
+case                 what it covers
+===================  ==============================================================
+``workload``         two subframes at 8 lanes, both carriers, two neighbors with
+                     different vshifts, full CRS symbols, ``dm_ready`` high, and the
+                     ``EST_CYCLES`` figure
+``backpressure``     ``dm_ready`` toggling every cycle, then low for 200 cycles in
+                     every 400
+``lag``              the equalizer 45,000 cycles behind the FFT, records held, two
+                     symbols skipped, empty markers
+``resets``           a core reset inside carrier 0 of a CRS symbol, a core reset
+                     that ends with a first tone offered, and an AXI reset with the
+                     configuration read back and written again
+``config``           a PCI write and an AXI reset between the two sides of a symbol,
+                     two map clears, a skipped symbol, a mistagged segment, hits at
+                     LTE 599 and 600 and the DC tone, ``DC`` of 640 on carrier 1,
+                     and the fifth CRS record cut short by the next CRS symbol,
+                     which then opens and is estimated
+``sweep``            single paths at every bin of each window and one bin either
+                     side, with ``CONTROL`` at 0, and PCI 101 at slot 1
+``axi``              register defaults, writes and read back, two partial writes to
+                     every writable register, read-only and unmapped addresses, map
+                     clear with and without byte 0, and an AXI reset
+``neighbors``        a neighbor of each carrier disabled for one CRS symbol, enabled
+                     with a new PCI, and disabled in a skipped symbol
+``bypass``           ``BYPASS`` set and cleared while hit and erasing elements leave,
+                     under each ``dm_ready`` pattern, and cleared by an AXI reset
+                     in mid-release
+``bypass_resets``    ``BYPASS`` through a core reset and an AXI reset, accesses in
+                     the first cycle after each, ``ERASED`` across a bypassed
+                     stretch, and the bits of ``CONTROL``
+``seg_reset``        a core reset 120 elements into a carrier symbol of 400, whose
+                     other 280 beats are offered during the reset and dropped, with
+                     carrier 1 right behind them, and 10 beats dropped after an
+                     empty marker
+``seg_queue``        40 one-element carrier symbols while ``dm_ready`` is low for 200
+                     cycles, so that the 33rd first beat waits, and 20 behind a CRS
+                     symbol held for its estimation with ``dm_ready`` high, so that
+                     the 17th segment waits
+``retire``           four records in use, the oldest passed with its elements still
+                     unread and retired, so that a symbol 500 cycles later opens a
+                     skipped record. Three skipped records retired while the
+                     oldest estimates. A skipped symbol whose elements wait for the
+                     estimation that fell due when the record before it was passed
+                     with elements unread
+``table_full``       a CRS symbol that finds four records in use, counted once in
+                     ``SKIPPED``, its elements in ``ERRORS`` with unity weights and
+                     its empty marker not counted, and again with a slot freed
+                     between its two first tones and the next CRS symbol after it
+===================  ==============================================================
+
+The bench counts every equalizer beat but an empty marker as an element, and
+times a unity element from the beat that it takes to be the same element.
+After the dropped beats of ``seg_reset`` that pairing is off, so the case lowers
+``dm_ready`` for a few cycles while the block is empty, which keeps the latency
+rule off the dropped beats. ``retire`` leaves elements unread with ``dm_ready``
+low for 200 cycles in every 400, since toggling would hold the equalizer side
+to the read rate. Where a record is passed with elements unread, its first
+carrier is long and its second short, so that the second carrier's first entry
+is still far from being read when the marker comes.
 
 A write carries its byte strobes in the mask field of its line, and
 ``registers.py`` merges the strobed bytes into the register.
@@ -136,7 +197,7 @@ reads meant for traffic that meets no erasing element, and ``case.txt`` notes
 how many it meets. The model tests also check the count against the weights
 that leave, its wrap from 0xFFFFFFFF to 0, and its clearing by a core reset.
 
-``PARAM`` reads the release (2) in bits 15:12 and the layout revision (0) in
+``PARAM`` reads the release (3) in bits 15:12 and the layout revision (0) in
 bits 11:8 beside the lane count, and every bit of it is checked. ``ERRORS``
 stops at 0xFFFFFFFF, while the other counters wrap. Operation 8 loads ``ERRORS`` or ``ERASED``
 with the line's data at its cycle. No port can do that, so only the boundary

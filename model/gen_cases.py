@@ -851,7 +851,249 @@ def bypass_resets():
     return case
 
 
-BUILDERS = [workload, backpressure, lag, resets, config, neighbors, sweep, axi, boundary, bypass, bypass_resets]
+def crs_tones(case, c, symbol, count):
+    """count tones of a CRS symbol, half of them hit by the enabled neighbors."""
+    return case.subset(count, case.crs_hit_tones(c, symbol, count=count // 2))
+
+
+def crs_symbols(case, t, subframe, symbols, gap=CARRIER_GAP):
+    """Full FFT symbols from t, carrier 1 gap cycles after carrier 0; returns each symbol's start."""
+    starts = []
+    for symbol in symbols:
+        starts.append(t)
+        for c in range(2):
+            case.fft_symbol(t + c * gap, c, subframe, symbol)
+        t += 2 * gap + 100
+    return starts
+
+
+def seg_reset():
+    case = Case("seg_reset", 12, "a core reset inside a carrier symbol, whose remaining beats produce nothing, and "
+                                 "beats without eq_first after an empty marker")
+    case.op(0, OP_READY, data=READY_HIGH)
+    for symbol, t in ((2, 400), (3, 2200)):
+        for c in range(2):
+            case.fft_symbol(t + 100 * c, c, 0, symbol, 16)
+
+    # carrier 0 of symbol 2, cut by a core reset after 120 of its 400 elements
+    t = 1000
+    for tone in range(400):
+        case.eq.append(EqBeat(t + tone, int(tone == 0), 0, 0, 0, 2, tone, case.element()))
+    reset = t + 120 + 300
+    case.op(reset, OP_CORE_RESET, data=20)
+
+    # The other 280 beats are offered from inside the reset, so the first is taken in the first
+    # cycle with eq_ready high. Carrier 1 follows at once.
+    for beat in case.eq[120:]:
+        beat.cycle = reset + 5 + beat.tone - 120
+    case.eq_symbol(reset + 5 + 280, 1, 0, 2, case.subset(50))
+
+    # The bench counts the dropped beats as elements, so it would time carrier 1's first element
+    # from the first dropped beat. A short dm_ready low, with nothing in the block, keeps its
+    # latency rule off them.
+    case.op(reset + 100, OP_READY, data=READY_TOGGLE)
+    case.op(reset + 110, OP_READY, data=READY_HIGH)
+
+    # beats without eq_first after an empty marker
+    t = 3000
+    case.eq_symbol(t, 0, 0, 3, [])
+    for i, tone in enumerate(range(200, 210)):
+        case.eq.append(EqBeat(t + 1 + i, 0, 0, 0, 0, 3, tone, case.element()))
+    t = case.eq_symbol(t + 20, 1, 0, 3, case.subset(30))
+    case.eq_symbol(t + 10, 0, 0, 5, [])
+
+    case.notes.append("core reset at cycle %d for 20 cycles; 280 beats of carrier 0, symbol 2 after it and "
+                      "10 beats after the empty marker of carrier 0, symbol 3 are dropped" % reset)
+    t = status_reads(case, 4000)
+    block = case.run(t + 100)
+    expect(block, 0, 0, 0)
+    dropped = len(block.events["eq_ignored"])
+    if dropped != 290:
+        raise ModelError("seg_reset drops %d beats, not 290" % dropped)
+    return case
+
+
+def seg_queue():
+    case = Case("seg_queue", 13, "40 one-element carrier symbols while dm_ready is low, and 20 behind a held CRS "
+                                 "symbol with dm_ready high, so first beats wait for a free segment")
+    case.op(0, OP_READY, data=READY_HIGH)
+    standard_config(case, 10)
+
+    # dm_ready low from cycle 600 to 799 by the bench's pattern 2, which counts from cycle 0
+    case.op(600, OP_READY, data=READY_STRETCH)
+    case.op(800, OP_READY, data=READY_HIGH)
+    symbols = [(subframe, symbol) for subframe in range(2) for symbol in range(14) if not is_crs(symbol)]
+    for k, (subframe, symbol) in enumerate(symbols):
+        t = 604 + 8 * k
+        for c in range(2):
+            case.fft_symbol(t + 2 * c, c, subframe, symbol, 2)
+            case.eq_symbol(t + 4 + 2 * c, c, subframe, symbol, [100 + k])
+    case.eq_symbol(1000, 0, 2, 1, [])
+    waits = len(case.eq)
+
+    # Symbol 0 of subframe 3 is held for its estimation while 20 one-element symbols queue behind it.
+    start = 2000
+    crs_symbols(case, start, 3, [0])
+    t = start + EQ_DELAY
+    for c in range(2):
+        t = case.eq_symbol(t, c, 3, 0, crs_tones(case, c, 0, 200))
+    for symbol in range(1, 14):
+        if is_crs(symbol):
+            continue
+        for c in range(2):
+            case.fft_symbol(start + 2 * CARRIER_GAP + 100 + 20 * symbol + 4 * c, c, 3, symbol, 2)
+            t = case.eq_symbol(t + 2, c, 3, symbol, [200 + symbol])
+    case.eq_symbol(t + 10, 0, 4, 1, [])
+
+    t = status_reads(case, release_time(start, 0, 3, 0) + 2000)
+    block = case.run(t + 100)
+    expect(block, 1, 0, 0)
+    held = block.events["segment_wait"]
+    early = [wait for wait in held if wait[0] < start]
+    late = [wait for wait in held if wait[0] >= start]
+    if not early or not late:
+        raise ModelError("seg_queue holds %d first beats while dm_ready is low and %d behind the CRS symbol"
+                         % (len(early), len(late)))
+    for name, waits in (("with dm_ready low", early), ("behind symbol 0 of subframe 3", late)):
+        case.notes.append("%s, first beats wait for a free segment %d times, from cycle %d to %d"
+                          % (name, len(waits), waits[0][0], waits[-1][1]))
+    return case
+
+
+def retire():
+    case = Case("retire", 14, "records retired with elements released but unread, retired out of order, and an "
+                              "estimation due that stops release ahead of a skipped symbol")
+    case.op(0, OP_READY, data=READY_HIGH)
+    standard_config(case, 10)
+
+    # dm_ready low for 200 cycles in every 400 from (a) and (c) on. Reads stop while it is low and
+    # the equalizer goes on, so unread entries pile up by 200 every 400 cycles. Toggling would not
+    # do, since a write then meets every read on one bank and the equalizer is held to the read rate.
+    # Carrier 0 of the first symbol is long and carrier 1 short, so that carrier 1's first entry is
+    # still far from being read when the marker passes its record.
+
+    # (a) A, B, C, D are symbols 0, 4, 7, 11 of subframe 0 and E symbol 0 of subframe 1. A is
+    # estimated, B extracted and waiting for A, C and D skipped. The marker of symbol 1 passes A
+    # with about 800 of its elements unread, and E comes 500 cycles later. A is retired by then,
+    # so E opens a skipped record.
+    crs_symbols(case, 1000, 0, [0])
+    crs_symbols(case, 30000, 0, [4, 7, 11])
+    case.op(37400, OP_READY, data=READY_STRETCH)
+    t = case.eq_symbol(38000, 0, 0, 0, list(range(NR_TONES)))
+    t = case.eq_symbol(t, 1, 0, 0, crs_tones(case, 1, 0, 100))
+    marker = case.eq_symbol(t + 250, 0, 0, 1, [])
+    crs_symbols(case, marker + 500, 1, [0])
+    t = marker + 1000
+    for symbol, count in ((4, 200), (7, 100), (11, 100)):
+        for c in range(2):
+            t = case.eq_symbol(t, c, 0, symbol, crs_tones(case, c, symbol, count))
+    t = max(t, marker + 500 + 2 * CARRIER_GAP) + 200
+    for c in range(2):
+        t = case.eq_symbol(t, c, 1, 0, crs_tones(case, c, 0, 200))
+    case.eq_symbol(t + 100, 0, 1, 1, [])
+    case.op(76000, OP_READY, data=READY_HIGH)
+    case.read(77000, reg.SKIPPED)
+    case.read(77020, reg.ERRORS)
+
+    # (b) subframe 2: A estimating, B, C, D skipped at once. Empty markers of symbols 0 to 12 pass
+    # B, C and D, which retire while A still holds the oldest slot. E, symbol 0 of subframe 3,
+    # then opens a skipped record.
+    start = 80000
+    crs_symbols(case, start, 2, [0, 4, 7, 11])
+    t = start + 10500
+    for symbol in range(13):
+        for c in range(2):
+            t = case.eq_symbol(t, c, 2, symbol, []) + 1
+        if is_crs(symbol):
+            t += 250
+    crs_symbols(case, start + 11500, 3, [0])
+    t = start + 14000
+    for c in range(2):
+        t = case.eq_symbol(t, c, 3, 0, crs_tones(case, c, 0, 300))
+    case.eq_symbol(t + 100, 0, 3, 1, [])
+    case.read(start + 31000, reg.SKIPPED)
+
+    # (c) subframe 4: P estimated, Q extracted and waiting for P, R skipped. The markers pass P
+    # with many of its elements unread, so Q's estimation is due at once and R's elements wait
+    # for it. Q sees other channels than P, so its map differs.
+    start = 112000
+    crs_symbols(case, start, 4, [0])
+    case.channels = {}
+    crs_symbols(case, start + 28600, 4, [4, 7])
+    case.op(start + 33400, OP_READY, data=READY_STRETCH)
+    t = case.eq_symbol(start + 34000, 0, 4, 0, list(range(NR_TONES)))
+    t = case.eq_symbol(t, 1, 4, 0, crs_tones(case, 1, 0, 100)) + 250
+    for c in range(2):
+        t = case.eq_symbol(t, c, 4, 1, [])
+    t += 700
+    for c in range(2):
+        t = case.eq_symbol(t, c, 4, 7, crs_tones(case, c, 7, 400))
+    case.eq_symbol(t + 100, 0, 4, 8, [])
+    case.op(start + 70000, OP_READY, data=READY_HIGH)
+
+    case.notes.append("(a) A passed at cycle %d, E's first tones at %d and %d" % (marker, marker + 500,
+                                                                                 marker + 500 + CARRIER_GAP))
+    t = status_reads(case, start + 71000)
+    block = case.run(t + 100)
+    expect(block, 5, 8, 0)
+    return case
+
+
+def table_full():
+    case = Case("table_full", 15, "a CRS symbol that finds all four records in use, counted once, and a slot "
+                                  "freed between its two first tones")
+    case.op(0, OP_READY, data=READY_HIGH)
+    standard_config(case, 10)
+
+    # A estimated and not passed, B extracted and waiting for A, C and D skipped, so E finds
+    # the table full at carrier 0 and again at carrier 1, 1200 cycles later.
+    crs_symbols(case, 1000, 0, [0])
+    crs_symbols(case, 30000, 0, [4, 7, 11])
+    crs_symbols(case, 38200, 1, [0], gap=1200)
+    case.read(40000, reg.SKIPPED)
+    t = 41000
+    for symbol in (0, 4, 7, 11):
+        for c in range(2):
+            t = case.eq_symbol(t, c, 0, symbol, crs_tones(case, c, symbol, 200))
+        t += 500
+    t = case.eq_symbol(t + 100, 0, 1, 0, crs_tones(case, 0, 0, 200))
+    t = case.eq_symbol(t, 1, 1, 0, [])
+    case.eq_symbol(t + 100, 0, 1, 1, [])
+    case.read(72000, reg.SKIPPED)
+    case.read(72020, reg.ERRORS)
+
+    # The same in subframes 2 and 3, with A's elements sent early and the marker that passes A
+    # 600 cycles after E's first tone. A retires there, yet E's second first tone opens nothing.
+    # F, symbol 4 of subframe 3, is the next CRS symbol.
+    start = 75000
+    crs_symbols(case, start, 2, [0])
+    crs_symbols(case, start + 28600, 2, [4, 7, 11])
+    t = start + 36000
+    for c in range(2):
+        t = case.eq_symbol(t, c, 2, 0, crs_tones(case, c, 0, 200))
+    crs_symbols(case, start + 38000, 3, [0], gap=1200)
+    t = case.eq_symbol(start + 38600, 0, 2, 1, [])
+    crs_symbols(case, start + 41000, 3, [4])
+    case.read(start + 40000, reg.SKIPPED)
+    t = start + 44000
+    for symbol in (4, 7, 11):
+        for c in range(2):
+            t = case.eq_symbol(t, c, 2, symbol, crs_tones(case, c, symbol, 100))
+    for symbol in (0, 4):
+        for c in range(2):
+            t = case.eq_symbol(t + 50, c, 3, symbol, crs_tones(case, c, symbol, 100))
+    case.eq_symbol(t + 100, 0, 3, 5, [])
+
+    case.notes.append("E is symbol 0 of subframe 1 (first tones at cycles 38200 and 39400) and of subframe 3 "
+                      "(%d and %d, A passed at %d)" % (start + 38000, start + 39200, start + 38600))
+    t = status_reads(case, start + 68000)
+    block = case.run(t + 100)
+    expect(block, 4, 7, 3)
+    return case
+
+
+BUILDERS = [workload, backpressure, lag, resets, config, neighbors, sweep, axi, boundary, bypass, bypass_resets,
+            seg_reset, seg_queue, retire, table_full]
 
 
 def main(names):

@@ -3,11 +3,12 @@ import math
 
 from datca.block import Block, ModelError, est_cycles
 from datca.casefile import FftBeat, EqBeat, Op, OP_END, OP_WRITE, OP_READ, OP_CORE_RESET, OP_AXI_RESET, OP_LOAD
+from datca.casefile import OP_READY, READY_HIGH, READY_TOGGLE, READY_STRETCH
 from datca.casefile import eq_data, unity
 from datca.estimate import project, forward, TAPS
 from datca.gold import gold, register_start, reference, crs_c_init
 from datca.powermap import PowerMap
-from datca.registers import Registers, CONTROL, MAP_CLEAR, ERASED, ERRORS, PARAM, readable_mask
+from datca.registers import Registers, CONTROL, MAP_CLEAR, ERASED, ERRORS, PARAM, SKIPPED, readable_mask
 from datca.tones import lte_index, decode, port_offset, is_later
 from datca.weights import log8, layer_weight
 from gen_cases import Case
@@ -311,3 +312,173 @@ def test_change_in_flight_marks_the_elements_near_it():
     # ERASED is not known after erasing elements near the change
     with pytest.raises(ModelError):
         run_erasing([Op(change, OP_WRITE, CONTROL, 0xA), Op(40000, OP_READ, ERASED), Op(40100, OP_END)])
+
+
+# segments, records and the table
+ELEMENT = eq_data([(1, 2), (3, 4), (5, 6), (7, 8)], 64)
+
+
+def elements(t, c, subframe, symbol, tones):
+    return [EqBeat(t + i, int(i == 0), 0, c, subframe, symbol, tone, ELEMENT) for i, tone in enumerate(tones)]
+
+
+def marker(t, c, subframe, symbol):
+    return EqBeat(t, 1, 1, c, subframe, symbol, 0, 0)
+
+
+def crs_pair(t, subframe, symbol, gap=1300):
+    return crs_beats(t, 0, subframe, symbol) + crs_beats(t + gap, 1, subframe, symbol)
+
+
+def run_block(fft, eq, ops, end):
+    block = Block(8)
+    ops = sorted(ops + [Op(end, OP_END)], key=lambda op: op.cycle)
+    dm = block.run(sorted(fft, key=lambda beat: beat.cycle), sorted(eq, key=lambda beat: beat.cycle), ops)
+    return block, dm
+
+
+def tags(dm):
+    return [(beat.first, beat.carrier, beat.subframe, beat.symbol, beat.tone) for beat in dm]
+
+
+def test_beats_after_core_reset_or_empty_marker_are_dropped():
+    eq = elements(1000, 0, 0, 2, range(40))
+    eq += [EqBeat(1600 + i, 0, 0, 0, 0, 2, 100 + i, ELEMENT) for i in range(10)]
+    eq += elements(1610, 1, 0, 2, range(5))
+    eq += [marker(2000, 0, 0, 3)] + [EqBeat(2001 + i, 0, 0, 0, 0, 3, 10 + i, ELEMENT) for i in range(6)]
+    eq += elements(2010, 1, 0, 3, [7, 8]) + [marker(2020, 0, 0, 5)]
+    block, dm = run_block([], eq, [Op(1500, OP_CORE_RESET, data=20), Op(2500, OP_READ, ERRORS)], 3000)
+    block.check_margins()
+    assert tags(dm) == ([(int(k == 0), 0, 0, 2, k) for k in range(40)] + [(int(k == 0), 1, 0, 2, k) for k in range(5)]
+                        + [(1, 1, 0, 3, 7), (0, 1, 0, 3, 8)])
+    assert len(block.events["eq_ignored"]) == 16
+    assert [value for op, value in block.reads] == [0]
+
+
+def test_first_beat_waits_while_sixteen_segments_are_in_flight():
+    # Symbol 0 holds both its segments for the estimation, and 14 one-element symbols
+    # behind it fill the queue, so the 17th first beat waits for the release.
+    fft = crs_pair(400, 0, 0)
+    eq = elements(3000, 0, 0, 0, [36, 40]) + elements(3002, 1, 0, 0, [37])
+    later = [(symbol, c) for symbol in (1, 2, 3, 5, 6, 8, 9, 10, 12) for c in range(2)]
+    for k, (symbol, c) in enumerate(later):
+        eq += elements(3010 + 2 * k, c, 0, symbol, [100 + k])
+    eq.append(marker(3100, 0, 0, 13))
+    block, dm = run_block(fft, eq, [Op(10, OP_WRITE, 0x100, 1 << 16 | 5)], 40000)
+    block.check_margins()
+    done = block.events["est_done"][0][0]
+    assert [wait[0] for wait in block.events["segment_wait"]][0] == 3010 + 2 * 14
+    assert all(end >= done for begin, end in block.events["segment_wait"])
+    assert tags(dm) == [(1, 0, 0, 0, 36), (0, 0, 0, 0, 40), (1, 1, 0, 0, 37)] + [
+        (1, c, 0, symbol, 100 + k) for k, (symbol, c) in enumerate(later)]
+
+
+def test_waiting_first_beat_may_not_pass_a_record_or_start_a_crs_segment():
+    # Symbol 11 is skipped behind symbol 0, whose estimation holds 16 segments. The waiting first
+    # beat of symbol 12 would pass symbol 11, and in the second run that of symbol 11 would look
+    # up its record.
+    fft = crs_pair(400, 0, 0) + crs_pair(3000, 0, 11)
+    head = elements(6000, 0, 0, 0, [36]) + elements(6001, 1, 0, 0, [37])
+    unity = [(s, c) for s in (1, 2, 3, 5, 6, 8) for c in range(2)]
+    for k, (symbol, c) in enumerate(unity):
+        head += elements(6010 + 2 * k, c, 0, symbol, [100 + k])
+    skipped = elements(6100, 0, 0, 11, [40]) + elements(6101, 1, 0, 11, [41])
+    ops = [Op(10, OP_WRITE, 0x100, 1 << 16 | 5)]
+    with pytest.raises(ModelError, match="passes a record"):
+        run_block(fft, head + skipped + elements(6200, 0, 0, 12, [50]), ops, 40000)
+    more = elements(6050, 0, 0, 9, [60]) + elements(6051, 1, 0, 9, [61])
+    with pytest.raises(ModelError, match="starts a CRS segment"):
+        run_block(fft, head + more + skipped + [marker(6200, 0, 0, 12)], ops, 40000)
+
+
+def table_of_four(ops):
+    """A (symbol 0) estimated, B (4) extracted and waiting for A, C (7) and D (11) skipped."""
+    ops.append(Op(10, OP_WRITE, 0x100, 1 << 16 | 5))
+    return crs_pair(400, 0, 0) + crs_pair(30000, 0, 4) + crs_pair(33000, 0, 7) + crs_pair(36000, 0, 11)
+
+
+def test_released_unread_elements_hold_no_record():
+    ops = [Op(39000, OP_READY, data=READY_STRETCH), Op(50000, OP_READY, data=READY_HIGH), Op(48000, OP_READ, SKIPPED)]
+    fft = table_of_four(ops) + crs_pair(42500, 1, 0)
+    eq = elements(40000, 0, 0, 0, range(36, 1236)) + elements(41200, 1, 0, 0, range(36, 136))
+    eq += [marker(42000, 0, 0, 1)] + elements(47000, 0, 1, 0, [36, 37])
+    block, dm = run_block(fft, eq, ops, 90000)
+    block.check_margins()
+    retired = block.events["record 0"][-1]
+    assert retired == 42000
+    assert sum(1 for entry in block.emitted if entry.segment.tag == 0 and entry.output_t > retired) > 300
+    assert [value for op, value in block.reads] == [3]
+    assert block.status[ERRORS] == 0
+
+
+def test_records_retire_out_of_order():
+    fft = crs_pair(400, 0, 0) + crs_pair(3000, 0, 4) + crs_pair(5600, 0, 7) + crs_pair(8200, 0, 11)
+    eq = []
+    t = 11000
+    for symbol in range(13):
+        for c in range(2):
+            eq.append(marker(t, c, 0, symbol))
+            t += 2
+        t += 250 if symbol in (0, 4, 7, 11) else 0
+    fft += crs_pair(12500, 1, 0)
+    eq += elements(14500, 0, 1, 0, [36, 37]) + [marker(14600, 0, 1, 1)]
+    ops = [Op(10, OP_WRITE, 0x100, 1 << 16 | 5), Op(14000, OP_READ, SKIPPED)]
+    block, dm = run_block(fft, eq, ops, 40000)
+    block.check_margins()
+    start = block.events["est_start"][0]
+    retired = sorted(t for symbol in (4, 7, 11) for t in block.events["record %d" % symbol][1:])
+    assert len(retired) == 3 and start < retired[0] and retired[-1] < 12500 < start + est_cycles(8)
+    assert block.find_record(14) is None and block.events["record 14"][0] == 12500
+    assert [value for op, value in block.reads] == [4]
+
+
+def test_due_estimation_stops_release_before_a_skipped_segment():
+    # P (symbol 0) estimated, Q (4) extracted, R (7) skipped. The markers pass P while its
+    # elements wait for dm_ready, so Q's estimation is due and R waits for it.
+    ops = [Op(10, OP_WRITE, 0x100, 1 << 16 | 5), Op(34200, OP_READY, data=READY_STRETCH), Op(60000, OP_READY, data=READY_HIGH)]
+    fft = crs_pair(400, 0, 0) + crs_pair(29000, 0, 4) + crs_pair(32000, 0, 7)
+    eq = elements(35000, 0, 0, 0, range(36, 1236)) + elements(36200, 1, 0, 0, range(36, 136))
+    eq += [marker(36600, 0, 0, 1), marker(36602, 1, 0, 1)] + elements(37400, 0, 0, 7, range(36, 136))
+    eq.append(marker(37600, 0, 0, 8))
+    block, dm = run_block(fft, eq, ops, 90000)
+    block.check_margins()
+    start, done = block.events["est_start"][1], block.events["est_done"][1][0]
+    assert block.events["est_due"][1][0] == 36600
+    issued = [entry.issue_t for entry in block.emitted if entry.segment.tag == 7]
+    assert min(issued) >= done > start
+
+
+def test_full_table_counts_a_symbol_once():
+    # E finds the table full at carrier 0. A is passed 600 cycles later and retires, yet
+    # E's carrier 1 opens nothing. Its elements count in ERRORS and its marker does not.
+    ops = [Op(41500, OP_READ, SKIPPED)]
+    fft = table_of_four(ops) + crs_pair(39000, 1, 0, gap=1200)
+    eq = elements(38000, 0, 0, 0, [36, 37]) + elements(38002, 1, 0, 0, [38]) + [marker(39600, 0, 0, 1)]
+    eq += elements(41000, 0, 1, 0, [36, 37]) + [marker(41010, 1, 1, 0), marker(41020, 0, 1, 1)]
+    block, dm = run_block(fft, eq, ops, 90000)
+    block.check_margins()
+    assert block.events["record 0"][-1] == 39600
+    assert [value for op, value in block.reads] == [3]
+    assert block.status[ERRORS] == 1
+    assert block.find_record(14) is None
+    assert all(beat.data >> 24 & 0xFF == 255 for beat in dm if beat.subframe == 1)
+
+
+def test_full_table_next_to_a_retire_is_refused():
+    ops = []
+    fft = table_of_four(ops) + crs_pair(39700, 1, 0)
+    eq = elements(38000, 0, 0, 0, [36]) + elements(38001, 1, 0, 0, [37]) + [marker(39600, 0, 0, 1)]
+    block, dm = run_block(fft, eq, ops, 90000)
+    with pytest.raises(ModelError):
+        block.check_margins()
+
+
+def test_writes_meet_reads_on_one_bank_at_half_rate():
+    # With dm_ready toggling, the fill reaches a multiple of 12 and every read then holds a
+    # write, so the equalizer side is held to the read rate.
+    eq = elements(1000, 0, 0, 2, range(600)) + [marker(1600, 1, 0, 2)]
+    block, dm = run_block([], eq, [Op(900, OP_READY, data=READY_TOGGLE)], 5000)
+    accepted = block.events["eq_accept"]
+    assert len(block.events["bank_wait"]) > 200
+    assert accepted[-1] - accepted[0] > 1100
+    assert tags(dm) == [(int(k == 0), 0, 0, 2, k) for k in range(600)]

@@ -1,11 +1,12 @@
 """Block-level model: the sequencer's decisions on a cycle timeline, and the expected dm beats.
 
 We step one clk cycle at a time. The FFT never waits, so its beats land at their
-cycles, equalizer beats are taken when offered unless the buffer is full, and the
-weighting side is modelled only as far as its issue rule and queue. Every decision
-that depends on when two events meet is logged with its distance in cycles, and
-check_margins() refuses a case in which any of them is closer than MARGIN, so the
-expected output never depends on pipeline details that the model leaves out.
+cycles. Equalizer beats are taken when offered, unless a write meets a read on one
+bank or a first beat would start a 17th segment in flight, and the weighting side
+is modelled only as far as its issue rule and queue. Every decision that depends
+on when two events meet is logged with its distance in cycles, and check_margins()
+refuses a case in which any of them is closer than MARGIN, so the expected output
+never depends on pipeline details that the model leaves out.
 """
 
 import bisect
@@ -24,8 +25,11 @@ TAIL = 18
 MARGIN = 200
 PIPE = 9
 QUEUE = 16
+SEGMENTS = 16
+RECORDS = 4
 BUFFER = 3072
 BUFFER_LIMIT = BUFFER - 100
+BANKS = 12
 RESET_SYNC = 2
 WRITE_CYCLES = 8
 READ_CYCLES = 8
@@ -69,6 +73,7 @@ class Segment:
         self.entries = []
         self.released = 0
         self.closed = False
+        self.empty = False
         self.snapshot = record.snapshot[carrier] if record else None
 
     @property
@@ -137,7 +142,9 @@ class Block:
     # core reset
     def core_reset(self, t):
         self.records = []
+        self.refused = None
         self.segments = []
+        self.live = []
         self.release_index = 0
         self.stream = []
         self.issued = 0
@@ -185,6 +192,8 @@ class Block:
         for record in self.records:
             if record.state == EXTRACTING and record.tag != tag:
                 self.skip(record, t)
+        if self.refused != tag:
+            self.refused = None
 
         self.fft_symbol = {"tag": tag, "carrier": c, "count": 0, "record": None}
         if not is_crs(beat.symbol):
@@ -192,9 +201,15 @@ class Block:
 
         record = self.find_record(tag)
         if record is None:
+            # A tag turned away by a full table stays without a record and is counted once.
+            if self.refused == tag:
+                return
             self.events["crs_open"].append(t)
-            if len(self.records) == 4:
-                raise ModelError("record table full at cycle %d, which no case covers" % t)
+            self.events["table"].append((t, len(self.records)))
+            if len(self.records) == RECORDS:
+                self.count(reg.SKIPPED, t)
+                self.refused = tag
+                return
             if self.store_owner is not None:
                 record = Record(tag, SKIPPED, t)
                 self.count(reg.SKIPPED, t)
@@ -245,13 +260,25 @@ class Block:
         return len(self.stream) - self.issued + sum(
             len(s.entries) - s.released for s in self.segments[self.release_index:])
 
-    def eq_beat(self, beat, t):
+    def bank_meets(self, beat):
+        """A write and this cycle's read meet on one bank when the fill is a multiple of 12, and the read wins."""
+        if beat.empty or not beat.first and (self.eq_segment is None or self.eq_segment.empty):
+            return False
+        reading = self.issued < len(self.stream) and self.issued - self.output < QUEUE
+        return reading and self.fill() % BANKS == 0
+
+    def eq_beat(self, beat, t, held=False):
         self.events["eq_accept"].append(t)
         if beat.first:
-            self.eq_first(beat, t)
+            self.eq_first(beat, t, held)
+            if beat.empty:
+                return
+
+        # beats after a core reset or an empty marker, before the next eq_first
         segment = self.eq_segment
-        if segment is None:
-            raise ModelError("equalizer beat without a segment at cycle %d" % t)
+        if segment is None or segment.empty:
+            self.events["eq_ignored"].append(t)
+            return
         if beat.empty:
             return
 
@@ -264,30 +291,38 @@ class Block:
             snap = segment.snapshot
             l = slot(*tag_fields(segment.tag))[1]
             entry.hit, entry.port, entry.m = decode(beat.tone, snap["dc"], l, snap["enable"], snap["vshift"])
+            if segment.record.state == SKIPPED and not segment.entries:
+                self.events["skipped_write"].append((t, segment.record.open_t))
         segment.entries.append(entry)
 
-    def eq_first(self, beat, t):
+    def eq_first(self, beat, t, held=False):
         tag = tag_index(beat.subframe, beat.symbol)
         self.events["eq_first"].append(t)
         if self.eq_segment is not None:
             self.eq_segment.closed = True
 
-        for record in self.records:
-            if is_later(tag, record.tag):
-                record.passed = True
+        # A beat that waited for a segment slot is taken when weighting frees one, which the
+        # model times only roughly, so it may not decide a record's passing or lookup.
+        passing = [record for record in self.records if not record.passed and is_later(tag, record.tag)]
+        if held and (passing or is_crs(beat.symbol)):
+            raise ModelError("the first beat taken at cycle %d waited for a segment slot and %s" % (
+                t, "passes a record" if passing else "starts a CRS segment"))
+        for record in passing:
+            record.passed = True
 
         record = self.find_record(tag) if is_crs(beat.symbol) else None
         if is_crs(beat.symbol):
             self.events["eq_crs %d" % tag].append(t)
-            if record is None:
-                if beat.empty:
-                    raise ModelError("empty marker of a CRS tag without a record, which no case covers")
+            if record is None and not beat.empty:
                 self.count(reg.ERRORS, t)
 
         segment = Segment(tag, beat.carrier, record)
+        segment.empty = bool(beat.empty)
         if record is not None:
             record.segments.append(segment)
         self.segments.append(segment)
+        if not segment.empty:
+            self.live.append(segment)
         self.eq_segment = segment
 
     # sequencer
@@ -310,6 +345,12 @@ class Block:
         self.release(t)
         self.issue(t)
         self.emit(t)
+        self.live = [segment for segment in self.live if not self.finished(segment)]
+
+    @staticmethod
+    def finished(segment):
+        """A segment stops counting once it is closed, wholly released and its first entry issued."""
+        return segment.closed and segment.released == len(segment.entries) and segment.entries[0].issue_t is not None
 
     def start_estimation(self, t):
         record = self.records[0]
@@ -352,6 +393,7 @@ class Block:
             if all(s.closed and s.released == len(s.entries) for s in record.segments):
                 self.records.remove(record)
                 self.events["record %d" % record.tag].append(t)
+                self.events["retire"].append(t)
 
     def release(self, t):
         while self.release_index < len(self.segments):
@@ -460,6 +502,7 @@ class Block:
         op_free = 0
         self.reset_until = 0
         end = None
+        waiting = None
         t = 0
         while True:
             if op_index < len(ops) and ops[op_index].cycle <= t and op_free <= t:
@@ -478,10 +521,20 @@ class Block:
                     self.fft_beat(fft[fft_index], t)
                     fft_index += 1
                 if eq_index < len(eq) and eq[eq_index].cycle <= t:
-                    if self.fill() >= BUFFER_LIMIT:
-                        raise ModelError("buffer fills at cycle %d" % t)
-                    self.eq_beat(eq[eq_index], t)
-                    eq_index += 1
+                    beat = eq[eq_index]
+                    if beat.first and not beat.empty and len(self.live) >= SEGMENTS:
+                        if waiting is None:
+                            waiting = t
+                    elif self.bank_meets(beat):
+                        self.events["bank_wait"].append(t)
+                    else:
+                        if self.fill() >= BUFFER_LIMIT:
+                            raise ModelError("buffer fills at cycle %d" % t)
+                        self.eq_beat(beat, t, waiting is not None)
+                        if waiting is not None:
+                            self.events["segment_wait"].append((waiting, t))
+                            waiting = None
+                        eq_index += 1
                 self.step_sequencer(t)
             t += 1
 
@@ -547,6 +600,14 @@ class Block:
         for t, opened in events["skipped_release"]:
             later = [due for due, due_opened in events["est_due"] if due_opened < opened]
             nearest("skipped release against estimation due", [t], later, 400)
+        for t, opened in events["skipped_write"]:
+            later = [due for due, due_opened in events["est_due"] if due_opened < opened]
+            nearest("skipped segment against estimation due", [t], later, 400)
+
+        # One retire more or less decides whether a new CRS tag finds the table full.
+        for t, count in events["table"]:
+            if count >= RECORDS - 1:
+                nearest("new CRS tag against record retire", [t], events["retire"])
 
         for start, stop in events["core_reset"]:
             window = [start]
