@@ -72,8 +72,8 @@ only retired once a later tag is seen.
 
 A beat offered while ``eq_ready`` is low is not taken; the source holds it
 until a cycle with ``eq_ready`` high. ``eq_ready`` is a register, and it is low
-while the buffer is full, for one cycle when a read and a write meet on one
-bank, during a core reset, and while a first beat with elements waits because
+while the buffer is full, for one cycle each time a read and a write meet on
+one bank, during a core reset, and while a first beat with elements waits because
 16 carrier symbols with elements are already in the block. A carrier symbol
 stays in that count until all its elements are released and weighting has
 read its first one. With the oldest carrier symbol held and nothing read, the
@@ -81,7 +81,10 @@ block takes 3077 beats with elements before ``eq_ready`` stays low: 3072
 entries, two in the write stage, one in the decode stage, the input register
 and the skid entry. These span at least three carrier symbols, since one has
 at most 1272 elements. The first beat of a 17th carrier symbol with elements
-waits in the input stages.
+waits in the input stages. A read and a write meet only while the fill is a
+multiple of 12. Once the fill sits there, as it does while ``dm_ready``
+toggles, every read holds a write, and the equalizer side then runs at the
+read rate.
 
 Beats that belong to no carrier symbol are taken and dropped. These are the
 beats without ``eq_first`` after a core reset or after an empty marker, up to
