@@ -63,7 +63,8 @@ if {$setup < $::flow(ECO_SETUP_MARGIN) || $hold < $::flow(ECO_HOLD_MARGIN)} {
 } else {
   puts [format "eco: setup %.2f ps and hold %.2f ps need no repair" $setup $hold]
 
-  # The wires stay as the spare stage routed them, so its overflow stands.
+  # The wires stay as the spare stage routed them, so its overflow and its
+  # router markers stand.
   set overflow ""
   set file [open [file join $::flow(RESULTS) spare report.txt]]
   while {[gets $file line] >= 0} {
@@ -73,6 +74,15 @@ if {$setup < $::flow(ECO_SETUP_MARGIN) || $hold < $::flow(ECO_HOLD_MARGIN)} {
   if {$overflow eq ""} {
     error "eco: no overflow line in the spare stage's report"
   }
+
+  # The router writes its report even when it is empty, so a missing one
+  # means the spare stage's markers cannot be counted.
+  set spare_markers [file join $::flow(RESULTS) spare drc.rpt]
+  if {![file exists $spare_markers]} {
+    error "eco: the spare stage left no router report, $spare_markers"
+  }
+  file copy -force $spare_markers [file join $dir drc.rpt]
+  puts "eco: [drc_count [file join $dir drc.rpt]] router markers carried from the spare stage"
 }
 
 # Written before extraction, which drops the router's patches.
