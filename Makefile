@@ -14,7 +14,8 @@ STAMPS = $(FLOW)/stamps
 SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/icg_cell.sv
 OUTLINE ?= compact
-LAYOUT_SETTINGS = flow/settings.tcl flow/config.mk flow/outline/$(OUTLINE).mk constraints/func.sdc constraints/shift.sdc
+LAYOUT_SETTINGS = flow/settings.tcl flow/config.mk flow/outline/$(OUTLINE).mk constraints/func.sdc constraints/shift.sdc \
+	constraints/flow_scan_en.sdc
 export THREADS SOURCES OUTLINE
 
 .PHONY: all model-test unit bench boundary-bench signoff-bench synth floorplan pdn place cts route spare-plan spare eco gds \
@@ -338,7 +339,8 @@ floorplan-check:
 # and checked against its own targets, so that both outlines stay buildable
 WIDE = build/outline-2.0
 wide_layout = OUTLINE=release-2.0 NUM_CORES=$(THREADS) RESULTS=$(WIDE) NETLIST=$(FLOW)/synth/datca_cim.v $(LAYOUT) flow/$(1).tcl
-wide_settings = flow/settings.tcl flow/config.mk flow/outline/release-2.0.mk constraints/func.sdc constraints/shift.sdc
+wide_settings = flow/settings.tcl flow/config.mk flow/outline/release-2.0.mk constraints/func.sdc constraints/shift.sdc \
+	constraints/flow_scan_en.sdc
 
 wide-place: synth
 	$(call stage,floorplan,$(STAMPS)/synth flow/floorplan.tcl $(wide_settings),$(WIDE)/floorplan/floorplan.def,$(call wide_layout,floorplan),$(WIDE))

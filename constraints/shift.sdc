@@ -20,10 +20,6 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x*]
 
-# mode
-# Shift selects the scan input of every flop and holds every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
@@ -31,6 +27,13 @@ set_load 4.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
+
+# scan enable
+# scan_en selects the scan input of every flop and opens every clock gate.
+# The tester switches it between shift and capture, so it is timed as a
+# shift input rather than held by case analysis.
+set_input_delay {*}$core -max 2000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # scan chains
 set_input_delay {*}$core -max 2000 [get_ports scan_in*]

@@ -292,6 +292,11 @@ scan-inserted netlist and in ``scan_chains.txt``. The spare registers are
 left out of the chains.
 
 ``scan_en`` must be low in functional mode, and it also opens every clock
-gate during shift. The reset synchronizers are not in the chains, so
+gate during shift. In shift mode it is timed like the other ports and may
+change from 0 to 2 ns after a shift clock edge, counted from the mean clock
+arrival. On release 3.0's layout a sign-off timing probe with these
+constraints measured 746 ps of setup slack from ``scan_en`` at SS and -4.85 ps
+of hold at FF, into the scan enable of a flop beside the scan pins, which the
+layout flow now repairs. The reset synchronizers are not in the chains, so
 ``rst_n`` and ``axi_rst_n`` should be held high through shift and capture,
 and the block must be reset before functional use after a test.

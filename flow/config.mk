@@ -5,6 +5,7 @@ DESIGN = datca_cim
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 NETLIST = build/flow/synth/datca_cim.v
 SDC = constraints/func.sdc
+SCAN_ENABLE_SDC = constraints/flow_scan_en.sdc
 RESULTS = build/flow
 NUM_CORES = 8
 

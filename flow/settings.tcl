@@ -62,14 +62,16 @@ proc read_libraries {{corners {ss ff}}} {
 }
 
 # Opens a database written after the clock tree: the libraries, the
-# database, the constraints with the tree's clocks propagated, the kit's
-# wire RC and the cells left out. Until the clock nets are routed, their
-# wires are estimated on M5 (clock_wires "estimated"); once routed, not.
+# database, the constraints with the tree's clocks propagated and scan_en's
+# hold paths, the kit's wire RC and the cells left out. Until the clock nets
+# are routed, their wires are estimated on M5 (clock_wires "estimated");
+# once routed, not.
 proc open_built_tree {path {clock_wires estimated}} {
   read_libraries
   read_db $path
   set ::clock_tree_built 1
   uplevel #0 [list source $::flow(SDC)]
+  uplevel #0 [list source $::flow(SCAN_ENABLE_SDC)]
   uplevel #0 [list source $::flow(PLATFORM_DIR)/setRC.tcl]
   switch -- $clock_wires {
     estimated { set_wire_rc -clock -layer M5 }
