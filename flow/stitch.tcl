@@ -3,6 +3,11 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 open_built_tree [file join $::flow(RESULTS) cts cts.odb]
+
+# Chains are ordered by clock arrival alone. With scan_en timed, every scan
+# input that is connected sends the timer through the scan paths again, and
+# the stage took over 25 minutes, so scan_en is held at 0 here as in func.sdc.
+set_case_analysis 0 [get_ports scan_en]
 set_routing_layers -signal $::flow(MIN_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
