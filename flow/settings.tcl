@@ -267,18 +267,21 @@ proc report_routing_counts {report dir} {
   close $file
 }
 
-# markers in the router's report, 0 where it wrote none
+# markers in the router's report
+# The router writes the report even when it is empty, so a missing one
+# stops the stage rather than count as no markers.
 proc drc_count {report} {
-  set count 0
-  if {[file exists $report]} {
-    set file [open $report]
-    while {[gets $file line] >= 0} {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr count
-      }
-    }
-    close $file
+  if {![file exists $report]} {
+    error "no router report $report"
   }
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $file
   return $count
 }
 
