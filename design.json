@@ -46,10 +46,8 @@
       "+test=axi +cases=tests/cases",
       "+test=bypass +cases=tests/cases",
       "+test=bypass_resets +cases=tests/cases",
-      "+test=seg_reset +cases=tests/cases",
-      "+test=seg_queue +cases=tests/cases",
-      "+test=retire +cases=tests/cases",
-      "+test=table_full +cases=tests/cases"
+      "+test=segments +cases=tests/cases",
+      "+test=records +cases=tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

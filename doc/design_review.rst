@@ -768,7 +768,7 @@ README.
        equalizer would wait.
      - medium
      - The rule is about freeing a segment, not releasing its entries.
-     - Wording corrected (Segments and release). ``test=seg_queue``
+     - Wording corrected (Segments and release). ``test=segments``
        releases one-element symbols as they come.
    * - "A first tone of the record's own tag starts that carrier afresh"
        had no state limit: during estimation it would restart extraction
@@ -782,7 +782,7 @@ README.
      - low
      - "A record still extracting" and "before a first tone of another
        tag".
-     - Wording corrected. ``test=table_full`` counts one skip for a
+     - Wording corrected. ``test=records`` counts one skip for a
        refused symbol.
    * - A record's slot freed at the edge that takes a CRS first tone had
        no stated outcome.

@@ -155,35 +155,42 @@ case                 what it covers
 ``bypass_resets``    ``BYPASS`` through a core reset and an AXI reset, accesses in
                      the first cycle after each, ``ERASED`` across a bypassed
                      stretch, and the bits of ``CONTROL``
-``seg_reset``        a core reset 120 elements into a carrier symbol of 400, whose
-                     other 280 beats are offered during the reset and dropped, with
-                     carrier 1 right behind them, and 10 beats dropped after an
-                     empty marker
-``seg_queue``        40 one-element carrier symbols while ``dm_ready`` is low for 200
-                     cycles, so that the 33rd first beat waits, and 20 behind a CRS
-                     symbol held for its estimation with ``dm_ready`` high, so that
-                     the 17th segment waits
-``retire``           four records in use, the oldest passed with its elements still
-                     unread and retired, so that a symbol 500 cycles later opens a
-                     skipped record. Three skipped records retired while the
-                     oldest estimates. A skipped symbol whose elements wait for the
-                     estimation that fell due when the record before it was passed
-                     with elements unread
-``table_full``       a CRS symbol that finds four records in use, counted once in
-                     ``SKIPPED``, its elements in ``ERRORS`` with unity weights and
-                     its empty marker not counted, and again with a slot freed
-                     between its two first tones and the next CRS symbol after it
+``segments``         two parts. A core reset 120 elements into a carrier symbol of
+                     400, whose other 280 beats are offered during the reset and
+                     dropped, with carrier 1 right behind them, and 10 beats
+                     dropped after an empty marker. Then, from cycle 6000, 40
+                     one-element carrier symbols while ``dm_ready`` is low for 200
+                     cycles, so that the 33rd first beat waits, and 20 behind a
+                     CRS symbol held for its estimation with ``dm_ready`` high, so
+                     that the 17th segment waits
+``records``          two parts. Four records in use, the oldest passed with its
+                     elements still unread and retired, so that a symbol 500
+                     cycles later opens a skipped record; three skipped records
+                     retired while the oldest estimates; a skipped symbol whose
+                     elements wait for the estimation that fell due when the
+                     record before it was passed with elements unread. Then a
+                     core reset and, from cycle 184,000, a CRS symbol that finds
+                     four records in use, counted once in ``SKIPPED``, its
+                     elements in ``ERRORS`` with unity weights and its empty
+                     marker not counted, and again with a slot freed between its
+                     two first tones and the next CRS symbol after it
 ===================  ==============================================================
 
 The bench counts every equalizer beat but an empty marker as an element, and
 times a unity element from the beat that it takes to be the same element.
-After the dropped beats of ``seg_reset`` that pairing is off, so the case lowers
+After the dropped beats of ``segments`` that pairing is off, so the case lowers
 ``dm_ready`` for a few cycles while the block is empty, which keeps the latency
-rule off the dropped beats. ``retire`` leaves elements unread with ``dm_ready``
+rule off the dropped beats. ``records`` leaves elements unread with ``dm_ready``
 low for 200 cycles in every 400, since toggling would hold the equalizer side
 to the read rate. Where a record is passed with elements unread, its first
 carrier is long and its second short, so that the second carrier's first entry
 is still far from being read when the marker comes.
+
+The sign-off command allows twelve bench runs, so ``segments`` and
+``records`` each join two parts (``joined`` in the generator). Each part is
+run alone first, and the joined run must give the parts' outputs in order,
+with the same dropped beats and waits, so no part depends on what the one
+before left behind.
 
 A write carries its byte strobes in the mask field of its line, and
 ``registers.py`` merges the strobed bytes into the register.

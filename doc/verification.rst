@@ -250,26 +250,28 @@ sweep          a single path moved across the tap window and just outside it
 axi            register defaults, ``PARAM`` in all 32 bits (0x00003008), strobes,
                ``ERASED`` as a read-only register, unmapped addresses and the
                handshakes
-seg_reset      equalizer beats dropped after a core reset in mid-symbol and after
-               an empty marker
-seg_queue      40 one-element carrier symbols with ``dm_ready`` low, and 20 behind
-               a held CRS symbol, so that a first beat waits for a free segment
-retire         a passed record retired with its elements released but unread,
+segments       equalizer beats dropped after a core reset in mid-symbol and after
+               an empty marker; then 40 one-element carrier symbols with
+               ``dm_ready`` low, and 20 behind a held CRS symbol, so that a first
+               beat waits for a free segment
+records        a passed record retired with its elements released but unread,
                skipped records retired while an older one estimates, and a
-               skipped symbol held by an estimation that fell due
-table_full     a CRS symbol refused by a full table, counted once, and again with
-               a slot freed between its two first tones
+               skipped symbol held by an estimation that fell due; then, after
+               a core reset, a CRS symbol refused by a full table, counted once,
+               and again with a slot freed between its two first tones
 =============  ===================================================================
 
-The last four runs joined with the repairs of release 3.1 (run 059). Each
-failed on release 3.0's RTL in both simulators and passes on the repaired
-RTL: ``seg_reset`` at demapper beat 120, whose carrier 0 leftover left under
-the old tag; ``seg_queue`` at beat 32, merged into the segment before it;
-``retire`` at beat 2175, whose symbol found no record and left with weight
-255; and ``table_full`` at its first read of ``SKIPPED`` (4 for 3). The
-testbench counts every equalizer beat but an empty marker as an element
-when it times unity elements, so ``seg_reset`` lowers ``dm_ready`` for a few
-cycles after its dropped beats, which keeps that pairing off them.
+The last two runs joined with the repairs of release 3.1. Each of their four
+parts ran first as a case of its own (runs 059 and 061), and each failed on
+release 3.0's RTL in both simulators and passes on the repaired RTL: the
+dropped beats at demapper beat 120, whose carrier 0 leftover left under the
+old tag; the segment wait at beat 32, merged into the segment before it;
+retirement at beat 2175, whose symbol found no record and left with weight
+255; and the full table at its first read of ``SKIPPED`` (4 for 3). The
+joined runs fail on release 3.0's RTL at the first of these. The testbench
+counts every equalizer beat but an empty marker as an element when it times
+unity elements, so ``segments`` lowers ``dm_ready`` for a few cycles after
+its dropped beats, which keeps that pairing off them.
 
 The neighbors run joined in run 043, because no earlier run estimated with a
 neighbor disabled. It was seen to fail on two bad copies of the RTL, each of

@@ -2,6 +2,7 @@
 """Writes the testbench cases into tests/cases/<name>/ from the block model."""
 
 import cmath
+import copy
 import math
 import pathlib
 import random
@@ -1092,8 +1093,52 @@ def table_full():
     return case
 
 
+def joined(name, about, parts, reset=False):
+    """One case that runs the parts one after another, each moved on by its offset in cycles.
+
+    The sign-off command allows twelve bench runs, so the repairs' four cases run as two. Each
+    part has been run alone first, and the joined run must give the parts' outputs in order, so
+    no part depends on what the one before left behind. With reset, a core reset 500 cycles
+    ahead of each later part clears the records, the maps and the counters between them.
+    """
+    case = Case(name, 0, about)
+    for index, (part, offset) in enumerate(parts):
+        if offset % 400:
+            raise ModelError("part %s moved by %d cycles, which shifts the dm_ready patterns" % (part.name, offset))
+        if reset and index:
+            case.op(offset - 500, OP_CORE_RESET, data=20)
+        for item in part.fft + part.eq + [op for op in part.ops if op.op != OP_END]:
+            moved = copy.copy(item)
+            moved.cycle += offset
+            (case.ops if isinstance(item, Op) else case.fft if isinstance(item, FftBeat) else case.eq).append(moved)
+        case.erased_windows += [(start + offset, stop + offset) for start, stop in part.erased_windows]
+        case.notes += ["%s, from cycle %d: %s" % (part.name, offset, note) for note in part.notes]
+    end = max(offset + part.ops[-1].cycle for part, offset in parts)
+    block = case.run(end)
+    if case.dm != [beat for part, _ in parts for beat in part.dm]:
+        raise ModelError("%s: the joined run does not give the parts' outputs in order" % name)
+    counted = parts[-1:] if reset else parts
+    for address in (reg.ESTIMATED, reg.SKIPPED, reg.ERRORS):
+        if block.status[address] != sum(part.block.status[address] for part, _ in counted):
+            raise ModelError("%s: counter %03x differs from the parts'" % (name, address))
+    for event in ("eq_ignored", "segment_wait"):
+        if len(block.events[event]) != sum(len(part.block.events[event]) for part, _ in parts):
+            raise ModelError("%s: %s differs from the parts'" % (name, event))
+    return case
+
+
+def segments():
+    return joined("segments", "equalizer beats outside a carrier symbol dropped, then first beats that wait for a "
+                              "free segment", [(seg_reset(), 0), (seg_queue(), 6000)])
+
+
+def records():
+    return joined("records", "records retired with elements released but unread and out of order, then a CRS "
+                             "symbol that finds the table full", [(retire(), 0), (table_full(), 184000)], reset=True)
+
+
 BUILDERS = [workload, backpressure, lag, resets, config, neighbors, sweep, axi, boundary, bypass, bypass_resets,
-            seg_reset, seg_queue, retire, table_full]
+            segments, records]
 
 
 def main(names):
