@@ -613,6 +613,16 @@ top, none of the lines above. Its sign-off (run 053) caught 30 of 30 and
 by the check's rule, as on release 2.0.1's patched copy (run 047). The
 reasoning above holds unchanged for the three, so they stay misses.
 
+Release 3.1's repairs change ``sequencer`` and ``eq_buffer``, so the draw
+changed with them. Its sign-off (run 062) caught 30 of 30 and 17 of 20
+control mutants (85%, one proved equivalent). The survivors are 96 (the
+same ``read_pending`` stuck at 1), 103 (bit 0 of ``update_pass`` inverted
+outside ``est_start``, mutant 104 of the earlier draw) and 111 (``~rst_n``
+stuck at 0 in the gate of tap 8 of lane 7, the tap gate mutant above), and
+100 was set aside by the check's rule. The reasoning above covers all
+three, and none touches the repaired units, so they stay misses. It was
+worked through from the RTL; no scratch copy was run for this draw.
+
 Own checks on the layout
 ------------------------
 

@@ -57,3 +57,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 056,2026-12-23,ce94ec7,release,23.7,0,8.77,0,0,14778.8,"signoff run --release at ce94ec7 on run 053's layout: SIGNOFF PASS (29 passed, lock, record 20 of 20), 25 min"
 057,2026-12-23,ce94ec7,signoff,23.7,0,8.77,0,0,14778.8,"clean clone of ce94ec7, empty build and home, make signoff THREADS=8 SIGNOFF_THREADS=12: exit 0 in 27 min; SIGNOFF PASS (28 passed, lock N/A outside the project folder), power check and every own check pass; final DEF equal to run 053's (f70aaca2...)"
 058,2026-12-23,48cbff8,metal probe,17.79,0,8.95,0,0,,"metal-only flow on release 3.0's layout with a throwaway patch (PARAM layout revision 1), in a clone outside the repository: 1 spare (OR2 of spare_g008), 4 nets rerouted, no cell changed, proof EQUIVALENT; no sign-off"
+059,2026-12-23,1b1183d,signoff preview,24.8,0,2.9,0,0,,"repaired sequencer and buffer laid out in a separate work tree as a probe: flow +20.7/+6.7 ps; --only slack,electrical,clocks pass; seg_reset, seg_queue, retire, table_full fail on v3.0's RTL and pass on the repaired RTL"
+060,2026-12-23,93fb20a,timing probe,23.7,0,-4.85,0,0,,"release 3.0's layout with scan_en timed in shift mode: hold from scan_en -4.85 ps at FF (SE pin beside the scan pins); flow SDC for scan_en hold, trial layout +22.75 ps; ECO stage's router count fails on a planted marker and passes once restored"
+061,2026-12-23,ff724ee,signoff,,,,0,0,15129.8,"first sign-off of release 3.1's layout, stopped: design check failed on 14 bench runs (at most 12); lock, size, bench, placement, structure, coverage, grid, crossings and equiv passed before the stop"
+062,2026-12-23,e433806,signoff,26.0,0,8.28,0,0,15129.8,"release 3.1's layout (commit ff724ee) with the repair cases joined into two runs: signoff run --record SIGNOFF PASS (28 passed), power check and every own check pass; clk spread 54.3 ps, IR VDD 1.85%"
+063,2026-12-23,d29a774,ci,22.4,0,8.39,0,0,,"fresh clone, empty home, THREADS=4 .ci/run: 11 of 11 steps in 30 min (mutant check 13 min); final DEF equal to the 8-thread build's (6f94ed87...)"

@@ -5,20 +5,24 @@ receiver. On carriers shared with LTE, it estimates the interference that
 neighbor LTE cells' CRS tones put on NR data elements, from the raw FFT output
 of four antennas, and scales down or erases the LLR weights of the elements
 they hit before the demapper. It is one flat ASAP7 block, `datca_cim`, with
-36 SRAM macros and about 73,300 synthesized standard cells at eight
+36 SRAM macros and about 74,400 synthesized standard cells at eight
 estimator lanes. Release 3.0 is a compact derivative for a smaller slot in
 the chip: the same function and throughput at the statement of work's
 1.475 GHz (677.9 ps) in a die of 321.408 x 200.880 um, 15.2% smaller than
 release 2.0's, with the weighting bypass of release 2.0.1 (`BYPASS`,
-`CONTROL` bit 3) in the RTL.
+`CONTROL` bit 3) in the RTL. Release 3.1 is a new layout in the same outline
+with four repairs of the sequencer and buffer (beats outside a carrier
+symbol, a full segment queue, record retirement, a full record table),
+`scan_en` timed in shift mode, and a router count that the last repair stage
+no longer skips.
 
 ![Routed layout of datca_cim](doc/layout.png)
 
-Release 3.0's routed layout, 321 x 201 um, drawn from its GDS of run 053 by
+Release 3.1's routed layout, 321 x 201 um, drawn from its GDS of run 062 by
 `scripts/layout_picture.py`: pilot-store SRAMs in blue in the west, the
 power map in green in the middle, the equalizer buffer in orange in the
 east, standard cells in grey by density, and signal routing faint. The
-purple marks are the 89 spare groups. The channels between facing SRAMs are
+purple marks are the 91 spare groups. The channels between facing SRAMs are
 8.64 um (14.04 um in release 2.0) and the lanes field between the pilot
 store and the power map is 56.6 um wide. The M8/M9 grid is not drawn.
 
@@ -32,40 +36,41 @@ release with its tables and runs.
 
 ## Targets and results
 
-Each figure names its run. Release 3.0's figures come from run 053 (its
+Each figure names its run. Release 3.1's figures come from run 062 (its
 layout, `signoff run --record`, the power check and the own checks), and
-release 2.0.1's from run 047 at 1.475 GHz on release 2.0's layout, which was
-built for 1.6 GHz.
+release 3.0's from run 053. Release 3.0 was signed off with `scan_en` held by
+case analysis in shift mode; timed as release 3.1 times it, its layout
+misses hold from `scan_en` by 4.85 ps at FF (run 060).
 
-| target | limit | release 3.0 at 1.475 GHz | release 2.0.1 at 1.475 GHz |
+| target | limit | release 3.1 at 1.475 GHz | release 3.0 at 1.475 GHz |
 |---|---|---|---|
-| die | at most 64,727 um2, 1.59 to 1.61:1 | 321.408 x 200.880 um, 64,564 um2, 1.600:1 (053) | 349.056 x 218.160 um, 76,150 um2 (047) |
-| area saved against release 2.0 | 15% | 11,586 um2, 15.2% (053) | |
-| starting utilization | | 73.5% (053) | 62.6% at RTL freeze |
-| clock periods, `clk` / `axi_clk` | | 677.9 / 1355.8 ps | 677.9 / 1355.8 ps (layout for 625.0 / 1250.0) |
-| setup at SS with 5% OCV, functional mode | at least 0 | +23.7 ps (053) | +56.0 ps (047) |
-| hold at FF, functional and shift | at least 0 | +8.8 ps at both (053) | +3.84 ps at both (047) |
-| setup at SS, shift mode (200 MHz) | at least 0 | +556 ps (053) | +545 ps (047) |
-| `clk` insertion from the pin, flops and SRAM pins (clock report) | at most 380 ps | 288.7 to 332.2 ps (053) | 299.2 to 346.7 ps (047) |
-| `clk` spread, SRAM pins counted | at most 60 ps | 43.5 ps (053) | 47.5 ps (047) |
-| `axi_clk` insertion and spread | at most 450 ps, 60 ps | 304.0 to 312.6 ps, 8.6 ps (053) | 326.9 to 339.9 ps, 13.0 ps (047) |
-| hold buffers, of the standard-cell area | under 3% | 5,167, 2.41% (053) | 3,189, 1.48% (047) |
-| SLVT, of the standard cells (without spares) | at most 25% | 13.08% (13.41%) (053) | 19.05% (19.52%) (047) |
-| static IR drop, VDD / VSS | under 2% | 1.33% / 1.18% (053) | 1.30% / 0.81% (040) |
-| power at TT, workload | at most 226.0 mW | 224.56 mW (053) | 225.94 mW (047) |
-| power of the standard cells | at most release 2.0's 32.74 mW | 31.37 mW, -4.2% (053) | 32.74 mW (047) |
-| spare cells, of the standard-cell area | 1.0% to 2.0% | 2,136 cells in 89 groups, 1.519% (053) | 2,136 cells, 1.514%, 7 used (047) |
-| register to a complete spare group | at most 30 um | 28.19 um worst, none beyond 30 um (053) | 40.37 um worst, 179 beyond 30 um (047) |
-| scan chains | 12, shifted at 200 MHz | 12 of 1,634 or 1,635 flops, `BYPASS` among them (053) | the same, `BYPASS` in no chain (047) |
-| routing layers | M1 to M7 signals, M8/M9 power | met (053, floorplan check) | met (047) |
-| weighting, buffer read to output register | at most 10 cycles | 10 (053, bench) | 10 (047) |
-| CRS symbol released within one symbol time | 71.4 us | 28,183 cycles, 19.1 us (053) | the same (047) |
-| synthesized standard cells | about 78,000 | 73,295 at 677.9 ps (053) | 77,565 at 625.0 ps (047) |
-| routed wire | | 769,234 um (053) | 784,389 um (047) |
-| mutants caught, all / control logic | 85% / 70% | 30 of 30 / 18 of 20 (053) | 30 of 30 / 18 of 20 (047) |
-| DRC, LVS, grid, routing | sign-off | pass (053) | pass (047) |
+| die | at most 64,727 um2, 1.59 to 1.61:1 | 321.408 x 200.880 um, 64,564 um2, 1.600:1 (062) | the same (053) |
+| area saved against release 2.0 | 15% | 11,586 um2, 15.2% (062) | the same (053) |
+| starting utilization | | 73.5% | 73.5% (053) |
+| clock periods, `clk` / `axi_clk` | | 677.9 / 1355.8 ps | 677.9 / 1355.8 ps |
+| setup at SS with 5% OCV, functional mode | at least 0 | +26.0 ps (062) | +23.7 ps (053) |
+| hold at FF, functional and shift | at least 0 | +8.3 ps at both (062) | +8.8 ps at both, `scan_en` untimed (053) |
+| setup at SS, shift mode (200 MHz) | at least 0 | +349.6 ps, `scan_en` timed (062) | +556 ps (053) |
+| `clk` insertion from the pin, flops and SRAM pins (clock report) | at most 380 ps | 256.0 to 310.2 ps (062) | 288.7 to 332.2 ps (053) |
+| `clk` spread, SRAM pins counted | at most 60 ps | 54.3 ps (062) | 43.5 ps (053) |
+| `axi_clk` insertion and spread | at most 450 ps, 60 ps | 280.4 to 289.3 ps, 8.9 ps (062) | 304.0 to 312.6 ps, 8.6 ps (053) |
+| hold buffers, of the standard-cell area | under 3% | 5,191, 2.43% (062) | 5,167, 2.41% (053) |
+| SLVT, of the standard cells (without spares) | at most 25% | 14.18% (14.53%) (062) | 13.08% (13.41%) (053) |
+| static IR drop, VDD / VSS | under 2% | 1.85% / 1.29% (062) | 1.33% / 1.18% (053) |
+| power at TT, workload | at most 226.0 mW | 224.92 mW (062) | 224.56 mW (053) |
+| power of the standard cells | at most release 2.0's 32.74 mW | 31.74 mW, -3.1% (062) | 31.37 mW, -4.2% (053) |
+| spare cells, of the standard-cell area | 1.0% to 2.0% | 2,184 cells in 91 groups, 1.517% (062) | 2,136 cells in 89 groups, 1.519% (053) |
+| register to a complete spare group | at most 30 um | 27.92 um worst, none beyond 30 um (062) | 28.19 um worst (053) |
+| scan chains | 12, shifted at 200 MHz | 12 of 1,689 or 1,690 flops (062) | 12 of 1,634 or 1,635 flops (053) |
+| routing layers | M1 to M7 signals, M8/M9 power | met (062, floorplan check) | met (053) |
+| weighting, buffer read to output register | at most 10 cycles | 10 (062, bench) | 10 (053) |
+| CRS symbol released within one symbol time | 71.4 us | 28,183 cycles, 19.1 us (062) | the same (053) |
+| synthesized standard cells | about 78,000; at most 117,000 by the size check | 74,378 at 677.9 ps (062) | 73,295 (053) |
+| routed wire | | 765,041 um (062) | 769,234 um (053) |
+| mutants caught, all / control logic | 85% / 70% | 30 of 30 / 17 of 20 (062) | 30 of 30 / 18 of 20 (053) |
+| DRC, LVS, grid, routing | sign-off | pass (062) | pass (053) |
 
-The limits are the specification's, release 3.0's in the locked
+The limits are the specification's, the compact derivative's in the locked
 `signoff/datca_cim_compact.limits.toml`. Hold buffers under 3% and the
 standard-cell power bound are the project's own targets. Clock, hold-buffer,
 SLVT, spare, floorplan and standard-cell power figures are the project's own
@@ -75,50 +80,64 @@ rest on the SRAMs' typical-only views and are estimates.
 
 ## Sign-off
 
-Release 3.0 is **signed off** at 1.475 GHz on run 053's layout:
-`signoff run --release` gave **SIGNOFF PASS** for
-`signoff/datca_cim_compact.toml` in run 056 at the release commit ce94ec7
-(29 passed, lock and record 20 of 20 among them; frozen, antenna, rebuilt,
-levels and faults not applicable), after the `--record` run of run 053
-passed. The standard-cell power check and every own check passed (run 053),
-CI passed from a fresh clone in 15 minutes on 4 threads with the same
-final DEF (run 055), and a clean clone's `make signoff` rebuilt that DEF byte
-for byte and passed the sign-off and every own check (run 057). Releases 2.0 and 2.0.1 stay signed off on their own
-layout and are rebuilt from their release commit (see Building).
+Release 3.1 is **signed off** at 1.475 GHz on its own layout:
+`signoff run --record` gave **SIGNOFF PASS** for
+`signoff/datca_cim_compact.toml` in run 062 at commit e433806 (28 passed;
+frozen, antenna, rebuilt, levels, faults and record not applicable), on the
+layout built from ff724ee. The standard-cell power check and every own check
+passed (run 062), and CI passed from a fresh clone of d29a774 with an empty
+home folder on 4 threads, with the same final DEF (run 063). No `--release`
+run was made for release 3.1. Release 3.0 stays signed off on run 053's
+layout (run 056, `--release`, at ce94ec7), under the shift constraints of
+its time, and releases 2.0 and 2.0.1 on theirs; each is rebuilt from its
+release commit (see Building).
 
 Open items:
 
+- A far mistag on the FFT side can stall the block until a core reset: a
+  symbol tagged well ahead opens a record that is cut short and skipped, the
+  next CRS record waits for it to retire, and no equalizer tag passes it
+  (review of the sequencer repairs). The repairs add no other change, so
+  this stays as it was before them.
+- `PARAM` reads 0x00003008 in releases 3.0 and 3.1. The register has no
+  field for a new layout of the same major release, so software cannot tell
+  the two apart.
+- The worst VDD drop is 1.85% (VSS 1.29%), at a cluster of hold and
+  rebuffer cells at the north end of a buffer channel beside the equalizer
+  pins (run 062). It meets the 2% limit but leaves the chip 0.15% on VDD.
+- The `clk` spread is 54.3 ps against 60 ps (run 062), 43.5 ps in release
+  3.0. It depends on where the tree builder puts the SRAM leaves, and every
+  layout's clock report is read against the limit.
 - The SRAM views are typical only. Timing derates them by 10% each way, but
   an SRAM's own setup and hold at SS and FF are not known (design review of
-  the 1.6 GHz grade). The tightest hold in release 3.0 is into SRAM write
-  data pins, kept at +5 ps by the last repair's margin.
-- The `clk` spread, 43.5 ps, depends on where the tree builder puts the
-  SRAM leaves: the same tree settings on release 2.0's netlist in the
-  compact outline gave 58.1 ps (run 050). Every layout's clock report is
-  read against the 60 ps limit.
-- The static drop on VSS rose from 0.81% to 1.18% with the same power in
-  15% less area, which leaves the chip 0.82% of the 2% for its own feed.
-- The 1.6 GHz grade is not signed off on this layout.
-- The bypass rules at the ports leave 15 elements after a change either
-  way unless `dm_ready` stayed high, and two changes within 16 elements are
-  not covered. The bench has no `CONTROL` write whose response falls within
-  two `axi_clk` edges of an AXI reset, and its bypass run checks `ERASED`
-  only against its own count. The top-level benches are locked for this
-  release, so these gaps stay.
+  the 1.6 GHz grade), and the last repair keeps a 5 ps hold margin for the
+  SRAM write data pins.
+- The 1.6 GHz grade is not signed off on this outline.
+- The top-level testbench counts every equalizer beat but an empty marker
+  as an element when it times unity elements, so a case with dropped beats
+  must keep that pairing off them (the `segments` run lowers `dm_ready` for
+  a few cycles). The bypass rules at the ports leave 15 elements after a
+  change either way unless `dm_ready` stayed high, two changes within 16
+  elements are not covered, the bench has no `CONTROL` write whose response
+  falls within two `axi_clk` edges of an AXI reset, and its bypass run checks
+  `ERASED` only against its own count. The top-level benches are locked, so
+  these gaps stay.
+- When the last repair stage repairs, its incremental detailed route may
+  report only the regions it routes again; whether markers elsewhere are
+  counted was not checked (run 060).
 - The sign-off command's DRC runs on 139 of the die's 693 windows, the kit
   has no LVS deck, one RC set serves both corners, and power holds no
   glitch power. The supply-fault count of the flow's own report does not see
   a missing strap that leaves the grid connected.
-- Control-logic mutants 96 and 104 (a pilot-store read flag stuck at 1, one
-  bit of the estimator's update-pass select) survive the bench, and 100 and
-  105 are set aside by the mutant check's rule (run 053, as in runs 043 and
-  047). None of them changes a port or an AXI register under any input, as
-  the verification document works through in "Mutants that no test can
-  catch", so they stay there as misses.
-- The metal-only flow has no change to carry yet. A throwaway patch
-  (`PARAM` layout revision 1) ran through it on release 3.0's layout as a
-  probe, with one spare, four nets rerouted and the proof EQUIVALENT (run
-  058), but no metal-only change of release 3.0 has been signed off.
+- Control-logic mutants 96, 103 and 111 (a pilot-store read flag stuck at
+  1, one bit of the estimator's update-pass select, the reset term of a tap
+  register's clock gate) survive the bench, and 100 is set aside by the
+  mutant check's rule (run 062). None of them changes a port or an AXI
+  register under any input, as the verification document works through in
+  "Mutants that no test can catch", so they stay there as misses.
+- The equalizer lag beyond which CRS symbols are skipped, about 5.7 symbol
+  times at 8 lanes (the interface specification, Demapper stream), is
+  derived from the rules and was not run.
 
 ## Building
 
@@ -135,23 +154,27 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model tests, the sign-off command's lock, design, bench, mutant
-and coverage checks, the boundary bench in both simulators, release 3.0's
+and coverage checks, the boundary bench in both simulators, release 3.1's
 layout at full size through detailed routing and the last timing repair, a
 check of the final report's slack, overflow, router markers, unrouted nets
 and supply faults, the early sign-off run on the placed design, the
 floorplan and scan-order check of the compact outline and of release 2.0's
 outline (placed from the same netlist), the scan shift through every chain,
 the spare check and the equivalence proof of the last netlist. In a fresh
-clone of 47493db with an empty home folder it took 15 minutes on 4 threads
-(11 steps passed), and its final DEF equalled the 8-thread build's (run 055).
+clone of d29a774 with an empty home folder it took 30 minutes on 4 threads
+(11 steps passed), and its final DEF equalled the 8-thread build's (run
+063). The bench runs, with the two longer repair cases, take 48 s, and the
+mutant check 13 of those minutes.
 
-`make signoff` builds release 3.0 to GDS and its hand-off views, runs the
+`make signoff` builds release 3.1 to GDS and its hand-off views, runs the
 sign-off of `signoff/datca_cim_compact.toml`, the standard-cell power check
 and the own checks (scan shift through every chain, four-state reset, clock
 report, SLVT share, floorplan, physical netlist, spare share and reach, and
-the boundary bench). From a clean clone of the release commit it took 27
-minutes with the sign-off run on 12 threads, rebuilt the final DEF byte for
-byte and passed everything (run 057). Every result goes to `build/`, which
+the boundary bench). For release 3.1 it ran as its parts in the project's
+own build (run 062): the layout in 6 minutes on 8 threads, the sign-off in
+37 minutes on 12. A clean clone's `make signoff` of release 3.0's commit
+took 27 minutes and rebuilt that DEF byte for byte (run 057); no clean
+clone of release 3.1 was run. Every result goes to `build/`, which
 is not part of the repository; a stage runs again when the content of its inputs changes. The
 layout stages repeat byte for byte at a fixed `THREADS` (8 for the signed-off
 layout), and `SIGNOFF_THREADS` sets the sign-off run's threads.
@@ -161,20 +184,25 @@ default, `OUTLINE=release-2.0` for release 2.0's), read by the same stage
 scripts. `make wide-floorplan-check` places release 2.0's outline from the
 current netlist and checks it against that outline's targets.
 
-A metal-only change on release 3.0 goes as patches into `eco/metal/`, which
-is empty now, and is applied to a copy under `build/metal`. `make
+A metal-only change goes as patches into `eco/metal/`, which is empty now,
+and is applied to a copy under `build/metal`. Release 3.1 needs no ECO or
+metal change, so these targets stay outside `make signoff` and CI; they last
+ran at commit 48cbff8, on release 3.0's layout with a throwaway patch (run
+058). `make
 metal-plan` maps it onto spare cells of the final layout, spare flops for new
 registers included, `make metal-layout` rewires and routes it in up to four
 repair rounds, `make metal-handoff` writes its views, and `make
 metal-mask-diff` lists the GDS layers that differ.
 
-Releases 2.0 and 2.0.1 are rebuilt from their release commit f759ad2, whose
+Release 3.0 is rebuilt from its release commit ce94ec7 (run 057), whose
+compact limits still carry the cells setting of 156,000 that the lock has
+since set to 78,000. Releases 2.0 and 2.0.1 are rebuilt from their release commit f759ad2, whose
 Makefile builds both layouts and runs all four of their configurations
 (`make signoff` in a clean clone, run 049), and release 2.0's final DEF
 was rebuilt from that commit byte for byte again in run 054. In a clone at
 f759ad2 inside the project folder, `signoff lock` now reads LOCK FAIL, with
 2 of the 5 locked files missing or changed
 (`signoff/datca_cim_compact.limits.toml` and `tb/datca_cim_tb.sv`), because
-the lock follows release 3.0. Releases 1.1 to 1.3.1 are rebuilt from commit
+the lock follows the compact derivative. Releases 1.1 to 1.3.1 are rebuilt from commit
 480f1d0 (run 034), where the lock check fails the same way
 (`doc/releases.rst` says how).
