@@ -7,7 +7,8 @@ specification, section RTL freeze). Releases 1.0 to 1.3.1 were laid out for
 677.9 ps (1.475 GHz) and each later one was made on the routed layout of the
 one before. Release 2.0 is a new layout of every layer, built for 625.0 ps
 (1.6 GHz) and signed off at both grades. Release 3.0 is a compact derivative
-in a new, 15% smaller outline at 677.9 ps. A clone of the repository carries no tags, so each release
+in a new, 15% smaller outline at 677.9 ps, and release 3.1 a new layout in
+that outline with repairs of the sequencer and buffer. A clone of the repository carries no tags, so each release
 is named by its commit.
 
 .. list-table::
@@ -80,10 +81,19 @@ is named by its commit.
      - 050 (floorplan trial), 051 to 053 (decided, 053 recorded), 054
        (release 2.0 rebuilt from f759ad2), 055 (CI), 056 (signed off), 057
        (clean rebuild)
+     - Release 3.0
+   * - 3.1
+     - e433806 (signed off, run 062; layout from ff724ee)
+     - Four sequencer and buffer repairs, ``scan_en`` timed in shift mode,
+       the last repair stage's router count, the locked cells setting of
+       78,000; a new layout in release 3.0's outline.
+     - 059 (probe), 060 (constraint probe), 061 (stopped), 062 (signed
+       off), 063 (CI), 064 (release run)
      - see the README
 
 ``PARAM`` tells the layouts apart in software (the interface specification,
-section Registers).
+section Registers), except releases 3.0 and 3.1, which both read
+0x00003008.
 
 Release 1.0
 -----------
@@ -559,6 +569,46 @@ standard-cell power            31.37 mW              32.74 mW
 IR drop, VDD / VSS             1.33% / 1.18%         1.30% / 0.81%
 hold buffers                   2.41%                 1.48%
 =============================  ====================  ====================
+
+Release 3.1
+-----------
+
+Release 3.1 repairs four faults of release 3.0's sequencer and buffer, each
+with a top-level case that failed on release 3.0's RTL (the verification
+plan, section Runs). Beats outside a carrier symbol are dropped instead of
+leaving under a stale tag, a first beat waits while the 16 segments are in
+use instead of merging into the segment before it, records retire in any
+order once their entries are released, and a CRS symbol that finds the table
+full counts once. The constraints now time ``scan_en`` in shift mode, and
+the layout flow repairs its hold. The last repair stage carries the spare
+stage's router markers when it makes no repair, and every stage stops on a
+missing router report. The locked limits set the cells bar to the planned
+78,000. A fresh review of the repaired rules found seven faults, six of them
+wording now corrected (the design review, section Review of the sequencer
+repairs).
+
+The layout is new in every layer, in release 3.0's outline, from the same
+scripts and settings. Run 059 laid the repaired RTL out as a probe, run 060
+timed ``scan_en`` on release 3.0's layout, run 061 stopped on the bench-run
+count, and run 062 signed it off (``--record``, SIGNOFF PASS, 28 passed).
+
+=============================  ====================  ====================
+figure                         release 3.1 (062)     release 3.0 (053)
+=============================  ====================  ====================
+setup at SS / hold at FF       +26.0 / +8.3 ps       +23.7 / +8.8 ps
+setup at SS, shift             +349.6 ps             +556.2 ps
+``clk`` spread                 54.3 ps               43.5 ps
+power at TT, workload          224.92 mW             224.56 mW
+standard-cell power            31.74 mW              31.37 mW
+IR drop, VDD / VSS             1.85% / 1.29%         1.33% / 1.18%
+hold buffers                   2.43%                 2.41%
+synthesized standard cells     74,378                73,295
+=============================  ====================  ====================
+
+Release 3.0 is rebuilt from its release commit ce94ec7 (run 057). Its
+``signoff/datca_cim_compact.limits.toml`` sets cells to 156,000 and the lock
+now holds 78,000, so a lock check there inside the project folder must fail
+on that file; this was not run.
 
 What the sign-off runs left out
 -------------------------------

@@ -194,9 +194,9 @@ registers included, `make metal-layout` rewires and routes it in up to four
 repair rounds, `make metal-handoff` writes its views, and `make
 metal-mask-diff` lists the GDS layers that differ.
 
-Release 3.0 is rebuilt from its release commit ce94ec7 (run 057), whose
-compact limits still carry the cells setting of 156,000 that the lock has
-since set to 78,000. Releases 2.0 and 2.0.1 are rebuilt from their release commit f759ad2, whose
+Release 3.0 is rebuilt from its release commit ce94ec7 (run 057). Its
+compact limits carry a cells setting of 156,000 where the lock now holds
+78,000, so a lock check there must fail on that file (not run). Releases 2.0 and 2.0.1 are rebuilt from their release commit f759ad2, whose
 Makefile builds both layouts and runs all four of their configurations
 (`make signoff` in a clean clone, run 049), and release 2.0's final DEF
 was rebuilt from that commit byte for byte again in run 054. In a clone at
