@@ -2,15 +2,43 @@ Integration notes
 =================
 
 Datca-CIM is delivered as one hard block, ``datca_cim``, 321.408 x 200.880 um
-in release 3.0, with its GDS, LEF, Liberty at the slow and fast corners, the
+in releases 3.0 and 3.1, with its GDS, LEF, Liberty at the slow and fast corners, the
 scan-inserted netlist, SPEF, stand-alone constraints by mode, the pin order,
 the scan chains and the clock report. This page lists the views and what the
 chip has to provide around the block. Port behaviour is in the interface
 specification.
 
 Release 3.0 is a new layout of every layer in a smaller outline, for the
-statement of work's 1.475 GHz (``clk`` at 677.9 ps) alone. Where a figure
-below comes from an earlier release, it names that release and its run.
+statement of work's 1.475 GHz (``clk`` at 677.9 ps) alone, and release 3.1 a
+new layout of every layer in the same outline with repairs of the sequencer
+and buffer. Where a figure below comes from an earlier release, it names
+that release and its run.
+
+Release 3.1 for the chip
+------------------------
+
+Against release 3.0, the chip must change the following:
+
+* The outline, the supply straps and every pin's edge stay, and each port
+  group keeps its stretch of edge, but the pins stand at new positions and
+  in a new order along each edge, up to 66 um from release 3.0's, because
+  the pin placer ran on the new netlist. ``pin_order.csv`` of release 3.1
+  gives every position.
+* ``eq_ready`` is also low while a first beat with elements waits for one of
+  the 16 segments, and beats outside a carrier symbol are taken and dropped
+  (the interface specification, Equalizer stream). A CRS symbol that finds
+  the record table full counts once in ``SKIPPED``, and records retire in
+  any order, so fewer symbols lose mitigation when the demapper stalls.
+* ``scan_en`` is timed in shift mode: it may change up to 2 ns after a shift
+  clock edge (see Test).
+* ``PARAM`` still reads 0x00003008, as in release 3.0; software cannot tell
+  the two layouts apart from it.
+* Every view is new, and test patterns must be generated from release 3.1's
+  ``scan_chains.txt`` (12 chains of 1,689 or 1,690 flops). The netlists and
+  the GDS hold 91 spare groups.
+* Power at TT with the workload is 224.92 mW, and the block's static drop is
+  1.85% on VDD and 1.29% on VSS (see Power), which leaves the chip 0.15% on
+  VDD.
 
 Release 3.0 for the chip
 ------------------------
@@ -146,15 +174,15 @@ The delivered SDC files are written by the timer from the final layout with
 its SPEF, after the clock tree, so they need no other file. Both clocks are
 propagated. Port delays count from the clock's arrival at a reference pin,
 the clock pin of the register whose arrival lies nearest the mean of its
-domain's flops. In release 3.0 these means are 311.7 ps for ``clk`` and
-308.1 ps for ``axi_clk`` at SS (clock report of run 053), and the reference
+domain's flops. In release 3.1 these means are 291.7 ps for ``clk`` and
+285.7 ps for ``axi_clk`` at SS (clock report of run 062), and the reference
 pins are:
 
 ============  ======================================================================
-clock         reference pin (release 3.0, run 053)
+clock         reference pin (release 3.1, run 062)
 ============  ======================================================================
-``clk``       ``u_weighting.u_output_queue.g_entry[10].entry[65]$_DFF_P_/CLK``
-``axi_clk``   ``u_axi_regs.g_carrier[1].dc[6]$_DFFE_PP_/CLK``
+``clk``       ``u_delay_estimator.lane[1].u_cmac_lane.tap[9].value[24]$_DFF_P_/CLK``
+``axi_clk``   ``u_axi_regs.write_data[24]$_DFF_P_/CLK``
 ============  ======================================================================
 
 Each file names its own references in its header, since every layout
@@ -189,14 +217,15 @@ the clock report gives these arrivals at SS from the pins:
 
 ============  ===============  ==================  =======  ======
 clock         insertion limit  flops and SRAMs     spread   limit
-                               (release 3.0, run
-                               053)
+                               (release 3.1, run
+                               062)
 ============  ===============  ==================  =======  ======
-``clk``       380 ps           288.7 to 332.2 ps   43.5 ps  60 ps
-``axi_clk``   450 ps           304.0 to 312.6 ps   8.6 ps   60 ps
+``clk``       380 ps           256.0 to 310.2 ps   54.3 ps  60 ps
+``axi_clk``   450 ps           280.4 to 289.3 ps   8.9 ps   60 ps
 ============  ===============  ==================  =======  ======
 
-Release 2.0's were 299.2 to 346.7 ps and 326.9 to 333.3 ps (run 039). The
+Release 3.0's were 288.7 to 332.2 ps and 304.0 to 312.6 ps (run 053), and
+release 2.0's were 299.2 to 346.7 ps and 326.9 to 333.3 ps (run 039). The
 chip's clock controller must deliver ``clk`` at 677.9 ps and ``axi_clk`` at
 1355.8 ps, as follows:
 
@@ -210,8 +239,8 @@ chip's clock controller must deliver ``clk`` at 677.9 ps and ``axi_clk`` at
 * The transition at each pin must be no slower than a BUFx4 cell driving the
   pin, which is the driver that the block was signed off with.
 * Chip registers that exchange data with the block must be clocked near the
-  pin arrival plus the block's insertion above (about 310 ps for each clock
-  at SS in release 3.0, run 053), or the
+  pin arrival plus the block's insertion above (about 290 ps for each clock
+  at SS in release 3.1, run 062), or the
   difference must be taken from the external delays below.
 
 Resets
@@ -265,26 +294,30 @@ the M9 pin shapes, and the chip's drop down to those pins must stay within
 the rest:
 
 ======  ======================  ======================  =======================
-rail    block's drop, release   release 2.0 at 1.475    left to the chip,
-        3.0 (run 053)           GHz (run 039)           release 3.0
+rail    block's drop, release   release 3.0 (run 053)   left to the chip,
+        3.1 (run 062)                                   release 3.1
 ======  ======================  ======================  =======================
-VDD     1.33% (estimate)        1.30% (estimate)        0.67%
-VSS     1.18% (estimate)        0.81% (estimate)        0.82%
+VDD     1.85% (estimate)        1.33% (estimate)        0.15%
+VSS     1.29% (estimate)        1.18% (estimate)        0.71%
 ======  ======================  ======================  =======================
 
 The block's drop is an estimate, because SRAM power rests on the SRAMs' own
 figures and the activity comes from a simulation without cell delays. At
 full load those figures are 1.0 mW per 256x64 and 1.8 mW per 256x128 macro
-at 1.475 GHz. The same power in 15% less area leaves the chip less of the
-2% on VSS than before.
+at 1.475 GHz. In release 3.1 the worst VDD drop sits at a cluster of hold
+and rebuffer cells at the north end of a buffer channel beside the ``eq_*``
+pins, at (251.6, 197.4) um; outside that 20 um bin the block's VDD drop is at
+most 1.23%.
+A chip feed that cannot stay within 0.15% there needs its bumps or straps
+near that point.
 
 Test
 ----
 
 Scan shift runs at 200 MHz on twelve chains (``scan_in[11:0]`` to
 ``scan_out[11:0]``), with ``scan_en`` high and both clock pins toggling in
-phase. Release 3.0's chains hold 1,634 or 1,635 flops, ``BYPASS`` among them
-(run 053). The kit's
+phase. Release 3.1's chains hold 1,689 or 1,690 flops, ``BYPASS`` among them
+(run 062). The kit's
 scan flop has only an inverted output, so a chain of odd length delivers its
 bits inverted and one of even length as they went in. The last chain passes
 from ``clk`` to ``axi_clk`` flops through a lockup latch. The order is in the
@@ -294,9 +327,13 @@ left out of the chains.
 ``scan_en`` must be low in functional mode, and it also opens every clock
 gate during shift. In shift mode it is timed like the other ports and may
 change from 0 to 2 ns after a shift clock edge, counted from the mean clock
-arrival. On release 3.0's layout a sign-off timing probe with these
-constraints measured 746 ps of setup slack from ``scan_en`` at SS and -4.85 ps
-of hold at FF, into the scan enable of a flop beside the scan pins, which the
-layout flow now repairs. The reset synchronizers are not in the chains, so
+arrival. In release 3.1 the layout flow's timer, on run 062's
+database with ``shift.sdc``, reads 298.6 ps of setup slack from ``scan_en``
+at SS (to ``scan_out[11]`` through its gate) and 49.7 ps of hold slack at FF
+(into a scan enable in lane 7), and the sign-off command's worst shift-mode
+slack over all paths is +349.6 ps of setup and +8.3 ps of hold (run 062). Release 3.0 was signed
+off with ``scan_en`` held by case analysis, and a timing probe of its layout
+with these constraints read -4.85 ps of hold at FF into the scan enable of a
+flop beside the scan pins (run 060). The reset synchronizers are not in the chains, so
 ``rst_n`` and ``axi_rst_n`` should be held high through shift and capture,
 and the block must be reset before functional use after a test.
