@@ -99,6 +99,10 @@ Open items:
   next CRS record waits for it to retire, and no equalizer tag passes it
   (review of the sequencer repairs). The repairs add no other change, so
   this stays as it was before them.
+- Release 3.1's pins keep their edges and each port group its stretch of
+  edge, but stand at new positions and in a new order along each edge, up to
+  66 um from release 3.0's, because the pin placer ran on the new netlist.
+  The chip must take release 3.1's `pin_order.csv`.
 - `PARAM` reads 0x00003008 in releases 3.0 and 3.1. The register has no
   field for a new layout of the same major release, so software cannot tell
   the two apart.
