@@ -83,7 +83,8 @@ is named by its commit.
        (clean rebuild)
      - Release 3.0
    * - 3.1
-     - e433806 (signed off, run 062; layout from ff724ee)
+     - ec6d863 (release run 064; recorded at e433806, run 062; layout from
+       ff724ee)
      - Four sequencer and buffer repairs, ``scan_en`` timed in shift mode,
        the last repair stage's router count, the locked cells setting of
        78,000; a new layout in release 3.0's outline.

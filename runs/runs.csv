@@ -62,3 +62,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 061,2026-12-23,ff724ee,signoff,,,,0,0,15129.8,"first sign-off of release 3.1's layout, stopped: design check failed on 14 bench runs (at most 12); lock, size, bench, placement, structure, coverage, grid, crossings and equiv passed before the stop"
 062,2026-12-23,e433806,signoff,26.0,0,8.28,0,0,15129.8,"release 3.1's layout (commit ff724ee) with the repair cases joined into two runs: signoff run --record SIGNOFF PASS (28 passed), power check and every own check pass; clk spread 54.3 ps, IR VDD 1.85%"
 063,2026-12-23,d29a774,ci,22.4,0,8.39,0,0,,"fresh clone, empty home, THREADS=4 .ci/run: 11 of 11 steps in 30 min (mutant check 13 min); final DEF equal to the 8-thread build's (6f94ed87...)"
+064,2026-12-23,ec6d863,release,26.0,0,8.28,0,0,15129.8,"signoff run --release at ec6d863 on run 062's layout: SIGNOFF PASS (29 passed, lock, record 20 of 20), 41 min"

@@ -1,5 +1,5 @@
-Runs 061 and 062: release 3.1's layout, signed off
-==================================================
+Runs 061, 062 and 064: release 3.1's layout, signed off
+=======================================================
 
 The layout of release 3.1 is the repaired RTL (run 059) with the constraint
 repairs of run 060, built in the project's own build from commit ff724ee on
@@ -85,3 +85,13 @@ both simulators. The hand-off views were written and read back. The DRC
 deck ran on 139 of the die's 693 windows, the kit has no LVS deck beyond
 the sign-off command's, and SRAM timing, power and drop rest on the SRAMs'
 typical-only views.
+
+Run 064, ``signoff run signoff/datca_cim_compact.toml --release`` on 12
+threads at ec6d863 (the same layout, with the README and records of runs
+061 to 063), took 41 minutes:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS datca_cim_compact: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults

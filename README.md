@@ -86,8 +86,9 @@ Release 3.1 is **signed off** at 1.475 GHz on its own layout:
 frozen, antenna, rebuilt, levels, faults and record not applicable), on the
 layout built from ff724ee. The standard-cell power check and every own check
 passed (run 062), and CI passed from a fresh clone of d29a774 with an empty
-home folder on 4 threads, with the same final DEF (run 063). No `--release`
-run was made for release 3.1. Release 3.0 stays signed off on run 053's
+home folder on 4 threads, with the same final DEF (run 063), and
+`signoff run --release` at ec6d863 gave SIGNOFF PASS, 29 passed, lock and
+record 20 of 20 among them, in 41 minutes (run 064). Release 3.0 stays signed off on run 053's
 layout (run 056, `--release`, at ce94ec7), under the shift constraints of
 its time, and releases 2.0 and 2.0.1 on theirs; each is rebuilt from its
 release commit (see Building).
