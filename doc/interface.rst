@@ -108,8 +108,10 @@ the specification, and the others 255. Elements of a CRS symbol without a record
 leave at once with weight 255 and count in ``ERRORS``.
 
 A CRS symbol whose first tone finds all four records in use gets no record and
-counts once in ``SKIPPED``, and its other carrier's first tone neither counts
-nor opens a record. A record is retired, in any order, once it is passed, is
+counts in ``SKIPPED``. Only the first ``fft_first`` of a CRS tag opens a
+record or counts in ``SKIPPED``: later first tones of the same tag, before a
+first tone of another tag, do neither, even if the symbol's record has
+retired or a slot has freed. A record is retired, in any order, once it is passed, is
 estimated or skipped, and has no unreleased elements, so elements that wait
 for the demapper hold no record.
 

@@ -57,10 +57,11 @@ Beats without ``eq_first`` after a core reset or an empty marker are taken and
 dropped. The model raises if the buffer comes within 100 entries of full,
 because no case is meant to fill it.
 
-A CRS tag whose first tone finds four records in use counts once in
-``SKIPPED`` and gets no record. Its other first tones open nothing until a
-first tone of another tag arrives, and its non-empty segments count in
-``ERRORS`` and leave with unity weights.
+A CRS tag whose first tone finds four records in use counts in ``SKIPPED``
+and gets no record, and its non-empty segments count in ``ERRORS`` and leave
+with unity weights. Only the first ``fft_first`` of a tag opens a record or
+counts: later first tones of the same tag, before a first tone of another
+tag, do neither, even if the symbol's record has retired or a slot has freed.
 
 Timing margins
 ~~~~~~~~~~~~~~
@@ -104,8 +105,9 @@ Rules chosen where the specification is silent
 * The estimation uses ``CONTROL`` as it stands when the estimation starts.
 * Bits of a register that the map does not define are not checked.
 
-* A CRS tag turned away by a full table stays without a record until a first
-  tone of another tag arrives.
+* A CRS tag whose record is missing at a later first tone of the same tag,
+  because a full table turned it away or its record has retired, stays
+  without a record until a first tone of another tag arrives.
 
 The model raises, and no case contains, a segment of a carrier whose first
 tone was lost and a record carrying a map clear that is then skipped.
@@ -163,7 +165,7 @@ case                 what it covers
                      cycles, so that the 33rd first beat waits, and 20 behind a
                      CRS symbol held for its estimation with ``dm_ready`` high, so
                      that the 17th segment waits
-``records``          two parts. Four records in use, the oldest passed with its
+``records``          three parts. Four records in use, the oldest passed with its
                      elements still unread and retired, so that a symbol 500
                      cycles later opens a skipped record; three skipped records
                      retired while the oldest estimates; a skipped symbol whose
@@ -173,7 +175,11 @@ case                 what it covers
                      four records in use, counted once in ``SKIPPED``, its
                      elements in ``ERRORS`` with unity weights and its empty
                      marker not counted, and again with a slot freed between its
-                     two first tones and the next CRS symbol after it
+                     two first tones and the next CRS symbol after it. Then
+                     another core reset and, from cycle 328,000, a skipped CRS
+                     symbol whose record is passed and retires between its two
+                     first tones, while the symbol before it estimates, opened
+                     and counted once
 ===================  ==============================================================
 
 The bench counts every equalizer beat but an empty marker as an element, and

@@ -275,6 +275,10 @@ Records
 
 The FFT side opens a record at the first ``fft_first`` of a CRS tag (either
 carrier), if the pilot store is free and the table (four records) has room.
+Only the first ``fft_first`` of a tag opens a record or counts in
+``SKIPPED``. Later first tones of the same tag, before a first tone of
+another tag, do neither, even if the symbol's record has retired or a slot
+has freed.
 The record keeps the tag, a state and, for each carrier, a snapshot of the
 configuration taken at that carrier's ``fft_first``: neighbor enables and
 vshifts, ``DC``, window starts, ``invN`` and the erasure threshold. The
@@ -297,10 +301,7 @@ skipped    no estimate for this symbol
 * A CRS tag whose first tone arrives while the pilot store holds a symbol that
   is not yet estimated opens a record in state skipped, and counts in
   ``SKIPPED``. When the table is full the symbol gets no record at all and
-  counts once in ``SKIPPED``, at its first ``fft_first``. Later first tones of
-  the same tag, before a first tone of another tag, neither count nor open a
-  record, even if a slot has freed in between, and its elements find no
-  record.
+  counts in ``SKIPPED``, and its elements find no record.
 * A record still extracting whose two carriers have not both completed is
   skipped at the next first tone of another tag. It counts in ``SKIPPED``, and the pilot store is
   free. This covers a core reset or a lost tone in the middle of a carrier.

@@ -258,7 +258,9 @@ records        a passed record retired with its elements released but unread,
                skipped records retired while an older one estimates, and a
                skipped symbol held by an estimation that fell due; then, after
                a core reset, a CRS symbol refused by a full table, counted once,
-               and again with a slot freed between its two first tones
+               and again with a slot freed between its two first tones; then,
+               after another core reset, a skipped CRS symbol whose record
+               retires between its two first tones, opened and counted once
 =============  ===================================================================
 
 The last two runs joined with the repairs of release 3.1. Each of their four

@@ -1093,10 +1093,47 @@ def table_full():
     return case
 
 
+def retired_between():
+    case = Case("retired_between", 16, "a skipped CRS symbol whose record retires between its two first tones, "
+                                       "opened and counted once")
+    case.op(0, OP_READY, data=READY_HIGH)
+    standard_config(case, 10)
+
+    # Y is symbol 4 of subframe 2 (tag 32), estimated from its last tone on. X, symbol 4 of
+    # subframe 9 (tag 130), comes next: the pilot store is busy, so its carrier 0 opens a skipped
+    # record. The equalizer runs 98 tags behind, and its tag 32 is later than 130, so it passes
+    # X, which has no entries and retires before X's carrier 1 first tone. That first tone is
+    # not the tag's first, so it opens no record and counts nothing.
+    start = 1000
+    for c in range(2):
+        case.fft_symbol(start + 173 + 1200 * c, c, 2, 4)
+    case.fft_symbol(start + 2583, 0, 9, 4)
+    case.eq_symbol(start + 3784, 0, 2, 4, crs_tones(case, 0, 4, 200))
+    case.eq_symbol(start + 4685, 1, 2, 4, crs_tones(case, 1, 4, 200))
+    case.fft_symbol(start + 6001, 1, 9, 4)
+    case.read(start + 7000, reg.SKIPPED)
+
+    # Y's elements leave once it is estimated, and the marker of symbol 5 passes it.
+    release = start + 2580 + est_cycles(LANES)
+    case.eq_symbol(release + 1000, 0, 2, 5, [])
+    case.notes.append("X's first tones at cycles %d and %d, Y's estimation from about %d"
+                      % (start + 2583, start + 6001, start + 2580))
+    t = status_reads(case, release + 3000)
+    block = case.run(t + 100)
+    expect(block, 1, 1, 0)
+    opened, retired = block.events["record 130"]
+    if not opened < retired < start + 6001 < block.events["est_done"][0][0]:
+        raise ModelError("retired_between: X opened at %d and retired at %d, not before its carrier 1 first tone "
+                         "during Y's estimation" % (opened, retired))
+    if block.events["crs_again"] != [start + 6001]:
+        raise ModelError("retired_between: first tones that find no record again at %s" % block.events["crs_again"])
+    return case
+
+
 def joined(name, about, parts, reset=False):
     """One case that runs the parts one after another, each moved on by its offset in cycles.
 
-    The sign-off command allows twelve bench runs, so the repairs' four cases run as two. Each
+    The sign-off command allows twelve bench runs, so the repairs' five cases run as two. Each
     part has been run alone first, and the joined run must give the parts' outputs in order, so
     no part depends on what the one before left behind. With reset, a core reset 500 cycles
     ahead of each later part clears the records, the maps and the counters between them.
@@ -1134,7 +1171,9 @@ def segments():
 
 def records():
     return joined("records", "records retired with elements released but unread and out of order, then a CRS "
-                             "symbol that finds the table full", [(retire(), 0), (table_full(), 184000)], reset=True)
+                             "symbol that finds the table full, then one whose record retires between its first "
+                             "tones", [(retire(), 0), (table_full(), 184000), (retired_between(), 328000)],
+                  reset=True)
 
 
 BUILDERS = [workload, backpressure, lag, resets, config, neighbors, sweep, axi, boundary, bypass, bypass_resets,

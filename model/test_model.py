@@ -473,6 +473,22 @@ def test_full_table_next_to_a_retire_is_refused():
         block.check_margins()
 
 
+def test_record_retired_between_its_first_tones_is_not_opened_again():
+    # Y (tag 32) is estimating when X (tag 130) opens skipped at carrier 0. The equalizer's
+    # tag 32 passes X, which retires at once, before X's carrier 1 first tone. That tone is
+    # not the tag's first, so it opens nothing and SKIPPED stays 1.
+    ops = [Op(7000, OP_READ, SKIPPED)]
+    fft = crs_pair(173, 2, 4, gap=1200) + crs_beats(2583, 0, 9, 4) + crs_beats(6001, 1, 9, 4)
+    eq = elements(3784, 0, 2, 4, [36, 37]) + elements(4685, 1, 2, 4, [38])
+    block, dm = run_block(fft, eq, ops, 40000)
+    block.check_margins()
+    assert [value for op, value in block.reads] == [1]
+    opened, retired = block.events["record 130"]
+    assert opened == 2583 and retired < 6001 < block.events["est_done"][0][0]
+    assert block.events["crs_again"] == [6001]
+    assert block.find_record(130) is None
+
+
 def test_writes_meet_reads_on_one_bank_at_half_rate():
     # With dm_ready toggling, the fill reaches a multiple of 12 and every read then holds a
     # write, so the equalizer side is held to the read rate.

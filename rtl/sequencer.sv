@@ -118,7 +118,7 @@ module sequencer (
   logic [1:0]      open_slot;
   logic [1:0]      complete;
   logic [7:0]      fft_tag;
-  logic            fft_denied;
+  logic            fft_seen;
 
   // segment queue
   logic [4:0]      seg_wr;
@@ -193,7 +193,7 @@ module sequencer (
   logic       store_busy;
   logic       table_full;
   logic [1:0] free_slot;
-  logic       denied_again;
+  logic       seen_again;
   logic       skip_open;
   logic       match_extracting;
   logic       match_skipped;
@@ -236,16 +236,17 @@ module sequencer (
         free_slot = 2'(r);
   end
 
-  // A tag that found the table full is not counted or opened again at its
-  // other carrier, even when a slot has freed since.
-  assign denied_again = fft_denied & (fft_tag == sym_tag);
+  // Only the first fft_first of a CRS tag opens a record or counts. A later
+  // first tone of the same tag, before one of another tag, does neither,
+  // whether the table was full at the first or the record has retired since.
+  assign seen_again = fft_seen & (fft_tag == sym_tag);
 
   assign skip_open        = sym_start & still_extracting & ~sym_match[open_slot];
   assign match_extracting = still_extracting & sym_match[open_slot];
   assign match_skipped    = sym_hit & (record_state[sym_slot] == SKIPPED);
-  assign opens            = sym_start & sym_crs & ~sym_hit & ~table_full & ~denied_again;
+  assign opens            = sym_start & sym_crs & ~sym_hit & ~table_full & ~seen_again;
   assign opens_extracting = opens & ~store_busy;
-  assign full_skip        = sym_start & sym_crs & ~sym_hit & table_full & ~denied_again;
+  assign full_skip        = sym_start & sym_crs & ~sym_hit & table_full & ~seen_again;
   assign snapshot_take    = opens | (sym_start & (match_extracting | match_skipped));
   assign snapshot_slot    = opens ? free_slot : sym_slot;
   assign clear_move       = opens_extracting & clear_req & ~clear_ack;
@@ -378,9 +379,9 @@ module sequencer (
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      fft_denied <= 1'b0;
+      fft_seen <= 1'b0;
     else if (sym_start)
-      fft_denied <= sym_crs & ~sym_hit & (table_full | denied_again);
+      fft_seen <= sym_crs;
   end
 
   always_ff @(posedge clk) begin

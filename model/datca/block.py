@@ -142,7 +142,7 @@ class Block:
     # core reset
     def core_reset(self, t):
         self.records = []
-        self.refused = None
+        self.seen = None
         self.segments = []
         self.live = []
         self.release_index = 0
@@ -192,8 +192,8 @@ class Block:
         for record in self.records:
             if record.state == EXTRACTING and record.tag != tag:
                 self.skip(record, t)
-        if self.refused != tag:
-            self.refused = None
+        again = self.seen == tag
+        self.seen = tag if is_crs(beat.symbol) else None
 
         self.fft_symbol = {"tag": tag, "carrier": c, "count": 0, "record": None}
         if not is_crs(beat.symbol):
@@ -201,14 +201,16 @@ class Block:
 
         record = self.find_record(tag)
         if record is None:
-            # A tag turned away by a full table stays without a record and is counted once.
-            if self.refused == tag:
+            # Only the first fft_first of a tag opens a record or counts. A later first tone of
+            # the same tag, before one of another tag, does neither, whether the table was full
+            # at the first or the symbol's record has retired since.
+            if again:
+                self.events["crs_again"].append(t)
                 return
             self.events["crs_open"].append(t)
             self.events["table"].append((t, len(self.records)))
             if len(self.records) == RECORDS:
                 self.count(reg.SKIPPED, t)
-                self.refused = tag
                 return
             if self.store_owner is not None:
                 record = Record(tag, SKIPPED, t)
