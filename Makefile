@@ -14,7 +14,7 @@ STAMPS = $(FLOW)/stamps
 SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/icg_cell.sv
 OUTLINE ?= compact
-LAYOUT_SETTINGS = flow/settings.tcl flow/config.mk flow/outline/$(OUTLINE).mk constraints/func.sdc constraints/shift.sdc \
+LAYOUT_SETTINGS = flow/settings.tcl flow/config.mk flow/outline/$(OUTLINE).mk $(wildcard flow/outline/$(OUTLINE)_pins.csv) constraints/func.sdc constraints/shift.sdc \
 	constraints/flow_scan_en.sdc
 export THREADS SOURCES OUTLINE
 

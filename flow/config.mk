@@ -30,6 +30,9 @@ TAP_DISTANCE = 25
 CLOCK_PIN_X = 4.0
 PIN_LAYER_HOR = M4
 PIN_LAYER_VER = M5
+# An outline's pin file, in flow/outline/, holds every signal pin where a
+# released layout put it; without one the pin placer places them.
+PIN_FILE =
 
 # routing layers
 MIN_ROUTING_LAYER = M2

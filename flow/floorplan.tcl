@@ -165,11 +165,46 @@ set buffer_south_top [expr {$core_ly + $buffer_height}]
 set buffer_north_bottom [expr {$core_uy - $buffer_height}]
 set half [expr {$die_width / 2}]
 
-set_io_pin_constraint -pin_names [get_ports {fft_*}] -region top:0-$half
-set_io_pin_constraint -pin_names [get_ports {eq_*}] -region top:$half-$die_width
-set_io_pin_constraint -pin_names [get_ports {dm_*}] -region right:$buffer_south_top-$buffer_north_bottom
-set_io_pin_constraint -pin_names [get_ports {s_axi_*}] -region bottom:[expr {$clock_x + 4.0}]-$half
-set_io_pin_constraint -pin_names [get_ports {rst_n axi_rst_n scan_en scan_in* scan_out*}] -region left:0-$store_south
-place_pins -hor_layers $pin_hor -ver_layers $pin_ver
+
+# A pin file gives each signal pin's layer and centre (the hand-off's pin
+# order); every signal pin must be in it.
+proc place_held_pins {path} {
+  set block [ord::get_db_block]
+  set file [open $path]
+  set held {}
+  while {[gets $file line] >= 0} {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match "pin,*" $line]} {
+      continue
+    }
+    lassign [split $line ,] pin edge layer x y
+    if {[$block findBTerm $pin] eq "NULL"} {
+      error "floorplan: the pin file names $pin, which the netlist does not have"
+    }
+    place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
+    dict set held $pin 1
+  }
+  close $file
+  set missing {}
+  foreach bterm [$block getBTerms] {
+    if {![[$bterm getNet] isSpecial] && ![dict exists $held [$bterm getName]]} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing]} {
+    error "floorplan: [llength $missing] signal pins have no position in $path: [lrange $missing 0 9]"
+  }
+  puts "floorplan: [dict size $held] pins held at the positions of [file tail $path]"
+}
+
+if {$::flow(PIN_FILE) ne ""} {
+  place_held_pins [file join $flow_dir outline $::flow(PIN_FILE)]
+} else {
+  set_io_pin_constraint -pin_names [get_ports {fft_*}] -region top:0-$half
+  set_io_pin_constraint -pin_names [get_ports {eq_*}] -region top:$half-$die_width
+  set_io_pin_constraint -pin_names [get_ports {dm_*}] -region right:$buffer_south_top-$buffer_north_bottom
+  set_io_pin_constraint -pin_names [get_ports {s_axi_*}] -region bottom:[expr {$clock_x + 4.0}]-$half
+  set_io_pin_constraint -pin_names [get_ports {rst_n axi_rst_n scan_en scan_in* scan_out*}] -region left:0-$store_south
+  place_pins -hor_layers $pin_hor -ver_layers $pin_ver
+}
 
 save_stage floorplan

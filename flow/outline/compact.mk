@@ -9,3 +9,6 @@ MACRO_CHANNEL = 8.64
 MACRO_FIELD_GAP = 4.32
 PLACE_DENSITY = 0.66
 PLACE_MAX_UTILIZATION = 84
+# Release 3.1's pin positions, so that a later layout in this outline keeps
+# the pins that the chip was given.
+PIN_FILE = compact_pins.csv
