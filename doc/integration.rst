@@ -2,17 +2,41 @@ Integration notes
 =================
 
 Datca-CIM is delivered as one hard block, ``datca_cim``, 321.408 x 200.880 um
-in releases 3.0 and 3.1, with its GDS, LEF, Liberty at the slow and fast corners, the
+in releases 3.0 to 3.2, with its GDS, LEF, Liberty at the slow and fast corners, the
 scan-inserted netlist, SPEF, stand-alone constraints by mode, the pin order,
 the scan chains and the clock report. This page lists the views and what the
 chip has to provide around the block. Port behaviour is in the interface
 specification.
 
 Release 3.0 is a new layout of every layer in a smaller outline, for the
-statement of work's 1.475 GHz (``clk`` at 677.9 ps) alone, and release 3.1 a
+statement of work's 1.475 GHz (``clk`` at 677.9 ps) alone, release 3.1 a
 new layout of every layer in the same outline with repairs of the sequencer
-and buffer. Where a figure below comes from an earlier release, it names
+and buffer, and release 3.2 a new layout with release 3.1's pins and one
+more repair of the sequencer. Where a figure below comes from an earlier release, it names
 that release and its run.
+
+Release 3.2 for the chip
+------------------------
+
+Against release 3.1, the chip must change the following:
+
+* Nothing in the abstract: the outline, the supply straps and every pin
+  stand where release 3.1 put them, and the LEF is byte for byte release
+  3.1's. ``pin_order.csv`` is the same file.
+* A CRS symbol counts once in ``SKIPPED`` and opens at most one record, also
+  when its record retires between its two first tones (the interface
+  specification, Demapper stream). Release 3.1 could count such a symbol
+  twice; data was not affected.
+* ``PARAM`` still reads 0x00003008, as in releases 3.0 and 3.1; software
+  cannot tell the three layouts apart from it.
+* Every other view is new: the netlists, SPEF, GDS, Liberty views and
+  constraints, whose reference pins differ (see Constraints), and test
+  patterns must be generated from release 3.2's ``scan_chains.txt`` (12
+  chains of 1,689 or 1,690 flops). The netlists and the GDS hold 91 spare
+  groups.
+* Power at TT with the workload is 225.79 mW, 0.21 mW under the 226.0 mW
+  limit, and the block's static drop is 1.57% on VDD and 1.30% on VSS (see
+  Power), which leaves the chip 0.43% on VDD.
 
 Release 3.1 for the chip
 ------------------------
@@ -174,15 +198,15 @@ The delivered SDC files are written by the timer from the final layout with
 its SPEF, after the clock tree, so they need no other file. Both clocks are
 propagated. Port delays count from the clock's arrival at a reference pin,
 the clock pin of the register whose arrival lies nearest the mean of its
-domain's flops. In release 3.1 these means are 291.7 ps for ``clk`` and
-285.7 ps for ``axi_clk`` at SS (clock report of run 062), and the reference
+domain's flops. In release 3.2 these means are 312.7 ps for ``clk`` and
+302.8 ps for ``axi_clk`` at SS (clock report of run 066), and the reference
 pins are:
 
 ============  ======================================================================
-clock         reference pin (release 3.1, run 062)
+clock         reference pin (release 3.2, run 066)
 ============  ======================================================================
-``clk``       ``u_delay_estimator.lane[1].u_cmac_lane.tap[9].value[24]$_DFF_P_/CLK``
-``axi_clk``   ``u_axi_regs.write_data[24]$_DFF_P_/CLK``
+``clk``       ``u_weighting.u_output_queue.g_entry[3].entry[10]$_DFF_P_/CLK``
+``axi_clk``   ``u_axi_regs.g_carrier[1].invn[24]$_DFFE_PP_/CLK``
 ============  ======================================================================
 
 Each file names its own references in its header, since every layout
@@ -217,14 +241,15 @@ the clock report gives these arrivals at SS from the pins:
 
 ============  ===============  ==================  =======  ======
 clock         insertion limit  flops and SRAMs     spread   limit
-                               (release 3.1, run
-                               062)
+                               (release 3.2, run
+                               066)
 ============  ===============  ==================  =======  ======
-``clk``       380 ps           256.0 to 310.2 ps   54.3 ps  60 ps
-``axi_clk``   450 ps           280.4 to 289.3 ps   8.9 ps   60 ps
+``clk``       380 ps           287.5 to 331.0 ps   43.5 ps  60 ps
+``axi_clk``   450 ps           299.0 to 304.5 ps   5.5 ps   60 ps
 ============  ===============  ==================  =======  ======
 
-Release 3.0's were 288.7 to 332.2 ps and 304.0 to 312.6 ps (run 053), and
+Release 3.1's were 256.0 to 310.2 ps and 280.4 to 289.3 ps (run 062),
+release 3.0's 288.7 to 332.2 ps and 304.0 to 312.6 ps (run 053), and
 release 2.0's were 299.2 to 346.7 ps and 326.9 to 333.3 ps (run 039). The
 chip's clock controller must deliver ``clk`` at 677.9 ps and ``axi_clk`` at
 1355.8 ps, as follows:
@@ -239,8 +264,8 @@ chip's clock controller must deliver ``clk`` at 677.9 ps and ``axi_clk`` at
 * The transition at each pin must be no slower than a BUFx4 cell driving the
   pin, which is the driver that the block was signed off with.
 * Chip registers that exchange data with the block must be clocked near the
-  pin arrival plus the block's insertion above (about 290 ps for each clock
-  at SS in release 3.1, run 062), or the
+  pin arrival plus the block's insertion above (about 313 ps for ``clk``
+  and 303 ps for ``axi_clk`` at SS in release 3.2, run 066), or the
   difference must be taken from the external delays below.
 
 Resets
@@ -294,30 +319,29 @@ the M9 pin shapes, and the chip's drop down to those pins must stay within
 the rest:
 
 ======  ======================  ======================  =======================
-rail    block's drop, release   release 3.0 (run 053)   left to the chip,
-        3.1 (run 062)                                   release 3.1
+rail    block's drop, release   release 3.1 (run 062)   left to the chip,
+        3.2 (run 066)                                   release 3.2
 ======  ======================  ======================  =======================
-VDD     1.85% (estimate)        1.33% (estimate)        0.15%
-VSS     1.29% (estimate)        1.18% (estimate)        0.71%
+VDD     1.57% (estimate)        1.85% (estimate)        0.43%
+VSS     1.30% (estimate)        1.29% (estimate)        0.70%
 ======  ======================  ======================  =======================
 
 The block's drop is an estimate, because SRAM power rests on the SRAMs' own
 figures and the activity comes from a simulation without cell delays. At
 full load those figures are 1.0 mW per 256x64 and 1.8 mW per 256x128 macro
-at 1.475 GHz. In release 3.1 the worst VDD drop sits at a cluster of hold
-and rebuffer cells at the north end of a buffer channel beside the ``eq_*``
-pins, at (251.6, 197.4) um; outside that 20 um bin the block's VDD drop is at
-most 1.23%.
-A chip feed that cannot stay within 0.15% there needs its bumps or straps
-near that point.
+at 1.475 GHz. In release 3.2 the worst VDD drop sits at a clock leaf buffer
+at the north edge, at (209.6, 196.8) um; outside that 20 um bin the block's
+VDD drop is at most 1.52%, at (252.2, 197.4) um, where release 3.1's worst
+stood. A chip feed that cannot stay within 0.43% along the north edge needs
+its bumps or straps near those points.
 
 Test
 ----
 
 Scan shift runs at 200 MHz on twelve chains (``scan_in[11:0]`` to
 ``scan_out[11:0]``), with ``scan_en`` high and both clock pins toggling in
-phase. Release 3.1's chains hold 1,689 or 1,690 flops, ``BYPASS`` among them
-(run 062). The kit's
+phase. Release 3.2's chains hold 1,689 or 1,690 flops, ``BYPASS`` among them
+(run 066). The kit's
 scan flop has only an inverted output, so a chain of odd length delivers its
 bits inverted and one of even length as they went in. The last chain passes
 from ``clk`` to ``axi_clk`` flops through a lockup latch. The order is in the
@@ -327,11 +351,14 @@ left out of the chains.
 ``scan_en`` must be low in functional mode, and it also opens every clock
 gate during shift. In shift mode it is timed like the other ports and may
 change from 0 to 2 ns after a shift clock edge, counted from the mean clock
-arrival. In release 3.1 the layout flow's timer, on run 062's
-database with ``shift.sdc``, reads 298.6 ps of setup slack from ``scan_en``
-at SS (to ``scan_out[11]`` through its gate) and 49.7 ps of hold slack at FF
-(into a scan enable in lane 7), and the sign-off command's worst shift-mode
-slack over all paths is +349.6 ps of setup and +8.3 ps of hold (run 062). Release 3.0 was signed
+arrival. In release 3.2 the sign-off command's worst shift-mode slack over
+all paths is +568.3 ps of setup and +4.6 ps of hold (run 066); the paths
+from ``scan_en`` alone were not reported for release 3.2. In release 3.1
+the layout flow's timer, on run 062's database with ``shift.sdc``, read
+298.6 ps of setup slack from ``scan_en`` at SS (to ``scan_out[11]`` through
+its gate) and 49.7 ps of hold slack at FF (into a scan enable in lane 7),
+and the sign-off command's worst shift-mode slack was +349.6 ps of setup
+and +8.3 ps of hold (run 062). Release 3.0 was signed
 off with ``scan_en`` held by case analysis, and a timing probe of its layout
 with these constraints read -4.85 ps of hold at FF into the scan enable of a
 flop beside the scan pins (run 060). The reset synchronizers are not in the chains, so

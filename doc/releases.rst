@@ -611,6 +611,39 @@ Release 3.0 is rebuilt from its release commit ce94ec7 (run 057). Its
 now holds 78,000, so a lock check there inside the project folder must fail
 on that file; this was not run.
 
+Release 3.2
+-----------
+
+Release 3.2 mends one more case of the rule that a CRS symbol opens a record
+only at its first ``fft_first``. In release 3.1 a skipped record that was
+passed and retired between its symbol's two first tones was opened again at
+the second, and the symbol counted twice in ``SKIPPED``; now only the first
+``fft_first`` of a tag opens a record or counts. The top-level run
+``records`` has a third part that fails on release 3.1's RTL (``SKIPPED``
+2 for 1) and passes (the verification plan, section Runs).
+
+The layout is new, in release 3.1's outline, from the same scripts and
+settings, and the floorplan now holds every signal pin at release 3.1's
+position, so the LEF abstract is byte for byte release 3.1's. Run 065 laid
+the mended RTL out once with the pin placer, which moved 478 of the 554
+pins, and run 066 signed off the layout with the held pins (``--record``,
+SIGNOFF PASS, 28 passed).
+
+=============================  ====================  ====================
+figure                         release 3.2 (066)     release 3.1 (062)
+=============================  ====================  ====================
+setup at SS / hold at FF       +28.1 / +4.6 ps       +26.0 / +8.3 ps
+setup at SS, shift             +568.3 ps             +349.6 ps
+``clk`` spread                 43.5 ps               54.3 ps
+power at TT, workload          225.79 mW             224.92 mW
+standard-cell power            32.60 mW              31.74 mW
+IR drop, VDD / VSS             1.57% / 1.30%         1.85% / 1.29%
+hold buffers                   1.92%                 2.43%
+synthesized standard cells     74,004                74,378
+=============================  ====================  ====================
+
+Release 3.1 is rebuilt from its release commit ec6d863.
+
 What the sign-off runs left out
 -------------------------------
 

@@ -275,6 +275,14 @@ counts every equalizer beat but an empty marker as an element when it times
 unity elements, so ``segments`` lowers ``dm_ready`` for a few cycles after
 its dropped beats, which keeps that pairing off them.
 
+The third part of ``records``, ``retired_between``, joined with the repair
+of release 3.2, from cycle 328,000 behind a core reset. A skipped record is
+passed and retires between its symbol's two first tones while the symbol
+before it estimates. On release 3.1's RTL the run fails in both simulators
+at its first read of ``SKIPPED`` after the second first tone, at cycle
+336,006 (2 for 1), and at the closing status read; it passes on release
+3.2's RTL (run 065).
+
 The neighbors run joined in run 043, because no earlier run estimated with a
 neighbor disabled. It was seen to fail on two bad copies of the RTL, each of
 which passes the other seven runs:
@@ -624,6 +632,12 @@ stuck at 0 in the gate of tap 8 of lane 7, the tap gate mutant above), and
 100 was set aside by the check's rule. The reasoning above covers all
 three, and none touches the repaired units, so they stay misses. It was
 worked through from the RTL; no scratch copy was run for this draw.
+
+Release 3.2's sign-off (run 066) drew the same control mutants: 30 of 30
+and 17 of 20 caught, with 96, 103 and 111 surviving, 100 set aside and 104
+proved equivalent, as in run 062. Release 3.2 changes only the sequencer's
+first-tone rule, which none of the three touches, so they stay misses on
+the same reasoning.
 
 Own checks on the layout
 ------------------------

@@ -63,3 +63,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 062,2026-12-23,e433806,signoff,26.0,0,8.28,0,0,15129.8,"release 3.1's layout (commit ff724ee) with the repair cases joined into two runs: signoff run --record SIGNOFF PASS (28 passed), power check and every own check pass; clk spread 54.3 ps, IR VDD 1.85%"
 063,2026-12-23,d29a774,ci,22.4,0,8.39,0,0,,"fresh clone, empty home, THREADS=4 .ci/run: 11 of 11 steps in 30 min (mutant check 13 min); final DEF equal to the 8-thread build's (6f94ed87...)"
 064,2026-12-23,ec6d863,release,26.0,0,8.28,0,0,15129.8,"signoff run --release at ec6d863 on run 062's layout: SIGNOFF PASS (29 passed, lock, record 20 of 20), 41 min"
+065,2026-12-23,4f85cdd,layout probe,10.78,0,9.38,0,0,,"mended sequencer: records' third part fails on v3.1's RTL (SKIPPED 2 for 1 at cycle 336006, both simulators) and all 12 bench runs pass on the mend; first layout with the pin placer moved 478 of 554 pins, not signed off; the pin file fails on a missing and an unknown pin"
+066,2026-12-23,f184b41,signoff,28.1,0,4.6,0,0,15060.1,"release 3.2's layout with release 3.1's pins (LEF byte for byte 3.1's): signoff run --record SIGNOFF PASS (28 passed), power check (std cells 32.60 mW, -0.4%) and every own check pass; clk spread 43.5 ps, IR VDD 1.57%"

@@ -21,20 +21,20 @@ datca_cim_compact,bench_estimate_cycles,25618
 datca_cim_compact,bench_release_cycles,28183
 datca_cim_compact,bench_release_gap_cycles,0
 datca_cim_compact,bench_unity_latency_cycles,15
-datca_cim_compact,cell_area_um2,15129.8
+datca_cim_compact,cell_area_um2,15060.1
 datca_cim_compact,core_area_um2,61817.3
 datca_cim_compact,die_area_um2,64564.4
 datca_cim_compact,excepted_endpoints,8
 datca_cim_compact,exceptions,5
-datca_cim_compact,hold_slack_ns,0.008275
+datca_cim_compact,hold_slack_ns,0.004596
 datca_cim_compact,max_delays_ns,0.6779
 datca_cim_compact,outline_aspect,1.6
 datca_cim_compact,period_ns,0.6779
-datca_cim_compact,power_mw,224.922
-datca_cim_compact,setup_slack_ns,0.025981
-datca_cim_compact,synth_cells,74378
+datca_cim_compact,power_mw,225.793
+datca_cim_compact,setup_slack_ns,0.028132
+datca_cim_compact,synth_cells,74004
 datca_cim_compact,timed_endpoints,109398
-datca_cim_compact,wire_length_um,765041
+datca_cim_compact,wire_length_um,776023
 datca_cim_fast,bench_estimate_cycles,25618
 datca_cim_fast,bench_release_cycles,28183
 datca_cim_fast,bench_release_gap_cycles,0
