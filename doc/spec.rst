@@ -1204,6 +1204,10 @@ congestion. ``s_axi_*`` (106 pins) take the south edge's west half from the
 clock pins on, and the 27 reset and scan pins the west edge under the pilot
 store (29.3 um).
 
+From release 3.2 on, the compact outline holds every pin at the position
+that release 3.1's pin placer gave it (the pin order of release 3.1), so a
+new layout in this outline keeps the chip's pins.
+
 Clock tree
 ~~~~~~~~~~
 
