@@ -125,3 +125,13 @@ both simulators. The hand-off views were written and read back. The DRC
 deck ran on 139 of the die's 693 windows, the kit has no LVS deck beyond the
 sign-off command's, and SRAM timing, power and drop rest on the SRAMs'
 typical-only views.
+
+Run 067: CI from a fresh clone
+------------------------------
+
+``.ci/run`` in a fresh clone of f184b41, with an empty home folder and
+``THREADS=4``, passed 11 of 11 steps in 32 minutes (the mutant check 694 s).
+Its layout's final report read setup +21.66 ps and hold +5.69 ps, and its
+final DEF equalled run 066's (sha256 7df7cdeb2b5b...), built on 6 threads.
+The equivalence proof of the final netlist passed. The lock check was not
+applicable there, since the clone has no lock beside it.
