@@ -135,3 +135,16 @@ Its layout's final report read setup +21.66 ps and hold +5.69 ps, and its
 final DEF equalled run 066's (sha256 7df7cdeb2b5b...), built on 6 threads.
 The equivalence proof of the final netlist passed. The lock check was not
 applicable there, since the clone has no lock beside it.
+
+Run 068: the release run
+------------------------
+
+``signoff run signoff/datca_cim_compact.toml --release`` on 12 threads at
+1a68af3 (tag v3.2: run 066's layout with the README and records of runs
+065 to 067) took 33 minutes:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS datca_cim_compact: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults

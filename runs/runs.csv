@@ -66,3 +66,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
 065,2026-12-23,4f85cdd,layout probe,10.78,0,9.38,0,0,,"mended sequencer: records' third part fails on v3.1's RTL (SKIPPED 2 for 1 at cycle 336006, both simulators) and all 12 bench runs pass on the mend; first layout with the pin placer moved 478 of 554 pins, not signed off; the pin file fails on a missing and an unknown pin"
 066,2026-12-23,f184b41,signoff,28.1,0,4.6,0,0,15060.1,"release 3.2's layout with release 3.1's pins (LEF byte for byte 3.1's): signoff run --record SIGNOFF PASS (28 passed), power check (std cells 32.60 mW, -0.4%) and every own check pass; clk spread 43.5 ps, IR VDD 1.57%"
 067,2026-12-24,f184b41,ci,21.66,0,5.69,0,0,,"fresh clone, empty home, THREADS=4 .ci/run: 11 of 11 steps in 32 min (mutant check 694 s); final DEF equal to run 066's 6-thread build (7df7cdeb...)"
+068,2026-12-24,1a68af3,release,28.1,0,4.6,0,0,15060.1,"signoff run --release at 1a68af3 (v3.2) on run 066's layout: SIGNOFF PASS (29 passed, lock, record 20 of 20), 33 min"

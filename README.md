@@ -88,7 +88,9 @@ Release 3.2 is **signed off** at 1.475 GHz on its own layout:
 frozen, antenna, rebuilt, levels, faults and record not applicable), on the
 layout built from that commit. The standard-cell power check and every own
 check passed (run 066), and CI passed from a fresh clone of f184b41 with an
-empty home folder on 4 threads (run 067). Release 3.1 stays signed off on
+empty home folder on 4 threads (run 067), and `signoff run --release` at
+1a68af3 (tag v3.2) gave SIGNOFF PASS, 29 passed, lock and record 20 of 20
+among them, in 33 minutes (run 068). Release 3.1 stays signed off on
 run 062's layout (run 064, `--release`, at ec6d863), release 3.0 on run
 053's (run 056, `--release`, at ce94ec7), under the shift constraints of
 its time, and releases 2.0 and 2.0.1 on theirs; each is rebuilt from its
