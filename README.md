@@ -145,6 +145,12 @@ Open items:
   mutant check's rule (run 066, as in run 062). None of them changes a port or an AXI
   register under any input, as the verification document works through in
   "Mutants that no test can catch", so they stay there as misses.
+- A last read of release 3.2's RTL change found one flop that could be
+  derived: the sequencer's `fft_seen` only says that a first tone has come
+  since the core reset, since `fft_tag` has no reset and equal tags already
+  imply a CRS symbol. Resetting `fft_tag` to a tag above 139 would replace
+  it, at the cost of a reset on eight flops; it is kept, since changing it
+  would need a new layout.
 - The equalizer lag beyond which CRS symbols are skipped, about 5.7 symbol
   times at 8 lanes (the interface specification, Demapper stream), is
   derived from the rules and was not run.
