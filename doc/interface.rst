@@ -245,13 +245,14 @@ address    name          type  reset         fields
 =========  ============  ====  ============  ============================================================
 
 Bits of ``PARAM`` outside its three fields read 0. The release field holds
-the major release of the layout, 3 in release 3.0 and 2 in releases 2.0 and
-2.0.1. It reads 0 in every 1.x release, where the field was not yet defined.
-The layout revision counts the changes made on a released layout in metal
-only and starts from 0 on each new layout. At the planned 8 lanes, release
-3.0 reads 0x00003008, release 2.0.1 reads 0x00002108, release 2.0 reads
-0x00002008, release 1.3.1 reads 0x00000108, and releases 1.0 to 1.3 read
-0x00000008, so software tells every layout apart.
+the major release of the layout, 3 in releases 3.0 to 3.2 and 2 in releases
+2.0 and 2.0.1. It reads 0 in every 1.x release, where the field was not yet
+defined. The layout revision counts the changes made on a released layout in
+metal only and starts from 0 on each new layout. At the planned 8 lanes,
+releases 3.0, 3.1 and 3.2 read 0x00003008, release 2.0.1 reads 0x00002108,
+release 2.0 reads 0x00002008, release 1.3.1 reads 0x00000108, and releases
+1.0 to 1.3 read 0x00000008, so software tells every layout apart except
+those of releases 3.0, 3.1 and 3.2.
 
 Bits 31:4 of ``CONTROL`` read 0 and ignore writes. Bit 3, ``BYPASS``, exists
 from release 2.0.1 on and reads 0 in release 2.0 and earlier. Both fields

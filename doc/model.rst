@@ -105,10 +105,6 @@ Rules chosen where the specification is silent
 * The estimation uses ``CONTROL`` as it stands when the estimation starts.
 * Bits of a register that the map does not define are not checked.
 
-* A CRS tag whose record is missing at a later first tone of the same tag,
-  because a full table turned it away or its record has retired, stays
-  without a record until a first tone of another tag arrives.
-
 The model raises, and no case contains, a segment of a carrier whose first
 tone was lost and a record carrying a map clear that is then skipped.
 

@@ -7,9 +7,11 @@ specification, section RTL freeze). Releases 1.0 to 1.3.1 were laid out for
 677.9 ps (1.475 GHz) and each later one was made on the routed layout of the
 one before. Release 2.0 is a new layout of every layer, built for 625.0 ps
 (1.6 GHz) and signed off at both grades. Release 3.0 is a compact derivative
-in a new, 15% smaller outline at 677.9 ps, and release 3.1 a new layout in
-that outline with repairs of the sequencer and buffer. A clone of the repository carries no tags, so each release
-is named by its commit.
+in a new, 15% smaller outline at 677.9 ps, release 3.1 a new layout in
+that outline with repairs of the sequencer and buffer, and release 3.2 a new
+layout in the same outline with release 3.1's pins and one sequencer repair.
+A clone of the repository carries no tags, so each release is named by its
+commit.
 
 .. list-table::
    :header-rows: 1
@@ -91,9 +93,17 @@ is named by its commit.
      - 059 (probe), 060 (constraint probe), 061 (stopped), 062 (signed
        off), 063 (CI), 064 (release run)
      - see the README
+   * - 3.2
+     - 1a68af3 (release run 068; recorded at f184b41, run 066)
+     - A CRS symbol opens a record and counts in ``SKIPPED`` only at the
+       first ``fft_first`` of its tag; a new layout in release 3.1's
+       outline with release 3.1's pins.
+     - 065 (free-pin layout, not signed off), 066 (signed off), 067 (CI),
+       068 (release run)
+     - see the README
 
 ``PARAM`` tells the layouts apart in software (the interface specification,
-section Registers), except releases 3.0 and 3.1, which both read
+section Registers), except releases 3.0, 3.1 and 3.2, which all read
 0x00003008.
 
 Release 1.0
